@@ -1,0 +1,494 @@
+Interface specification
+=======================
+
+nemesia-mvr takes a two-layer depth video on the video clock and sends one
+rendered view stream per lane on the core clock. A register ring on its own
+clock sets the lanes, the depth tables and the border color. This document
+gives everything that is visible at the ports and in the registers. It is the
+reference for the testbench and for the reference model in ``model/``.
+
+The number of lanes is the top parameter ``NUM_LANES`` (4 in this
+implementation, see the plan). All counts below follow it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 14 14 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - Core clock, 115 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - vid_clk
+     - in
+     - 1
+     -
+     - Video clock, 74.25 MHz
+   * - vid_rst_n
+     - in
+     - 1
+     - async
+     - Video reset, active low
+   * - ring_clk
+     - in
+     - 1
+     -
+     - Ring clock, 25 MHz
+   * - ring_rst_n
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - layer_valid
+     - in
+     - 1
+     - vid_clk
+     - A pixel is present on layer_data
+   * - layer_sof
+     - in
+     - 1
+     - vid_clk
+     - First pixel of a frame
+   * - layer_eol
+     - in
+     - 1
+     - vid_clk
+     - Last pixel of a line
+   * - layer_data
+     - in
+     - 64
+     - vid_clk
+     - Foreground in [63:32], background in [31:0], each {depth, red, green, blue}
+   * - view_valid
+     - out
+     - NUM_LANES
+     - core_clk
+     - Lane n presents a pixel
+   * - view_ready
+     - in
+     - NUM_LANES
+     - core_clk
+     - The interleaver takes lane n's pixel
+   * - view_data
+     - out
+     - 24 x NUM_LANES
+     - core_clk
+     - Lane n's pixel {red, green, blue} in bits [24n+23:24n]
+   * - view_sof
+     - out
+     - NUM_LANES
+     - core_clk
+     - First pixel of a frame
+   * - view_eol
+     - out
+     - NUM_LANES
+     - core_clk
+     - Last pixel of a line
+   * - view_reverse
+     - out
+     - NUM_LANES
+     - core_clk
+     - Lane n delivers its lines from x = 959 down to x = 0
+   * - ring_in_valid
+     - in
+     - 1
+     - ring_clk
+     - A beat is present on ring_in_data
+   * - ring_in_data
+     - in
+     - 34
+     - ring_clk
+     - Beat {write, acknowledge, address[15:0], data[15:0]}
+   * - ring_out_valid
+     - out
+     - 1
+     - ring_clk
+     - A beat is present on ring_out_data
+   * - ring_out_data
+     - out
+     - 34
+     - ring_clk
+     - Beat passed on
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 1 in scan test, 0 in operation
+   * - scan_en
+     - in
+     - 1
+     - shift
+     - Scan shift enable
+   * - scan_in
+     - in
+     - 8
+     - shift
+     - Chain inputs
+   * - scan_out
+     - out
+     - 8
+     - shift
+     - Chain outputs
+
+All inputs are sampled on the rising edge of their clock. Every output is
+driven from a flip-flop of its clock, except the scan outputs, which come from
+the last flip-flop of their chain.
+
+Layer input
+-----------
+
+A frame is a sequence of lines, and a line is exactly 960 pixels. A pixel is
+transferred in every vid_clk cycle with layer_valid high, and gaps with
+layer_valid low are allowed anywhere. layer_sof marks the first pixel of a
+frame, and layer_eol marks the 960th pixel of every line. There is no ready, so
+the block takes every pixel or drops whole lines as described below.
+
+Each layer's 32-bit word is {depth[7:0], red[7:0], green[7:0], blue[7:0]}.
+The foreground layer is in front of the background layer wherever both carry a
+pixel. A background pixel that lies nearer than the foreground pixel at the
+same place is outside this contract, because the foreground always wins.
+
+A line whose layer_eol does not come on its 960th pixel is dropped and not
+rendered. A line that starts while the line buffer is still in use is not
+stored, and the stored line is rendered again in its place (an overrun).
+
+The horizontal blanking, from the cycle after layer_eol to the first pixel of
+the next line, must be at least 650 video cycles with view_ready held high.
+Each cycle in which a lane holds view_ready low can lengthen the pass by one
+core cycle, so the blanking in core cycles less 1,000 is the total time that
+view_ready may be low during one line without an overrun. At the 960x540
+timing (2,200 video cycles a line, 1,240 of them blanking, which is 1,920 core
+cycles) that is 920 core cycles a line.
+
+The frame height is set by the FRAME_LINES register (540 by default). The
+frame is closed after its FRAME_LINES-th line has been rendered, and lines
+that arrive after that without layer_sof are ignored. A frame that has fewer
+lines is closed by the next layer_sof. FRAME_LINES must not exceed the real
+frame height, or the frame stays open until the next layer_sof and the
+between-frame work of the next section has no window.
+
+View streams
+------------
+
+Every enabled lane sends one 960-pixel line for every line handed to the core,
+in its own scan order. A lane whose offset is positive sends x = 959 first and
+x = 0 last and holds view_reverse high. A lane whose offset is zero or
+negative sends x = 0 first and holds view_reverse low. view_reverse and the
+lane's settings change only between frames, when no line is in flight.
+
+A pixel is transferred in every core_clk cycle with both view_valid and
+view_ready high. While view_valid is high and view_ready low, view_data,
+view_sof and view_eol hold. view_sof is high on the first pixel of the first
+line of a frame, and view_eol on the last pixel of every line. A disabled lane
+keeps view_valid low. With view_ready held high every lane delivers one pixel
+a cycle once its line has started, and delivers the whole line within 1,250
+core cycles of the layer_eol that ends the input line (see the plan for the
+budget).
+
+Rendering
+---------
+
+The layer tables turn each layer's depth code into a base disparity. A table
+word is {empty[15], base[14:0]}, where base is unsigned Q7.8. An empty word
+means that the layer has no pixel there, so nothing is written for it.
+
+Lane n has a signed offset o (Q1.7, OFFSET register, -1 to 127/128) and a
+signed global shift s (SHIFT register, -64 to +64 pixels). For a pixel of base
+disparity b, the lane's local disparity magnitude is
+
+.. math::
+
+   m = \min\left(127,\ \left\lfloor \frac{|o_{int}|\, b_{int} + 2^{14}}{2^{15}} \right\rfloor\right)
+
+where o_int and b_int are the raw register and table integers. This is the
+product rounded half away from zero and clamped to 127, so mirrored offsets
+give mirrored views. A positive offset moves pixels right by m and a negative
+one moves them left.
+
+It is easiest to describe a lane in its scan coordinates. With
+r = 1 for a positive offset and r = 0 otherwise, source u (0 to 959) is pixel
+x = u when r = 0 and x = 959 - u when r = 1, and the scan shift is
+sigma = -s when r = 0 and sigma = s when r = 1. Then, for each layer
+separately:
+
+1. Sources are taken in order u = 0, 1, ..., 959. A source whose table word is
+   empty is skipped. Otherwise it is written to position w = u - m, replacing
+   whatever that position held, but only if sigma <= w <= 959 + sigma.
+   Positions outside that range are never displayed, so the write is dropped.
+2. Of two sources that land on one position, the later one has the larger
+   disparity, so the nearer surface wins without a depth buffer.
+
+Output k (0 to 959, in the lane's scan order) is pixel x = k for r = 0 and
+x = 959 - k for r = 1, and shows position w = k + sigma:
+
+1. the foreground pixel at w if one was written,
+2. else the background pixel at w if one was written,
+3. else the nearest background pixel. The candidates are the last background
+   pixel before w (at any distance, from sigma onwards) and the first
+   background pixel after w within 64 positions (w + 1 to w + 64). The nearer
+   one is taken, and the one before on a tie. A candidate covered by a
+   foreground pixel still counts, because its background is known.
+4. else the border color (BORDER registers).
+
+This is the warp of the reference documents with the global shift applied at
+readout (Real-time depth image based rendering hardware accelerator, section
+3, global and local disparity separation), extended with the second layer.
+
+Control ring
+------------
+
+The ring is a chain of blocks that pass beats on every ring_clk cycle. A beat
+is 34 bits:
+
+=======  ===========  ==============================================
+Bits     Field        Meaning
+=======  ===========  ==============================================
+33       write        1 for a write, 0 for a read
+32       acknowledge  set by the block that served the beat
+31:16    address      word address
+15:0     data         write data, or read data on the way back
+=======  ===========  ==============================================
+
+The block answers to addresses whose bits [15:10] equal those of the
+parameter RING_BASE (16'h0400 by default), so it serves 1,024 words. Every
+beat that enters at a rising edge leaves at the next one, in order and with
+ring_out_valid equal to ring_in_valid. A beat to another block passes
+unchanged. A beat to this block is served and leaves with acknowledge set,
+and a read leaves with the register's value in its data field. A beat that the
+block cannot serve leaves with acknowledge clear and has no effect: a write
+to a read-only or unused address, a table write while the table queue is
+full, a commit while the core is loading settings, and any read of a table
+word or an unused address. The host retries a refused write.
+
+While ring_rst_n is low the ring passes no beat (ring_out_valid is low) and
+ignores ring_in_valid.
+
+Register map
+------------
+
+Offsets are from RING_BASE. Lane registers repeat every four words for lanes
+0 to NUM_LANES - 1, and the words of absent lanes are unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 12 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000-0x0FF
+     - FG_TABLE[i]
+     - W
+     - (SRAM)
+     - Foreground table word for depth code i, {empty, base}
+   * - 0x100-0x1FF
+     - BG_TABLE[i]
+     - W
+     - (SRAM)
+     - Background table word for depth code i
+   * - 0x200
+     - CONTROL
+     - RW
+     - 0
+     - [0] global enable
+   * - 0x201
+     - COMMIT
+     - RW
+     - 0
+     - Write with [0] = 1 to commit. Read: [0] commit pending, [1] a commit has been made since the ring reset
+   * - 0x202
+     - BORDER_GB
+     - RW
+     - 0
+     - [15:8] green, [7:0] blue of the border color
+   * - 0x203
+     - BORDER_R
+     - RW
+     - 0
+     - [7:0] red of the border color
+   * - 0x204
+     - FRAME_LINES
+     - RW
+     - 540
+     - [9:0] lines in a frame, 1 to 1023 (0 behaves as 1)
+   * - 0x208
+     - STATUS
+     - RW
+     - 0
+     - [0] overrun seen (write 1 to clear), [1] commit pending, [2] video idle, [6:4] table queue entries
+   * - 0x209
+     - OVERRUN_COUNT
+     - R
+     - 0
+     - Lines rendered again since the core reset, wrapping
+   * - 0x20A
+     - FRAME_COUNT
+     - R
+     - 0
+     - Frames started since the core reset, wrapping
+   * - 0x20F
+     - IDENT
+     - R
+     - 0x4D0N
+     - [15:8] 0x4D, [3:0] NUM_LANES
+   * - 0x210 + 4n
+     - OFFSET[n]
+     - RW
+     - 0
+     - [7:0] signed view offset, Q1.7
+   * - 0x211 + 4n
+     - SHIFT[n]
+     - RW
+     - 0
+     - [7:0] signed global shift in pixels. A written value beyond -64 or +64 is stored as -64 or +64, and reads back so
+   * - 0x212 + 4n
+     - ENABLE[n]
+     - RW
+     - 0
+     - [0] lane enable
+
+Reads of the RW registers return what the host wrote, which is not
+necessarily what the core uses. Unused bits read as 0.
+
+Settings and commit
+^^^^^^^^^^^^^^^^^^^
+
+CONTROL, BORDER_GB, BORDER_R, FRAME_LINES and every lane's OFFSET, SHIFT and
+ENABLE are settings. A write changes only the ring's working copy. A write of
+COMMIT copies all of them at once into the committed copy and sets "commit
+pending". The core loads the committed copy as a whole while no frame is open
+(between the close of one frame and the first line of the next, or while video
+is idle), clears "commit pending", and applies the settings from the first
+line of the next frame. A commit made while a frame is open therefore takes
+effect at the frame after it ends.
+
+A commit while another is still pending replaces it, and the core loads
+whichever copy is there when it loads. A commit that arrives while the core is
+loading is refused. The order of a commit and a load that meet in the same
+few cycles is free: the commit then takes effect at that frame or the next,
+and never partly.
+
+After a core reset the core has no settings and renders nothing. It loads the
+committed copy as soon as it can, so a core reset never brings in settings
+that were not committed. After a ring reset the committed copy holds the
+defaults and is marked as not made. The core never loads a copy that was not
+made, so it keeps the settings it has until the host commits again.
+
+Tables
+^^^^^^
+
+A table write enters a four-entry queue in the ring domain and is
+acknowledged on the ring at once. A table write that finds the queue full is
+refused. The core applies queued writes in order while no frame is open, one
+at a time. An entry leaves the queue only when the core has written it, so a
+core reset loses no acknowledged write; an entry in flight during a core reset
+is written again after it. A ring reset empties the queue.
+
+A table read passes with acknowledge clear, because the table is a core-clock
+SRAM that cannot answer within one ring cycle. Loading both tables takes 512
+beats, and the queue drains at about one entry every three ring cycles while
+the frame is closed, so a host that retries refused writes loads both tables
+in a vertical blanking interval of about 60 us.
+
+Status
+^^^^^^
+
+OVERRUN_COUNT and FRAME_COUNT are kept in the core domain and copied into the
+ring domain within 16 ring cycles of a change. "Overrun seen" is set in the
+ring domain whenever its copy of OVERRUN_COUNT changes to a value other than
+zero. "Video idle" is high from a video reset until the first frame after it
+starts.
+
+Resets
+------
+
+Each reset is asserted asynchronously, active low, and released through a
+synchronizer in its own domain. A reset of one domain does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - vid_rst_n
+     - The line being written is lost and is not handed to the core. For four vid_clk cycles after the release the
+       writer takes nothing, while the core's "buffer in use" level settles through its synchronizer. After that the
+       writer waits for layer_sof. A frame whose layer_sof comes within those four cycles is skipped whole, with no
+       overrun. The core sees "video idle", finishes any running line, closes the frame and may then load settings
+       and apply table writes.
+   * - core_rst_n
+     - Every lane drops view_valid at once and the running line is abandoned. The core keeps no settings and no
+       frame state. After the release it loads the committed settings, applies any queued table writes (an entry in
+       flight is written again) and starts rendering at the next line with layer_sof. The table contents are kept.
+       OVERRUN_COUNT and FRAME_COUNT return to zero.
+   * - ring_rst_n
+     - The ring passes no beat. Every register, the committed copy and the table queue return to their defaults.
+       The core keeps its settings until the next commit.
+
+No port accepts a transfer while the logic behind it is in reset. Every
+handshake between the domains returns to idle when either side is reset
+alone, with no spurious event. An access in the first cycle after a reset
+ends behaves as follows: a ring beat in the first ring cycle after ring_rst_n
+is served, a view_ready in the first core cycle after core_rst_n has no effect
+(no lane is valid), and a layer_sof in the first video cycle after vid_rst_n
+is ignored together with its frame.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - Table write against a running line
+     - The write waits in the queue until the frame is closed. A line never reads a table that changes within its
+       frame.
+   * - Table write against a frame boundary
+     - Writes are applied only while no frame is open. A layer_sof that arrives while one write is being applied
+       waits for that write (a few core cycles) and then starts. Every frame is rendered with one table content.
+   * - Commit against a frame start
+     - The core loads only while no frame is open. A commit that meets the load takes effect at that frame or the
+       next, never partly. Order free.
+   * - Ring read of a table address
+     - Passes with acknowledge clear and its data unchanged.
+   * - Window read and write on one address
+     - Cannot occur. The compositor reads a position only after the last source that can write it, and the lane
+       pauses the line reader before a write could reach a slot that is still unread.
+   * - New line against a running line
+     - The new line is not stored. The stored line is rendered again in its place and OVERRUN_COUNT counts it. If a
+       second line is skipped before that repeat has been handed to the core, the two merge into one repeat and the
+       frame has one line fewer at the output.
+   * - layer_sof against "buffer in use" settling after vid_rst_n
+     - The frame is skipped whole, as in the reset table.
+   * - Host write against the core's use of the settings
+     - The core never uses the working copy, only the committed one, so writes take effect at a commit.
+
+Scan and test
+-------------
+
+In scan test all three clocks run at 25 MHz, test_mode and scan_en are 1, and
+every flip-flop is on one of eight chains. Chain 0 holds the ring_clk
+flip-flops, chain 1 the vid_clk flip-flops and chains 2 to 7 the core_clk
+flip-flops. scan_in[i] feeds chain i and scan_out[i] is its last flip-flop.
+test_mode holds every reset synchronizer's output at its reset port and opens
+every clock gate while scan_en is 1. Budgets for the scan ports are 10 ns in
+and 10 ns out against their chain's clock. In operation test_mode and scan_en
+are 0 and scan_out is don't-care.

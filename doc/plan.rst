@@ -1,0 +1,213 @@
+nemesia-mvr design plan
+=======================
+
+nemesia-mvr renders the views of a lenticular panel from a two-layer depth
+video. Each input pixel carries a foreground and a background layer, each with
+24-bit color and 8-bit depth. A table per layer turns depth into a base
+disparity, and each view lane scales that disparity by its own offset,
+forward-warps both layers into two small windows and composites them into one
+24-bit view stream. The block is flat, in IHP SG13G2, with one sign-off level
+``mvr``. What is visible at the ports is in the interface specification; this
+plan says how the block is built and derives its sizes and margins.
+
+Data flow
+---------
+
+A line moves through the block in three steps.
+
+1. The line writer (video clock) stores each layer's 960 pixels in its line
+   buffer. Even pixels go to one 512x32 macro and odd pixels to the other, at
+   address x/2. At the end of the line it hands the line to the core.
+2. The line reader (core clock) runs one pass of 960 cycles over the stored
+   line. In pass cycle t it reads pixel t for the forward stream and pixel
+   959 - t for the backward stream. The two have opposite parity, so each
+   line-buffer macro serves one of them every cycle. Each stream's depth
+   addresses one port of its layer's two-port table, so both streams get their
+   base disparity in the same cycle.
+3. Every lane takes the stream that runs against its view's shift direction:
+   a lane with a positive offset takes the backward stream and the others the
+   forward stream. In the lane's scan coordinates (interface specification,
+   Rendering) a source u lands on w = u - m with m from 0 to 127, so of two
+   sources that land on one position the later has the larger disparity and is
+   the nearer one. Writing unconditionally settles overlaps. The compositor
+   reads each position once no source can write it any more, puts foreground
+   over background, fills holes and sends the pixel out.
+
+Pipeline
+--------
+
+Each edge is the core clock edge at which that stage's macro or register
+captures, counted from the edge at which the line buffers capture the read
+address of source u.
+
+=====  =========================================================  ==============================
+Edge   Stage                                                      Where
+=====  =========================================================  ==============================
+E0     Line buffers capture the read addresses                    west column
+E1     Tables capture the depth of each stream through the        west column, tables abutting
+       parity swap. Color is registered beside each line          their line buffers
+       buffer's pins.
+E2     Table data registered beside the tables. Color swapped     west column, east side
+       into forward and backward order and registered.
+E3     The lane's stream registered at its input                  lane
+E4     Local disparity (scaled, rounded, clamped) registered      lane
+E5     Window captures address u - m, data and write enable       lane
+=====  =========================================================  ==============================
+
+Line-buffer read to window write is five core cycles, the most that the
+requirements allow. The E1 path runs from a line buffer's output (6.6 ns
+clock-to-output at the slow corner) through the parity swap to the table's
+address pins, so each table abuts its line buffers. An assertion in the lane
+checks that a source's window write follows its stream cycle by exactly two
+cycles, and one in the reader that stream data follows the line-buffer read
+by exactly three.
+
+Lane
+----
+
+A lane has a scaler and a warp writer for each layer, a 256x32 window and a
+256-bit valid map for each layer, a compositor and an output queue. Windows
+and valid maps are addressed by position modulo 256. A warp write sets the
+position's valid bit and the compositor's read clears it. Window words hold
+{written, m[6:0], color[23:0]}.
+
+Finality and readout. A position w can be written by sources w to w + 127
+only. Once source w + 127 has been written (or the last source, 959), w is
+final. The compositor reads position w only when w + 64 is final, so that the
+look-ahead for hole filling sees final valid bits. In steady state the
+compositor therefore trails the write front by 191 positions.
+
+Hole filling. The compositor keeps the color and position of the last
+background pixel it has read, and a 64-bit look-ahead of the background valid
+bits of positions w + 1 to w + 64, filled from the valid map as positions
+become final. At a hole it compares the distance to the last background pixel
+with the distance to the first set bit of the look-ahead. When the one after
+is nearer it reads that position through the background window's read port,
+which the hole leaves idle. Both valid bits of a hole are clear, so the
+compositor knows before the read that the port is free.
+
+Window occupancy. Positions from the compositor's read position to the write
+front are live, and they must fit in 256 slots. The steady distance is 191,
+which leaves 65 slots for output stalls, less the sources already in flight.
+A lane deasserts its room signal when its write front is within 16 slots of
+its read position, and the reader then stops issuing sources for all lanes,
+because the lanes share the streams. Sources already in the pipeline still
+land, which is why the margin is 16 and not zero.
+
+Valid maps. Every position that is written lies in the displayed range and is
+read once in its line, so both maps are empty at the end of every line. An
+assertion in the lane checks this.
+
+Line time
+---------
+
+Output k shows position k + sigma, and sigma is at most 64. The first output
+can be read once position sigma + 64 is final, which needs source
+sigma + 191. That source is written five cycles after the pass starts
+reading it, and from then on one output leaves per cycle. With view_ready
+held high the line time, from the pass's first line-buffer read to the last
+pixel's transfer, is
+
+========================================  ======
+Term                                      Cycles
+========================================  ======
+Pipeline, E0 to E5                        5
+Finality distance                         127 + 1
+Look-ahead                                64
+Global shift in the scan direction        64
+Outputs                                   960
+Subtotal                                  1,221
+Hand-off, compositor and output queue     at most 29
+Limit                                     1,250
+========================================  ======
+
+The testbench measures the line time at the ports, from the layer_eol of the
+input line to the transfer of each lane's last pixel, so its figure also holds
+the hand-off from the video clock. The shift is limited to plus or minus 64
+(interface specification, register map) because a look-ahead of 64 and a
+shift of 128 would need 1,285 cycles.
+
+Line hand-off and overrun
+-------------------------
+
+A line buffer holds one line. The backward stream reads x = 0 last, while the
+next line writes x = 0 first, so a pass must finish reading before the next
+line's first pixel. The hand-off is a four-phase handshake. The writer raises
+a request with the line's flags (first of frame, repeat) held stable. The core
+takes the flags and raises "buffer in use", which is the acknowledge. The
+writer drops the request when it sees "buffer in use", and the core drops
+"buffer in use" once the pass has read its last pixel and the request is low.
+The writer treats the buffer as busy while its request is up or its
+synchronized copy of "buffer in use" is high. A line that starts while the
+buffer is busy is not stored, and at its end the writer hands over a repeat.
+
+A pass starts only when every enabled lane has sent the last pixel of the
+previous line. With the 960x540 timing the blanking is 1,240 video cycles, or
+1,920 core cycles, and a pass reads for 960 cycles plus about 10 of
+hand-off, so about 920 cycles of stalls fit before an overrun.
+
+Frames, settings and tables
+---------------------------
+
+The core keeps a frame state. A line with the first-of-frame flag opens a
+frame, and the frame is closed after FRAME_LINES lines, or when the video
+domain reports that it is idle after a reset. Between frames the core loads
+the committed settings (when a commit is pending or it has none) and applies
+queued table writes. Both use four-phase handshakes with the ring domain,
+whose data are held stable from the request until the acknowledge has
+returned to idle, and both return to idle when either side is reset alone.
+
+The table port A address is switched between the forward stream and the ring
+address. A core reset that strikes during a table write must not let the
+write enable and the address change at different moments, or another word
+could be written. The registers that drive every SRAM input therefore take
+the synchronized reset as a synchronous reset, so they change only at a clock
+edge, together.
+
+Units
+-----
+
+=====================  ===============  ====================================================
+Module                 Clock            Contents
+=====================  ===============  ====================================================
+mvr                    all              Top, NUM_LANES lanes, reset synchronizers
+mvr_line_writer        vid_clk          Pixel count, line-buffer write port, hand-off request
+mvr_line_reader        core_clk         Line buffers, tables, pass counter, E1 and E2 rows
+mvr_core_control       core_clk         Frame state, settings load, table apply, counters
+mvr_ring_node          ring_clk         Beat pipeline, register map, committed copy, queue
+mvr_lane               core_clk         Scalers, warp writers, windows, valid maps,
+                                        compositor, output queue, lane clock gate
+mvr_sram_2p_512x32     both ports       Line-buffer macro wrapper
+mvr_sram_2p_256x16     core_clk         Table macro wrapper
+mvr_sram_2p_256x32     core_clk         Window macro wrapper
+mvr_clock_gate         any              sg13g2_slgcp_1 wrapper, test enable from scan_en
+mvr_sync               any              Two-flip-flop synchronizer
+mvr_reset_sync         any              Reset synchronizer with test bypass
+=====================  ===============  ====================================================
+
+Lane interface
+^^^^^^^^^^^^^^
+
+A stream word is 80 bits, {fg_empty, fg_base[14:0], fg_color[23:0],
+bg_empty, bg_base[14:0], bg_color[23:0]}.
+
+================  ===  =====  ===========================================================
+Signal            Dir  Width  Meaning
+================  ===  =====  ===========================================================
+stream_valid      in   1      E2 registers hold source u of the pass (u counts up from 0)
+stream_forward    in   80     Forward stream word, source x = u
+stream_backward   in   80     Backward stream word, source x = 959 - u
+pass_start        in   1      One cycle before the first stream_valid of a pass
+frame_first       in   1      With pass_start: the line is the first of its frame
+enable            in   1      Live settings from the core control. They change only
+offset            in   8      while every lane is done, before the first pass of a
+shift             in   8      frame. shift is already limited to -64 to +64.
+border            in   24
+room              out  1      Registered. Low when the reader must stop issuing sources
+done              out  1      The lane has sent the last pixel of its line, or is disabled
+view_*            out         The lane's view stream
+view_ready        in   1
+================  ===  =====  ===========================================================
+
+The reader issues a source only in a cycle in which every enabled lane shows
+room, and counts issued sources from 0 to 959.
