@@ -1,0 +1,54 @@
+// Line-buffer macro, written on port A and read on port B
+
+module mvr_sram_2p_512x32 (
+    input  logic        a_clk,
+    input  logic        a_write_enable,
+    input  logic [8:0]  a_address,
+    input  logic [31:0] a_write_data,
+    input  logic        b_clk,
+    input  logic        b_read_enable,
+    input  logic [8:0]  b_address,
+    output logic [31:0] b_read_data
+);
+
+    // Port A is write only, so its read data stays unconnected.
+    /* verilator lint_off PINCONNECTEMPTY */
+    RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+        .A_CLK       (a_clk),
+        .A_MEN       (a_write_enable),
+        .A_WEN       (a_write_enable),
+        .A_REN       (1'b0),
+        .A_ADDR      (a_address),
+        .A_DIN       (a_write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0),
+        .B_CLK       (b_clk),
+        .B_MEN       (b_read_enable),
+        .B_WEN       (1'b0),
+        .B_REN       (b_read_enable),
+        .B_ADDR      (b_address),
+        .B_DIN       (32'd0),
+        .B_DLY       (1'b1),
+        .B_DOUT      (b_read_data),
+        .B_BM        ({32{1'b1}}),
+        .B_BIST_CLK  (1'b0),
+        .B_BIST_EN   (1'b0),
+        .B_BIST_MEN  (1'b0),
+        .B_BIST_WEN  (1'b0),
+        .B_BIST_REN  (1'b0),
+        .B_BIST_ADDR (9'd0),
+        .B_BIST_DIN  (32'd0),
+        .B_BIST_BM   (32'd0)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
