@@ -1,0 +1,39 @@
+# Global placement, scan stitching by location and design repair
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/3_pdn.odb
+read_sdc $env(FUNC_SDC)
+source $env(PLATFORM_RC)
+source $build/floorplan.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layers
+
+# The scan enable is left alone until the stitching builds its tree.
+set_dont_touch [get_nets scan_en]
+
+# First placement with each unit held to its region. It is not timing-driven, since the buffers that this would
+# add belong to no region.
+global_placement -density 0.6
+
+# The regions are then dropped, so that repair and clock-tree buffers may go anywhere, and placement goes on
+# timing-driven from there.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+global_placement -incremental -timing_driven -density 0.6
+
+unset_dont_touch [get_nets scan_en]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Buffers for the chains, the enable tree and long nets
+estimate_parasitics -placement
+repair_design
+
+# New cells join the supply nets by the rules of the grid stage.
+global_connect
+
+write_db $build/4_scan_global_place.odb
+write_def $build/4_scan_global_place.def
+write_verilog $build/4_scan_global_place.v
