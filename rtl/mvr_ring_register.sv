@@ -11,9 +11,14 @@ module mvr_ring_register #(
     output logic [WIDTH-1:0] q
 );
     logic register_clk;
+    logic gate_enable;
+
+    // The gate also opens while the reset is asserted, so that the reset is
+    // seen at a clock edge even when it never falls within the simulation.
+    assign gate_enable = load | ~rst_n;
 
     mvr_clock_gate u_clock_gate (
-        .enable(load),
+        .enable(gate_enable),
         .scan_en(scan_en),
         .clk(clk),
         .gated_clk(register_clk)
