@@ -273,8 +273,10 @@ to a read-only or unused address, a table write while the table queue is
 full, a commit while the core is loading settings, and any read of a table
 word or an unused address. The host retries a refused write.
 
-While ring_rst_n is low the ring passes no beat (ring_out_valid is low) and
-ignores ring_in_valid.
+While ring_rst_n is low, and at the first two rising edges of ring_clk after
+it rises, the ring passes no beat (ring_out_valid is low) and ignores
+ring_in_valid. The two edges are the latency of the reset synchronizer, which
+releases the node at the second edge. A beat at the third edge is served.
 
 Register map
 ------------
@@ -401,9 +403,10 @@ is written again after it. A ring reset empties the queue.
 
 A table read passes with acknowledge clear, because the table is a core-clock
 SRAM that cannot answer within one ring cycle. Loading both tables takes 512
-beats, and the queue drains at about one entry every three ring cycles while
-the frame is closed, so a host that retries refused writes loads both tables
-in a vertical blanking interval of about 60 us.
+beats, and the queue drains at about one entry every seven ring cycles while
+the frame is closed (a four-phase handshake through two synchronizers each
+way), so a host that retries refused writes loads both tables in about 140 us,
+well within the vertical blanking of the 960x540 timing.
 
 Status
 ^^^^^^
@@ -444,8 +447,9 @@ synchronizer in its own domain. A reset of one domain does the following.
 No port accepts a transfer while the logic behind it is in reset. Every
 handshake between the domains returns to idle when either side is reset
 alone, with no spurious event. An access in the first cycle after a reset
-ends behaves as follows: a ring beat in the first ring cycle after ring_rst_n
-is served, a view_ready in the first core cycle after core_rst_n has no effect
+ends behaves as follows: a ring beat at the third ring_clk edge after
+ring_rst_n rises, the first after the node's synchronizer has released it, is
+served (the two before are not taken), a view_ready in the first core cycle after core_rst_n has no effect
 (no lane is valid), and a layer_sof in the first video cycle after vid_rst_n
 is ignored together with its frame.
 
