@@ -63,11 +63,18 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/bench"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=frames",
+      "+test=core_reset",
+      "+test=video_reset",
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/interface.rst",
