@@ -22,6 +22,11 @@ define layout
 	@echo "$(2): $$(cat $(LOGS)/$(2).time)"
 endef
 
+# $(call route_figures,STAGE): the global router's overflow lines join the stage's summary.
+define route_figures
+	grep -h "GRT-9010\|GRT-0211\|overflow" $(LOGS)/$(1).log | sed "s/^/  /" >> $(REPORTS)/$(1)_summary.txt
+endef
+
 # $(call layout_report,STAGE,MODE_CORNER)
 define layout_report
 	STAGE=$(1) MODE=$(word 1,$(subst _, ,$(2))) CORNERS=$(word 2,$(subst _, ,$(2))) \
@@ -55,3 +60,12 @@ eqcheck: $(EQ_STAGE).odb
 	    --out $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(call TIMED,eqcheck) eqcheck --config job.yaml > $(abspath $(LOGS))/eqcheck.log 2>&1; \
 	    status=$$?; tail -5 $(abspath $(LOGS))/eqcheck.log; exit $$status
+
+# Simulation for the checks: four states, the kit's cell and SRAM models, no specify blocks
+# $(call simulate,TOP,FILES,ARGUMENTS,LOG)
+simulate = poppy sim -nospecify --threads $(CHECK_THREADS) --seed 1 --top $(1) $(SIM_MODELS:%=-v %) $(3) $(2) \
+    > $(4) 2>&1
+
+# $(call check_layout,SCRIPT,LOG): a check's script in the layout tool
+check_layout = laypnr -no_init -no_splash -threads $(CHECK_THREADS) -log $(2) -exit $(1) > /dev/null 2>&1 \
+    || { grep -B3 "ERROR\|^Error" $(2) | tail -20; exit 1; }
