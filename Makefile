@@ -25,6 +25,7 @@ CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_VIEWS)/lef/%.le
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAMS:%=$(SRAM_VIEWS)/lib/%_slow_1p08V_125C.lib)
 FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAMS:%=$(SRAM_VIEWS)/lib/%_fast_1p32V_m55C.lib)
 PLATFORM_RC := $(PLATFORM)/setRC.tcl
+PLATFORM_RCX := $(PLATFORM)/rcx_patterns.rules
 
 # Constraints
 FUNC_SDC := constraints/mvr_func.sdc
@@ -39,24 +40,30 @@ DONT_USE := sg13g2_sdf* sg13g2_dly* sg13g2_fill* sg13g2_decap* sg13g2_antennanp 
 SETTINGS := flow/floorplan.toml
 PYTHON_LIBRARY := flow/design_data.py
 PLACED := $(BUILD)/5_detail_place
+FINAL := $(BUILD)/9_final
 CI_PLACED := $(BUILD)/4_scan_global_place
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
-export TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_RC FUNC_SDC
+export TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_RC PLATFORM_RCX FUNC_SDC
 export DESIGN_TOP := $(TOP)
 export PYTHONDONTWRITEBYTECODE := 1
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan pdn place reports picture ci-flow check-floorplan check-floorplan-case \
-    check-constraints-case early clean-flow \
+.PHONY: all synth floorplan pdn place clock_tree global_route detail_route final gds reports picture ci-flow \
+    check-floorplan check-floorplan-case check-constraints-case early clean-flow \
     FORCE
-all: place reports picture
+all: gds reports picture
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(PLACED).odb
+clock_tree: $(BUILD)/6_clock_tree.odb
+global_route: $(BUILD)/7_global_route.odb
+detail_route: $(BUILD)/8_detail_route.odb
+final: $(FINAL).odb
+gds: $(FINAL).gds
 
 # A stage runs again only when the content of its inputs changes: each stamp holds their hashes and is
 # rewritten only when these differ.
@@ -118,6 +125,55 @@ $(PLACED).odb: $(STAMPS)/5_detail_place.sha
 	python3 flow/unit_cells.py --netlist $(PLACED).v --lef $(TECH_LEF) $(CELL_LEFS) \
 	    --out $(REPORTS)/5_detail_place_units.rpt
 
+# Clock tree, with the core clock's trunk built by hand, and timing repair in both modes
+$(STAMPS)/6_clock_tree.sha: STAMP_VALUES = $(PLATFORM_RC)
+$(STAMPS)/6_clock_tree.sha: $(PLACED).odb flow/setup.tcl flow/6_clock_tree.tcl flow/clock_trunk.tcl \
+    flow/clock_leaves.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/6_clock_tree.odb: $(STAMPS)/6_clock_tree.sha
+	$(call layout,flow/6_clock_tree.tcl,6_clock_tree)
+	@cat $(REPORTS)/6_clock_tree_summary.txt
+
+# Global routing, antenna repair and timing repair on the routes
+$(STAMPS)/7_global_route.sha: STAMP_VALUES = $(PLATFORM_RC)
+$(STAMPS)/7_global_route.sha: $(BUILD)/6_clock_tree.odb flow/setup.tcl flow/7_global_route.tcl \
+    flow/stage_report.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/7_global_route.odb: $(STAMPS)/7_global_route.sha
+	$(call layout,flow/7_global_route.tcl,7_global_route)
+	$(call route_figures,7_global_route)
+	@cat $(REPORTS)/7_global_route_summary.txt
+
+# Detailed routing
+$(STAMPS)/8_detail_route.sha: STAMP_VALUES = $(PLATFORM_RC) $(PLATFORM_RCX)
+$(STAMPS)/8_detail_route.sha: $(BUILD)/7_global_route.odb flow/setup.tcl flow/8_detail_route.tcl \
+    flow/stage_report.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/8_detail_route.odb: $(STAMPS)/8_detail_route.sha
+	$(call layout,flow/8_detail_route.tcl,8_detail_route)
+	@cat $(REPORTS)/8_detail_route_summary.txt
+
+# Fill, supply connections and the final views
+$(STAMPS)/9_final.sha: STAMP_VALUES = $(PLATFORM_RC) $(PLATFORM_RCX)
+$(STAMPS)/9_final.sha: $(BUILD)/8_detail_route.odb flow/setup.tcl flow/9_final.tcl flow/stage_report.tcl \
+    $(SDC_FILES) FORCE
+	$(stamp)
+
+$(FINAL).odb: $(STAMPS)/9_final.sha
+	$(call layout,flow/9_final.tcl,9_final)
+	@cat $(REPORTS)/9_final_summary.txt
+
+# Layout stream: the kit's cell and SRAM layouts merged with the routed DEF
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/%.gds)
+$(FINAL).gds: $(FINAL).odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $(FINAL).def --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) \
+	    --layer-map $(PLATFORM)/sg13g2.map --top $(TOP) --out $@ > $(LOGS)/9_final_gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/9_final_gds.log; exit 1; }
+	@tail -2 $(LOGS)/9_final_gds.log
+
 # Placed timing in both modes: setup at the slow corner, hold at the fast corner
 TIMING_RUNS := func_slow func_fast shift_slow shift_fast
 reports: $(REPORTS)/5_detail_place_summary.txt
@@ -127,11 +183,11 @@ $(REPORTS)/5_detail_place_summary.txt: $(TIMING_RUNS:%=$(REPORTS)/5_detail_place
 $(REPORTS)/5_detail_place_%.summary: $(PLACED).odb flow/report_timing.tcl $(SDC_FILES)
 	$(call layout_report,5_detail_place,$*)
 
-# Picture of the placed design; the layout tool draws none, so OpenROAD reads the DEF.
-picture: $(REPORTS)/5_detail_place.png
-$(REPORTS)/5_detail_place.png: $(PLACED).odb flow/picture.tcl
-	PICTURE_DEF=$(PLACED).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
-	    > $(LOGS)/picture.log 2>&1
+# Pictures of the placed and the finished design; the layout tool draws none, so OpenROAD reads the DEF.
+picture: $(REPORTS)/5_detail_place.png $(REPORTS)/9_final.png
+$(REPORTS)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	    > $(LOGS)/picture_$*.log 2>&1
 
 # Floorplan and scan targets of a placed DEF
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits signoff/mvr.limits.toml \
@@ -170,3 +226,134 @@ early: $(CI_PLACED).odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Checks beyond sign-off: scan shift, reset, clock tree, supply grid and SRAM inputs
+CHECKS := build/checks
+CHECK_THREADS := 4
+# The latest stitched netlist and layout: routed, else placed
+CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/9_final.v $(PLACED).v) $(CI_PLACED).v)
+CHECK_DB ?= $(firstword $(wildcard $(BUILD)/9_final.odb $(BUILD)/8_detail_route.odb $(BUILD)/6_clock_tree.odb) \
+    $(PLACED).odb)
+TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAMS:%=$(SRAM_VIEWS)/lib/%_typ_1p20V_25C.lib)
+SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAMS:%=$(SRAM_VIEWS)/verilog/%.v)
+RESET_PORTS := $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
+    print(" ".join(reset["port"] for reset in [design["reset"]] + design.get("more_resets", [])))')
+export TYP_LIBS
+
+.PHONY: checks check-cases check-scan check-scan-case check-reset check-reset-case check-clocks check-clocks-case \
+    check-power check-power-case power-sources check-sram-inputs check-sram-inputs-case
+checks: check-scan check-reset check-clocks check-power check-sram-inputs
+check-cases: check-scan-case check-reset-case check-clocks-case check-power-case check-sram-inputs-case
+
+# Scan: the chains traced in the netlist, then a pattern shifted through all of them
+SCAN_TRACE = python3 scripts/scan_chains.py --liberty $(TYP_LIBS) --settings $(SETTINGS)
+SCAN_CASE := tests/cases/scan/open_link.toml
+SCAN_LOG := $(CHECKS)/scan/shift.log
+SCAN_COPY := $(CHECKS)/scan/open_link.v
+SCAN_CASE_LOG := $(CHECKS)/scan/open_link.log
+check-scan:
+	@mkdir -p $(CHECKS)/scan
+	$(SCAN_TRACE) --netlist $(CHECK_NETLIST) --json $(CHECKS)/scan/chains.json --plusargs $(CHECKS)/scan/chains.f
+	@$(call simulate,scan_shift_tb,$(CHECK_NETLIST) scripts/scan_shift_tb.sv,-f $(CHECKS)/scan/chains.f,$(SCAN_LOG)); \
+	    status=$$?; grep "^chain\|SCAN" $(SCAN_LOG); \
+	    grep -q "^SCAN PASS" $(SCAN_LOG) && [ $$status -eq 0 ]
+
+# Both the trace and the simulation must reject a copy of the netlist with one chain link open.
+check-scan-case:
+	@mkdir -p $(CHECKS)/scan
+	$(SCAN_TRACE) --netlist $(CHECK_NETLIST) --open-link $(SCAN_CASE) --copy $(SCAN_COPY)
+	@$(SCAN_TRACE) --netlist $(SCAN_COPY) --plusargs $(CHECKS)/scan/open_link.f \
+	    > $(CHECKS)/scan/open_link_trace.txt; status=$$?; grep "FAIL" $(CHECKS)/scan/open_link_trace.txt; \
+	    [ $$status -eq 1 ] || { echo "the chain trace did not reject $(SCAN_CASE)"; exit 1; }
+	@$(call simulate,scan_shift_tb,$(SCAN_COPY) scripts/scan_shift_tb.sv,-f $(CHECKS)/scan/open_link.f,$(SCAN_CASE_LOG)); \
+	    status=$$?; grep "wrong\|SCAN" $(SCAN_CASE_LOG) | grep -v " 0 of "; \
+	    [ $$status -ne 0 ] && grep -q "SCAN FAIL" $(SCAN_CASE_LOG) \
+	    || { echo "the shift simulation did not reject $(SCAN_CASE)"; exit 1; }
+	@echo "scan: $(SCAN_CASE) rejected by the chain trace and by the shift simulation"
+
+# Reset: the RTL from all three resets, with idle inputs; the case loses one output register's reset.
+RESET_CASE := tests/cases/reset/view_eol_reset.patch
+RESET_CASE_FILE = $(shell sed -n 's/^+++ //p' $(RESET_CASE))
+check-reset:
+	@mkdir -p $(CHECKS)/reset
+	@$(call simulate,reset_check_tb,$(RTL_FILES) scripts/reset_check_tb.sv,,$(CHECKS)/reset/reset.log); \
+	    status=$$?; sed -n '/^outputs checked/,$$p' $(CHECKS)/reset/reset.log; \
+	    grep -q "^RESET PASS" $(CHECKS)/reset/reset.log && [ $$status -eq 0 ]
+
+check-reset-case:
+	@mkdir -p $(CHECKS)/reset
+	patch -s -o - $(RESET_CASE_FILE) < $(RESET_CASE) > $(CHECKS)/reset/$(notdir $(RESET_CASE_FILE))
+	@$(call simulate,reset_check_tb,$(RTL_FILES:$(RESET_CASE_FILE)=$(CHECKS)/reset/$(notdir $(RESET_CASE_FILE))) \
+	    scripts/reset_check_tb.sv,,$(CHECKS)/reset/case.log); status=$$?; \
+	    grep "[1-9][0-9]* x or z\|RESET" $(CHECKS)/reset/case.log; \
+	    [ $$status -ne 0 ] && grep -q "RESET FAIL" $(CHECKS)/reset/case.log \
+	    || { echo "the reset check did not reject $(RESET_CASE)"; exit 1; }
+	@echo "reset: $(RESET_CASE) rejected"
+
+# Clock tree: arrivals at every sink, one layout session a corner, against 3.0 ns of insertion and 0.6 ns of
+# skew on the core clock. CLOCK_SPEF_slow, _typ and _fast, where given, name the parasitics of each corner;
+# without them a routed database is extracted with the nominal rules, and a placed one estimated.
+CLOCK_CORNERS := slow typ fast
+CLOCK_CASE := tests/cases/clock/skewed
+check-clocks: $(CLOCK_CORNERS:%=$(CHECKS)/clock/%.tsv)
+	python3 scripts/clock_skew.py --arrivals $^ --report $(CHECKS)/clock/skew.txt
+
+$(CHECKS)/clock/%.tsv: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(if $(CLOCK_SPEF_$*),test -f $(CLOCK_SPEF_$*))
+	@CORNERS=$* CLOCK_DB=$(CHECK_DB) MODE_SDC=$(FUNC_SDC) CLOCK_SPEF=$(CLOCK_SPEF_$*) \
+	    RCX_RULES=$(PLATFORM)/rcx_patterns.rules CLOCK_ARRIVALS=$@ \
+	    $(call check_layout,scripts/clock_arrivals.tcl,$(@:.tsv=.log))
+	@grep "^clock arrivals" $(@:.tsv=.log)
+
+check-clocks-case:
+	@mkdir -p $(CHECKS)/clock
+	@python3 scripts/clock_skew.py --arrivals $(CLOCK_CORNERS:%=$(CLOCK_CASE)_%.tsv) > $(CHECKS)/clock/case.txt; \
+	    status=$$?; grep "FAIL" $(CHECKS)/clock/case.txt; \
+	    [ $$status -eq 1 ] && grep -q "^FAIL slow: core_clk skew" $(CHECKS)/clock/case.txt \
+	    || { echo "the clock check did not reject $(CLOCK_CASE)"; exit 1; }
+	@echo "clock skew: $(CLOCK_CASE) rejected"
+
+# Supply grid: sign-off's drop analysis read at 1.25 times the workload's power
+IR_DIR ?= build/signoff/mvr/ir
+IR_DEF ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/mvr.toml", "rb"))["files"]["def"])')
+POWER_CASE := tests/cases/power
+POWER_GRID = python3 scripts/power_grid.py --tech-lef $(TECH_LEF) --settings $(SETTINGS)
+check-power:
+	@mkdir -p $(CHECKS)/power
+	$(POWER_GRID) --ir $(IR_DIR) --def $(IR_DEF) --macro-lef $(SRAMS:%=$(SRAM_VIEWS)/lef/%.lef) \
+	    --config signoff/mvr.toml --report $(CHECKS)/power/grid.txt
+
+check-power-case:
+	@mkdir -p $(CHECKS)/power
+	@$(POWER_GRID) --ir $(POWER_CASE) --def $(POWER_CASE)/grid.def --config $(POWER_CASE)/sources.toml \
+	    > $(CHECKS)/power/case.txt; status=$$?; grep "FAIL" $(CHECKS)/power/case.txt; \
+	    [ $$status -eq 1 ] && grep -q "^FAIL VDD drops" $(CHECKS)/power/case.txt \
+	    && grep -q "^FAIL VDD Metal5 carries" $(CHECKS)/power/case.txt \
+	    || { echo "the power grid check did not reject $(POWER_CASE)"; exit 1; }
+	@echo "power grid: $(POWER_CASE) rejected"
+
+# The [power] table of the sign-off configuration, from the tap pins of the latest DEF
+power-sources:
+	python3 scripts/power_sources.py --def $(CHECK_DB:.odb=.def) --tech-lef $(TECH_LEF)
+
+# SRAM inputs: no flip-flop in their fan-in may have a live asynchronous reset, in the synthesized and the
+# latest netlist.
+SRAM_CASE := tests/cases/sram_inputs/async_address.v
+SRAM_INPUTS = python3 scripts/sram_inputs.py --liberty $(TYP_LIBS) --resets $(RESET_PORTS)
+check-sram-inputs:
+	@mkdir -p $(CHECKS)/sram
+	$(SRAM_INPUTS) --netlist $(BUILD)/1_synth.v --json $(CHECKS)/sram/synth.json
+	$(SRAM_INPUTS) --netlist $(CHECK_NETLIST) --json $(CHECKS)/sram/latest.json
+
+check-sram-inputs-case:
+	@mkdir -p $(CHECKS)/sram
+	@python3 scripts/sram_inputs.py --liberty $(TYP_LIBS) --resets rst_n --netlist $(SRAM_CASE) \
+	    > $(CHECKS)/sram/case.txt; status=$$?; grep "FAIL" $(CHECKS)/sram/case.txt; \
+	    [ $$status -eq 1 ] && [ $$(grep -c "^FAIL" $(CHECKS)/sram/case.txt) -eq 1 ] \
+	    && grep -q '^FAIL address_reg\[3\]' $(CHECKS)/sram/case.txt \
+	    || { echo "the SRAM input check did not reject $(SRAM_CASE) as expected"; exit 1; }
+	@echo "SRAM inputs: $(SRAM_CASE) rejected"

@@ -166,8 +166,9 @@ while {[llength $loads] > $fanout} {
     set next {}
     set index 0
     foreach group [groups $loads $fanout] {
+        # The net takes a name of its own, since a netlist can't give one name to a net and a cell.
         set name "scan_en_tree_${level}_$index"
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         set inst [odb::dbInst_create $block $buffer $name]
         set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
