@@ -691,6 +691,11 @@ module mvr_tb;
   bit core_reset_event = 1'b0;
   int line_cycles_max = 0;
 
+  // power window of the workload: one whole line with every lane busy
+  localparam int PEAK_LINE = 5;
+  realtime peak_from_ns = 0.0;
+  realtime peak_to_ns = 0.0;
+
   expect_t expected [LANES][$];
   expect_t current [LANES];
   bit in_line [LANES];
@@ -834,6 +839,9 @@ module mvr_tb;
     if (line_reverse[n] != want_reverse)
       error($sformatf("lane %0d line %0d: view_reverse %0d, expected %0d", n, lane_lines[n] - 1, line_reverse[n],
                       want_reverse));
+
+    if (test_name == "workload" && lane_lines[n] - 1 == PEAK_LINE && $realtime > peak_to_ns)
+      peak_to_ns = $realtime;
 
     // line time
     if (chosen <= 1 && current[n].timed && last_ready_low < longint'(current[n].stamp)) begin
@@ -1115,6 +1123,8 @@ module mvr_tb;
         end
       end
     end
+    if (test_name == "workload" && lines_handed == PEAK_LINE + 1)
+      peak_from_ns = $realtime;
     frame_lines_sent++;
   endfunction
 
@@ -2091,6 +2101,10 @@ module mvr_tb;
     wait_drained();
     if (line_cycles_max > 0)
       $display("FIGURE line_cycles %0d", line_cycles_max);
+    if (peak_to_ns > peak_from_ns) begin
+      $display("FIGURE peak_from_ns %0d", longint'(peak_from_ns));
+      $display("FIGURE peak_to_ns %0d", longint'(peak_to_ns));
+    end
     repeat (10) @(posedge ring_clk);
     finish_run();
   end
