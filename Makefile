@@ -357,3 +357,31 @@ check-sram-inputs-case:
 	    && grep -q '^FAIL address_reg\[3\]' $(CHECKS)/sram/case.txt \
 	    || { echo "the SRAM input check did not reject $(SRAM_CASE) as expected"; exit 1; }
 	@echo "SRAM inputs: $(SRAM_CASE) rejected"
+
+# Continuous integration. Every step runs even after an earlier one failed, and the last line counts them.
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+CI_STEPS := ci-model ci-signoff ci-flow eqcheck early ci-checks
+.PHONY: ci ci-model ci-signoff ci-checks
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The model checks itself, and the committed cases are exactly what it generates.
+ci-model:
+	python3 model/mvr_model.py
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases/bench
+	@test -z "$$(git status --porcelain -- tests/cases/bench)" || { git status --short -- tests/cases/bench; exit 1; }
+
+ci-signoff:
+	signoff run signoff/mvr.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci
+
+# The project's own checks that need no routed layout, and every check's bad input
+ci-checks:
+	$(MAKE) --no-print-directory check-reset check-sram-inputs check-scan CHECK_NETLIST=$(CI_PLACED).v
+	$(MAKE) --no-print-directory check-cases CHECK_NETLIST=$(CI_PLACED).v
