@@ -211,3 +211,89 @@ view_ready        in   1
 
 The reader issues a source only in a cycle in which every enabled lane shows
 room, and counts issued sources from 0 to 959.
+
+Size and lane count
+-------------------
+
+The first synthesis at four lanes (run synth-1 in ``runs/``) gave 27,977
+cells: about 6,200 for each lane, 979 for the ring node, 935 for the line
+reader, 784 for the core control and 390 for the line writer. Three lanes gave
+22,218 cells and five about 34,400, so four lanes come nearest the planned
+31,000 and NUM_LANES stays at 4. The design has 14 macros:
+
+=========================  =====  ===============  ===========
+Macro                      Count  Size (um)        Area (mm2)
+=========================  =====  ===============  ===========
+512x32 line buffer         4      685.49 x 219.77  0.603
+256x16 table               2      419.95 x 136.97  0.115
+256x32 window              8      702.83 x 136.97  0.770
+Total                      14                      1.488
+=========================  =====  ===============  ===========
+
+Outline
+-------
+
+The outline is a 1.6:1 rectangle at 52% utilization, counted as standard
+cells and macros over the core. The floorplan script takes the synthesized
+cell area, replaces every flip-flop's area by its scan twin's, and adds 15%
+for the clock tree and timing repair. At run place-1 that gave a die of
+2,591.04 by 1,621.62 um, with a 10 um margin to the core, and a placed
+utilization of 51.2%. The outline is frozen with the RTL, from the area after
+the tree and repair.
+
+Floorplan
+^^^^^^^^^
+
+The west column is 760 um wide. It holds the foreground group in the south
+and the background group in the north, each the even line buffer, the table
+and the odd line buffer from south to north, and the ring node in the
+north-west corner. The even line buffer is mirrored so that its pins face
+north, the odd one's face south, and the table sits in the channel between
+them, 40 um from each, with its own pins facing the even one. Both line
+buffers' outputs therefore reach the table's address pins across one channel,
+which keeps the E1 path short. The line writer sits by the west pins, and the
+E2 registers along the column's east side.
+
+East of the column are NUM_LANES strips from south to north, each of the core
+height divided by NUM_LANES (about 400 um at four lanes). A strip's foreground
+and background windows sit side by side along its north side with their pins
+facing south into the lane's logic. A 40 um channel between the two window
+columns is kept free of rows for the core clock spine. Each lane's logic is
+held to its strip during the first global placement, so that a lane does not
+spread into its neighbour's strip.
+
+Pins: layer inputs and vid_clk on the west edge beside the line buffers,
+view outputs and view_ready on the east edge at the height of their lane's
+strip, the ring, scan and test pins and ring_clk on the north edge at the west
+end, and core_clk on the north edge above the window channel.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5 and the grid uses Metal5 and TopMetal1.
+TopMetal1 straps run north to south over the whole die and Metal5 straps east
+to west over the rows and across the window rows, where they meet the macros'
+Metal4 supply pins. The chip's TopMetal2 reaches the block only at five taps
+per rail, VDD at 0.70 of the die height and VSS at 0.80, at 0.1, 0.3, 0.5, 0.7
+and 0.9 of the width.
+
+The straps were sized with a resistive mesh model of both layers, fed only at
+the taps, with 115 mA per rail at 1.25 times the peak workload spread evenly
+over the die (``flow/grid.py``). The budget is 2% of 1.20 V, 24 mV, and the
+model was held to 80% of it because it leaves out the Metal1 rails and the
+uneven load.
+
+==========  ==========  ========  ============  ==============  ============
+Layer       Width (um)  Pitch     Worst         Limit, 70% of   Share
+                        (um)      current       DC limit
+==========  ==========  ========  ============  ==============  ============
+TopMetal1   8.0         59.04     1.58 mA/um    10.5 mA/um      27% of layer
+Metal5      1.2         68.04     1.15 mA/um    1.4 mA/um       3.5% of tracks
+TopVia1     8 cuts      crossing  0.34 mA/cut   0.98 mA/cut
+Tap         8 x 9.74    per tap   23.4 mA       35 mA (5 cuts)
+==========  ==========  ========  ============  ==============  ============
+
+The model gives 13.2 mV (1.10%) on VDD and 15.1 mV (1.25%) on VSS at 1.25
+times peak. Metal5 is nearest its current limit, so current density and not
+drop sets its width. These are model figures. The sign-off IR run, fed only at
+the taps, and the per-tap currents replace them once the design is routed.

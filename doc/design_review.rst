@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and
+again later on the cases in the second half of the table. Each row gives the
+failing case, its severity, the fix now in the specification or the plan, and
+the testbench run (``+test=NAME``) or flow run that covers it. Runs are listed
+in ``design.json``; flow runs are recorded under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Read address launched at E0 gave a window write at E6, and a compositor offset built for five cycles read a
+       position in the cycle it was written (d = 127).
+     - serious
+     - Edges are capture edges. Line buffers capture at E0 and the window at E5.
+     - ``directed`` (d = +127 and -127), and the lane and reader assertions on the five-cycle spacing
+   * - R2
+     - Positions written outside the displayed range were never read, so their valid bits stayed set and showed a
+       stale object on the next line.
+     - serious
+     - The warp drops every write outside sigma to 959 + sigma.
+     - ``directed`` (the case and its mirror over two lines), and the lane assertion that both maps are empty after every line
+   * - R3
+     - Filling a hole from the pixel before smeared the near object, and waiting for the far side broke the line
+       time.
+     - serious
+     - Look-ahead through the valid maps, far pixel read through the idle background port. Superseded by S1.
+     - ``directed`` (the step, a hole wider than the look-ahead, the start-of-line hole)
+   * - R4
+     - A ring read of a table word cannot return within one ring cycle.
+     - serious
+     - Table words are write-only. A read passes with acknowledge clear.
+     - ``ring`` (table reads during a line and between frames)
+   * - R5
+     - A pass could start while a lane was still sending the previous line, overwriting unread window slots.
+     - serious
+     - A pass starts only when every enabled lane is done. A lane's clock gate stays open until its queue is empty.
+     - ``backpressure`` (view_ready low across the next hand-off, a lane disabled by commit while stalled)
+   * - R6
+     - A core reset lost acknowledged table writes, and a video reset let the writer overwrite a running pass.
+     - serious
+     - Table queue in the ring domain, retired on the core's acknowledge. Video's copy of "buffer in use" leaves
+       reset set.
+     - ``core_reset``, ``video_reset``, ``ring_reset``
+   * - R7
+     - A table load or a group of setting writes could straddle a frame start.
+     - serious
+     - Commit bit and a committed copy. Tables and settings change only while no frame is open.
+     - ``frames`` (table reload and setting change across frame boundaries)
+   * - R8
+     - A shift of -128 costs one more cycle than counted.
+     - minor
+     - The shift is now limited to +/-64 (S1), and the line time counts 64.
+     - ``workload`` (shifts -128 and +127 written, line_cycles figure)
+   * - R9
+     - Line-buffer clock-to-output of 6.6 ns leaves little for color crossing the column.
+     - minor
+     - Color is registered beside the line buffers at E1.
+     - Placed timing of the E1 and E2 paths (runs/)
+   * - R10
+     - Five lanes did not fit the floorplan.
+     - minor
+     - Strip height is the core height divided by NUM_LANES.
+     - First synthesis cell count (runs/)
+   * - R11
+     - VSS taps at the x of the VDD taps landed on VDD straps.
+     - minor
+     - Each VSS tap sits on the VSS strap next to its VDD tap.
+     - Grid and IR runs fed at the taps (runs/)
+   * - R12
+     - The line order was invisible at the ports.
+     - minor
+     - view_reverse per lane, constant over a frame.
+     - Every run checks view_reverse
+   * - R13
+     - The interleaver's acceptance rate was not stated.
+     - minor
+     - The interface specification states the view_ready allowance per line.
+     - ``backpressure`` (at the stated allowance and beyond it)
+   * - R14
+     - Depth code 0 as the empty pixel dropped every far-plane pixel.
+     - minor
+     - Empty flag in bit 15 of the table word.
+     - ``directed`` (code 0 as a far plane, another code empty)
+   * - R15
+     - Q1.7 cannot hold +1.0, and the rounding of negative products was unstated.
+     - minor
+     - Range -1 to 127/128, rounding half away from zero on the magnitude.
+     - ``directed`` (mirrored offsets), and the model self-check
+   * - R16
+     - A background pixel nearer than the foreground pixel at the same place is hidden.
+     - minor
+     - None. The requirements fix foreground over background, and the specification states the input contract.
+     - Stated in the interface specification, Layer input
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Forward lane, shift +64, no background at the left. With a 16-position look-ahead outputs 0 to 47 took the
+       border color instead of the nearest background pixel, and a hole between background pixels took the farther
+       surface, not the nearest pixel.
+     - serious
+     - Fill by distance with a 64-position look-ahead, the pixel before on a tie. The shift is limited to +/-64,
+       which keeps the line time at 1,221 cycles plus latency.
+     - ``directed`` (the shift +64 case and the case with background at 100 and 110)
+   * - S2
+     - A core reset, or a write after a commit, put uncommitted lane settings into use.
+     - serious
+     - Committed copy in the ring domain. The core loads only from it, in a four-phase handshake during which a
+       commit is refused.
+     - ``core_reset`` (set B written, not committed, core reset), ``frames`` (write after commit)
+   * - S3
+     - After a video reset in mid-frame the frame never closed, so the table queue never drained.
+     - serious
+     - The video domain reports "video idle", and the core closes the frame. FRAME_LINES also closes each frame.
+     - ``video_reset`` (video reset after some lines, then a table load with the stream stopped)
+   * - S4
+     - An asynchronous core reset during a table write could move the address before the write enable fell.
+     - serious
+     - Registers that drive SRAM pins take the synchronized reset synchronously.
+     - ``core_reset`` (core resets during a table load, every word checked), and the SRAM input register check on the netlist
+   * - S5
+     - layer_sof in the first cycle after a video reset was taken as an overrun and showed an unwritten line.
+     - serious
+     - The writer takes nothing for four cycles after the release, and a frame starting then is skipped whole.
+     - ``video_reset`` (layer_sof in the first video cycle after the reset)
