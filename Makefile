@@ -385,3 +385,17 @@ ci-signoff:
 ci-checks:
 	$(MAKE) --no-print-directory check-reset check-sram-inputs check-scan CHECK_NETLIST=$(CI_PLACED).v
 	$(MAKE) --no-print-directory check-cases CHECK_NETLIST=$(CI_PLACED).v
+
+# Sign-off: every stage to the GDS, the whole sign-off run, then the own checks on its parasitics and drop
+# output. Both parts run, and the target fails if either does.
+SIGNOFF_OUT := build/signoff/mvr
+SIGNOFF_SPEF = CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+    CLOCK_SPEF_typ=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+    CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run signoff/mvr.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks check-cases CHECK_DB=$(FINAL).odb CHECK_NETLIST=$(FINAL).v \
+	    IR_DIR=$(SIGNOFF_OUT)/ir $(SIGNOFF_SPEF) || status=1; \
+	exit $$status

@@ -168,8 +168,8 @@ stored, and the stored line is rendered again in its place (an overrun).
 The horizontal blanking, from the cycle after layer_eol to the first pixel of
 the next line, must be at least 650 video cycles with view_ready held high.
 Each cycle in which a lane holds view_ready low can lengthen the pass by one
-core cycle, so the blanking in core cycles less 1,000 is the total time that
-view_ready may be low during one line without an overrun. At the 960x540
+core cycle, so the blanking in core cycles less 1,000 is the number of cycles
+in one line in which view_ready may be low, on any lane, without an overrun. At the 960x540
 timing (2,200 video cycles a line, 1,240 of them blanking, which is 1,920 core
 cycles) that is 920 core cycles a line.
 
@@ -190,13 +190,19 @@ negative sends x = 0 first and holds view_reverse low. view_reverse and the
 lane's settings change only between frames, when no line is in flight.
 
 A pixel is transferred in every core_clk cycle with both view_valid and
-view_ready high. While view_valid is high and view_ready low, view_data,
-view_sof and view_eol hold. view_sof is high on the first pixel of the first
+view_ready high. While view_valid is high and view_ready low, view_valid,
+view_data, view_sof and view_eol hold. While view_valid is low, view_data,
+view_sof and view_eol are don't-care. view_sof is high on the first pixel of the first
 line of a frame, and view_eol on the last pixel of every line. A disabled lane
 keeps view_valid low. With view_ready held high every lane delivers one pixel
 a cycle once its line has started, and delivers the whole line within 1,250
 core cycles of the layer_eol that ends the input line (see the plan for the
-budget).
+budget). The one exception is a first line of a frame whose hand-off meets a
+table write in flight, which starts a few cycles later.
+
+A repeated line keeps the flags of the line it stands for. A skipped first
+line of a frame therefore still opens the frame, and its repeat carries
+view_sof.
 
 Rendering
 ---------
@@ -266,8 +272,9 @@ The block answers to addresses whose bits [15:10] equal those of the
 parameter RING_BASE (16'h0400 by default), so it serves 1,024 words. Every
 beat that enters at a rising edge leaves at the next one, in order and with
 ring_out_valid equal to ring_in_valid. A beat to another block passes
-unchanged. A beat to this block is served and leaves with acknowledge set,
-and a read leaves with the register's value in its data field. A beat that the
+unchanged. A beat to this block is served and leaves with acknowledge set. A
+read leaves with the register's value in its data field, and a write with its
+data unchanged. A beat that the
 block cannot serve leaves with acknowledge clear and has no effect: a write
 to a read-only or unused address, a table write while the table queue is
 full, a commit while the core is loading settings, and any read of a table
@@ -312,7 +319,8 @@ Offsets are from RING_BASE. Lane registers repeat every four words for lanes
      - COMMIT
      - RW
      - 0
-     - Write with [0] = 1 to commit. Read: [0] commit pending, [1] a commit has been made since the ring reset
+     - Write with [0] = 1 to commit. A write with [0] = 0 is acknowledged and does nothing. Read: [0] commit
+       pending, [1] a commit has been made since the ring reset
    * - 0x202
      - BORDER_GB
      - RW
@@ -366,6 +374,10 @@ Offsets are from RING_BASE. Lane registers repeat every four words for lanes
 
 Reads of the RW registers return what the host wrote, which is not
 necessarily what the core uses. Unused bits read as 0.
+
+With the global enable at 0 the core renders nothing. Every line is handed
+over and ignored, and no frame opens, so settings loads and table writes are
+applied at once.
 
 Settings and commit
 ^^^^^^^^^^^^^^^^^^^
