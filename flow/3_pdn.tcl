@@ -52,6 +52,7 @@ pdngen
 # Taps: TopMetal1 pins where the chip's TopMetal2 reaches the block, each on the strap of its rail nearest the
 # planned place
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set die [$block getDieArea]
 foreach rail {VDD VSS} {
     set net [$block findNet $rail]
@@ -83,8 +84,9 @@ foreach rail {VDD VSS} {
             list [expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2.0 - $want)}] {*}$strap
         }]] 0]
         lassign $best distance x1 x2
-        set y [expr {round($fraction_y * [$die dy])}]
-        set half [expr {round($tap_height * $units / 2)}]
+        # Pin edges keep to the manufacturing grid, or the kit's off-grid rule fails on TopMetal1.
+        set y [expr {round($fraction_y * [$die dy] / $grid) * $grid}]
+        set half [expr {round($tap_height * $units / 2 / $grid) * $grid}]
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $top_metal1 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]
         $pin setPlacementStatus FIRM
