@@ -238,8 +238,16 @@ cells and macros over the core. The floorplan script takes the synthesized
 cell area, replaces every flip-flop's area by its scan twin's, and adds 15%
 for the clock tree and timing repair. At run place-1 that gave a die of
 2,591.04 by 1,621.62 um, with a 10 um margin to the core, and a placed
-utilization of 51.2%. The outline is frozen with the RTL, from the area after
-the tree and repair.
+utilization of 51.2%.
+
+The outline is frozen with the RTL, from the area after the tree and repair.
+At run route-1 the standard cells took 660,624 um2 and the macros 1,487,766
+um2, 2,148,390 um2 in all. At 52% that needs a core of 4,131,519 um2, and with
+the 10 um margins a 1.6:1 die of 2,599.3 by 1,624.6 um (4,222,766 um2). The
+die that the flow built from the synthesized area, 2,591.04 by 1,621.62 um
+(4,201,682 um2, aspect 1.598), is 0.5% smaller and gives 52.3%, within the
+floorplan check's tolerance, so it is kept as the frozen outline. Its area is
+the figure die_area_um2 that the specification's goal will bound.
 
 Floorplan
 ^^^^^^^^^
@@ -266,6 +274,29 @@ Pins: layer inputs and vid_clk on the west edge beside the line buffers,
 view outputs and view_ready on the east edge at the height of their lane's
 strip, the ring, scan and test pins and ring_clk on the north edge at the west
 end, and core_clk on the north edge above the window channel.
+
+Clock tree
+----------
+
+The core clock enters on the north edge above the channel between the two
+window columns. A buffer at the pin drives a spine down that channel, with a
+buffer at the middle of the core. Each lane's clock gate sits on the spine
+and feeds a west and an east branch into its strip, and one branch runs west
+into the column. These trunk cells are placed by ``flow/clock_trunk.tcl`` and
+kept as built, and the tree builder then balances the leaves below them from
+the clock root. Leaves take seven registers each, one fewer than the kit's
+fanout limit of eight, which leaves room for an SRAM clock pin on every leaf.
+The 24 SRAM clock pins on the core clock are taken off before the tree is
+built and hung on the nearest leaf afterwards, because the builder does not
+balance macro pins against registers. An SRAM pin more than 100 um from any
+leaf gets its own buffer beside the nearest one. vid_clk serves only the
+column and ring_clk only the ring node, each with a tree of its own.
+
+With the sign-off parasitics of run signoff-1 the core clock reaches its
+sinks, SRAM clock pins included, between 1.47 and 1.74 ns at the slow corner
+and between 0.62 and 0.74 ns at the fast corner, against the limits of 3.0 ns
+of insertion and 0.6 ns of skew. Runs cts-1 and route-1 in ``runs/`` record
+how the tree came to this form.
 
 Power grid
 ----------
