@@ -145,8 +145,19 @@ def analyse(rail, folder, supplies, sources, scale, volts):
                 continue
             along_x = first[1][1] == second[1][1]
             if not along_x and first[1][0] != second[1][0]:
-                # A slanted segment links a cell's supply pin to its rail, inside the cell, where the DEF holds no
-                # shape. It is judged at the narrowest width of its layer in the rail, which errs on the high side.
+                # A slanted segment inside one wire is judged along its longer side, at that wire's width.
+                holders = shapes.holding(first[0], first[1], second[1])
+                if holders:
+                    along_x = abs(second[1][0] - first[1][0]) >= abs(second[1][1] - first[1][1])
+                    width = max((box[3] - box[1]) if along_x else (box[2] - box[0]) for box, _ in holders) / 1000
+                    density = amperes * 1000 * scale / width
+                    if first[0] not in densest or density > densest[first[0]][0]:
+                        densest[first[0]] = (density, f"{row[1]},{row[2]} to {row[4]},{row[5]}, slanted, "
+                                                      f"{width:g} um wide")
+                    continue
+                # One outside any wire links a cell's supply pin to its rail, inside the cell, where the DEF holds
+                # no shape. It is judged at the narrowest width of its layer in the rail, which errs on the high
+                # side.
                 if first[0] not in narrowest:
                     raise ReadError(f"{current_path}:{number}: a slanted segment on {first[0]}, which has no wire")
                 links += 1
