@@ -2,13 +2,13 @@ Integration notes
 =================
 
 These notes are for the team that places nemesia-mvr in the chip. The figures
-come from run route-1 (``runs/route-1.rst``) unless a line says otherwise, and
-will move a little until the RTL and the outline are frozen.
+come from the layout of run signoff-2 (``runs/signoff-2.rst``), with the RTL
+frozen and the outline proposed for freezing.
 
 Outline and pins
 ----------------
 
-The die is 2,591.04 by 1,621.62 um with the origin at its south-west corner.
+The die is 2,590.56 by 1,621.62 um with the origin at its south-west corner.
 Signal pins sit on the die edge, on Metal3 on the east and west edges and on
 Metal2 on the north edge. The south edge has no pin.
 
@@ -46,13 +46,14 @@ TopMetal2 there and nowhere else on the block.
 ====  ===========================================================  ===========
 Rail  Tap centres, x (um)                                          y (um)
 ====  ===========================================================  ===========
-VDD   231.48, 762.84, 1,294.20, 1,825.56, 2,356.92                 1,135.134
-VSS   261.00, 792.36, 1,323.72, 1,796.04, 2,327.40                 1,297.296
+VDD   231.48, 762.84, 1,294.20, 1,825.56, 2,356.92                 1,135.135
+VSS   261.00, 792.36, 1,323.72, 1,796.04, 2,327.40                 1,297.295
 ====  ===========================================================  ===========
 
-At 1.25 times the peak workload the block draws about 20.5 mA a rail in all,
-and no tap carries more than 5.7 mA (check-power on run signoff-1). The
-block's own static drop is 0.15% of 1.20 V on either rail. The chip's grid
+At 1.25 times the peak workload the block draws 82.1 mA a rail in all, and
+no tap carries more than 21.6 mA (check-power on run signoff-2). The block's
+own static drop is then 0.57% of 1.20 V at worst. The Metal1 cell rails near
+the taps carry more than 70% of their DC limit at that load, which is open. The chip's grid
 adds its own drop to this, so the two must share the 2% budget.
 
 Clocks
@@ -61,14 +62,14 @@ Clocks
 ============  =========  =====================  =====================  =====================
 Clock         Frequency  Slow                   Typical                Fast
 ============  =========  =====================  =====================  =====================
-core_clk      115 MHz    1.471 to 1.742 ns      0.935 to 1.098 ns      0.623 to 0.737 ns
-vid_clk       74.25 MHz  0.494 to 0.540 ns      0.313 to 0.342 ns      0.213 to 0.233 ns
-ring_clk      25 MHz     1.254 to 1.341 ns      0.820 to 0.851 ns      0.560 to 0.592 ns
+core_clk      115 MHz    1.484 to 1.802 ns      0.944 to 1.141 ns      0.630 to 0.770 ns
+vid_clk       74.25 MHz  0.500 to 0.653 ns      0.316 to 0.411 ns      0.215 to 0.278 ns
+ring_clk      25 MHz     1.259 to 1.354 ns      0.819 to 0.859 ns      0.558 to 0.595 ns
 ============  =========  =====================  =====================  =====================
 
 The table gives the insertion delay from the clock pin to the block's sinks,
 registers and SRAM clock pins included, as ``make check-clocks`` reports it
-with the parasitics of run signoff-1. The interleaver's
+with the parasitics of run signoff-2. The interleaver's
 tree should be balanced to the core clock's mean insertion at the slow corner.
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself.

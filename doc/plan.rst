@@ -237,17 +237,18 @@ The outline is a 1.6:1 rectangle at 52% utilization, counted as standard
 cells and macros over the core. The floorplan script takes the synthesized
 cell area, replaces every flip-flop's area by its scan twin's, and adds 15%
 for the clock tree and timing repair. At run place-1 that gave a die of
-2,591.04 by 1,621.62 um, with a 10 um margin to the core, and a placed
+2,590.56 by 1,621.62 um, with a 10 um margin to the core, and a placed
 utilization of 51.2%.
 
 The outline is frozen with the RTL, from the area after the tree and repair.
-At run route-1 the standard cells took 660,624 um2 and the macros 1,487,766
-um2, 2,148,390 um2 in all. At 52% that needs a core of 4,131,519 um2, and with
-the 10 um margins a 1.6:1 die of 2,599.3 by 1,624.6 um (4,222,766 um2). The
-die that the flow built from the synthesized area, 2,591.04 by 1,621.62 um
-(4,201,682 um2, aspect 1.598), is 0.5% smaller and gives 52.3%, within the
-floorplan check's tolerance, so it is kept as the frozen outline. Its area is
-the figure die_area_um2 that the specification's goal will bound.
+At run signoff-2 the standard cells took 660,616 um2 and the macros
+1,487,775 um2, 2,148,391 um2 in all. At 52% that needs a core of 4,131,521
+um2, and with the 10 um margins a 1.6:1 die of 2,599.3 by 1,624.6 um
+(4,222,770 um2). The die that the flow built from the synthesized area,
+2,590.56 by 1,621.62 um (4,200,904 um2, aspect 1.598), is 0.5% smaller and
+gives 52.3%, within the floorplan check's tolerance, so it is proposed as the
+frozen outline. Its area is the figure die_area_um2 that the specification's
+goal will bound.
 
 Floorplan
 ^^^^^^^^^
@@ -292,9 +293,9 @@ balance macro pins against registers. An SRAM pin more than 100 um from any
 leaf gets its own buffer beside the nearest one. vid_clk serves only the
 column and ring_clk only the ring node, each with a tree of its own.
 
-With the sign-off parasitics of run signoff-1 the core clock reaches its
-sinks, SRAM clock pins included, between 1.47 and 1.74 ns at the slow corner
-and between 0.62 and 0.74 ns at the fast corner, against the limits of 3.0 ns
+With the sign-off parasitics of run signoff-2 the core clock reaches its
+sinks, SRAM clock pins included, between 1.48 and 1.80 ns at the slow corner
+and between 0.63 and 0.77 ns at the fast corner, against the limits of 3.0 ns
 of insertion and 0.6 ns of skew. Runs cts-1 and route-1 in ``runs/`` record
 how the tree came to this form.
 
@@ -326,5 +327,15 @@ Tap         8 x 9.74    per tap   23.4 mA       35 mA (5 cuts)
 
 The model gives 13.2 mV (1.10%) on VDD and 15.1 mV (1.25%) on VSS at 1.25
 times peak. Metal5 is nearest its current limit, so current density and not
-drop sets its width. These are model figures. The sign-off IR run, fed only at
-the taps, and the per-tap currents replace them once the design is routed.
+drop sets its width.
+
+The routed design draws less than the model assumed, 82.1 mA a rail at 1.25
+times the peak workload (78.8 mW at 1.0, run signoff-2), and the sign-off drop
+analysis fed only at the taps reads 0.46% at 1.0 and 0.57% at 1.25 times. The
+straps and vias stay below 70% of their limits, but the Metal1 cell rails do
+not everywhere. A rail reaches the grid only where a TopMetal1 strap of its
+net crosses it, and near a tap the current of the neighbouring straps comes
+in sideways, along the Metal5 straps and the rails. The worst rail carries
+0.884 mA/um against 0.700. Denser TopMetal1 straps did not help and wider
+Metal5 straps did (run grid-1), so the next grid widens Metal5 and adds a
+strap beside the E2 row, whose stream-bus drivers load their rails most.

@@ -4,7 +4,8 @@ Runs
 Every run of the flow that decided something, newest last. Timing is setup
 WNS and TNS at the slow corner and hold WNS at the fast corner, in the
 functional mode, in ns. Before the clock tree the clocks are ideal. Area is
-the placed standard-cell area without fill. Records of the runs are in this
+the placed standard-cell area without fill. DRC is the router's count, or
+the kit deck's markers for a sign-off run. Records of the runs are in this
 folder, one file each.
 
 .. list-table::
@@ -38,3 +39,66 @@ folder, one file each.
      - n/a
      - n/a
      - 616,798
+   * - cts-1
+     - 7d82882
+     - clock tree
+     - 0.510
+     - 0
+     - 0.100
+     - n/a
+     - n/a
+     - "650,195"
+   * - route-1
+     - 7d82882
+     - GDS
+     - 0.799
+     - 0
+     - 0.069
+     - 0
+     - 0
+     - "660,624"
+   * - signoff-1
+     - 3435636
+     - sign-off
+     - 0.776
+     - 0
+     - 0.047
+     - 0
+     - 40
+     - "660,624"
+   * - signoff-2
+     - 7d82882
+     - sign-off
+     - 0.776
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - "660,616"
+   * - grid-2
+     - scratch
+     - power and drop
+     - 0.785
+     - 0
+     - 0.121
+     - 0
+     - n/a
+     - n/a
+   * - grid-3
+     - scratch
+     - power and drop
+     - 0.753
+     - 0
+     - 0.091
+     - 0
+     - n/a
+     - n/a
+   * - grid-4
+     - scratch
+     - power and drop
+     - 0.803
+     - 0
+     - 0.043
+     - 0
+     - n/a
+     - n/a

@@ -12,42 +12,53 @@ SG13G2, with 14 SRAM macros and about 37,000 cells after layout.
 
 ![Routed layout](runs/route-1.png)
 
-*Routed layout (run route-1): line buffers and tables in the west column, each
-lane's two windows along the north side of its strip.*
+*Routed layout (run route-1, the layout of signoff-2): line buffers and tables
+in the west column, each lane's two windows along the north side of its strip.*
 
 ## Targets and results
 
-The design is **not signed off yet**: the first whole sign-off run (signoff-1)
-left open the items in `signoff/pending`. Timing is with extracted parasitics,
-5% OCV and the specification's uncertainty.
+Sign-off run signoff-2 gave **SIGNOFF PASS** (29 checks passed, both modes at
+the slow, typical and fast corners with extracted parasitics and 5% OCV), on
+the layout that a clean checkout of commit 7d82882 rebuilds. The design is
+**not signed off** yet, because the project's own grid check fails: at 1.25
+times the peak workload the Metal1 cell rails near the taps and beside the E2
+row carry more than 70% of their DC limit (`signoff/pending`, run grid-1).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | setup +0.82 ns at slow, func | route-1, 3435636 |
-| Hold, fast corner | >= 0 | +0.061 ns | route-1, 3435636 |
-| Shift mode, 25 MHz | met | setup +13.4 ns, hold +0.061 ns | route-1, 3435636 |
-| Line time, 960 pixels | <= 1,250 core cycles | 1,234 | bench workload, 68a4c2c |
-| Core-clock insertion | <= 3.0 ns | 1.74 ns slow, 0.74 ns fast | check-clocks on signoff-1 parasitics |
-| Core-clock skew | <= 0.6 ns | 0.27 ns slow, 0.11 ns fast | check-clocks on signoff-1 parasitics |
-| Static IR drop at 1.25 x peak | <= 2% per rail | 0.15% VDD, 0.15% VSS | check-power on signoff-1 |
-| Current density | < 70% of DC limit | Metal5 0.49 of 1.40 mA/um (cell link, conservative) | check-power on signoff-1 |
-| Tap current at 1.25 x peak | 35 mA per tap (5 cuts) | 5.7 mA worst | check-power on signoff-1 |
-| Outline | 1.6:1 at 52% | 2,591.04 x 1,621.62 um, 51.8% | route-1 |
-| Size | about 31,000 cells | 27,977 synthesized, NUM_LANES = 4 | synth-1, 854e77d |
-| Routing | Metal1 to Metal5, clean | 0 router violations, 0 antenna | route-1 |
+| Core clock, setup at slow corner | 8.695 ns | +0.776 ns func, +13.61 ns shift | signoff-2 |
+| Hold at fast corner | >= 0 | +0.047 ns, both modes | signoff-2 |
+| Line time, 960 pixels | <= 1,250 core cycles | 1,234 | signoff-2 bench, workload |
+| Core-clock insertion | <= 3.0 ns | 1.80 ns slow, 0.77 ns fast | check-clocks on signoff-2 |
+| Core-clock skew | <= 0.6 ns | 0.32 ns slow, 0.14 ns fast | check-clocks on signoff-2 |
+| Static IR drop at 1.25 x peak | <= 2% per rail | 0.56% VDD, 0.57% VSS | check-power on signoff-2 |
+| Current density at 1.25 x peak | < 70% of DC limit | **Metal1 0.884 mA/um against 0.700**; Metal5 1.01 of 1.40 | check-power on signoff-2 |
+| Tap current at 1.25 x peak | 35 mA (5 TopVia2 cuts) | 21.6 mA worst, 82.1 mA a rail | check-power on signoff-2 |
+| Outline | 1.6:1 at 52% | 2,590.56 x 1,621.62 um, 52.3% | signoff-2 |
+| Size | about 31,000 cells | 27,977 synthesized, NUM_LANES = 4 | synth-1 |
+| DRC, LVS, antennas, routing | clean | 0, 0, 0, 0 | signoff-2 |
+| Power on the busiest line | | 78.8 mW | signoff-2 |
 
-Figures in `runs/` name the run that made each one. The first synthesis and
-placement records are `runs/synth-1.rst` and `runs/place-1.rst`, and the table
-of runs is `runs/index.rst`.
+Coverage is 100% of lines and 99.6% of branches, and 27 of 30 mutants and 18
+of 20 in control logic are caught (signoff-2). `runs/index.rst` lists every
+run with its commit, and `runs/signoff.csv` holds the recorded figures.
 
 ## Status
 
-Closed: the specification and its review table, the reference model, the RTL,
-the testbench (eight runs, coverage and mutants pass), synthesis, the flow to
-a routed GDS, the crossings list, and the own checks.
+The RTL is frozen at commit b56f4ad, the last change to `rtl/`. A later RTL
+change needs a reason from a report, a review or a failing test. The outline
+proposed for freezing is the present die, 2,590.56 by 1,621.62 um
+(4,200,904 um2), derived in `doc/plan.rst`.
 
-Open: every row of `signoff/pending`, and the surviving mutants listed in
-`doc/verification.rst`. The RTL is not frozen yet.
+Closed: the specification and its review table, the reference model, the RTL,
+the testbench, synthesis, the flow to a routed GDS with a clean whole
+sign-off run, the crossings list, scan, the clock tree, and the own checks
+other than the grid's current density.
+
+Open: the Metal1 current density at 1.25 times peak (`signoff/pending`), five
+surviving mutants that no run catches yet (`doc/verification.rst`), the LEF
+abstract and Liberty views for hand-off, and the ring clock's registers, which
+spread along the north edge instead of staying in the north-west corner.
 
 ## Using it
 
