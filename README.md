@@ -24,20 +24,20 @@ the layout that a clean checkout of commit 7d82882 rebuilds. The design is
 times the peak workload the Metal1 cell rails near the taps and beside the E2
 row carry more than 70% of their DC limit (`signoff/pending`, run grid-1).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns | +0.776 ns func, +13.61 ns shift | signoff-2 |
-| Hold at fast corner | >= 0 | +0.047 ns, both modes | signoff-2 |
-| Line time, 960 pixels | <= 1,250 core cycles | 1,234 | signoff-2 bench, workload |
-| Core-clock insertion | <= 3.0 ns | 1.80 ns slow, 0.77 ns fast | check-clocks on signoff-2 |
-| Core-clock skew | <= 0.6 ns | 0.32 ns slow, 0.14 ns fast | check-clocks on signoff-2 |
-| Static IR drop at 1.25 x peak | <= 2% per rail | 0.56% VDD, 0.57% VSS | check-power on signoff-2 |
-| Current density at 1.25 x peak | < 70% of DC limit | **Metal1 0.884 mA/um against 0.700**; Metal5 1.01 of 1.40 | check-power on signoff-2 |
-| Tap current at 1.25 x peak | 35 mA (5 TopVia2 cuts) | 21.6 mA worst, 82.1 mA a rail | check-power on signoff-2 |
-| Outline | 1.6:1 at 52% | 2,590.56 x 1,621.62 um, 52.3% | signoff-2 |
-| Size | about 31,000 cells | 27,977 synthesized, NUM_LANES = 4 | synth-1 |
-| DRC, LVS, antennas, routing | clean | 0, 0, 0, 0 | signoff-2 |
-| Power on the busiest line | | 78.8 mW | signoff-2 |
+| Core clock, setup at slow corner | 8.695 ns | +0.776 ns func, +13.61 ns shift | signoff-2, 7d82882 |
+| Hold at fast corner | >= 0 | +0.047 ns, both modes | signoff-2, 7d82882 |
+| Line time, 960 pixels | <= 1,250 core cycles | 1,234 | signoff-2 bench, workload, 7d82882 |
+| Core-clock insertion | <= 3.0 ns | 1.80 ns slow, 0.77 ns fast | check-clocks on signoff-2, 7d82882 |
+| Core-clock skew | <= 0.6 ns | 0.32 ns slow, 0.14 ns fast | check-clocks on signoff-2, 7d82882 |
+| Static IR drop at 1.25 x peak | <= 2% per rail | 0.56% VDD, 0.57% VSS | check-power on signoff-2, 7d82882 |
+| Current density at 1.25 x peak | < 70% of DC limit | **Metal1 0.884 mA/um against 0.700**; Metal5 1.01 of 1.40 | check-power on signoff-2, 7d82882 |
+| Tap current at 1.25 x peak | 35 mA (5 TopVia2 cuts) | 21.6 mA worst, 82.1 mA a rail | check-power on signoff-2, 7d82882 |
+| Outline | 1.6:1 at 52% | 2,590.56 x 1,621.62 um, 52.3% | signoff-2, 7d82882 |
+| Size | about 31,000 cells | 27,977 synthesized, NUM_LANES = 4 | synth-1, 854e77d |
+| DRC, LVS, antennas, routing | clean | 0, 0, 0, 0 | signoff-2, 7d82882 |
+| Power on the busiest line | | 78.8 mW | signoff-2, 7d82882 |
 
 Coverage is 100% of lines and 99.6% of branches, and 27 of 30 mutants and 18
 of 20 in control logic are caught (signoff-2). `runs/index.rst` lists every
@@ -70,8 +70,8 @@ stream the GDS.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: what continuous integration runs (`.ci/run` calls it) |
-| `make` | Synthesis through detailed placement, timing reports and the placed picture |
-| `make gds` | Clock tree, routing, fill and the merged GDS |
+| `make` | Synthesis through the routed GDS, with timing reports and pictures of each stage |
+| `make place`, `make gds` | Stop after detailed placement, or after the merged GDS |
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off run and the own checks |
 | `make checks` | The own checks on the latest layout |
 
