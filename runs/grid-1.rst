@@ -48,7 +48,11 @@ current more room. It confirmed the reading: the worst VSS rail fell from
 0.747 to 0.633 mA/um and Metal5 to 0.769 mA/um, and the drop to 0.51%. The VDD
 rail beside the E2 row still read 0.707 mA/um, 1% over, so that spot needs
 relief of its own, and the check also left five VSS via segments unmatched on
-that geometry. Grid-4 was not routed through sign-off.
+that geometry. Grid-4 was not routed through sign-off. A fifth try with
+3.0 um Metal5 straps stopped in the grid stage, where the generator could not
+repair the channels between the straps and the rows' rails at the north-east
+corner (PDN-0179), so 2.5 um is the widest strap that the present row
+arrangement takes.
 
 The grid of signoff-2 stays in the flow, and the miss stands in
 ``signoff/pending``. The next grid takes wider Metal5 straps and a closer
