@@ -51,7 +51,7 @@ relief of its own, and the check also left five VSS via segments unmatched on
 that geometry. Grid-4 was not routed through sign-off. A fifth try with
 3.0 um Metal5 straps stopped in the grid stage, where the generator could not
 repair the channels between the straps and the rows' rails at the north-east
-corner (PDN-0179), so 2.5 um is the widest strap that the present row
+corner, so 2.5 um is the widest strap that the present row
 arrangement takes.
 
 The grid of signoff-2 stays in the flow, and the miss stands in
