@@ -47,8 +47,8 @@ endef
 # own folder, so it runs in the real build folder with its inputs one folder below.
 EQ_STAGE ?= $(CI_PLACED)
 EQ_DIR = $(shell readlink -f $(BUILD))/eqcheck
-.PHONY: eqcheck
-eqcheck: $(EQ_STAGE).odb
+.PHONY: equivalence
+equivalence: $(EQ_STAGE).odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in $(LOGS)
 	$(call TIMED,eqcheck_ref) gatesyn ref --top $(TOP) $(PARAMETERS:%=-G %) $(SLOW_LIBS:%=--lib %) --remove-port scan_out \
 	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(LOGS)/eqcheck_ref.log 2>&1 \
