@@ -360,7 +360,7 @@ check-sram-inputs-case:
 
 # Continuous integration. Every step runs even after an earlier one failed, and the last line counts them.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-model ci-signoff ci-flow eqcheck early ci-checks
+CI_STEPS := ci-model ci-signoff ci-flow equivalence early ci-checks
 .PHONY: ci ci-model ci-signoff ci-checks
 ci:
 	@passed=0; failed=0; \
