@@ -2022,82 +2022,24 @@ module mvr_tb;
     finish_run();
   end
 
-  // Each run has its own process, which keeps the compiled bench small. A process here starts on a clock edge,
-  // because one that starts with a delay and later writes an array fails to build with tracing on.
-  bit run_done = 1'b0;
-
+  // The run starts on a clock edge, because a process that starts with a delay and later writes an array fails
+  // to build with tracing on.
   initial begin
     @(posedge ring_clk);
-    if (test_name == "workload") begin
-      run_workload();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(posedge ring_clk);
-    if (test_name == "directed") begin
-      run_directed();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(posedge ring_clk);
-    if (test_name == "backpressure") begin
-      run_backpressure();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(posedge ring_clk);
-    if (test_name == "ring") begin
-      run_ring();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(posedge ring_clk);
-    if (test_name == "frames") begin
-      run_frames();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(posedge ring_clk);
-    if (test_name == "core_reset") begin
-      run_core_reset();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(posedge ring_clk);
-    if (test_name == "video_reset") begin
-      run_video_reset();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(posedge ring_clk);
-    if (test_name == "ring_reset") begin
-      run_ring_reset();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    @(posedge ring_clk);
-    if (!(test_name inside {"workload", "directed", "backpressure", "ring", "frames", "core_reset", "video_reset",
-                            "ring_reset"})) begin
-      error({"unknown test ", test_name});
-      finish_run();
-    end
-    wait (run_done);
+    case (test_name)
+      "workload": run_workload();
+      "directed": run_directed();
+      "backpressure": run_backpressure();
+      "ring": run_ring();
+      "frames": run_frames();
+      "core_reset": run_core_reset();
+      "video_reset": run_video_reset();
+      "ring_reset": run_ring_reset();
+      default: begin
+        error({"unknown test ", test_name});
+        finish_run();
+      end
+    endcase
     wait_drained();
     if (line_cycles_max > 0)
       $display("FIGURE line_cycles %0d", line_cycles_max);
