@@ -58,8 +58,8 @@ and that both valid maps are empty after every line.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks pass on the eight runs (run ``mut1``,
-commit 68a4c2c): 100% of lines and 99.6% of branches, 27 of 30 mutants caught
+Sign-off's coverage and mutant checks pass on the eight runs (run
+signoff-2, commit 7d82882): 100% of lines and 99.6% of branches, 27 of 30 mutants caught
 over all modules and 18 of 20 in control logic, against bars of 90%, 90%, 26
 and 14. These mutants survived and are open:
 

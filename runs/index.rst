@@ -6,7 +6,8 @@ WNS and TNS at the slow corner and hold WNS at the fast corner, in the
 functional mode, in ns. Before the clock tree the clocks are ideal. Area is
 the placed standard-cell area without fill. DRC is the router's count, or
 the kit deck's markers for a sign-off run. Records of the runs are in this
-folder, one file each.
+folder, one file each; the scratch grids grid-2 to grid-5 are recorded
+together in grid-1.rst, the grid check on signoff-2 that started them.
 
 .. list-table::
    :header-rows: 1
@@ -100,5 +101,14 @@ folder, one file each.
      - 0
      - 0.043
      - 0
+     - n/a
+     - n/a
+   * - grid-5
+     - scratch
+     - grid (failed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
