@@ -79,3 +79,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_line_cycles"
 max = 1250
+
+# outline frozen with the RTL: a 1.6:1 die at 52% utilization of the frozen design's cell and macro area
+[[goal]]
+figure = "die_area_um2"
+min = 4190000
+max = 4223000
