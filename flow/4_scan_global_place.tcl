@@ -15,9 +15,12 @@ set_dont_touch [get_nets scan_en]
 # add belong to no region.
 global_placement -density 0.6
 
-# The regions are then dropped, so that repair and clock-tree buffers may go anywhere, and placement goes on
-# timing-driven from there.
+# The regions are then dropped, so that placement goes on timing-driven from there, except the ring node's,
+# which keeps the ring clock in the north-west corner beside its pins. Buffers that repair adds join no region.
 foreach group [$block getGroups] {
+    if {[$group getName] in $kept_regions} {
+        continue
+    }
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region

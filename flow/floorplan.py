@@ -179,6 +179,7 @@ def write_tcl(path, plan, settings):
         units = " ".join(f"{{{unit}}}" for unit in region["units"])
         lines.append(f"    {{{region['name']} {{{units}}} {' '.join(f'{v:g}' for v in region['box'])}}}")
     lines.append("}")
+    lines.append(f"set kept_regions {{{' '.join(settings['regions']['kept'])}}}")
     low, high = settings["layers"]["routing"]
     lines.append(f"set routing_layers {low}-{high}")
     swap = " ".join(f"{old} {new}" for old, new in settings["scan"]["swap"].items())
