@@ -162,8 +162,11 @@ pixel. A background pixel that lies nearer than the foreground pixel at the
 same place is outside this contract, because the foreground always wins.
 
 A line whose layer_eol does not come on its 960th pixel is dropped and not
-rendered. A line that starts while the line buffer is still in use is not
-stored, and the stored line is rendered again in its place (an overrun).
+rendered. If it was the first line of a frame, the next line that ends
+correctly opens the frame in its place, so a short or long first line costs
+one line and not the frame. A line that starts while the line buffer is still
+in use is not stored, and the stored line is rendered again in its place (an
+overrun).
 
 The horizontal blanking, from the cycle after layer_eol to the first pixel of
 the next line, must be at least 650 video cycles with view_ready held high.
@@ -174,11 +177,14 @@ timing (2,200 video cycles a line, 1,240 of them blanking, which is 1,920 core
 cycles) that is 920 core cycles a line.
 
 The frame height is set by the FRAME_LINES register (540 by default). The
-frame is closed after its FRAME_LINES-th line has been rendered, and lines
-that arrive after that without layer_sof are ignored. A frame that has fewer
-lines is closed by the next layer_sof. FRAME_LINES must not exceed the real
-frame height, or the frame stays open until the next layer_sof and the
-between-frame work of the next section has no window.
+frame is closed after its FRAME_LINES-th line has been rendered, or when the
+block takes the next layer_sof, whichever comes first. A line still in its
+pass then finishes, and lines that arrive after the close without layer_sof
+are ignored. Every frame boundary therefore leaves a window for the
+between-frame work of the next section: at least the time from layer_sof to
+the hand-off of that line, about 960 video cycles. A frame with fewer lines
+than FRAME_LINES (a FRAME_LINES set too high, a dropped line, or a stream that
+stops mid-frame) is closed by the next layer_sof in the same way.
 
 View streams
 ------------
@@ -387,9 +393,13 @@ ENABLE are settings. A write changes only the ring's working copy. A write of
 COMMIT copies all of them at once into the committed copy and sets "commit
 pending". The core loads the committed copy as a whole while no frame is open
 (between the close of one frame and the first line of the next, or while video
-is idle), clears "commit pending", and applies the settings from the first
-line of the next frame. A commit made while a frame is open therefore takes
-effect at the frame after it ends.
+is idle) and applies the settings from the first line of the next frame. A
+commit made while a frame is open therefore takes effect at the frame after it
+ends. "Commit pending" clears only when the core reports that it applied the
+copy. A load that meets the next frame's first line is discarded by the core,
+"commit pending" stays set, and the copy is loaded at the next window, so a
+host that reads "commit pending" as 0 knows that every later frame uses that
+commit or a later one.
 
 A commit while another is still pending replaces it, and the core loads
 whichever copy is there when it loads. A commit that arrives while the core is
@@ -426,8 +436,9 @@ Status
 OVERRUN_COUNT and FRAME_COUNT are kept in the core domain and copied into the
 ring domain within 16 ring cycles of a change. "Overrun seen" is set in the
 ring domain whenever its copy of OVERRUN_COUNT changes to a value other than
-zero. "Video idle" is high from a video reset until the first frame after it
-starts.
+zero. The first copy after a ring reset is only the reference, so a ring reset
+alone never sets "overrun seen". "Video idle" is high from a video reset until
+the first frame after it is taken.
 
 Resets
 ------
@@ -445,8 +456,10 @@ synchronizer in its own domain. A reset of one domain does the following.
      - The line being written is lost and is not handed to the core. For four vid_clk cycles after the release the
        writer takes nothing, while the core's "buffer in use" level settles through its synchronizer. After that the
        writer waits for layer_sof. A frame whose layer_sof comes within those four cycles is skipped whole, with no
-       overrun. The core sees "video idle", finishes any running line, closes the frame and may then load settings
-       and apply table writes.
+       overrun. Until a frame is taken, a layer_sof that finds the line buffer still in use (the core still reads a
+       line from before the reset) is not taken either, and its frame is skipped whole with no overrun, so no line
+       from before the reset is ever repeated into a new frame. The core sees "video idle", finishes any running
+       line, closes the frame and may then load settings and apply table writes.
    * - core_rst_n
      - Every lane drops view_valid at once and the running line is abandoned. The core keeps no settings and no
        frame state. After the release it loads the committed settings, applies any queued table writes (an entry in
@@ -494,6 +507,10 @@ Requests that meet
        frame has one line fewer at the output.
    * - layer_sof against "buffer in use" settling after vid_rst_n
      - The frame is skipped whole, as in the reset table.
+   * - layer_sof against "buffer in use" before any frame is taken after vid_rst_n
+     - The frame is skipped whole with no overrun, as in the reset table.
+   * - Load of the committed copy against a frame's first line
+     - The core discards the load and "commit pending" stays set. The copy is loaded at the next window.
    * - Host write against the core's use of the settings
      - The core never uses the working copy, only the committed one, so writes take effect at a commit.
 

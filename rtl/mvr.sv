@@ -70,6 +70,7 @@ module mvr #(
     logic        line_first;
     logic        line_repeat;
     logic        video_idle;
+    logic        frame_starting;
     logic        buffer_in_use;
     logic        write_even;
     logic        write_odd;
@@ -89,6 +90,7 @@ module mvr #(
         .line_first       (line_first),
         .line_repeat      (line_repeat),
         .video_idle       (video_idle),
+        .frame_starting   (frame_starting),
         .write_even       (write_even),
         .write_odd        (write_odd),
         .write_address    (write_address),
@@ -154,6 +156,7 @@ module mvr #(
     logic                   commit_pending;
     logic                   load_request;
     logic                   load_acknowledge;
+    logic                   load_taken;
     logic                   table_request;
     logic                   table_layer;
     logic [7:0]             table_address;
@@ -173,6 +176,7 @@ module mvr #(
         .line_first             (line_first),
         .line_repeat            (line_repeat),
         .video_idle             (video_idle),
+        .frame_starting         (frame_starting),
         .buffer_in_use          (buffer_in_use),
         .pass_request           (pass_request),
         .pass_reading           (pass_reading),
@@ -197,6 +201,7 @@ module mvr #(
         .commit_pending         (commit_pending),
         .load_acknowledge       (load_acknowledge),
         .load_request           (load_request),
+        .load_taken             (load_taken),
         .table_request          (table_request),
         .table_layer            (table_layer),
         .table_address          (table_address),
@@ -262,6 +267,7 @@ module mvr #(
         .table_data             (table_data),
         .status_request         (status_request),
         .load_request           (load_request),
+        .load_taken             (load_taken),
         .table_acknowledge      (table_acknowledge),
         .status_acknowledge     (status_acknowledge),
         .snapshot_overrun_count (snapshot_overrun_count),

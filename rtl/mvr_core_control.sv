@@ -1,8 +1,8 @@
 // Core control. A line handed over by the writer is accepted with "buffer in use", its flags are registered,
 // and in the next cycle it is counted into the frame and either ignored or started as a pass once every lane is
-// done. Between frames, while no pass runs, the committed settings are loaded from the ring node and queued
-// table words are written through the tables' port A. The lane settings are this one loaded copy, so they
-// change only between frames.
+// done. A frame closes after its last line or when the writer reports the next layer_sof. Between frames, while
+// no pass runs, the committed settings are loaded from the ring node and queued table words are written through
+// the tables' port A. The lane settings are this one loaded copy, so they change only between frames.
 
 module mvr_core_control #(
     parameter int NUM_LANES = 4
@@ -18,6 +18,7 @@ module mvr_core_control #(
     input  logic                   line_first,
     input  logic                   line_repeat,
     input  logic                   video_idle,
+    input  logic                   frame_starting,
     output logic                   buffer_in_use,
 
     // Line reader
@@ -48,6 +49,7 @@ module mvr_core_control #(
     input  logic                   commit_pending,
     input  logic                   load_acknowledge,
     output logic                   load_request,
+    output logic                   load_taken,
     input  logic                   table_request,
     input  logic                   table_layer,
     input  logic [7:0]             table_address,
@@ -62,6 +64,7 @@ module mvr_core_control #(
     // Synchronizers
     logic request_seen;
     logic idle_seen;
+    logic start_seen;
     logic load_acknowledge_seen;
     logic commit_pending_seen;
     logic settings_made_seen;
@@ -80,6 +83,13 @@ module mvr_core_control #(
         .rst_n (rst_n),
         .d     (video_idle),
         .q     (idle_seen)
+    );
+
+    mvr_sync u_frame_starting_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (frame_starting),
+        .q     (start_seen)
     );
 
     // The acknowledge copy comes out of reset high, so that a load is requested only after the ring node's
@@ -175,6 +185,8 @@ module mvr_core_control #(
 
     // Settings load
     // A load acknowledged after a line has closed the window is discarded and asked for again at the next one.
+    // load_taken tells the ring node whether the copy was applied. It changes with the request's fall and holds
+    // until the next acknowledge, and the ring node reads it only after the fall has settled.
     logic need_load;
     logic load_again;
     logic load_sample;
@@ -187,10 +199,12 @@ module mvr_core_control #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             load_request <= 1'b0;
+            load_taken   <= 1'b0;
             need_load    <= 1'b1;
             load_again   <= 1'b0;
         end else if (load_sample) begin
             load_request <= 1'b0;
+            load_taken   <= load_window;
             need_load    <= need_load && !load_window;
             load_again   <= !load_window;
         end else if (load_start) begin
@@ -282,7 +296,7 @@ module mvr_core_control #(
             end
 
             // Frame
-            if (idle_seen) begin
+            if (idle_seen || start_seen) begin
                 frame_open <= 1'b0;
             end else if (render) begin
                 frame_open <= next_line_count < frame_limit;

@@ -1,7 +1,9 @@
 // Line writer. Each line's pixels are counted and stored, even pixels in one macro pair and odd pixels in the
 // other at address x/2, and a complete line is handed to the core by a four-phase handshake against its
-// "buffer in use" level. A line whose layer_eol is not its 960th pixel is dropped. A line that starts while the
-// buffer is busy is not stored, and at its end a repeat is handed over in its place once the buffer is free.
+// "buffer in use" level. A line whose layer_eol is not its 960th pixel is dropped, and its first-of-frame flag
+// passes to the next line that ends correctly. A line that starts while the buffer is busy is not stored, and at
+// its end a repeat is handed over in its place once the buffer is free. Every layer_sof taken is reported to the
+// core, which closes any frame still open.
 
 module mvr_line_writer (
     input  logic        clk,
@@ -18,6 +20,7 @@ module mvr_line_writer (
     output logic        line_first,
     output logic        line_repeat,
     output logic        video_idle,
+    output logic        frame_starting,
     output logic        write_even,
     output logic        write_odd,
     output logic [8:0]  write_address,
@@ -62,16 +65,13 @@ module mvr_line_writer (
     logic       line_start;
     logic       line_end;
 
-    assign take       = settled && layer_valid && (!video_idle || layer_sof);
-    assign line_start = take && (layer_sof || pixel_count == 10'd0);
-    assign line_end   = take && layer_eol;
-    assign position   = layer_sof ? 10'd0 : pixel_count;
-
     // Line state
     logic storing;
     logic skipping;
     logic overlong;
     logic line_sof;
+    logic carry_first;
+    logic sof_taken;
     logic repeat_pending;
     logic repeat_first;
     logic line_complete;
@@ -86,10 +86,16 @@ module mvr_line_writer (
     logic raise_repeat;
 
     assign busy           = line_complete || line_request || in_use || repeat_pending;
+    // After a reset nothing has been stored, so a frame that starts while the core still reads the old line is
+    // skipped whole. A repeat would hand over a line from before the reset.
+    assign take           = settled && layer_valid && (!video_idle || (layer_sof && !busy));
+    assign line_start     = take && (layer_sof || pixel_count == 10'd0);
+    assign line_end       = take && layer_eol;
+    assign position       = layer_sof ? 10'd0 : pixel_count;
     assign store_pixel    = line_start ? !busy : storing;
     assign pixel_overlong = overlong && !line_start;
     assign line_good      = position == LAST_PIXEL && !pixel_overlong;
-    assign current_first  = line_start ? layer_sof : line_sof;
+    assign current_first  = (line_start ? layer_sof : line_sof) || carry_first;
     assign write_pixel    = take && store_pixel && !pixel_overlong;
     assign skipped_end    = line_end && line_good && !store_pixel;
     assign raise_repeat   = repeat_pending && !line_request && !in_use && !skipping;
@@ -102,6 +108,9 @@ module mvr_line_writer (
             skipping       <= 1'b0;
             overlong       <= 1'b0;
             line_sof       <= 1'b0;
+            carry_first    <= 1'b0;
+            sof_taken      <= 1'b0;
+            frame_starting <= 1'b0;
             repeat_pending <= 1'b0;
             repeat_first   <= 1'b0;
             line_complete  <= 1'b0;
@@ -114,6 +123,10 @@ module mvr_line_writer (
             if (take && layer_sof) begin
                 video_idle <= 1'b0;
             end
+
+            // Frame start, held two cycles so that the core clock samples it
+            sof_taken      <= take && layer_sof;
+            frame_starting <= (take && layer_sof) || sof_taken;
             if (line_start) begin
                 storing  <= !busy;
                 line_sof <= layer_sof;
@@ -142,6 +155,7 @@ module mvr_line_writer (
             line_complete <= line_end && line_good && store_pixel;
             if (line_end) begin
                 complete_first <= current_first;
+                carry_first    <= current_first && !line_good;
             end
 
             // Hand-off

@@ -31,6 +31,7 @@ module mvr_ring_node #(
     output logic                   settings_made,
     output logic                   commit_pending,
     input  logic                   load_request,
+    input  logic                   load_taken,
     output logic                   load_acknowledge,
 
     output logic                   table_request,
@@ -99,6 +100,8 @@ module mvr_ring_node #(
     logic [SETTINGS_WIDTH-1:0] committed_settings;
 
     logic                   load_request_sync;
+    logic                   load_taken_sync;
+    logic [1:0]             release_count;
     logic                   loading;
     logic                   commit_taken;
 
@@ -112,6 +115,7 @@ module mvr_ring_node #(
     logic                   video_idle_sync;
     logic                   counters_capture;
     logic                   counters_captured;
+    logic                   counters_reference;
     logic [15:0]            overrun_count;
     logic [15:0]            overrun_previous;
     logic [15:0]            frame_count;
@@ -306,6 +310,13 @@ module mvr_ring_node #(
         .q(load_request_sync)
     );
 
+    mvr_sync u_load_taken_sync (
+        .clk(ring_clk),
+        .rst_n(ring_rst_n),
+        .d(load_taken),
+        .q(load_taken_sync)
+    );
+
     assign commit_taken = register_write & commit_selected & beat_data[0] & ~loading;
     assign working_settings = {control, border_red, border_green_blue, frame_lines, lane_offset, lane_shift, lane_enable};
 
@@ -321,19 +332,29 @@ module mvr_ring_node #(
 
     assign {settings_global_enable, settings_border, settings_frame_lines, settings_offset, settings_shift, settings_enable} = committed_settings;
 
-    // The committed copy is frozen from the cycle the request is seen, and
-    // commit_pending is cleared as the acknowledge rises.
+    // The committed copy is frozen from the cycle the request is seen until the
+    // acknowledge falls. The core's taken level changed with its request, so the
+    // acknowledge is held two more cycles and the level is read as it falls:
+    // commit_pending clears only for a copy that the core applied.
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             load_acknowledge <= 1'b0;
+            release_count <= 2'd0;
             commit_pending <= 1'b0;
             settings_made <= 1'b0;
         end else begin
-            load_acknowledge <= load_request_sync;
+            if (load_request_sync) begin
+                load_acknowledge <= 1'b1;
+                release_count <= 2'd2;
+            end else if (release_count != 2'd0) begin
+                release_count <= release_count - 2'd1;
+            end else begin
+                load_acknowledge <= 1'b0;
+            end
             if (commit_taken) begin
                 commit_pending <= 1'b1;
                 settings_made <= 1'b1;
-            end else if (load_request_sync & ~load_acknowledge) begin
+            end else if (load_acknowledge & ~load_request_sync & (release_count == 2'd0) & load_taken_sync) begin
                 commit_pending <= 1'b0;
             end
         end
@@ -387,6 +408,7 @@ module mvr_ring_node #(
             status_request <= 1'b0;
             status_settle_count <= 2'd3;
             counters_captured <= 1'b0;
+            counters_reference <= 1'b0;
         end else begin
             if (status_request) begin
                 status_request <= ~status_acknowledge_sync;
@@ -399,6 +421,7 @@ module mvr_ring_node #(
                 status_settle_count <= status_settle_count - 2'd1;
             end
             counters_captured <= counters_capture;
+            counters_reference <= counters_reference | counters_captured;
         end
     end
 
@@ -417,7 +440,10 @@ module mvr_ring_node #(
     );
 
     // Overrun seen
-    assign overrun_changed = counters_captured & (overrun_count != overrun_previous) & (overrun_count != 16'd0);
+    // The first snapshot after a ring reset is only the reference, since the
+    // core's count may have moved on while the ring was in reset.
+    assign overrun_changed = counters_captured & counters_reference & (overrun_count != overrun_previous)
+                             & (overrun_count != 16'd0);
     assign overrun_clear = register_write & status_selected & beat_data[0];
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin

@@ -90,8 +90,8 @@ sources.VSS = [
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.buffer_in_use", "u_control.load_request", "u_control.status_acknowledge", "u_control.table_acknowledge", "u_ring.commit_pending", "u_ring.load_acknowledge", "u_ring.settings_made", "u_ring.status_request", "u_ring.u_queue.table_request", "u_writer.line_request", "u_writer.video_idle"]
-reason = "request and acknowledge levels of the four-phase handshakes, and the commit-pending, settings-made and video-idle levels, each through a two-flop synchronizer"
+from = ["u_control.buffer_in_use", "u_control.load_request", "u_control.load_taken", "u_control.status_acknowledge", "u_control.table_acknowledge", "u_ring.commit_pending", "u_ring.load_acknowledge", "u_ring.settings_made", "u_ring.status_request", "u_ring.u_queue.table_request", "u_writer.frame_starting", "u_writer.line_request", "u_writer.video_idle"]
+reason = "request and acknowledge levels of the four-phase handshakes, the load-taken level read two ring cycles after the load request falls, the frame-start level held two video cycles, and the commit-pending, settings-made and video-idle levels, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
