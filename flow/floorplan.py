@@ -205,7 +205,10 @@ def main():
     macro_area = sum(sizes[master][0] * sizes[master][1] for _, master in macros)
     placed = (standard + scan_growth) * (1 + settings["outline"]["growth"])
     core_area = (placed + macro_area) / settings["outline"]["utilization"]
-    core_width, core_height = outline(core_area, settings, site_width, row_height)
+    if "frozen_core" in settings["outline"]:
+        core_width, core_height = settings["outline"]["frozen_core"]
+    else:
+        core_width, core_height = outline(core_area, settings, site_width, row_height)
     plan = place(settings, macros, sizes, core_width, core_height, row_height, site_width)
 
     plan["areas"] = {
