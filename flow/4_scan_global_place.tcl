@@ -15,15 +15,24 @@ set_dont_touch [get_nets scan_en]
 # add belong to no region.
 global_placement -density 0.6
 
-# The regions are then dropped, so that placement goes on timing-driven from there, except the ring node's,
-# which keeps the ring clock in the north-west corner beside its pins. Buffers that repair adds join no region.
+# The regions are then dropped, so that placement goes on timing-driven from there. The ring node alone keeps a
+# wider north-west region, which holds the ring clock beside its pins. Buffers that repair adds join no region.
+set ring_cells {}
 foreach group [$block getGroups] {
-    if {[$group getName] in $kept_regions} {
-        continue
+    if {[$group getName] eq "ring_corner"} {
+        set ring_cells [$group getInsts]
     }
     set region [$group getRegion]
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
+}
+set units [$block getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block ring_north_west]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $ring_kept_box { expr {round($value * $units)} }]
+set group [odb::dbGroup_create $region ring_north_west]
+foreach inst $ring_cells {
+    $group addInst $inst
 }
 global_placement -incremental -timing_driven -density 0.6
 

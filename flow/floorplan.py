@@ -153,6 +153,7 @@ def place(settings, macros, sizes, core_width, core_height, row_height, site_wid
         "column": [x0, y0, column_east, y1],
         "groups": groups,
         "ring_corner": [x0, ring_top, column_east, y1],
+        "ring_kept": [x0, strips[-1]["bottom"], round(column_east + settings["regions"]["ring_reach"], 3), y1],
         "strips": strips,
         "spine": [round(spine[0], 3), round(spine[1], 3)],
         "macros": places,
@@ -179,7 +180,7 @@ def write_tcl(path, plan, settings):
         units = " ".join(f"{{{unit}}}" for unit in region["units"])
         lines.append(f"    {{{region['name']} {{{units}}} {' '.join(f'{v:g}' for v in region['box'])}}}")
     lines.append("}")
-    lines.append(f"set kept_regions {{{' '.join(settings['regions']['kept'])}}}")
+    lines.append(f"set ring_kept_box {{{' '.join(f'{v:g}' for v in plan['ring_kept'])}}}")
     low, high = settings["layers"]["routing"]
     lines.append(f"set routing_layers {low}-{high}")
     swap = " ".join(f"{old} {new}" for old, new in settings["scan"]["swap"].items())
