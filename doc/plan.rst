@@ -150,12 +150,30 @@ Frames, settings and tables
 ---------------------------
 
 The core keeps a frame state. A line with the first-of-frame flag opens a
-frame, and the frame is closed after FRAME_LINES lines, or when the video
-domain reports that it is idle after a reset. Between frames the core loads
-the committed settings (when a commit is pending or it has none) and applies
+frame, and the frame is closed after FRAME_LINES lines, when the writer takes
+the next layer_sof, or when the video domain reports that it is idle after a
+reset. The writer holds a "frame starting" level for two video cycles at each
+layer_sof it takes, which the core clock samples through a synchronizer. Every
+frame boundary therefore has a window of about one input line, even when
+FRAME_LINES is larger than the real frame. Between frames the core loads the
+committed settings (when a commit is pending or it has none) and applies
 queued table writes. Both use four-phase handshakes with the ring domain,
 whose data are held stable from the request until the acknowledge has
 returned to idle, and both return to idle when either side is reset alone.
+
+A load that the core samples after a line has closed the window is
+discarded. The core reports with a "taken" level, set or cleared as its
+request falls, whether it applied the copy. The ring node holds its
+acknowledge for two ring cycles after it sees the request fall, so that the
+taken level has passed its synchronizer, and only then clears "commit
+pending", and only for a copy that was applied.
+
+A dropped line passes its first-of-frame flag to the next line that ends
+correctly. After a video reset the writer takes no layer_sof while the line
+buffer is still in use, until it has taken one frame, so a line from before
+the reset is never repeated into a new frame. The ring node takes the first
+counter snapshot after its reset as a reference, so a ring reset alone never
+sets "overrun seen".
 
 The table port A address is switched between the forward stream and the ring
 address. A core reset that strikes during a table write must not let the
