@@ -69,3 +69,7 @@ simulate = poppy sim -nospecify --threads $(CHECK_THREADS) --seed 1 --top $(1) $
 # $(call check_layout,SCRIPT,LOG): a check's script in the layout tool
 check_layout = laypnr -no_init -no_splash -threads $(CHECK_THREADS) -log $(2) -exit $(1) > /dev/null 2>&1 \
     || { grep -B3 "ERROR\|^Error" $(2) | tail -20; exit 1; }
+
+# $(call handoff_layout,SCRIPT,LOG): a session of the hand-off views in the layout tool, at the checks' thread count
+handoff_layout = FLOW_THREADS=$(CHECK_THREADS) laypnr -no_init -no_splash -threads $(CHECK_THREADS) -log $(2) \
+    -exit $(1) > /dev/null 2>&1 || { grep -B3 "ERROR\|^Error" $(2) | tail -20; exit 1; }
