@@ -245,7 +245,8 @@ export TYP_LIBS
 .PHONY: checks check-cases check-scan check-scan-case check-reset check-reset-case check-clocks check-clocks-case \
     check-power check-power-case power-sources check-sram-inputs check-sram-inputs-case
 checks: check-scan check-reset check-clocks check-power check-sram-inputs
-check-cases: check-scan-case check-reset-case check-clocks-case check-power-case check-sram-inputs-case
+check-cases: check-scan-case check-reset-case check-clocks-case check-power-case check-sram-inputs-case \
+    check-handoff-case
 
 # Scan: the chains traced in the netlist, then a pattern shifted through all of them
 SCAN_TRACE = python3 scripts/scan_chains.py --liberty $(TYP_LIBS) --settings $(SETTINGS)
@@ -399,3 +400,167 @@ signoff: gds
 	$(MAKE) --no-print-directory checks check-cases CHECK_DB=$(FINAL).odb CHECK_NETLIST=$(FINAL).v \
 	    IR_DIR=$(SIGNOFF_OUT)/ir $(SIGNOFF_SPEF) || status=1; \
 	exit $$status
+
+# Hand-off views for the chip: the layout, abstract, Liberty models, netlists, parasitics and constraints of the
+# routed block, each checked against the DEF, and the grid's currents at the peak workload. The parasitics are
+# sign-off's, from a run of its slack, electrical, power and ir checks into HANDOFF_SIGNOFF; without that run the
+# flow's own extraction stands in, the same at every corner.
+HANDOFF := build/handoff
+HANDOFF_SIGNOFF ?= build/signoff/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+CELL_LIB_slow := $(firstword $(SLOW_LIBS))
+CELL_LIB_typ := $(firstword $(TYP_LIBS))
+CELL_LIB_fast := $(firstword $(FAST_LIBS))
+HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF)/mvr_%.lib)
+HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF)/mvr_%.spef)
+HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF)/mvr_%.sdc)
+HANDOFF_VIEWS := $(HANDOFF)/mvr.gds $(HANDOFF)/mvr.lef $(HANDOFF)/mvr.v $(HANDOFF)/mvr_supplies.v $(HANDOFF_LIBS) \
+    $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_TIMING := $(HANDOFF)/timing
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_SCALES := 1.00 1.25
+
+.PHONY: handoff handoff-signoff handoff-compare check-handoff-case pin-table
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/ports.txt $(HANDOFF_SCALES:%=$(HANDOFF)/power/grid_%.txt) \
+    $(HANDOFF)/power/drop_1.25.png
+	@echo "hand-off views in $(HANDOFF): $(notdir $(HANDOFF_VIEWS))"
+
+$(HANDOFF)/mvr.gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/abstract.lef $(HANDOFF)/mvr.v $(HANDOFF)/mvr_supplies.v &: $(FINAL).odb scripts/handoff_views.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	@CORNERS=slow HANDOFF_DB=$(FINAL).odb HANDOFF_OUT=$(HANDOFF) \
+	    $(call handoff_layout,scripts/handoff_views.tcl,$(HANDOFF_LOGS)/views.log)
+
+$(HANDOFF)/mvr.lef: $(HANDOFF)/abstract.lef $(FINAL).def scripts/handoff_lef.py scripts/views.py signoff/mvr.toml \
+    $(SETTINGS)
+	python3 scripts/handoff_lef.py --abstract $< --def $(FINAL).def --tech-lef $(TECH_LEF) --config signoff/mvr.toml \
+	    --settings $(SETTINGS) --out $@
+
+# Parasitics: sign-off's file of the corner where there is one, which must be newer than the DEF, else the own
+# extraction. The file is rewritten only when its source changes, so that the models follow it.
+$(HANDOFF)/mvr_%.spef: $(FINAL).odb scripts/handoff_spef.tcl FORCE
+	@mkdir -p $(HANDOFF_LOGS)
+	@source=$(HANDOFF_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef; \
+	if [ -f $$source ]; then \
+	    [ $$source -nt $(FINAL).def ] || { echo "$$source is older than $(FINAL).def: run sign-off again"; exit 1; }; \
+	    cmp -s $$source $@ || cp $$source $@; \
+	    echo "$*: sign-off's parasitics, $$source" > $@.source; \
+	elif [ ! -f $@ ] || [ $(FINAL).odb -nt $@ ] || ! grep -q "own extraction" $@.source; then \
+	    CORNERS=$* HANDOFF_DB=$(FINAL).odb HANDOFF_SPEF=$@ RCX_RULES=$(PLATFORM_RCX) \
+	        $(call handoff_layout,scripts/handoff_spef.tcl,$(HANDOFF_LOGS)/spef_$*.log); \
+	    echo "$*: own extraction with $(PLATFORM_RCX), as sign-off's $$source is missing" > $@.source; \
+	fi; cat $@.source
+
+# Constraints: those for writing the models, and each mode's for a top that holds them
+$(HANDOFF)/model.sdc: $(FUNC_SDC) $(SDC_FILES) scripts/handoff_sdc.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_sdc.py --sdc $(FUNC_SDC) --mode func --model --out $@
+
+$(HANDOFF)/mvr_%.sdc: constraints/mvr_%.sdc $(SDC_FILES) scripts/handoff_sdc.py \
+    $(HANDOFF_CORNERS:%=$(HANDOFF_TIMING)/insertion_%.txt)
+	python3 scripts/handoff_sdc.py --sdc $< --mode $* --insertion $(filter %.txt,$^) --out $@
+
+# Liberty models, one layout session a corner
+$(HANDOFF)/mvr_%.lib: $(FINAL).odb $(HANDOFF)/mvr_%.spef $(HANDOFF)/model.sdc scripts/handoff_model.tcl
+	@CORNERS=$* HANDOFF_DB=$(FINAL).odb HANDOFF_SPEF=$(HANDOFF)/mvr_$*.spef MODEL_SDC=$(HANDOFF)/model.sdc \
+	    HANDOFF_LIB=$@ $(call handoff_layout,scripts/handoff_model.tcl,$(HANDOFF_LOGS)/model_$*.log)
+	@echo "$@: written"
+
+# The block's own port timing with its parasitics and constraints. The functional session also measures the mean
+# clock arrival that the budgets count from, which the hand-off constraints take.
+$(HANDOFF_TIMING)/block_func_%.tsv $(HANDOFF_TIMING)/insertion_%.txt &: $(FINAL).odb $(HANDOFF)/mvr_%.spef \
+    $(FUNC_SDC) $(SDC_FILES) scripts/handoff_block_timing.tcl scripts/port_timing.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@CORNERS=$* MODE=func MODE_SDC=$(FUNC_SDC) HANDOFF_DB=$(FINAL).odb HANDOFF_SPEF=$(HANDOFF)/mvr_$*.spef \
+	    PORT_TIMING=$(HANDOFF_TIMING)/block_func_$*.tsv INSERTION=$(HANDOFF_TIMING)/insertion_$*.txt \
+	    $(call handoff_layout,scripts/handoff_block_timing.tcl,$(HANDOFF_LOGS)/block_func_$*.log)
+
+$(HANDOFF_TIMING)/block_shift_%.tsv: $(FINAL).odb $(HANDOFF)/mvr_%.spef $(SHIFT_SDC) $(SDC_FILES) \
+    scripts/handoff_block_timing.tcl scripts/port_timing.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@CORNERS=$* MODE=shift MODE_SDC=$(SHIFT_SDC) HANDOFF_DB=$(FINAL).odb HANDOFF_SPEF=$(HANDOFF)/mvr_$*.spef \
+	    PORT_TIMING=$@ $(call handoff_layout,scripts/handoff_block_timing.tcl,$(HANDOFF_LOGS)/block_shift_$*.log)
+
+# Ports of every view against the DEF
+HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP)
+$(HANDOFF)/ports.txt: $(HANDOFF)/mvr.lef $(HANDOFF_LIBS) $(HANDOFF)/mvr.v $(HANDOFF)/mvr_supplies.v $(FINAL).def \
+    scripts/check_handoff.py scripts/views.py signoff/mvr.toml
+	@$(HANDOFF_CHECK) --def $(FINAL).def --lef $(HANDOFF)/mvr.lef --liberty $(HANDOFF_LIBS) --netlist $(HANDOFF)/mvr.v \
+	    --supply-netlist $(HANDOFF)/mvr_supplies.v --config signoff/mvr.toml --report $@.new; status=$$?; \
+	    [ $$status -eq 0 ] && mv $@.new $@
+
+# The checker must reject views whose ports and pins disagree.
+HANDOFF_CASE := tests/cases/handoff
+check-handoff-case:
+	@mkdir -p $(CHECKS)/handoff
+	@$(HANDOFF_CHECK) --def $(HANDOFF_CASE)/block.def --lef $(HANDOFF_CASE)/block.lef \
+	    --liberty $(HANDOFF_CASE)/block.lib --netlist $(HANDOFF_CASE)/block.v \
+	    --supply-netlist $(HANDOFF_CASE)/block_supplies.v --config $(HANDOFF_CASE)/sources.toml \
+	    > $(CHECKS)/handoff/case.txt; status=$$?; grep "FAIL" $(CHECKS)/handoff/case.txt; \
+	    [ $$status -eq 1 ] && [ $$(grep -c "^FAIL" $(CHECKS)/handoff/case.txt) -eq 6 ] \
+	    && grep -q "^FAIL Liberty $(HANDOFF_CASE)/block.lib gives data as \[6:0\], the DEF as \[7:0\]" \
+	        $(CHECKS)/handoff/case.txt \
+	    && grep -q "^FAIL LEF pin ready is on the east edge, the DEF's on the north" $(CHECKS)/handoff/case.txt \
+	    || { echo "the hand-off port check did not reject $(HANDOFF_CASE) as expected"; exit 1; }
+	@echo "hand-off ports: $(HANDOFF_CASE) rejected"
+
+# Sign-off's part of the hand-off: parasitics, timing and the drop analysis
+handoff-signoff: gds
+	signoff run signoff/mvr.toml --only slack,electrical,power,ir --out $(HANDOFF_SIGNOFF)
+
+HANDOFF_IR := $(HANDOFF_SIGNOFF)/ir/VDD.voltage.csv $(HANDOFF_SIGNOFF)/ir/VSS.voltage.csv
+$(HANDOFF_IR):
+	@echo "$@ is missing: run make handoff-signoff"; exit 1
+fresh_ir = for file in $(HANDOFF_IR); do [ $$file -nt $(IR_DEF) ] \
+    || { echo "$$file is older than $(IR_DEF): run make handoff-signoff"; exit 1; }; done
+
+# Supply grid at the peak workload and 1.25 times it. The check's verdict is printed but does not stop the views,
+# since a miss is listed in signoff/pending; a grid that cannot be read stops them.
+$(HANDOFF)/power/grid_%.txt: $(HANDOFF_IR) $(IR_DEF) scripts/power_grid.py scripts/layout_data.py signoff/mvr.toml \
+    $(SETTINGS)
+	@mkdir -p $(@D)
+	@$(fresh_ir)
+	@$(POWER_GRID) --ir $(HANDOFF_SIGNOFF)/ir --def $(IR_DEF) --macro-lef $(SRAMS:%=$(SRAM_VIEWS)/lef/%.lef) \
+	    --config signoff/mvr.toml --scale $* --report $@.new; status=$$?; \
+	    [ $$status -le 1 ] && mv $@.new $@
+
+$(HANDOFF)/power/drop_%.png: $(HANDOFF_IR) $(IR_DEF) scripts/drop_map.py signoff/mvr.toml $(SETTINGS)
+	@mkdir -p $(@D)
+	@$(fresh_ir)
+	python3 scripts/drop_map.py --ir $(HANDOFF_SIGNOFF)/ir --def $(IR_DEF) --config signoff/mvr.toml \
+	    --settings $(SETTINGS) --scale $* --out $@
+
+# The models in a top of their own against the block's own timing, both with the same budgets
+HANDOFF_COMPARE := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF_TIMING)/block_$(mode)_$(corner).tsv $(HANDOFF_TIMING)/model_$(mode)_$(corner).tsv))
+handoff-compare: $(HANDOFF_TIMING)/compare.txt
+$(HANDOFF_TIMING)/compare.txt: $(HANDOFF_COMPARE) scripts/handoff_compare.py
+	python3 scripts/handoff_compare.py --timing $(HANDOFF_COMPARE) --out $@
+	@cat $@
+
+$(HANDOFF_TIMING)/mvr_wrapper.v: $(HANDOFF)/mvr.v scripts/handoff_wrapper.py scripts/views.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_wrapper.py --netlist $< --top $(TOP) --out $@
+
+define wrapper_timing
+$(HANDOFF_TIMING)/model_$(1)_%.tsv: $(HANDOFF)/mvr_%.lib $(HANDOFF)/mvr_$(1).sdc $(HANDOFF)/mvr.lef \
+    $(HANDOFF_TIMING)/mvr_wrapper.v scripts/handoff_wrapper_timing.tcl scripts/port_timing.tcl
+	@CORNERS=$$* MODE=$(1) MODE_SDC=$(HANDOFF)/mvr_$(1).sdc HANDOFF_LIB=$(HANDOFF)/mvr_$$*.lib \
+	    HANDOFF_LEF=$(HANDOFF)/mvr.lef WRAPPER=$(HANDOFF_TIMING)/mvr_wrapper.v PORT_TIMING=$$@ \
+	    CELL_LIBS=$$(CELL_LIB_$$*) \
+	    $$(call handoff_layout,scripts/handoff_wrapper_timing.tcl,$(HANDOFF_LOGS)/model_$(1)_$$*.log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call wrapper_timing,$(mode))))
+
+# Pin table of the integration notes, from the latest DEF
+pin-table: $(HANDOFF)/pins.rst
+$(HANDOFF)/pins.rst: $(FINAL).def scripts/pin_table.py scripts/views.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py --def $< --out $@
