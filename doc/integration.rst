@@ -85,14 +85,148 @@ says what each does.
 Views handed over
 -----------------
 
-======================  ======================================================
-View                    Source
-======================  ======================================================
-GDS                     ``make gds``, ``build/flow/9_final.gds``
-Netlist                 ``build/flow/9_final.v``
-DEF                     ``build/flow/9_final.def``
-SDC                     ``constraints/mvr_func.sdc``, ``mvr_shift.sdc``
-SPEF, slow/typ/fast     written by the sign-off run under
-                        ``build/signoff/mvr/parasitics``
-LEF abstract, Liberty   not built yet
-======================  ======================================================
+``make handoff`` builds every view into ``build/handoff`` from the routed
+database of the last flow stage (``9_final``) and from the parasitics of a
+sign-off run of its slack, electrical, power and ir checks
+(``make handoff-signoff``, which writes ``build/signoff/handoff``). Each view
+is a make target of its own on the stage's files, so the same command builds
+the views of the final layout.
+
+==================  ==========================  ================================================
+View                File                        Built from
+==================  ==========================  ================================================
+GDS                 ``mvr.gds``                 the merged and filled layout that sign-off reads
+LEF abstract        ``mvr.lef``                 the routed database and the DEF
+Liberty             ``mvr_slow.lib``,           the routed database and each corner's SPEF,
+                    ``mvr_typ.lib``,            one timing session a corner
+                    ``mvr_fast.lib``
+Netlist             ``mvr.v``,                  the routed database, without and with the
+                    ``mvr_supplies.v``          VDD and VSS ports
+SPEF                ``mvr_slow.spef``, typ,     sign-off's extraction of each corner
+                    fast
+SDC                 ``mvr_func.sdc``,           ``constraints/`` and the mean clock arrival
+                    ``mvr_shift.sdc``           at each corner
+==================  ==========================  ================================================
+
+The GDS is a copy of the flow's merged stream, fill cells included, which is
+the file that sign-off checks. The netlists are written from the same
+database and hold the fill cells too.
+
+LEF abstract
+^^^^^^^^^^^^
+
+The place-and-route tool writes a first abstract with every signal pin as
+placed, with its antenna figures, but it blocks each layer in use over the
+whole die, pins and taps included. ``scripts/handoff_lef.py`` keeps its signal
+pins and writes the rest anew from the DEF:
+
+- the outline, 2,590.56 by 1,621.62 um, as ``SIZE`` with the origin at the
+  south-west corner,
+- one obstruction over the die on each of Metal1 to Metal5, with every signal
+  pin cut out together with its layer's minimum spacing on the inner sides, so
+  that a wire of the chip reaches the pin from outside the die,
+- the pins VDD and VSS, each as five TopMetal1 rectangles at the taps of the
+  sign-off configuration's ``[power]`` sources, and nowhere else,
+- an obstruction over the die on TopMetal1 with only the ten tap pins cut out.
+
+The chip may therefore route TopMetal2 across the block, and it connects to
+the grid only through TopVia2 on a tap pin. The script refuses a tap pin that
+holds no source point, holds more than one, or is smaller than the TopMetal1
+landing of a column of five TopVia2 cuts (1.9 by 9.74 um).
+
+Liberty models
+^^^^^^^^^^^^^^
+
+Each model is one cell ``mvr`` with buses for the vector ports, written by
+the timer from the routed netlist with that corner's sign-off parasitics.
+Every corner is written in a session of its own, because with several
+corners loaded the fast model gets the slow corner's delays.
+
+=======  ====================  =====================  =======================
+Corner   Cells                 SRAMs                  Parasitics
+=======  ====================  =====================  =======================
+slow     1.08 V, 125 C         1.08 V, 125 C          sign-off, maximum RC
+typ      1.20 V, 25 C          1.20 V, 25 C           sign-off, typical RC
+fast     1.32 V, -40 C         1.32 V, -55 C          sign-off, minimum RC
+=======  ====================  =====================  =======================
+
+The model is written with the three clocks at their functional periods,
+propagated, and with the block's derates of 0.95 and 1.05 on cells and nets.
+No budget, uncertainty, driving cell or case analysis is set. The clock ports
+therefore take the slew that the chip's tree gives them, and every port keeps
+its arcs in both modes. Note that the model has no mode conditions: the arcs
+of scan_en, test_mode and the reset bypass are always there, which the timer
+warns about when the model's test pins are tied.
+
+The timer keeps the derates in the setup, hold and pulse-width tables, and
+writes the clock-to-output delays without them. A chip that times the model
+with its own 5% derates on cell delays therefore gets the block's own
+clock-to-output figures. The models also give the clock insertion of each
+clock (``min_clock_tree_path`` and ``max_clock_tree_path``) and hold no power
+data.
+
+Constraints
+^^^^^^^^^^^
+
+``scripts/handoff_sdc.py`` runs the block's SDC of each mode with recording
+commands and writes the same clocks, uncertainties, derates, case analysis,
+drivers, loads, budgets, reset bounds and crossing bounds for a top that
+holds the model. The budgets in ``constraints/`` count from the mean clock
+arrival at the block's registers, which a Liberty model cannot show, so each
+is given against the clock port instead. The mean arrival of that corner is
+added to an input budget and taken from an output budget, late (times 1.05)
+for an input's setup and an output's hold and early (times 0.95) otherwise,
+as sign-off derates the arrival that the budgets count from. The arrivals
+are measured in the block's own timing session of each corner, and the file
+holds all three. The reader sets ``mvr_corner`` to slow, typ or fast before
+reading it.
+
+Checks on the views
+-------------------
+
+``make handoff`` runs ``scripts/check_handoff.py``, which holds the LEF, the
+three models and both netlists to the DEF: the same port names, directions
+and bus widths, each LEF pin on the DEF's layer, rectangle and die edge and
+outside every obstruction of its layer, and each supply pin on one tap.
+``make check-handoff-case`` shows it rejecting a small block with a short
+bus, a wrong direction, a pin on the wrong edge and a supply pin off its tap.
+
+``make handoff-compare`` puts each model in a top of its own
+(``mvr_wrapper``) with the hand-off constraints and compares the port timing
+with the block's own timing of the routed netlist with sign-off's
+parasitics, both modes at all three corners. On run handoff-1 (commit
+142eabf) the two agree within 0.010 ns on the input slacks of every port
+group other than the resets, and within 0.018 ns on every clock-to-output delay. At the inputs the
+model is up to 0.009 ns optimistic for setup and up to 0.010 ns pessimistic
+for hold. At the outputs its slacks are up to 0.091 ns lower than the
+block's, for setup and hold alike. Apart from the resets, the model is
+therefore the more pessimistic view, and by more than it is ever optimistic.
+
+The reset inputs are bounded by ``set_max_delay -ignore_clock_latency``, and
+the model holds the clock insertion inside its recovery tables, where that
+option cannot take it out. In shift mode the model is therefore up to 1.3 ns
+optimistic at the slow corner, against a slack of 32.8 ns. In functional mode
+it is up to 4.7 ns pessimistic, because its arcs include the test bypass of
+the reset synchronizers. The chip should treat the resets as asynchronous
+inputs, as the block does.
+
+What was not run on the views: a router or a DRC deck on the LEF abstract in
+a chip, a timer other than the project's, LVS of the netlist with supply
+ports against the GDS (sign-off's LVS covers the same layout), and any
+check of noise or crosstalk at the chip level.
+
+Supply grid at the peak workload
+--------------------------------
+
+``make handoff`` also reads the drop analysis of the sign-off run with
+``scripts/power_grid.py`` at the peak workload and at 1.25 times it, and
+writes the worst drop, each tap's current and the densest place of each
+layer and via against 70% of its DC limit. ``scripts/drop_map.py`` draws the
+supply that the cells lose, VDD drop plus VSS rise, at 1.25 times the peak.
+On run handoff-1 the VDD Metal1 rail next to the tap at x 762.84 um carries
+0.707 mA/um already at the peak workload, just over the 0.700 allowed at
+1.25 times peak, so the open Metal1 item holds at the peak too.
+
+The pin table comes from the DEF by ``make pin-table``
+(``build/handoff/pins.rst``), sorted by edge and position, with layer and
+centre.

@@ -56,16 +56,18 @@ sign-off run, the crossings list, scan, the clock tree, and the own checks
 other than the grid's current density.
 
 Open: the Metal1 current density at 1.25 times peak (`signoff/pending`), five
-surviving mutants that no run catches yet (`doc/verification.rst`), the LEF
-abstract and Liberty views for hand-off, and the ring clock's registers, which
-spread along the north edge instead of staying in the north-west corner.
+surviving mutants that no run catches yet (`doc/verification.rst`), and the
+ring clock's registers, which spread along the north edge instead of staying
+in the north-west corner. The hand-off views are built and checked on the
+present layout (run handoff-1), and will be built again from the final one.
 
 ## Using it
 
 The project needs the installed sign-off command `signoff` and the team's
 synthesis, layout, simulation and equivalence tools, listed with their
 versions in `tools/README.rst`. OpenROAD and KLayout draw the pictures and
-stream the GDS.
+stream the GDS. The hand-off constraints are written through the Tcl
+interpreter of Python's `tkinter` module.
 
 | Command | What it does |
 |---|---|
@@ -74,6 +76,10 @@ stream the GDS.
 | `make place`, `make gds` | Stop after detailed placement, or after the merged GDS |
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off run and the own checks |
 | `make checks` | The own checks on the latest layout |
+| `make handoff-signoff` | Sign-off's parasitics, timing and drop analysis for the hand-off views |
+| `make handoff` | The views for the chip in `build/handoff`, their port check and the grid's currents at peak |
+| `make handoff-compare` | The Liberty models in a top of their own against the block's own port timing |
+| `make pin-table` | The pin table of the integration notes, from the latest DEF |
 
 Builds go to `build/`, which may be a link to a cache folder.
 
@@ -85,4 +91,5 @@ Builds go to `build/`, which may be a link to a cache folder.
   the outcome of every request that can meet another.
 - `doc/design_review.rst`: the faults found in the plan and what covers each.
 - `doc/verification.rst`: the testbench runs, coverage, mutants and own checks.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/integration.rst`: notes for chip integration, with the hand-off views
+  and how they are built.
