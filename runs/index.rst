@@ -112,3 +112,12 @@ together in grid-1.rst, the grid check on signoff-2 that started them.
      - n/a
      - n/a
      - n/a
+   * - handoff-1
+     - 142eabf
+     - hand-off views
+     - 0.776
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - "660,615"
