@@ -96,6 +96,9 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha
 	    --json $(BUILD)/pins.json
 	$(call layout,flow/2_floorplan.tcl,2_floorplan)
 
+# The floorplan's settings for the later stages (regions, routing layers, scan), written with the floorplan
+$(BUILD)/floorplan.tcl: $(BUILD)/2_floorplan.odb ;
+
 # Supply grid
 $(STAMPS)/3_pdn.sha: $(BUILD)/2_floorplan.odb flow/grid.py $(PYTHON_LIBRARY) $(SETTINGS) flow/setup.tcl \
     flow/3_pdn.tcl FORCE
@@ -108,8 +111,8 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.sha
 
 # Global placement and scan chains
 $(STAMPS)/4_scan_global_place.sha: STAMP_VALUES = $(PLATFORM_RC)
-$(STAMPS)/4_scan_global_place.sha: $(BUILD)/3_pdn.odb flow/setup.tcl flow/4_scan_global_place.tcl \
-    flow/scan_stitch.tcl $(SDC_FILES) FORCE
+$(STAMPS)/4_scan_global_place.sha: $(BUILD)/3_pdn.odb $(BUILD)/floorplan.tcl flow/setup.tcl \
+    flow/4_scan_global_place.tcl flow/scan_stitch.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(CI_PLACED).odb: $(STAMPS)/4_scan_global_place.sha
@@ -127,8 +130,8 @@ $(PLACED).odb: $(STAMPS)/5_detail_place.sha
 
 # Clock tree, with the core clock's trunk built by hand, and timing repair in both modes
 $(STAMPS)/6_clock_tree.sha: STAMP_VALUES = $(PLATFORM_RC)
-$(STAMPS)/6_clock_tree.sha: $(PLACED).odb flow/setup.tcl flow/6_clock_tree.tcl flow/clock_trunk.tcl \
-    flow/clock_leaves.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
+$(STAMPS)/6_clock_tree.sha: $(PLACED).odb $(BUILD)/floorplan.tcl flow/setup.tcl flow/6_clock_tree.tcl \
+    flow/clock_trunk.tcl flow/clock_leaves.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/6_clock_tree.odb: $(STAMPS)/6_clock_tree.sha
@@ -137,8 +140,8 @@ $(BUILD)/6_clock_tree.odb: $(STAMPS)/6_clock_tree.sha
 
 # Global routing, antenna repair and timing repair on the routes
 $(STAMPS)/7_global_route.sha: STAMP_VALUES = $(PLATFORM_RC)
-$(STAMPS)/7_global_route.sha: $(BUILD)/6_clock_tree.odb flow/setup.tcl flow/7_global_route.tcl \
-    flow/stage_report.tcl $(SDC_FILES) FORCE
+$(STAMPS)/7_global_route.sha: $(BUILD)/6_clock_tree.odb $(BUILD)/floorplan.tcl flow/setup.tcl \
+    flow/7_global_route.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/7_global_route.odb: $(STAMPS)/7_global_route.sha
@@ -148,8 +151,8 @@ $(BUILD)/7_global_route.odb: $(STAMPS)/7_global_route.sha
 
 # Detailed routing
 $(STAMPS)/8_detail_route.sha: STAMP_VALUES = $(PLATFORM_RC) $(PLATFORM_RCX)
-$(STAMPS)/8_detail_route.sha: $(BUILD)/7_global_route.odb flow/setup.tcl flow/8_detail_route.tcl \
-    flow/stage_report.tcl $(SDC_FILES) FORCE
+$(STAMPS)/8_detail_route.sha: $(BUILD)/7_global_route.odb $(BUILD)/floorplan.tcl flow/setup.tcl \
+    flow/8_detail_route.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/8_detail_route.odb: $(STAMPS)/8_detail_route.sha
