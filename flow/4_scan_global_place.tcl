@@ -16,7 +16,7 @@ set_dont_touch [get_nets scan_en]
 global_placement -density 0.6
 
 # The regions are then dropped, so that placement goes on timing-driven from there. The ring node alone keeps a
-# wider north-west region, which holds the ring clock beside its pins. Buffers that repair adds join no region.
+# wider north-west region, which holds the ring clock beside its pins, until placement ends.
 set ring_cells {}
 foreach group [$block getGroups] {
     if {[$group getName] eq "ring_corner"} {
@@ -35,6 +35,11 @@ foreach inst $ring_cells {
     $group addInst $inst
 }
 global_placement -incremental -timing_driven -density 0.6
+
+# Buffers from repair and the clock tree join no region, and no cell outside a region may be placed inside it, so
+# the ring node's region goes before them. Its cells stay where placement put them.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 unset_dont_touch [get_nets scan_en]
 source [file join [file dirname [info script]] scan_stitch.tcl]
