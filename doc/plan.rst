@@ -281,6 +281,16 @@ buffers' outputs therefore reach the table's address pins across one channel,
 which keeps the E1 path short. The line writer sits by the west pins, and the
 E2 registers along the column's east side.
 
+The ring node is held to the north-west corner for the first placement, and
+for the timing-driven placement to a wider region that runs down the
+column's east side to the windows' west edge, 310 um down from the core's
+top. The corner alone gives the ring's buses to the core control one narrow
+exit between the background line buffer and the north strip's windows, while
+the wider region meets the north strip's channel along its east side. The
+region is dropped before scan stitching, repair and the clock tree, because
+their buffers belong to no region and could not be placed inside it (run
+ring-1).
+
 East of the column are NUM_LANES strips from south to north, each of the core
 height divided by NUM_LANES (about 400 um at four lanes). A strip's foreground
 and background windows sit side by side along its north side with their pins

@@ -9,7 +9,7 @@ electrical, power and ir checks then ran into ``build/signoff/handoff`` in
 final stage's summary gives 38,111 cells with 660,615 um2 of standard-cell
 area (2,148,390 um2 less the macros), no router violation and no antenna
 fault.
-``make handoff`` with the scripts of commit 142eabf built every view from
+``make handoff`` with the scripts of commit 0818323 built every view from
 that layout and sign-off's parasitics in 36 s (``-j3``, four threads a
 session), and ``make handoff-compare`` added 5 s.
 

@@ -113,7 +113,7 @@ together in grid-1.rst, the grid check on signoff-2 that started them.
      - n/a
      - n/a
    * - handoff-1
-     - 142eabf
+     - 0818323
      - hand-off views
      - 0.776
      - 0
@@ -121,3 +121,12 @@ together in grid-1.rst, the grid check on signoff-2 that started them.
      - 0
      - 0
      - "660,615"
+   * - ring-1
+     - 28172ce
+     - GDS
+     - 0.773
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - "658,656"
