@@ -478,6 +478,27 @@ served (the two before are not taken), a view_ready in the first core cycle afte
 (no lane is valid), and a layer_sof in the first video cycle after vid_rst_n
 is ignored together with its frame.
 
+Bring-up
+^^^^^^^^
+
+The resets may be released in any order once their clocks run. A host then
+brings the block up as follows.
+
+1. Wait three ring_clk cycles after ring_rst_n rises, then write both tables
+   (256 words each), retrying any write that comes back with acknowledge
+   clear because the queue was full.
+2. Write CONTROL with the global enable set, BORDER_GB, BORDER_R,
+   FRAME_LINES and each lane's OFFSET, SHIFT and ENABLE, then write COMMIT
+   with [0] = 1.
+3. Read STATUS until "commit pending" and the table queue entries read 0.
+   With no frame open this takes a few microseconds.
+4. Start the layer stream with a frame's layer_sof. The first frame that
+   starts after step 3 is rendered with these settings and tables. view_ready
+   may be held high from the start.
+
+Later changes follow steps 1 to 3 at any time. They take effect at a frame
+boundary, as described above.
+
 Requests that meet
 ------------------
 
