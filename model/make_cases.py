@@ -79,8 +79,8 @@ class Case:
         with open(os.path.join(folder, self.name + ".settings.hex"), "w") as out:
             out.write(HEADER)
             for index, settings in enumerate(self.settings):
-                out.write("// settings %d\n" % index)
-                out.write("".join("%04x\n" % word for word in settings.words()))
+                out.write("// settings %d, then each lane's output start in core cycles\n" % index)
+                out.write("".join("%04x\n" % word for word in settings.words() + settings.figures()))
         with open(os.path.join(folder, self.name + ".renders.hex"), "w") as out:
             out.write(HEADER)
             out.write("// line[31:16] table set[15:8] settings[7:0]\n")
@@ -208,6 +208,11 @@ def probe_line(generator, stride, start):
     return coded_line(generator, foreground, background)
 
 
+def moved(word):
+    """A table word that places the pixel elsewhere: its base moved by a quarter of the range."""
+    return (word & EMPTY) | ((word + 0x2000) & MAX_BASE)
+
+
 ALL = [1, 1, 1, 1]
 
 
@@ -273,6 +278,14 @@ def directed():
     fronts = [14 if 700 <= x < 760 else (15 if 800 <= x < 810 else 2) for x in range(WIDTH)]
     near = case.line(coded_line(generator, fronts, mixed))
     case.frame([fill, near], table, s_fill)
+
+    # disparity 127 and 126 on most sources, and a different scan shift on each lane, for the line timing
+    s_final = case.setting(Settings([0x7F, 0x80, 0x81, 0x7F], [64, 40, 0xF6, 0xC0], ALL, 0x3366CC, 2))
+    backgrounds = [[(1, 6, 0, 1)[(x // (17 + 5 * index)) % 4] for x in range(WIDTH)] for index in range(2)]
+    fronts = [[1 if (x // 23) % 7 == index else (7 if (x // 31) % 9 == 4 else 2) for x in range(WIDTH)]
+              for index in range(2)]
+    finals = [case.line(coded_line(generator, fronts[index], backgrounds[index])) for index in range(2)]
+    case.frame(finals, table, s_final)
     return case
 
 
@@ -401,6 +414,15 @@ def core_reset():
     case.frame(lines[0:3], first, set_a)
     case.frame(lines[3:6], queued, set_a)
     case.frame(lines[6:9], probe, set_a)
+
+    # 32 foreground words, two for each core reset against a table handshake
+    foreground, background = case.tables[probe]
+    foreground = list(foreground)
+    for index in range(32):
+        code = 8 * index + 3
+        foreground[code] = foreground[code] ^ EMPTY if index % 2 else moved(foreground[code])
+    settled = case.table(foreground, background)
+    case.frame(lines[6:9], settled, set_a)
     return case
 
 

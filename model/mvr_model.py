@@ -4,6 +4,7 @@ WIDTH = 960
 LOOK_AHEAD = 64
 SHIFT_LIMIT = 64
 MAX_DISPARITY = 127
+PIPELINE = 5
 
 
 def signed8(value):
@@ -102,8 +103,24 @@ class Settings:
         return ([self.control, self.border & 0xFFFF, self.border >> 16, self.frame_lines]
                 + self.offsets + self.shifts + [int(bool(value)) for value in self.enables])
 
+    def figures(self):
+        """What the testbench times a line against: output_start of each lane."""
+        return [self.output_start(lane) for lane in range(len(self.offsets))]
+
     def reverse(self, lane):
         return signed8(self.offsets[lane]) > 0
+
+    def sigma(self, lane):
+        shift = saturate_shift(self.shifts[lane])
+        return shift if self.reverse(lane) else -shift
+
+    def output_start(self, lane):
+        """Core cycles from a pass's first line-buffer read to the lane's first output.
+
+        Output 0 shows position sigma, which is read once position sigma + LOOK_AHEAD is
+        final, so once source sigma + LOOK_AHEAD + MAX_DISPARITY has been written.
+        """
+        return PIPELINE + MAX_DISPARITY + 1 + LOOK_AHEAD + self.sigma(lane)
 
 
 def render(line, tables, settings):
@@ -139,6 +156,10 @@ def self_check():
     assert local_disparity(0x80, 0x7F00) == 127
     assert local_disparity(0x7F, 0x7FFF) == 127
     assert saturate_shift(0x80) == -64 and saturate_shift(0x7F) == 64
+
+    # the plan's line time: a shift of 64 against the scan puts the last output at 1,221 cycles
+    widest = Settings([0x40], [0x7F], [1])
+    assert widest.output_start(0) + WIDTH == 1221
 
     # mirrored input, offset and shift give mirrored views
     for trial in range(6):

@@ -11,6 +11,7 @@ module mvr_tb;
   localparam int MAX_SETTINGS = 16;
   localparam int MAX_RENDERS = 32;
   localparam int SETTING_WORDS = 16;
+  localparam int SETTING_STRIDE = 20;
   localparam int NONE = 65535;
   localparam int MAX_ERRORS = 20;
   localparam int SLOTS = 4096;
@@ -99,6 +100,7 @@ module mvr_tb;
   // Errors
 
   string test_name = "workload";
+  string section = "";
   int errors = 0;
 
   // A variable bound keeps the simulator from copying the lane checks four times.
@@ -114,7 +116,10 @@ module mvr_tb;
 
   function automatic void error(string message);
     errors++;
-    $display("ERROR %0d ns %s: %s", $time, test_name, message);
+    if (section == "")
+      $display("ERROR %0d ns %s: %s", $time, test_name, message);
+    else
+      $display("ERROR %0d ns %s, %s: %s", $time, test_name, section, message);
   endfunction
 
   always @(errors)
@@ -155,7 +160,7 @@ module mvr_tb;
   logic [63:0] line_memory [MAX_LINES * WIDTH];
   logic [23:0] expect_memory [MAX_RENDERS * LANES * WIDTH];
   logic [15:0] table_memory [MAX_TABLE_SETS * 512];
-  logic [15:0] settings_memory [MAX_SETTINGS * SETTING_WORDS];
+  logic [15:0] settings_memory [MAX_SETTINGS * SETTING_STRIDE];
   logic [31:0] render_memory [MAX_RENDERS];
 
   task automatic load_case(string name);
@@ -183,7 +188,12 @@ module mvr_tb;
   endfunction
 
   function automatic logic [15:0] setting_word(int settings, int index);
-    return settings_memory[settings * SETTING_WORDS + index];
+    return settings_memory[settings * SETTING_STRIDE + index];
+  endfunction
+
+  // the model's cycles from a pass's first read to the lane's first output
+  function automatic int output_start(int settings, int lane);
+    return int'(setting_word(settings, SETTING_WORDS + lane));
   endfunction
 
   function automatic bit lane_enabled(int settings, int lane);
@@ -688,6 +698,7 @@ module mvr_tb;
   bit core_accepting = 1'b0;
   bit overrun_mode = 1'b0;
   bit capture_mode = 1'b0;
+  bit timing_mode = 1'b0;
   bit core_reset_event = 1'b0;
   int line_cycles_max = 0;
 
@@ -721,6 +732,8 @@ module mvr_tb;
   int choice [1024];
   logic [23:0] captured [LANES][4][WIDTH];
   int captured_lines [LANES];
+  longint timed_first [LANES][$];
+  longint timed_last [LANES][$];
 
   bit held [LANES];
   logic [23:0] held_data [LANES];
@@ -783,6 +796,10 @@ module mvr_tb;
     end
     if (reverse_changed[n])
       error($sformatf("lane %0d view_reverse changed within a line", n));
+    if (timing_mode) begin
+      timed_first[n].push_back(line_start[n]);
+      timed_last[n].push_back(core_cycle);
+    end
 
     // which expected line this was
     chosen = -1;
@@ -1267,6 +1284,8 @@ module mvr_tb;
       burst_left[n] = 0;
       captured_lines[n] = 0;
       unexpected_reported[n] = 1'b0;
+      timed_first[n].delete();
+      timed_last[n].delete();
     end
     foreach (table_known[i])
       table_known[i] = '0;
@@ -1316,27 +1335,50 @@ module mvr_tb;
   endtask
 
   task automatic run_directed();
-    int lines [5][3] = '{'{0, 1, -1}, '{2, 3, -1}, '{4, 5, 6}, '{7, 8, -1}, '{9, 10, -1}};
+    int lines [6][3] = '{'{0, 1, -1}, '{2, 3, -1}, '{4, 5, 6}, '{7, 8, -1}, '{9, 10, -1}, '{11, 12, -1}};
     int count;
+    longint seen;
+    longint figure;
     load_case("directed");
     start_up(0, 0);
     gap_rate = 9;
-    for (int frame = 0; frame < 5; frame++) begin
+    for (int frame = 0; frame < 6; frame++) begin
       plan(0, frame);
       count = lines[frame][2] < 0 ? 2 : 3;
       capture_mode = frame == 3;
+      timing_mode = frame == 5;
       for (int i = 0; i < count; i++) begin
         send_line(lines[frame][i], i == 0);
         video_idle(649);
       end
-      if (frame < 4) begin
+      if (frame < 5) begin
         write_settings(frame + 1);
         commit_settings();
       end
       wait_drained();
-      if (frame < 4)
+      if (frame < 5)
         wait_commit_taken();
     end
+    timing_mode = 1'b0;
+
+    // Every position of the last frame becomes final with its last source, so each lane's output starts exactly
+    // as many cycles after lane 0's as the model's figures differ, and then runs one pixel a cycle.
+    for (int n = 0; n < lane_count; n++)
+      if (timed_first[n].size() != 2)
+        error($sformatf("finality timing: lane %0d sent %0d whole lines, not 2", n, timed_first[n].size()));
+    for (int line = 0; line < 2; line++)
+      for (int n = 0; n < lane_count; n++) begin
+        if (timed_first[n].size() != 2 || timed_first[0].size() != 2)
+          continue;
+        seen = timed_first[n][line] - timed_first[0][line];
+        figure = longint'(output_start(5, n) - output_start(5, 0));
+        if (seen != figure)
+          error($sformatf("finality timing, line %0d: lane %0d started %0d core cycles from lane 0, not %0d", line,
+                          n, seen, figure));
+        if (timed_last[n][line] - timed_first[n][line] != WIDTH - 1)
+          error($sformatf("finality timing, line %0d: lane %0d sent its line in %0d core cycles, not %0d", line, n,
+                          timed_last[n][line] - timed_first[n][line] + 1, WIDTH));
+      end
 
     // mirrored offsets and shifts on a mirror-symmetric line
     for (int pair = 0; pair < 2; pair++)
@@ -1348,7 +1390,7 @@ module mvr_tb;
             break;
           end
     capture_mode = 1'b0;
-    check_counts(5, 0);
+    check_counts(6, 0);
   endtask
 
   task automatic add_burst(int lane, int line, int pixel, int length);
@@ -1761,12 +1803,17 @@ module mvr_tb;
     check_counts(11, 0);
   endtask
 
+  localparam int SETTLE_TRIALS = 16;
+
   task automatic run_core_reset();
     logic [15:0] data;
     int tags [$];
     int tag;
     beat_t result;
     bit lost;
+    int changed [$];
+    int first;
+    int second;
     load_case("core_reset");
     start_up(0, 0);
 
@@ -1827,6 +1874,50 @@ module mvr_tb;
     wait_queue_empty();
     repeat (100) @(posedge ring_clk);
     plan(2, 0);
+    send_frame(6, 3);
+    wait_drained();
+    check_counts(1, 0);
+
+    // A core reset in each ring cycle after a table request, where the core may answer the request once more after
+    // the reset. Each trial queues a junk word, a second word and the first word's real value; rendering all the
+    // words afterwards shows a lost, repeated or reordered entry.
+    section = "core reset against a table acknowledge";
+    for (int address = 0; address < 512; address++)
+      if (table_known[address] != table_memory[3 * 512 + address])
+        changed.push_back(address);
+    if (changed.size() != 2 * SETTLE_TRIALS)
+      error($sformatf("%0d table words differ between sets 2 and 3, the trials need %0d", changed.size(),
+                      2 * SETTLE_TRIALS));
+    for (int trial = 0; trial < SETTLE_TRIALS && 2 * trial + 1 < changed.size(); trial++) begin
+      first = changed[2 * trial];
+      second = changed[2 * trial + 1];
+      @(negedge ring_clk);
+      #1;
+      ring_issue(1'b1, BASE | 16'(first), ~table_memory[3 * 512 + first], tag);
+      tags.push_back(tag);
+      ring_issue(1'b1, BASE | 16'(second), table_memory[3 * 512 + second], tag);
+      tags.push_back(tag);
+      ring_issue(1'b1, BASE | 16'(first), table_memory[3 * 512 + first], tag);
+      tags.push_back(tag);
+
+      // the first beat is sampled, and its request raised, at the second rising edge from here
+      #(ring_period * 1.5 - 1.0 + ring_period * (trial / 2) + (trial % 2 ? 0.5 : 0.0) * ring_period);
+      core_rst_n = 1'b0;
+      #(core_period * 1.2);
+      core_rst_n = 1'b1;
+      foreach (tags[i]) begin
+        ring_collect(tags[i], result, lost);
+        if (lost || !result.acknowledge)
+          error($sformatf("trial %0d: table write %0d of 3 refused", trial, i));
+      end
+      tags.delete();
+      wait_queue_empty();
+      table_known[first] = table_memory[3 * 512 + first];
+      table_known[second] = table_memory[3 * 512 + second];
+    end
+    section = "";
+    repeat (100) @(posedge ring_clk);
+    plan(3, 0);
     send_frame(6, 3);
     wait_drained();
     check_counts(1, 0);
