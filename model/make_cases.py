@@ -208,6 +208,17 @@ def probe_line(generator, stride, start):
     return coded_line(generator, foreground, background)
 
 
+def foreground_codes(lines, count):
+    """The count most used foreground codes of some lines, code 0 aside."""
+    uses = {}
+    for words in lines:
+        for word in words:
+            code = (word >> 56) & 0xFF
+            if code:
+                uses[code] = uses.get(code, 0) + 1
+    return sorted(uses, key=lambda code: (-uses[code], code))[:count]
+
+
 def moved(word):
     """A table word that places the pixel elsewhere: its base moved by a quarter of the range."""
     return (word & EMPTY) | ((word + 0x2000) & MAX_BASE)
@@ -334,6 +345,13 @@ def ring():
         lines.append(case.line(words))
     case.frame(lines[0:2], first, setting)
     case.frame(lines[2:4], second, setting)
+
+    # one-line frames, committed in turn against each frame's hand-off
+    sweep = [case.setting(Settings([0x30, 0xD0, 0x60, 0xA0], [4, 0xFC, 0x10, 0xF0], ALL, 0x0C0C0C, 1)),
+             case.setting(Settings([0x50, 0xB0, 0x20, 0xE0], [0xF8, 8, 0, 0x20], ALL, 0x3C3C3C, 1)),
+             case.setting(Settings([0xA8, 0x58, 0x7F, 0x81], [0, 0, 0x30, 0xD0], ALL, 0x6C6C6C, 1))]
+    for item in sweep:
+        case.frame(lines[2:4], second, item)
     return case
 
 
@@ -382,6 +400,25 @@ def frames():
     case.frame(lines[9:10], race, s5)
     case.frame([lines[11], lines[13]], race, s6)
     case.frame(lines[14:21], race, s7)
+
+    # FRAME_LINES above the frame, then corrected; each table change is three words that the lines use
+    first_change = list(race_foreground)
+    for code in foreground_codes([case.lines[index] for index in lines[3:6]], 3):
+        first_change[code] = moved(first_change[code])
+    changed = case.table(first_change, reloaded[1])
+    second_change = list(first_change)
+    for code in foreground_codes([case.lines[index] for index in lines[9:11]], 3):
+        second_change[code] = moved(moved(second_change[code]))
+    again = case.table(second_change, reloaded[1])
+    s_long = settings([0x48, 0xB8, 0x18, 0xE8], [0x08, 0xF8, 0x20, 0xE0], 4, 0x7A0A0A)
+    s_corrected = settings([0x24, 0xDC, 0x70, 0x90], [0xF0, 0x10, 0, 0x38], 3, 0x0A7A0A)
+    s_later = settings([0x60, 0xA0, 0x0C, 0xF4], [0x1C, 0xE4, 0x40, 0xC0], 2, 0x0A0A7A)
+    case.frame(lines[0:3], race, s_long)
+    for table, setting in ((changed, s_corrected), (race, s_long)):
+        case.frame(lines[3:6], table, setting)
+        case.frame([lines[6], lines[8]], table, setting)
+    for table, setting in ((again, s_later), (race, s_long)):
+        case.frame(lines[9:11], table, setting)
     return case
 
 

@@ -7,13 +7,13 @@ module mvr_tb;
   localparam int WIDTH = 960;
   localparam int LINE_LIMIT = 1250;
   localparam int MAX_LINES = 32;
-  localparam int MAX_TABLE_SETS = 4;
+  localparam int MAX_TABLE_SETS = 8;
   localparam int MAX_SETTINGS = 16;
-  localparam int MAX_RENDERS = 32;
+  localparam int MAX_RENDERS = 48;
   localparam int SETTING_WORDS = 16;
   localparam int SETTING_STRIDE = 20;
   localparam int NONE = 65535;
-  localparam int MAX_ERRORS = 20;
+  localparam int MAX_ERRORS = 40;
   localparam int SLOTS = 4096;
 
   // Lines a lane may show: the due line, its alternative, a repeat, then later due lines after skipped ones
@@ -43,6 +43,7 @@ module mvr_tb;
   real core_period = 8.695;
   real video_period = 13.468;
   real ring_period = 40.0;
+  localparam real RING_PHASE = 5.3;
 
   logic core_clk = 1'b0;
   logic vid_clk = 1'b0;
@@ -351,6 +352,9 @@ module mvr_tb;
   always @(negedge ring_rst_n)
     pipe_lost[1] = 1'b1;
 
+  always @(negedge vid_rst_n)
+    carried_first = 1'b0;
+
   // ring edges since ring_rst_n rose; the reset synchronizer holds the node for two of them
   int ring_release_edges = 3;
 
@@ -517,10 +521,11 @@ module mvr_tb;
     host(HOST_WAIT, offset, value, mask, tries, 1'b1, what, result, acknowledged);
   endtask
 
-  task automatic load_tables(int table_set, bit every_word);
+  // A load retries refused writes for at most the given number of rounds.
+  task automatic load_tables(int table_set, bit every_word, int rounds = 2000);
     logic [15:0] result;
     bit acknowledged;
-    host(HOST_TABLES, 10'h000, 16'h0000, 16'h0000, table_set, every_word, "", result, acknowledged);
+    host(HOST_TABLES, 10'h000, 16'(rounds), 16'h0000, table_set, every_word, "", result, acknowledged);
   endtask
 
   task automatic write_settings(int settings, logic [LANES-1:0] lanes = '1, bit globals = 1'b1);
@@ -554,7 +559,7 @@ module mvr_tb;
     result = beat.data;
   endtask
 
-  task automatic host_tables(int table_set, bit every_word);
+  task automatic host_tables(int table_set, bit every_word, int limit);
     int pending [$];
     int refused [$];
     int tags [$];
@@ -583,8 +588,9 @@ module mvr_tb;
         repeat (8) @(posedge ring_clk);
       pending = refused;
       rounds++;
-      if (rounds > 2000) begin
-        error($sformatf("table set %0d still not loaded, %0d writes refused", table_set, pending.size()));
+      if (rounds >= limit && pending.size() > 0) begin
+        error($sformatf("table set %0d still not loaded after %0d rounds, %0d writes refused", table_set, rounds,
+                        pending.size()));
         return;
       end
     end
@@ -658,7 +664,7 @@ module mvr_tb;
           end
         end
         HOST_TABLES:
-          host_tables(int'(command.count), command.strict);
+          host_tables(int'(command.count), command.strict, int'(command.data));
         HOST_SETTINGS:
           host_settings(int'(command.count), command.mask[LANES:1], command.mask[0]);
         default: begin
@@ -734,6 +740,9 @@ module mvr_tb;
   int captured_lines [LANES];
   longint timed_first [LANES][$];
   longint timed_last [LANES][$];
+
+  // lines seen at the ports, whether due or not
+  int view_lines_seen [LANES];
 
   bit held [LANES];
   logic [23:0] held_data [LANES];
@@ -952,6 +961,8 @@ module mvr_tb;
     held_data[n] = data;
     held_sof[n] = view_sof[n];
     held_eol[n] = view_eol[n];
+    if (valid && ready && view_eol[n])
+      view_lines_seen[n]++;
 
     if (valid && !in_line[n] && expected[n].size() == 0) begin
       if (!unexpected_reported[n])
@@ -1027,9 +1038,12 @@ module mvr_tb;
 
   int drain_requested = 0;
   int drain_served = 0;
+  int drain_limit = 60000;
 
-  task automatic wait_drained();
+  // Waits until every due line has been shown, for at most the given number of core cycles.
+  task automatic wait_drained(int limit = 60000);
     int ticket;
+    drain_limit = limit;
     drain_requested++;
     ticket = drain_requested;
     while (drain_served < ticket)
@@ -1038,17 +1052,20 @@ module mvr_tb;
 
   initial begin
     int cycles;
+    string due;
     forever begin
       wait (drain_requested != drain_served);
       cycles = 0;
       while (lanes_busy()) begin
         @(posedge core_clk);
         cycles++;
-        if (cycles > 60000) begin
+        if (cycles > drain_limit) begin
+          due = "";
           for (int n = 0; n < lane_count; n++)
             if (expected[n].size() > 0 || in_line[n])
-              error($sformatf("lane %0d: %0d lines still due, %0d pixels into the current one", n,
-                              expected[n].size(), pixel_count[n]));
+              due = {due, $sformatf(", lane %0d %0d lines (%0d pixels into one)", n, expected[n].size(),
+                                    pixel_count[n])};
+          error($sformatf("lines still due %0d core cycles after the wait began%s", drain_limit, due));
           clear_lanes();
         end
       end
@@ -1089,6 +1106,9 @@ module mvr_tb;
   int frame_group = 0;
   int frame_lines_sent = 0;
   int lines_handed = 0;
+  int lines_started = 0;
+  realtime started_ns = 0.0;
+  bit carried_first = 1'b0;
   int video_pixel = -1;
   int gap_rate = 0;
   longint last_eol_cycle = 0;
@@ -1193,6 +1213,11 @@ module mvr_tb;
     video_command(line, sof, pixels, eol_at, stop_at, 0);
   endtask
 
+  // Called between clock edges, so that the first pixel is sampled at exactly the given edge from now.
+  task automatic send_line_at(int sample_edge, int line, bit sof);
+    video_command(line, sof, WIDTH, WIDTH - 1, -1, sample_edge - 2);
+  endtask
+
   function automatic void video_done();
     video_active = 1'b0;
     video_served++;
@@ -1212,12 +1237,18 @@ module mvr_tb;
     if (video_active) begin
       if (video_closing) begin
         video_pixel = -1;
-        if (int'(video_current.pixels) == WIDTH && int'(video_current.eol_at) == WIDTH - 1)
-          line_handed(int'(video_current.line), video_current.sof);
+
+        // a dropped line's first-of-frame flag goes to the next line that ends correctly
+        if (int'(video_current.pixels) == WIDTH && int'(video_current.eol_at) == WIDTH - 1) begin
+          line_handed(int'(video_current.line), video_current.sof || carried_first);
+          carried_first = 1'b0;
+        end else if (video_current.sof) begin
+          carried_first = 1'b1;
+        end
         video_done();
       end else if (video_idle_left > 0) begin
         video_idle_left--;
-        if (video_idle_left == 0)
+        if (video_idle_left == 0 && video_current.pixels == 0)
           video_done();
       end else if (video_position == int'(video_current.stop_at)) begin
         video_pixel = -1;
@@ -1228,6 +1259,10 @@ module mvr_tb;
         video_gap_left = random_below(3);
       end else begin
         drive = 1'b1;
+        if (video_position == 0) begin
+          lines_started++;
+          started_ns = $realtime + video_period;
+        end
         video_pixel = video_position;
         layer_sof <= video_current.sof && video_position == 0;
         layer_eol <= video_position == int'(video_current.eol_at);
@@ -1284,9 +1319,11 @@ module mvr_tb;
       burst_left[n] = 0;
       captured_lines[n] = 0;
       unexpected_reported[n] = 1'b0;
+      view_lines_seen[n] = 0;
       timed_first[n].delete();
       timed_last[n].delete();
     end
+    carried_first = 1'b0;
     foreach (table_known[i])
       table_known[i] = '0;
     pipe_valid[0] = 1'b0;
@@ -1663,6 +1700,138 @@ module mvr_tb;
       ring_write(COMMIT, 16'h0001, acknowledged);
     wait_commit_taken();
     check_counts(2, 0);
+
+    commit_sweep();
+  endtask
+
+  // T2. One-line frames, with settings 1, 2 and 3 committed in turn, each commit placed against the layer_eol of
+  // the next frame's line. A frame may take the commit or the one before it, and "commit pending" read during the
+  // frame must say which. A frame never shows a commit older than the one before the latest.
+  localparam int SWEEP_POINTS = 24;
+  localparam real SWEEP_FROM_NS = -420.0;
+  localparam real SWEEP_TO_NS = 40.0;
+  localparam real SWEEP_READ_NS = 2000.0;
+
+  function automatic real magnitude(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // The ring edge, as an offset from layer_eol, that lies farthest from the commits already placed. A frame's choice
+  // is limited to its ring edges, so the first two take the ends of the range.
+  function automatic real sweep_offset(real eol_ns, int point, real placed [$]);
+    real offset;
+    real best;
+    real best_distance;
+    real distance;
+    offset = RING_PHASE + ring_period * $ceil((eol_ns + SWEEP_FROM_NS - RING_PHASE) / ring_period) - eol_ns;
+    best = offset;
+    best_distance = 0.0;
+    for (; offset <= SWEEP_TO_NS; offset += ring_period) begin
+      if (point == 1) begin
+        best = offset;
+      end else if (point > 1) begin
+        distance = 1.0e9;
+        foreach (placed[i])
+          if (magnitude(offset - placed[i]) < distance)
+            distance = magnitude(offset - placed[i]);
+        if (distance > best_distance) begin
+          best = offset;
+          best_distance = distance;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic string commit_time(real offset);
+    return $sformatf("commit %0.1f ns %s layer_eol", magnitude(offset), offset < 0.0 ? "before" : "after");
+  endfunction
+
+  task automatic commit_sweep();
+    real eol_ns;
+    real sample_ns;
+    real offset_ns [SWEEP_POINTS];
+    int group [SWEEP_POINTS];
+    logic [15:0] commit_word [SWEEP_POINTS];
+    logic [15:0] status_word [SWEEP_POINTS];
+    int started;
+    int tag;
+    beat_t result;
+    bit lost;
+    int taken;
+    real gap;
+    real sorted [$];
+
+    section = "T2 commit against a frame start";
+    write_settings(1);
+    commit_settings();
+    wait_commit_taken();
+    started = lines_started;
+    fork
+      for (int point = 0; point <= SWEEP_POINTS; point++) begin
+        send_line(2 + point % 2, 1'b1);
+        video_idle(649 + point % 3);
+      end
+      for (int point = 0; point <= SWEEP_POINTS; point++) begin
+        while (lines_started <= started + point)
+          @(posedge vid_clk);
+        eol_ns = started_ns + (WIDTH - 1) * video_period;
+        if (point == SWEEP_POINTS) begin
+          plan(1, 1 + point % 3);
+          break;
+        end
+        plan(1, 1 + point % 3, -1, 1 + (point + 1) % 3);
+        write_settings(1 + (point + 1) % 3);
+
+        // the beat is driven from the falling edge before the edge before the one that samples it
+        sample_ns = eol_ns + sweep_offset(eol_ns, point, sorted);
+        #(sample_ns - 1.5 * ring_period - $realtime + 1.0);
+        ring_issue(1'b1, BASE | 16'(COMMIT), 16'h0001, tag);
+        ring_collect(tag, result, lost);
+        offset_ns[point] = sample_ns - eol_ns;
+        sorted.push_back(offset_ns[point]);
+        if (lost || !result.acknowledge)
+          error({commit_time(offset_ns[point]), " refused"});
+        #(eol_ns + SWEEP_READ_NS - $realtime);
+        group[point] = frame_group;
+        read_register(COMMIT, commit_word[point]);
+        read_register(STATUS, status_word[point]);
+      end
+    join
+    wait_drained();
+
+    taken = 0;
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      if (choice[group[point] % 1024] < 0)
+        error({commit_time(offset_ns[point]), ": the frame showed neither settings throughout"});
+      if (commit_word[point][0] != status_word[point][1])
+        error($sformatf("%s: COMMIT reads %04h and STATUS %04h", commit_time(offset_ns[point]), commit_word[point],
+                        status_word[point]));
+      if (choice[group[point] % 1024] == 1) begin
+        taken++;
+        if (commit_word[point][0])
+          error({commit_time(offset_ns[point]), $sformatf(": commit pending %0.0f ns after layer_eol,", SWEEP_READ_NS),
+                 " but the frame rendered with the committed settings"});
+      end else if (choice[group[point] % 1024] == 0 && !commit_word[point][0]) begin
+        error({commit_time(offset_ns[point]),
+               $sformatf(": COMMIT and STATUS read nothing pending %0.0f ns after layer_eol,", SWEEP_READ_NS),
+               " but the frame rendered with the settings before the commit"});
+      end
+    end
+
+    // the sweep itself: no gap of more than one ring cycle between neighbouring commit times
+    sorted.sort();
+    gap = 0.0;
+    for (int i = 1; i < sorted.size(); i++)
+      if (sorted[i] - sorted[i - 1] > gap)
+        gap = sorted[i] - sorted[i - 1];
+    if (gap > ring_period || sorted[0] > SWEEP_FROM_NS + ring_period
+        || sorted[sorted.size() - 1] < SWEEP_TO_NS - ring_period)
+      error($sformatf("the commits from %0.1f to %0.1f ns leave a gap of %0.1f ns", sorted[0],
+                      sorted[sorted.size() - 1], gap));
+    $display("NOTE T2: commits from %0.1f to %0.1f ns of layer_eol, steps up to %0.1f ns, %0d of %0d frames took them",
+             sorted[0], sorted[sorted.size() - 1], gap, taken, SWEEP_POINTS);
+    section = "";
   endtask
 
   // The commit goes out near the vid_clk edge that samples the first line's layer_eol.
@@ -1801,6 +1970,126 @@ module mvr_tb;
     send_frame(19, 2);
     wait_drained();
     check_counts(11, 0);
+
+    first_line_dropped();
+    frame_lines_above();
+  endtask
+
+  // T5. A first line that is dropped hands its first-of-frame flag to the next line that ends correctly, which
+  // opens the frame.
+  task automatic first_line_dropped();
+    logic [15:0] frames_before;
+    logic [15:0] frames_after;
+    int pixels [2] = '{WIDTH - 1, 1000};
+    string names [2] = '{"T5 short first line", "T5 overlong first line"};
+    for (int variant = 0; variant < 2; variant++) begin
+      section = names[variant];
+      read_register(FRAME_COUNT, frames_before);
+      plan(2, 7);
+      send_line(17 - 3 * variant, 1'b1, pixels[variant], pixels[variant] - 1);
+      video_idle(649);
+      for (int line = 18 - 3 * variant; line < 21 - 3 * variant; line++) begin
+        send_line(line, 1'b0);
+        video_idle(649);
+      end
+      wait_drained(4000);
+      read_register(FRAME_COUNT, frames_after);
+      if (frames_after != frames_before + 16'd1)
+        error($sformatf("FRAME_COUNT went from %0d to %0d over a frame that its second input line opened, expected %0d",
+                        frames_before, frames_after, frames_before + 16'd1));
+    end
+    section = "";
+  endtask
+
+  // T1. FRAME_LINES of 4 over frames of 3 lines, corrected by a commit and a table change that the next layer_sof
+  // must let in; then a frame one line short of FRAME_LINES, again followed by new settings and tables.
+  task automatic frame_lines_above();
+    int group_next;
+    int group_short;
+    int group_last;
+    int handed;
+    section = "T1 FRAME_LINES above the frame";
+    write_settings(9);
+    commit_settings();
+    wait_commit_taken();
+
+    // the long frame, with the correction and three table words written while it is open
+    plan(2, 9);
+    handed = lines_handed;
+    fork
+      send_frame(0, 3);
+      begin
+        while (lines_handed == handed)
+          @(posedge ring_clk);
+        write_settings(10);
+        commit_settings();
+        load_tables(3, 1'b0, 40);
+      end
+    join
+    wait_drained();
+    expect_register(COMMIT, 16'h0001, 16'h0001, "commit pending after three lines of a frame of FRAME_LINES 4");
+    expect_register(STATUS, 16'h0070, 16'h0030, "table writes queued after three lines of a frame of FRAME_LINES 4");
+
+    // the next frame: its layer_sof closes the long one, and its first line opens a window
+    group_next = frame_group + 1;
+    plan(3, 10, 2, 9);
+    handed = lines_handed;
+    fork
+      send_frame(3, 3);
+      begin
+        while (lines_handed == handed)
+          @(posedge ring_clk);
+        repeat (25) @(posedge ring_clk);
+        expect_register(COMMIT, 16'h0001, 16'h0000, "commit still pending 1 us into the next frame");
+        expect_register(STATUS, 16'h0070, 16'h0000, "table writes still queued 1 us into the next frame");
+      end
+    join
+    wait_drained();
+
+    // a frame of three lines with the middle one dropped, then new settings and words written while it is open
+    group_short = frame_group + 1;
+    handed = lines_handed;
+    fork
+      begin
+        send_line(6, 1'b1);
+        video_idle(649);
+        send_line(7, 1'b0, 500, 499);
+        video_idle(649);
+        send_line(8, 1'b0);
+        video_idle(650);
+      end
+      begin
+        while (lines_handed == handed)
+          @(posedge ring_clk);
+        write_settings(11);
+        commit_settings();
+        load_tables(4, 1'b0, 40);
+      end
+    join
+    wait_drained();
+
+    group_last = frame_group + 1;
+    plan(4, 11, 2, 9);
+    handed = lines_handed;
+    fork
+      send_frame(9, 2);
+      begin
+        while (lines_handed == handed)
+          @(posedge ring_clk);
+        repeat (25) @(posedge ring_clk);
+        expect_register(COMMIT, 16'h0001, 16'h0000, "commit still pending 1 us into the frame after the short one");
+        expect_register(STATUS, 16'h0070, 16'h0000, "table writes queued 1 us into the frame after the short one");
+      end
+    join
+    wait_drained();
+
+    if (choice[group_next % 1024] != 0)
+      error("the frame after the long one rendered with the settings and table from before the commit");
+    if (choice[group_short % 1024] != 0)
+      error("the frame with a dropped line rendered with the settings and table from before the commit");
+    if (choice[group_last % 1024] != 0)
+      error("the frame after the short one rendered with the settings and table from before its commit");
+    section = "";
   endtask
 
   localparam int SETTLE_TRIALS = 16;
@@ -1983,6 +2272,62 @@ module mvr_tb;
     send_frame(13, 4);
     wait_drained();
     check_counts(4, 0);
+
+    reset_in_pass();
+  endtask
+
+  // T3. A video reset of 50 cycles from about 400 video cycles before the pass of a one-line frame ends, then a
+  // frame of two lines whose layer_sof comes 5 to 600 video cycles after the release. The pass reads 960 core
+  // cycles (623 video cycles), so the layer_sof finds the line buffer in use up to about 350 cycles after the
+  // release. Such a frame is skipped whole, and the next frame starts normally.
+  task automatic reset_in_pass();
+    int delays [5] = '{5, 10, 50, 200, 600};
+    int first_lines [5] = '{13, 14, 15, 16, 4};
+    int second_lines [5] = '{5, 7, 9, 11, 5};
+    logic [15:0] frames_before;
+    logic [15:0] frames_after;
+    logic [15:0] overruns_before;
+    logic [15:0] overruns_after;
+    logic [15:0] status;
+    int lines_before;
+    int shown;
+    bit in_use;
+    section = "T3 video reset against a running pass";
+    plan(1, 0);
+    foreach (delays[point]) begin
+      in_use = delays[point] < 300;
+      read_register(FRAME_COUNT, frames_before);
+      read_register(OVERRUN_COUNT, overruns_before);
+      lines_before = view_lines_seen[0];
+      plan_output = 1'b1;
+      send_line(first_lines[point], 1'b1);
+      video_idle(230);
+      @(posedge vid_clk);
+      #(video_period * 0.3);
+      vid_rst_n = 1'b0;
+      repeat (50) @(posedge vid_clk);
+      #(video_period * 0.4);
+      vid_rst_n = 1'b1;
+      plan_output = !in_use;
+      send_line_at(delays[point], second_lines[point], 1'b1);
+      video_idle(649);
+      send_line(second_lines[point] + 1, 1'b0);
+      video_idle(1200);
+      wait_drained();
+      repeat (20) @(posedge ring_clk);
+      read_register(FRAME_COUNT, frames_after);
+      read_register(OVERRUN_COUNT, overruns_after);
+      read_register(STATUS, status);
+      shown = view_lines_seen[0] - lines_before;
+      if (shown != (in_use ? 1 : 3) || frames_after - frames_before != (in_use ? 16'd1 : 16'd2)
+          || overruns_after != overruns_before || status[2] != in_use)
+        error({$sformatf("layer_sof %0d video cycles after the release: %0d view lines, FRAME_COUNT +%0d,",
+                         delays[point], shown, frames_after - frames_before),
+               $sformatf(" OVERRUN_COUNT +%0d and video idle %0d; expected %0d, +%0d, +0 and %0d",
+                         overruns_after - overruns_before, status[2], in_use ? 1 : 3, in_use ? 1 : 2, in_use)});
+    end
+    plan_output = 1'b1;
+    section = "";
   endtask
 
   task automatic run_ring_reset();
@@ -2078,6 +2423,61 @@ module mvr_tb;
     video_idle(20);
     send_frame(8, 2);
     wait_drained();
+
+    overrun_across_reset();
+  endtask
+
+  // T4. Overruns, "overrun seen" cleared, then a ring reset alone: the first snapshot after the reset is only the
+  // reference, so the flag stays clear until one more overrun.
+  task automatic overrun_across_reset();
+    logic [15:0] count;
+    logic [15:0] data;
+    realtime released;
+    int first_set;
+    section = "T4 ring reset against overrun seen";
+    overrun_mode = 1'b1;
+    add_burst(0, lane_lines[0], 300, 2700);
+    plan(0, 1);
+    send_frame(8, 2, 1240, 1240);
+    end_overrun();
+    repeat (20) @(posedge ring_clk);
+    read_register(OVERRUN_COUNT, count);
+    if (count == 0 || count != 16'(repeats_seen()))
+      error($sformatf("OVERRUN_COUNT %0d after %0d repeated lines", count, repeats_seen()));
+    expect_register(STATUS, 16'h0001, 16'h0001, "overrun seen after the overrun");
+    write_register(STATUS, 16'h0001);
+    expect_register(STATUS, 16'h0001, 16'h0000, "overrun seen after its clear");
+    repeat (50) @(posedge ring_clk);
+
+    @(posedge ring_clk);
+    #(ring_period * 0.3);
+    ring_rst_n = 1'b0;
+    shadow_reset();
+    repeat (4) @(posedge ring_clk);
+    #(ring_period * 0.4);
+    ring_rst_n = 1'b1;
+    released = $realtime;
+    repeat (3) @(posedge ring_clk);
+    first_set = -1;
+    while ($realtime < released + 400 * ring_period) begin
+      read_register(STATUS, data);
+      if (data[0] && first_set < 0)
+        first_set = int'(($realtime - released) / ring_period);
+    end
+    if (first_set >= 0)
+      error($sformatf("overrun seen set %0d ring cycles after a ring reset alone, with OVERRUN_COUNT still %0d",
+                      first_set, count));
+    expect_register(OVERRUN_COUNT, 16'hFFFF, count, "OVERRUN_COUNT against the core's count after a ring reset");
+
+    // one more overrun sets it
+    overrun_mode = 1'b1;
+    add_burst(0, lane_lines[0], 300, 2700);
+    plan(0, 1);
+    send_frame(4, 2, 1240, 1240);
+    end_overrun();
+    wait_register(STATUS, 16'h0001, 16'h0001, 10, "overrun seen after one more overrun");
+    expect_register(OVERRUN_COUNT, 16'hFFFF, 16'(repeats_seen()), "OVERRUN_COUNT after one more overrun");
+    section = "";
   endtask
 
   // Clocks and the run
@@ -2103,7 +2503,7 @@ module mvr_tb;
   end
 
   initial begin
-    #5.3;
+    #(RING_PHASE);
     forever #(ring_period / 2.0) ring_clk = ~ring_clk;
   end
 
