@@ -16,6 +16,8 @@ Every run also checks view_sof, view_eol and view_reverse against the
 committed settings, that every output line has exactly 960 pixels, that data
 and markers hold while view_ready is low, and that each line with view_ready
 held high ends within 1,250 core cycles of its input line's layer_eol.
+Together the eight runs simulate in 25.6 s on the present RTL (sign-off's
+bench check on commit 9245996), within sign-off's 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -30,25 +32,46 @@ held high ends within 1,250 core cycles of its input line's layer_eol.
    * - ``directed``
      - Disparity +127 and -127 on every pixel, writes outside the displayed range, disparity steps, holes wider than
        the look-ahead, start-of-line holes, mirrored offsets, hole fill by distance with ties and candidates under the
-       foreground, empty and far-plane table codes.
+       foreground, empty and far-plane table codes. A frame with disparity 127 and 126 on most sources and a
+       different scan shift on each lane, timed against the model: each lane's first pixel comes exactly as many
+       core cycles after lane 0's as the model's start figures differ, and the line follows at one pixel a cycle.
    * - ``backpressure``
      - view_ready low for the stated allowance (no overrun), far beyond it (overrun counted, the stored line
        repeated), merged overruns, a lane disabled by a commit while stalled.
    * - ``ring``
      - Every register read and write, refused writes, SHIFT saturation, IDENT, table reads during a line and between
-       frames, a full table queue and retries, beats to other blocks, one beat a cycle, the queue's drain rate.
+       frames, a full table queue and retries, beats to other blocks, one beat a cycle, the queue's drain rate. A
+       sweep of 24 commits against the layer_eol of one-line frames, from 420 ns before it to 40 ns after it with no
+       step longer than one ring cycle. COMMIT and STATUS read 2 us after layer_eol must show the commit pending
+       exactly when the frame rendered without it, and the frame after must render with it.
    * - ``frames``
      - Table reloads and setting changes across frame boundaries, commits and table writes meeting a frame start,
-       FRAME_LINES of 0, dropped lines and short frames.
+       FRAME_LINES of 0, dropped lines and short frames. A first line dropped short (layer_eol on pixel 958) or long,
+       after which the next good line opens the frame with view_sof and FRAME_COUNT counts it. FRAME_LINES of 4 over
+       frames of 3 lines, with a commit and three table writes made while the frame is open, which must be applied
+       by the first line of the next frame; then a frame one line short of FRAME_LINES through a dropped line, again
+       followed by new settings and table words.
    * - ``core_reset``
      - Core reset with table writes queued, core resets during a table load, uncommitted settings across a core
-       reset.
+       reset. A short core reset in each half ring cycle of the eight after a table request, 16 in all, each with a
+       junk word, a second word and the first word's value queued; a frame rendered with all 32 words afterwards
+       shows a lost, repeated or reordered entry.
    * - ``video_reset``
      - Video reset while a line is rendered, layer_sof in the first video cycle after the reset, a table load while
-       the stream is stopped.
+       the stream is stopped. A video reset of 50 cycles about 400 video cycles before a pass ends, with the next
+       frame's layer_sof 5, 10, 50, 200 and 600 video cycles after the release. A frame whose layer_sof finds the
+       line buffer in use is skipped whole: no view line, no overrun, FRAME_COUNT unchanged and "video idle" still
+       set.
    * - ``ring_reset``
      - Ring reset among beats in flight, the first beat served after the reset, a core with no settings after a ring
-       and a core reset.
+       and a core reset. Overruns, "overrun seen" cleared, then a ring reset alone: the flag must stay clear over
+       400 ring cycles of STATUS reads while OVERRUN_COUNT reads the core's count, and one more overrun must set it.
+
+The ``ring``, ``frames``, ``video_reset`` and ``ring_reset`` runs hold the
+block to corrected rules for commit pending, frame closing, dropped first
+lines, video reset and ring reset that the present RTL does not meet yet, so
+they fail until its fixes land. Each failing check names its case and the
+figure it saw, and ``signoff/pending`` lists the four runs.
 
 Assertions in the RTL check what the bench cannot see at the ports: the
 five-cycle distance from a line-buffer read to its window write, that no window
@@ -58,28 +81,48 @@ and that both valid maps are empty after every line.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks pass on the eight runs (run
-signoff-2, commit 7d82882): 100% of lines and 99.6% of branches, 27 of 30 mutants caught
-over all modules and 18 of 20 in control logic, against bars of 90%, 90%, 26
-and 14. These mutants survived and are open:
+Sign-off's coverage and mutant checks need every run to pass, so they do not
+run while four runs wait for the RTL fixes (``signoff/pending``). Their last
+figures are from sign-off's bench, coverage and mutant checks on commit
+cb74e27, the bench before the corrected-rule cases went in: 100% of lines and
+99.6% of branches (264 of 265, the reset synchronizer's test-mode arm), 28 of
+30 mutants caught over all modules and 18 of 20 in control logic, against bars
+of 90%, 90%, 26 and 14. Before that commit the figures were 27 of 30 and 18 of
+20 (run signoff-2, commit 7d82882).
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 32 12 56
 
    * - Mutant
-     - Why no run catches it yet
-   * - ``mvr_ring_queue.sv:91``, settle_count stuck or inverted (two mutants)
-     - The counter guards the table handshake against a late acknowledge after a one-sided core reset. No run
-       resets the core in the few cycles where that acknowledge can arrive.
-   * - ``mvr_lane_compositor.sv:168``, landed bit 3 inverted in its increment
-     - It moves the finality count, which changes when a position is read but not what is read. The line time it
-       costs stays within 1,250 on the present runs.
+     - Verdict
+     - Reason
+   * - ``mvr_lane_compositor.sv:168``, landed bit 3 inverted in its increment (lane 1)
+     - caught by ``directed``
+     - It moves the finality count, so lane 1 starts its lines 8 core cycles late and shows a wrong first pixel
+       on both lines of the timed frame. The directed run's timing and pixel checks see both.
+   * - ``mvr_ring_queue.sv:91``, settle_count bit 0 stuck at 0
+     - survives
+     - The specification leaves the outcome free. The count then lasts one ring cycle instead of three, so every
+       table handshake ends one ring cycle sooner, within the "about seven ring cycles" an entry. The late
+       acknowledge that the count guards against cannot reach the ring at these clock rates: after a core reset the
+       core answers an old request at most about 35 ns after the request has fallen, before the ring's
+       synchronizer samples it. The core reset sweep of ``core_reset`` loses no word with this mutant, and neither
+       did a wider sweep outside the bench (200 reset times 1.7 ns apart, resets of 5 to 40 ns).
+   * - ``mvr_ring_queue.sv:91``, settle_count bit 1 inverted
+     - survives
+     - Equivalent after a ring reset. The register is reset and reloaded to 3, so it reads 1, 2, 3 and then 0
+       instead of 3, 2, 1 and 0: the same three cycles. It differs only from a start without reset, which the
+       sign-off proof assumes.
    * - ``mvr_lane.sv:151``, source_index never reset
-     - The index is also cleared by pass_start before it is used, so only its value between a reset and the first
-       pass changes.
+     - survives
+     - Equivalent. Without its reset the index keeps its value through a reset, but it loads source_count, which
+       is reset, at the first edge after it, while the clock gate is still open for the reset flush. Until then
+       stage_valid is low, so nothing uses the old value.
    * - ``mvr_lane_queue.sv:54``, data loaded with data_valid stuck at 1
-     - It changes view_data only while view_valid is low, which the specification leaves free.
+     - survives
+     - The specification leaves the outcome free. It changes view_data, view_sof and view_eol only while
+       view_valid is low.
 
 Own checks
 ----------
@@ -120,7 +163,11 @@ Not checked
 Counter wrap-around, FRAME_COUNT while the core has no settings and the view
 outputs while view_valid is low are not checked. The exact cycle at which a
 commit or a table write meets a frame start cannot be forced from the ports,
-so the frames run tries three offsets and accepts either outcome. The timing
+so the frames run tries three offsets and accepts either outcome, and the
+commit sweep of the ring run accepts either outcome as long as "commit
+pending" agrees with it. The hand-off from the video clock to the first
+line-buffer read is not stated, so line times are checked against the
+1,250-cycle limit and the lanes only against each other. The timing
 part of the second review's case S4 (a reset edge close to a clock edge) is
 not visible in zero-delay simulation and rests on the SRAM input register
 check.
