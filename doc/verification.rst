@@ -81,14 +81,12 @@ and that both valid maps are empty after every line.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks need every run to pass, so they do not
-run while four runs wait for the RTL fixes (``signoff/pending``). Their last
-figures are from sign-off's bench, coverage and mutant checks on commit
-cb74e27, the bench before the corrected-rule cases went in: 100% of lines and
-99.6% of branches (264 of 265, the reset synchronizer's test-mode arm), 28 of
-30 mutants caught over all modules and 18 of 20 in control logic, against bars
-of 90%, 90%, 26 and 14. Before that commit the figures were 27 of 30 and 18 of
-20 (run signoff-2, commit 7d82882).
+Sign-off's coverage and mutant checks on the RTL with the fixes of the late
+review (run bench-1, commit d3b01f6) give 100% of lines and 99.6% of
+branches (265 of 266, the reset synchronizer's test-mode arm), and catch 28 of
+30 mutants over all modules and 18 of 20 in control logic, against bars of
+90%, 90%, 26 and 14. Before the compositor case went in the figures were 27
+of 30 and 18 of 20 (run signoff-2, commit 7d82882).
 
 .. list-table::
    :header-rows: 1
