@@ -130,3 +130,12 @@ together in grid-1.rst, the grid check on signoff-2 that started them.
      - 0
      - 0
      - "658,656"
+   * - bench-1
+     - d3b01f6
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
