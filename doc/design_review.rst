@@ -145,3 +145,59 @@ Second review
      - serious
      - The writer takes nothing for four cycles after the release, and a frame starting then is skipped whole.
      - ``video_reset`` (layer_sof in the first video cycle after the reset)
+
+Review of the late specification changes
+----------------------------------------
+
+The specification's late changes (hole fill by distance, the committed copy
+and its load handshake, video idle and FRAME_LINES, the writer's hold-off
+after a video reset) were read again against the requirements. Each case
+below was first run on the RTL frozen before it, where all five failed (run
+bench-1), and the RTL was then changed at the cause, with this review as the
+reason. The RTL was frozen again after these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - FRAME_LINES set above the real frame length. Every frame stayed open until the next frame's first line
+       opened the next one, so no window came for a settings load or table writes, and after four queued entries
+       every table write was refused.
+     - serious
+     - The writer reports each layer_sof that it takes, and the core closes any open frame then. Every frame
+       boundary leaves about one input line of window.
+     - ``frames`` (FRAME_LINES 4 over 3-line frames with a commit and table writes, then a frame one line short)
+   * - T2
+     - A commit just before a frame's first line. The ring cleared "commit pending" when it saw the load request,
+       the core discarded the load because the line came first, and the host read nothing pending while the
+       frame used the old settings.
+     - serious
+     - The core reports with a "taken" level whether it applied the copy. The ring reads it after the request's
+       fall has settled and clears "commit pending" only for an applied copy.
+     - ``ring`` (24 commit times from 420 ns before to 40 ns after layer_eol, the register checked against the
+       settings used)
+   * - T3
+     - A video reset in mid-pass and layer_sof 10 cycles after the release. The first line found the buffer in use,
+       and its repeat showed the pre-reset line as the new frame's first line, with an overrun counted.
+     - serious
+     - After a video reset no layer_sof is taken while the buffer is in use, until a frame has been taken. That
+       frame is skipped whole with no overrun.
+     - ``video_reset`` (layer_sof 5, 10, 50, 200 and 600 video cycles after the release)
+   * - T4
+     - A ring reset alone with a non-zero overrun count. The ring's copy restarted at 0 and the first snapshot set
+       "overrun seen" with no new overrun.
+     - minor
+     - The first snapshot after a ring reset is taken as the reference.
+     - ``ring_reset`` (overruns, flag cleared, ring reset, STATUS read for 400 ring cycles, one more overrun)
+   * - T5
+     - A first line of a frame ending on pixel 958 was dropped with its first-of-frame flag, and the rest of the
+       frame was ignored.
+     - serious
+     - A dropped line's first-of-frame flag passes to the next line that ends correctly.
+     - ``frames`` (a short and a long first line, each followed by good lines)
