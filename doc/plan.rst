@@ -264,9 +264,16 @@ At run signoff-2 the standard cells took 660,616 um2 and the macros
 um2, and with the 10 um margins a 1.6:1 die of 2,599.3 by 1,624.6 um
 (4,222,770 um2). The die that the flow built from the synthesized area,
 2,590.56 by 1,621.62 um (4,200,904 um2, aspect 1.598), is 0.5% smaller and
-gives 52.3%, within the floorplan check's tolerance, so it is proposed as the
-frozen outline. Its area is the figure die_area_um2 that the specification's
-goal will bound.
+gives 52.3%, within the floorplan check's tolerance, so it was taken as the
+frozen outline. The specification's goal bounds its area, die_area_um2,
+between 4,190,000 and 4,223,000 um2.
+
+The RTL was frozen again at commit 06e4f27, after the fixes of the late
+review. Its netlist is slightly larger (28,047 cells against 27,938 at
+signoff-2), so the floorplan now takes the frozen core, 2,570.40 by 1,598.94
+um, from ``flow/floorplan.toml`` instead of sizing it again, and the die
+stays at 2,590.56 by 1,621.62 um. The goals item of run pre-1 (commit
+28172ce) read die_area_um2 as 4,200,900 um2, within the goal.
 
 Floorplan
 ^^^^^^^^^
