@@ -139,3 +139,12 @@ together in grid-1.rst, the grid check on signoff-2 that started them.
      - n/a
      - n/a
      - n/a
+   * - pre-1
+     - 28172ce
+     - sign-off, no bench or decks
+     - 0.739
+     - 0
+     - 0.052
+     - 0
+     - n/a
+     - "658,660"
