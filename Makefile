@@ -100,13 +100,14 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha
 $(BUILD)/floorplan.tcl: $(BUILD)/2_floorplan.odb ;
 
 # Supply grid
-$(STAMPS)/3_pdn.sha: $(BUILD)/2_floorplan.odb flow/grid.py $(PYTHON_LIBRARY) $(SETTINGS) flow/setup.tcl \
-    flow/3_pdn.tcl FORCE
+GRID_WORKLOAD := flow/grid_workload.csv
+$(STAMPS)/3_pdn.sha: $(BUILD)/2_floorplan.odb flow/grid.py $(GRID_WORKLOAD) $(PYTHON_LIBRARY) $(SETTINGS) \
+    flow/setup.tcl flow/3_pdn.tcl FORCE
 	$(stamp)
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.sha
-	python3 flow/grid.py --floorplan $(BUILD)/floorplan.json --settings $(SETTINGS) --tcl $(BUILD)/grid.tcl \
-	    --json $(REPORTS)/grid.json
+	python3 flow/grid.py --floorplan $(BUILD)/floorplan.json --settings $(SETTINGS) --workload $(GRID_WORKLOAD) \
+	    --tcl $(BUILD)/grid.tcl --json $(REPORTS)/grid.json
 	$(call layout,flow/3_pdn.tcl,3_pdn)
 
 # Global placement and scan chains

@@ -1,26 +1,36 @@
 #!/usr/bin/env python3
-"""Strap widths and pitches of the supply grid from the drop and current-density budgets.
-
-Each rail is modelled as a mesh of TopMetal1 straps (north to south) and Metal5 straps (east to west), joined by
-TopVia1 arrays where they cross and fed only at the taps. The load is spread evenly over the die. The Metal1
-rails, which also spread current, are left out, so the model errs on the high side.
-"""
+"""Strap widths and pitches of the supply grid from the drop and current-density budgets."""
 
 import argparse
 import json
 import math
+import os
+
+# One BLAS thread: the solver's vectors are too short to gain from more.
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
 from pathlib import Path
 
 import numpy as np
 
 from design_data import load_settings
 
-# Sheet resistance in ohm per square, cut resistance in ohm, current limits in mA per um or per cut, and the
+# Sheet resistance in ohm per square, cut resistance in ohm, DC limits in mA per um or per cut, and the
 # enclosures of the via rules, from the technology LEF
+METAL1 = {"sheet": 0.135, "limit": 1.0, "width": 0.44}
 METAL5 = {"sheet": 0.103, "limit": 2.0}
 TOP_METAL1 = {"sheet": 0.021, "limit": 15.0}
-TOP_VIA1 = {"cut": 4.0, "width": 0.42, "space": 0.42, "below": 0.0, "above": 0.61, "limit": 1.4}
+LOWER_VIA = {"cut": 20.0, "width": 0.19, "space": 0.22, "enclosure": 0.05, "limit": 0.4}
+TOP_VIA1 = {"cut": 4.0, "width": 0.42, "space": 0.42, "below": 0.39, "above": 0.43, "limit": 1.4}
 TOP_VIA2 = {"cut": 2.2, "width": 0.9, "space": 1.06, "enclosure": 0.5, "limit": 10.0}
+
+# The drop analysis joins each cell's supply pin to every rail node under it, so cells bridge their rail, and a
+# rail there conducts about six times what its metal does. It also feeds a Metal5 strap's via array through few
+# nodes, where it reads about twice the strap's mean density and over twice the array's mean current a cut. The
+# factors were fitted to the analyses of signoff-2 and grid-2 to grid-4 (run grid-6).
+RAIL_BRIDGING = 6.0
+METAL5_CROWDING = 1.9
+TOP_VIA1_CROWDING = 2.5
 
 # Candidates: Metal5 is also the top signal layer, so its share of the tracks is kept least.
 # Metal5 straps lie between two cell rails, so that the rails' via stacks to TopMetal1 pass beside them; half a
@@ -32,154 +42,583 @@ TOP_WIDTHS = [2.2, 3.0, 4.0, 5.0, 6.0, 8.0, 10.0]
 TOP_PITCHES = [39.36, 49.2, 59.04, 78.72, 98.4]
 # TopMetal1 carries no signals, so its straps also meet the layer's minimum density of 25% without fill.
 TOP_DENSITY = (0.27, 0.4)
+# Share of the drop budget that the model may take
 MODEL_SHARE = 0.8
+# The core grid keeps this far from a macro, the macro grid's halo.
+MACRO_HALO = 2.0
 
 
 def cuts(length, width, space, enclosure):
-    return max(1, math.floor((length - 2 * enclosure + space) / (width + space)))
+    return max(1, math.floor((length - 2 * enclosure + space) / (width + space) + 1e-9))
 
 
-def solve(die, layout, taps, current_ma):
-    """Drop in mV at every crossing, and the currents in straps, vias and taps."""
-    width, height = die
-    top_width, top_pitch, metal5_width, metal5_pitch = layout
-    xs = np.arange(top_pitch / 2, width, top_pitch)
-    ys = np.arange(metal5_pitch / 2, height, metal5_pitch)
-    nx, ny = len(xs), len(ys)
-    vertical = top_width / (TOP_METAL1["sheet"] * metal5_pitch)
-    horizontal = metal5_width / (METAL5["sheet"] * top_pitch)
-    per_crossing = (cuts(top_width, TOP_VIA1["width"], TOP_VIA1["space"], TOP_VIA1["above"])
-                    * cuts(metal5_width, TOP_VIA1["width"], TOP_VIA1["space"], TOP_VIA1["below"]))
-    via = per_crossing / TOP_VIA1["cut"]
-    load = np.full((nx, ny), current_ma / (nx * ny))
-    fixed = np.zeros((nx, ny), dtype=bool)
-    for x, y in taps:
-        fixed[np.abs(xs - x).argmin(), np.abs(ys - y).argmin()] = True
+def subtract(interval, ranges):
+    """Pieces of the interval (low, high) outside the ranges."""
+    pieces = [interval]
+    for low, high in ranges:
+        pieces = [part for start, end in pieces
+                  for part in ((start, min(end, low)), (max(start, high), end)) if part[1] - part[0] > 1e-6]
+    return pieces
 
-    def apply(top, metal5):
-        out_top = via * (top - metal5)
-        out_top[:, :-1] += vertical * (top[:, :-1] - top[:, 1:])
-        out_top[:, 1:] += vertical * (top[:, 1:] - top[:, :-1])
-        out_metal5 = via * (metal5 - top)
-        out_metal5[:-1, :] += horizontal * (metal5[:-1, :] - metal5[1:, :])
-        out_metal5[1:, :] += horizontal * (metal5[1:, :] - metal5[:-1, :])
-        out_top[fixed] = top[fixed]
-        return out_top, out_metal5
 
-    # Conjugate gradients on the two layers, with the taps held at zero drop
-    top = np.zeros((nx, ny))
-    metal5 = np.zeros((nx, ny))
-    rest_top = np.where(fixed, 0.0, load)
-    rest_metal5 = np.zeros((nx, ny))
-    step_top, step_metal5 = rest_top.copy(), rest_metal5.copy()
-    size = np.sum(rest_top ** 2) + np.sum(rest_metal5 ** 2)
+def merge(ranges):
+    merged = []
+    for low, high in sorted(ranges):
+        if merged and low <= merged[-1][1] + 1e-6:
+            merged[-1] = (merged[-1][0], max(merged[-1][1], high))
+        else:
+            merged.append((low, high))
+    return merged
+
+
+def lumped(spread, points, low, high):
+    """Load between low and high lumped at both ends by the lever rule: spread as (start, end, mA) evenly over
+    start..end, points as (x, mA)."""
+    at_low = at_high = 0.0
+    length = high - low
+    for start, end, total in spread:
+        a, b = max(start, low), min(end, high)
+        if b > a:
+            part = total * (b - a) / (end - start)
+            at_high += part * ((a + b) / 2 - low) / length
+            at_low += part * (high - (a + b) / 2) / length
+    for x, total in points:
+        at_high += total * (x - low) / length
+        at_low += total * (high - x) / length
+    return at_low, at_high
+
+
+def spread_between(spread, low, high):
+    return sum(total * max(0.0, min(end, high) - max(start, low)) / (end - start) for start, end, total in spread)
+
+
+def positions(low, high, offset, pitch, width):
+    found = []
+    place = low + offset
+    while place + width / 2 <= high + 1e-6:
+        found.append(place)
+        place += pitch
+    return found
+
+
+class Network:
+    def __init__(self):
+        self.index = {}
+        self.where = []
+        self.load = []
+        self.edges = []
+
+    def node(self, key, where):
+        if key not in self.index:
+            self.index[key] = len(self.where)
+            self.where.append(where)
+            self.load.append(0.0)
+        return self.index[key]
+
+    def edge(self, first, second, conductance, kind, info):
+        self.edges.append((first, second, conductance, kind, info))
+
+
+class Layout:
+    """Straps, Metal5 pieces and rows of both rails, as 3_pdn.tcl builds them."""
+
+    def __init__(self, plan, sizes):
+        self.plan = plan
+        self.sizes = sizes
+        x0, y0, x1, y1 = plan["core"]
+        die = plan["die"]
+        top_width, top_pitch = sizes["top_width"], sizes["top_pitch"]
+        width, pitch = sizes["metal5_width"], sizes["metal5_pitch"]
+        self.macros = [(m["x"], m["y"], m["x"] + m["width"], m["y"] + m["height"]) for m in plan["macros"]]
+
+        # Rows cut round the keep-outs
+        keepouts = [b["box"] for b in plan["blockages"] if b["kind"] == "hard"]
+        self.rows = []
+        for number in range(round((y1 - y0) / ROW)):
+            bottom = y0 + number * ROW
+            blocked = [(k[0], k[2]) for k in keepouts if k[1] < bottom + ROW - 1e-6 and bottom + 1e-6 < k[3]]
+            self.rows.append(subtract((x0, x1), blocked))
+
+        # TopMetal1 over the whole die and Metal5 of the core and macro grids, VSS first and VDD half a pitch on
+        self.straps = {}
+        self.metal5 = {}
+        for first, net in enumerate(("VSS", "VDD")):
+            self.straps[net] = [(x, top_width) for x in
+                                positions(x0, die[2], top_pitch / 4 + first * top_pitch / 2, top_pitch, top_width)]
+            pieces = []
+            for y in positions(y0, y1, 2.5 * ROW + first * pitch / 2, pitch, 0.0):
+                blocked = [(m[0] - MACRO_HALO, m[2] + MACRO_HALO) for m in self.macros
+                           if m[1] - MACRO_HALO < y + width / 2 and y - width / 2 < m[3] + MACRO_HALO]
+                pieces += [(y, width, span, None) for span in subtract((x0, x1), blocked)]
+            for number, m in enumerate(self.macros):
+                pieces += [(y, width, (m[0], m[2]), number)
+                           for y in positions(m[1], m[3], 2.5 * ROW + first * pitch / 2, pitch, width)]
+            self.metal5[net] = pieces
+
+def build(layout, net, current_ma, workload):
+    """The rail as a resistive network. TopMetal1 straps run north to south over the die; Metal5 pieces and the
+    Metal1 cell rails run east to west. Metal5 and the rails are parallel, so each joins the other only through
+    TopMetal1: the rails by a via stack where a strap of their rail crosses them, Metal5 by a TopVia1 array."""
+    plan = layout.plan
+    x0, y0 = plan["core"][:2]
+    die = plan["die"]
+    first = 0 if net == "VSS" else 1
+    straps = layout.straps[net]
+    pieces = layout.metal5[net]
+    rows = layout.rows
+    count = len(rows)
+    network = Network()
+
+    # Load: the workload's map scaled to the rail current, or the cells' share spread evenly over the rows
+    cell_spread = {}
+    cell_points = {}
+    if workload:
+        total = sum(value for _, _, value in workload["cells"]) + sum(workload["macros"].values())
+        scale = current_ma / total
+        macro_ma = [scale * workload["macros"][m["name"]] for m in plan["macros"]]
+        for row, x, value in workload["cells"]:
+            cell_points.setdefault(row + (row + first) % 2, []).append((x, scale * value))
+    else:
+        row_area = ROW * sum(high - low for row in rows for low, high in row)
+        density = current_ma * (1 - plan["grid"]["macro_share"]) / row_area
+        macro_ma = [current_ma * plan["grid"]["macro_share"] / len(layout.macros)] * len(layout.macros)
+        for number, row in enumerate(rows):
+            edge = number + (number + first) % 2
+            cell_spread.setdefault(edge, []).extend((low, high, density * ROW * (high - low)) for low, high in row)
+    macro_length = {}
+    for y, width, span, macro in pieces:
+        if macro is not None:
+            macro_length[macro] = macro_length.get(macro, 0.0) + span[1] - span[0]
+
+    def crossing(low, high):
+        return [number for number, (x, w) in enumerate(straps) if low <= x - w / 2 and x + w / 2 <= high]
+
+    strap_nodes = {number: set() for number in range(len(straps))}
+    dangling = []
+
+    def line(kind, key, y, span, line_width, sheet, spread, points, via_conductance, via_cuts):
+        """A rail or Metal5 piece: a node under each strap that crosses it, joined to the strap by vias. False
+        where no strap crosses it."""
+        numbers = crossing(*span)
+        if not numbers:
+            return False
+        nodes = []
+        for number in numbers:
+            node = network.node((kind, key, number), (straps[number][0], y))
+            top = network.node(("top", number, round(y, 4)), (straps[number][0], y))
+            strap_nodes[number].add(round(y, 4))
+            network.edge(node, top, via_conductance(straps[number][1]), kind + "_via", via_cuts(straps[number][1]))
+            nodes.append((straps[number][0], node))
+        xs = [x for x, _ in nodes]
+        inner = {}
+        for x, value in points:
+            place = int(np.searchsorted(xs, x, side="right")) - 1
+            inner.setdefault(place, []).append((x, value))
+        for place, ((xa, a), (xb, b)) in enumerate(zip(nodes, nodes[1:])):
+            ends = lumped(spread, inner.get(place, []), xa, xb)
+            network.load[a] += ends[0]
+            network.load[b] += ends[1]
+            network.edge(a, b, line_width / (sheet * (xb - xa)), kind, (line_width, ends, y, xa, xb))
+        # Pieces beyond the outer straps carry their own load to them.
+        for end, (x, node), place in ((span[0], nodes[0], -1), (span[1], nodes[-1], len(nodes) - 1)):
+            low, high = min(end, x), max(end, x)
+            extra = spread_between(spread, low, high) + sum(value for _, value in inner.get(place, []))
+            network.load[node] += extra
+            if extra > 0:
+                dangling.append((kind, extra / line_width, (low + high) / 2, y))
+        return True
+
+    # Rails
+    def rail_stack(strap_width):
+        lower = cuts(strap_width, LOWER_VIA["width"], LOWER_VIA["space"], LOWER_VIA["enclosure"])
+        upper = cuts(strap_width, TOP_VIA1["width"], TOP_VIA1["space"], TOP_VIA1["above"])
+        return 1 / (4 * LOWER_VIA["cut"] / lower + TOP_VIA1["cut"] / upper)
+
+    def rail_cuts(strap_width):
+        return cuts(strap_width, LOWER_VIA["width"], LOWER_VIA["space"], LOWER_VIA["enclosure"])
+
+    lost = 0.0
+    for edge in range(first, count + 1, 2):
+        y = y0 + edge * ROW
+        sides = [rows[edge - 1] if edge > 0 else [], rows[edge] if edge < count else []]
+        spread = cell_spread.get(edge, [])
+        points = sorted(cell_points.get(edge, []))
+        spans = merge([part for side in sides for part in side])
+        for span in spans:
+            own_spread = [item for item in spread if span[0] - 1e-6 <= item[0] and item[1] <= span[1] + 1e-6]
+            # a map bin's centre may lie just off a row's end
+            own_points = [item for item in points
+                          if min(spans, key=lambda s: max(s[0] - item[0], item[0] - s[1], 0.0)) == span]
+            if not line("rail", (edge, span[0]), y, span, METAL1["width"], METAL1["sheet"] / RAIL_BRIDGING,
+                        own_spread, own_points, rail_stack, rail_cuts):
+                lost += sum(item[2] for item in own_spread) + sum(item[1] for item in own_points)
+
+    # Metal5
+    for number, (y, width, span, macro) in enumerate(pieces):
+        spread = []
+        if macro is not None:
+            spread = [(*span, macro_ma[macro] * (span[1] - span[0]) / macro_length[macro])]
+
+        def top_cuts(strap_width, width=width):
+            return (cuts(strap_width, TOP_VIA1["width"], TOP_VIA1["space"], TOP_VIA1["above"])
+                    * cuts(width, TOP_VIA1["width"], TOP_VIA1["space"], TOP_VIA1["below"]))
+
+        if not line("metal5", number, y, span, width, METAL5["sheet"], spread, [],
+                    lambda strap_width, top_cuts=top_cuts: top_cuts(strap_width) / TOP_VIA1["cut"], top_cuts):
+            lost += sum(item[2] for item in spread)
+    if lost > 0.005 * current_ma:
+        raise SystemExit(f"{net}: {lost:.2f} mA of load lies on rails or straps that no TopMetal1 strap crosses")
+
+    # Taps, each on the strap of its rail nearest its planned place
+    taps = []
+    tap_y = round(plan["grid"][net.lower() + "_tap_y"] * die[3], 4)
+    for fraction in plan["grid"]["tap_x"]:
+        number = min(range(len(straps)), key=lambda n: abs(straps[n][0] - fraction * die[2]))
+        strap_nodes[number].add(tap_y)
+        taps.append(number)
+
+    # Straps
+    for number, ys in strap_nodes.items():
+        ys = sorted(ys)
+        x, strap_width = straps[number]
+        for ya, yb in zip(ys, ys[1:]):
+            a = network.node(("top", number, ya), (x, ya))
+            b = network.node(("top", number, yb), (x, yb))
+            network.edge(a, b, strap_width / (TOP_METAL1["sheet"] * (yb - ya)), "top",
+                         (strap_width, (0.0, 0.0), x, ya, yb))
+
+    # Each tap's source is a square of its strap's width.
+    fixed = {}
+    for tap, number in enumerate(taps):
+        for node_y in strap_nodes[number]:
+            if abs(node_y - tap_y) <= straps[number][1] / 2 + 1e-6:
+                fixed[network.index[("top", number, node_y)]] = tap
+    return network, fixed, taps, dangling
+
+
+def chains_of(network, fixed):
+    """Node indices of each strap, rail and Metal5 piece in order along it, fixed nodes left out."""
+    chains = {}
+    for key, number in network.index.items():
+        if number in fixed:
+            continue
+        if key[0] == "top":
+            chains.setdefault(("top", key[1]), []).append((key[2], number))
+        else:
+            chains.setdefault((key[0], key[1]), []).append((network.where[number][0], number))
+    return [[number for _, number in sorted(chain)] for chain in chains.values()]
+
+
+class ChainSolver:
+    """Exact solves along every strap, rail and Metal5 piece at once, the preconditioner of the conjugate
+    gradients. Along a strap the conductance is thousands of times that across it, which a diagonal
+    preconditioner leaves to tens of thousands of steps."""
+
+    def __init__(self, chains, diagonal, along):
+        length = max(len(chain) for chain in chains)
+        self.nodes = np.full((len(chains), length), -1)
+        for row, chain in enumerate(chains):
+            self.nodes[row, :len(chain)] = chain
+        self.present = self.nodes >= 0
+        main = np.where(self.present, diagonal[np.maximum(self.nodes, 0)], 1.0)
+        self.lower = np.zeros_like(main)
+        for column in range(1, length):
+            both = self.present[:, column] & self.present[:, column - 1]
+            pairs = zip(self.nodes[both, column - 1], self.nodes[both, column])
+            self.lower[both, column] = [-along.get(pair, 0.0) for pair in pairs]
+        self.pivot = main.copy()
+        for column in range(1, length):
+            self.pivot[:, column] -= self.lower[:, column] ** 2 / self.pivot[:, column - 1]
+
+    def apply(self, rest):
+        values = np.where(self.present, rest[np.maximum(self.nodes, 0)], 0.0)
+        length = values.shape[1]
+        for column in range(1, length):
+            values[:, column] -= self.lower[:, column] / self.pivot[:, column - 1] * values[:, column - 1]
+        values[:, -1] /= self.pivot[:, -1]
+        for column in range(length - 2, -1, -1):
+            values[:, column] = (values[:, column] - self.lower[:, column + 1] * values[:, column + 1]) \
+                / self.pivot[:, column]
+        out = np.zeros_like(rest)
+        out[self.nodes[self.present]] = values[self.present]
+        return out
+
+
+def solve(network, fixed):
+    """Drop at every node in mV, with the taps held at zero."""
+    count = len(network.where)
+    first = np.array([e[0] for e in network.edges])
+    second = np.array([e[1] for e in network.edges])
+    conductance = np.array([e[2] for e in network.edges])
+    load = np.array(network.load)
+    free = np.ones(count, dtype=bool)
+    free[list(fixed)] = False
+    diagonal = np.bincount(first, conductance, count) + np.bincount(second, conductance, count)
+    inner = free[first] & free[second]
+    a, b, g = first[inner], second[inner], conductance[inner]
+    along = {}
+    for x, y, value in zip(a.tolist(), b.tolist(), g.tolist()):
+        along[(x, y)] = along.get((x, y), 0.0) + value
+        along[(y, x)] = along.get((y, x), 0.0) + value
+
+    def apply(u):
+        out = diagonal * u
+        out -= np.bincount(a, g * u[b], count) + np.bincount(b, g * u[a], count)
+        out[~free] = 0.0
+        return out
+
+    # Short chains and the long straps are solved apart, so that neither pads the other.
+    groups = {}
+    for chain in chains_of(network, fixed):
+        groups.setdefault(len(chain) > 64, []).append(chain)
+    solvers = [ChainSolver(chains, diagonal, along) for chains in groups.values()]
+
+    def precondition(rest):
+        return sum(solver.apply(rest) for solver in solvers)
+
+    u = np.zeros(count)
+    rest = np.where(free, load, 0.0)
+    z = precondition(rest)
+    step = z.copy()
+    size = rest @ z
+    target = 1e-14 * (load @ load)
     for _ in range(20000):
-        product_top, product_metal5 = apply(step_top, step_metal5)
-        alpha = size / (np.sum(step_top * product_top) + np.sum(step_metal5 * product_metal5))
-        top += alpha * step_top
-        metal5 += alpha * step_metal5
-        rest_top -= alpha * product_top
-        rest_metal5 -= alpha * product_metal5
-        new_size = np.sum(rest_top ** 2) + np.sum(rest_metal5 ** 2)
-        if new_size < 1e-18 * current_ma ** 2:
-            break
-        step_top = rest_top + new_size / size * step_top
-        step_metal5 = rest_metal5 + new_size / size * step_metal5
+        product = apply(step)
+        alpha = size / (step @ product)
+        u += alpha * step
+        rest -= alpha * product
+        if rest @ rest < target:
+            return u
+        z = precondition(rest)
+        new_size = rest @ z
+        step = z + new_size / size * step
         size = new_size
+    raise SystemExit("the grid model did not converge")
 
-    top_current = vertical * np.abs(np.diff(top, axis=1)).max(initial=0.0)
-    metal5_current = horizontal * np.abs(np.diff(metal5, axis=0)).max(initial=0.0)
-    via_current = via * np.abs(top - metal5).max() / per_crossing
-    tap_current = []
-    for x, y in taps:
-        i, j = np.abs(xs - x).argmin(), np.abs(ys - y).argmin()
-        flow = via * (0 - metal5[i, j])
-        if j > 0:
-            flow += vertical * (0 - top[i, j - 1])
-        if j < ny - 1:
-            flow += vertical * (0 - top[i, j + 1])
-        tap_current.append(-flow)
+
+def figures(layout, net, current_ma, workload=None):
+    """Worst drop, current densities with their places, and tap currents of one rail."""
+    network, fixed, taps, dangling = build(layout, net, current_ma, workload)
+    straps = layout.straps[net]
+    u = solve(network, fixed)
+    worst = {}
+
+    def note(kind, value, where):
+        if kind not in worst or value > worst[kind][0]:
+            worst[kind] = (value, where)
+
+    tap_ma = [0.0] * len(taps)
+    for a, b, g, kind, info in network.edges:
+        flow = g * (u[b] - u[a])
+        if a in fixed and b not in fixed:
+            tap_ma[fixed[a]] += flow
+        elif b in fixed and a not in fixed:
+            tap_ma[fixed[b]] -= flow
+        if kind.endswith("_via"):
+            note(kind, abs(flow) / info, network.where[a])
+            continue
+        width, (at_a, at_b), fixed_coordinate, start, end = info
+        value = max(abs(flow + at_a), abs(flow - at_b)) / width
+        note(kind, value, (start, fixed_coordinate) if kind != "top" else (fixed_coordinate, start))
+    for kind, value, x, y in dangling:
+        note(kind, value, (x, y))
     return {
-        "drop_mv": float(max(top.max(), metal5.max())),
-        "top_metal1_ma_per_um": float(top_current / top_width),
-        "metal5_ma_per_um": float(metal5_current / metal5_width),
-        "top_via1_ma_per_cut": float(via_current),
-        "top_via1_cuts": per_crossing,
-        "tap_ma": [round(float(value), 2) for value in tap_current],
+        "drop_mv": float(u.max()),
+        "metal1_ma_per_um": float(worst["rail"][0]),
+        "metal1_at": [round(float(value), 2) for value in worst["rail"][1]],
+        "metal5_ma_per_um": float(worst["metal5"][0] * METAL5_CROWDING),
+        "metal5_at": [round(float(value), 2) for value in worst["metal5"][1]],
+        "top_metal1_ma_per_um": float(worst["top"][0]),
+        "via1_ma_per_cut": float(worst["rail_via"][0]),
+        "top_via1_ma_per_cut": float(worst["metal5_via"][0] * TOP_VIA1_CROWDING),
+        "tap_ma": [round(float(value), 2) for value in tap_ma],
+        "tap_x": [round(straps[number][0], 2) for number in taps],
     }
+
+
+def measured_workload(instances, placed, plan):
+    """Power in mW of each placed cell, by row and x, and of each macro, from sign-off's power/instances.tsv
+    and the DEF that it read."""
+    power = {}
+    with open(instances) as stream:
+        for line in stream:
+            words = line.rstrip("\n").split("\t")
+            if words[0] != "instance":
+                power[words[0]] = float(words[-1]) * 1000
+    macros = {m["name"] for m in plan["macros"]}
+    y0 = plan["core"][1]
+    workload = {"cells": [], "macros": {}}
+    inside = False
+    with open(placed) as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- ") and "(" in line:
+                words = line.split()
+                name = words[1].replace("\\", "")
+                where = words.index("(")
+                x, y = int(words[where + 1]) / 1000, int(words[where + 2]) / 1000
+                if name in macros:
+                    workload["macros"][name] = power.get(name, 0.0)
+                elif power.get(name):
+                    workload["cells"].append((round((y - y0) / ROW), x, power[name]))
+    missing = macros - set(workload["macros"])
+    if missing:
+        raise SystemExit(f"{placed}: no place for {sorted(missing)}")
+    return workload
+
+
+def coarse(workload, step):
+    """The cells' power summed by row and by step um of x, at each bin's centre."""
+    bins = {}
+    for row, x, value in workload["cells"]:
+        key = (row, math.floor(x / step))
+        bins[key] = bins.get(key, 0.0) + value
+    return {"cells": [(row, (column + 0.5) * step, value) for (row, column), value in sorted(bins.items())],
+            "macros": dict(workload["macros"])}
+
+
+def write_workload(path, workload, run, step):
+    lines = [f"# Workload map of the supply grid model, written by flow/grid.py --write-workload from the power figures",
+             f"# of run {run}: cell power in mW by row from the core's lower edge and by {step:g} um of x, and each macro's.",
+             "kind,row_or_name,x_um,power_mw"]
+    lines += [f"cell,{row},{x:g},{value:.4f}" for row, x, value in workload["cells"] if value >= 5e-5]
+    lines += [f"macro,{name},,{value:.4f}" for name, value in sorted(workload["macros"].items())]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def read_workload(path):
+    workload = {"cells": [], "macros": {}}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#") or line.startswith("kind,"):
+            continue
+        kind, key, x, value = line.split(",")
+        if kind == "cell":
+            workload["cells"].append((int(key), float(x), float(value)))
+        elif kind == "macro":
+            workload["macros"][key] = float(value)
+        else:
+            raise SystemExit(f"{path}: cannot read '{line}'")
+    return workload
+
+
+def judge(plan, sizes, current, workload):
+    layout = Layout(plan, sizes)
+    return layout, {net: figures(layout, net, current, workload) for net in ("VDD", "VSS")}
+
+
+def limits_of(grid):
+    share = grid["current_limit_share"]
+    return {"metal1_ma_per_um": share * METAL1["limit"], "metal5_ma_per_um": share * METAL5["limit"],
+            "top_metal1_ma_per_um": share * TOP_METAL1["limit"], "via1_ma_per_cut": share * LOWER_VIA["limit"],
+            "top_via1_ma_per_cut": share * TOP_VIA1["limit"], "tap_ma": grid["tap_cuts"] * share * TOP_VIA2["limit"],
+            "drop_mv": MODEL_SHARE * grid["supply_volts"] * 1000 * grid["drop_fraction"]}
+
+
+def misses(results, limits, rails=True):
+    found = []
+    for net, result in results.items():
+        for key, limit in limits.items():
+            if key == "metal1_ma_per_um" and not rails:
+                continue
+            value = max(result[key]) if key == "tap_ma" else result[key]
+            if value > limit:
+                found.append(f"{net} {key} {value:.3f} over {limit:.3f}")
+    return found
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--tcl", required=True)
-    parser.add_argument("--json", required=True)
+    parser.add_argument("--workload", help="workload map; without it the cells' load is spread evenly")
+    parser.add_argument("--tcl", help="the chosen sizes for the grid stage")
+    parser.add_argument("--json", help="the derivation")
+    parser.add_argument("--sizes", help="judge these sizes: TopMetal1 width, pitch, Metal5 width, pitch")
+    parser.add_argument("--current", type=float, help="rail current in mA in place of the settings'")
+    parser.add_argument("--measured", nargs=2, metavar=("INSTANCES", "DEF"),
+                        help="take the workload from sign-off's power/instances.tsv and the DEF that it read")
+    parser.add_argument("--write-workload", help="write the measured workload as a map")
+    parser.add_argument("--run", default="unnamed", help="the run that measured the workload, for the map's header")
     args = parser.parse_args()
 
     plan = json.loads(Path(args.floorplan).read_text())
-    grid = load_settings(args.settings)["grid"]
-    die = plan["die"][2], plan["die"][3]
-    budget = grid["supply_volts"] * 1000 * grid["drop_fraction"]
-    share = grid["current_limit_share"]
-    rails = {"VDD": grid["vdd_tap_y"], "VSS": grid["vss_tap_y"]}
+    settings = load_settings(args.settings)
+    grid = settings["grid"]
+    plan["grid"] = grid
+    current = args.current or grid["rail_current_ma"]
+    workload = read_workload(args.workload) if args.workload else None
+    if args.measured:
+        workload = measured_workload(*args.measured, plan)
+        if args.write_workload:
+            write_workload(args.write_workload, coarse(workload, grid["workload_step"]), args.run,
+                           grid["workload_step"])
+            return
+    limits = limits_of(grid)
 
-    # Smallest Metal5 share first, then the smallest TopMetal1 share that meets the budget
+    if args.sizes:
+        values = [float(value) for value in args.sizes.split(",")]
+        sizes = dict(zip(("top_width", "top_pitch", "metal5_width", "metal5_pitch"), values))
+        layout, results = judge(plan, sizes, current, workload)
+        for net, result in results.items():
+            print(net, json.dumps(result))
+        print(f"misses: {misses(results, limits) or 'none'}")
+        return
+
+    # Least Metal5 first, then the least TopMetal1 that meets the budgets. The rails are judged but not yet
+    # relieved.
     metal5_options = sorted((2 * w / p, w, p) for w in METAL5_WIDTHS for p in METAL5_PITCHES)
     top_options = sorted(((2 * w / p, w, p) for w in TOP_WIDTHS for p in TOP_PITCHES
                           if TOP_DENSITY[0] <= 2 * w / p <= TOP_DENSITY[1] and w >= grid["tap_strap_width"]))
     chosen = None
     for metal5_share, metal5_width, metal5_pitch in metal5_options:
         for top_share, top_width, top_pitch in top_options:
-            layout = (top_width, top_pitch, metal5_width, metal5_pitch)
-            results = {}
-            for rail, tap_y in rails.items():
-                taps = [(x * die[0], tap_y * die[1]) for x in grid["tap_x"]]
-                results[rail] = solve(die, layout, taps, grid["rail_current_ma"])
-            worst = max(result["drop_mv"] for result in results.values())
-            dense = max(max(result["tap_ma"]) for result in results.values())
-            fits = (worst <= MODEL_SHARE * budget
-                    and all(r["top_metal1_ma_per_um"] <= share * TOP_METAL1["limit"] for r in results.values())
-                    and all(r["metal5_ma_per_um"] <= share * METAL5["limit"] for r in results.values())
-                    and all(r["top_via1_ma_per_cut"] <= share * TOP_VIA1["limit"] for r in results.values())
-                    and dense <= grid["tap_cuts"] * share * TOP_VIA2["limit"])
-            if fits:
-                chosen = (layout, results, metal5_share, top_share)
+            sizes = {"top_width": top_width, "top_pitch": top_pitch, "metal5_width": metal5_width,
+                     "metal5_pitch": metal5_pitch}
+            layout, results = judge(plan, sizes, current, workload)
+            if not misses(results, limits, rails=False):
+                chosen = (sizes, layout, results, metal5_share, top_share)
                 break
         if chosen:
             break
     if chosen is None:
         raise SystemExit("no strap layout meets the drop and current budgets")
 
-    (top_width, top_pitch, metal5_width, metal5_pitch), results, metal5_share, top_share = chosen
+    sizes, layout, results, metal5_share, top_share = chosen
     tap_height = grid["tap_cuts"] * TOP_VIA2["width"] + (grid["tap_cuts"] - 1) * TOP_VIA2["space"] \
         + 2 * TOP_VIA2["enclosure"]
-    taps = [{"net": rail, "x": x, "y": tap_y} for rail, tap_y in rails.items() for x in grid["tap_x"]]
-
+    taps = [{"net": net, "x": x, "y": grid[net.lower() + "_tap_y"]} for net in ("VDD", "VSS") for x in grid["tap_x"]]
     derivation = {
-        "budget_mv": budget, "model_share": MODEL_SHARE, "rail_current_ma": grid["rail_current_ma"],
-        "top_metal1": {"width": top_width, "pitch": top_pitch, "share_of_layer": round(top_share, 3)},
-        "metal5": {"width": metal5_width, "pitch": metal5_pitch, "share_of_tracks": round(metal5_share, 3)},
-        "limits": {"top_metal1_ma_per_um": share * TOP_METAL1["limit"], "metal5_ma_per_um": share * METAL5["limit"],
-                   "top_via1_ma_per_cut": share * TOP_VIA1["limit"],
-                   "tap_ma": grid["tap_cuts"] * share * TOP_VIA2["limit"]},
+        "rail_current_ma": current, "workload": args.workload, "model_share": MODEL_SHARE,
+        "rail_bridging": RAIL_BRIDGING, "metal5_crowding": METAL5_CROWDING,
+        "top_metal1": {"width": sizes["top_width"], "pitch": sizes["top_pitch"], "share_of_layer": round(top_share, 3)},
+        "metal5": {"width": sizes["metal5_width"], "pitch": sizes["metal5_pitch"],
+                   "share_of_tracks": round(metal5_share, 3)},
+        "misses": misses(results, limits),
+        "limits": limits,
         "rails": results,
         "taps": taps,
     }
-    Path(args.json).write_text(json.dumps(derivation, indent=1) + "\n")
-    lines = ["# Written by flow/grid.py; do not edit",
-             f"set top_width {top_width:g}", f"set top_pitch {top_pitch:g}",
-             f"set metal5_width {metal5_width:g}", f"set metal5_pitch {metal5_pitch:g}",
-             f"set tap_height {tap_height:.2f}", "set taps {"]
-    for tap in taps:
-        lines.append(f"    {{{tap['net']} {tap['x']:g} {tap['y']:g}}}")
-    lines.append("}")
-    Path(args.tcl).write_text("\n".join(lines) + "\n")
-    for rail, result in results.items():
-        print(f"{rail}: drop {result['drop_mv']:.2f} mV of {budget:.1f}, TopMetal1 {result['top_metal1_ma_per_um']:.2f} "
-              f"mA/um, Metal5 {result['metal5_ma_per_um']:.3f} mA/um, TopVia1 {result['top_via1_ma_per_cut']:.3f} "
-              f"mA/cut, taps {result['tap_ma']} mA")
-    print(f"TopMetal1 {top_width:g} um every {top_pitch:g} um, Metal5 {metal5_width:g} um every {metal5_pitch:g} um")
+    if args.json:
+        Path(args.json).write_text(json.dumps(derivation, indent=1) + "\n")
+    if args.tcl:
+        lines = ["# Written by flow/grid.py; do not edit",
+                 f"set top_width {sizes['top_width']:g}", f"set top_pitch {sizes['top_pitch']:g}",
+                 f"set metal5_width {sizes['metal5_width']:g}", f"set metal5_pitch {sizes['metal5_pitch']:g}",
+                 f"set tap_height {tap_height:.2f}", "set taps {"]
+        lines += [f"    {{{tap['net']} {tap['x']:g} {tap['y']:g}}}" for tap in taps]
+        lines.append("}")
+        Path(args.tcl).write_text("\n".join(lines) + "\n")
+    for net, result in results.items():
+        print(f"{net}: drop {result['drop_mv']:.2f} mV, Metal1 {result['metal1_ma_per_um']:.3f} mA/um, "
+              f"Metal5 {result['metal5_ma_per_um']:.3f} mA/um, TopMetal1 {result['top_metal1_ma_per_um']:.2f} mA/um, "
+              f"TopVia1 {result['top_via1_ma_per_cut']:.3f} mA/cut, taps {result['tap_ma']} mA")
+    print(f"TopMetal1 {sizes['top_width']:g} um every {sizes['top_pitch']:g} um, Metal5 {sizes['metal5_width']:g} um "
+          f"every {sizes['metal5_pitch']:g} um")
+    for miss in misses(results, limits):
+        print(f"over the budget: {miss}")
 
 
 if __name__ == "__main__":

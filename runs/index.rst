@@ -148,3 +148,12 @@ together in grid-1.rst, the grid check on signoff-2 that started them.
      - 0
      - n/a
      - "658,660"
+   * - grid-6
+     - acaba28
+     - power and drop
+     - 0.773
+     - 0
+     - 0.081
+     - 0
+     - 0
+     - n/a
