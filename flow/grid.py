@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Strap widths and pitches of the supply grid from the drop and current-density budgets."""
+"""Strap widths and pitches of the supply grid, and its local Metal5 relief, from the drop and current-density
+budgets."""
 
 import argparse
 import json
@@ -42,10 +43,15 @@ TOP_WIDTHS = [2.2, 3.0, 4.0, 5.0, 6.0, 8.0, 10.0]
 TOP_PITCHES = [39.36, 49.2, 59.04, 78.72, 98.4]
 # TopMetal1 carries no signals, so its straps also meet the layer's minimum density of 25% without fill.
 TOP_DENSITY = (0.27, 0.4)
+# Relief candidates, least Metal5 first: half the height of each tap's patch, and the rows between relief
+# straps
+RELIEF = [(0.0, 0), (20.0, 4), (20.0, 2), (40.0, 4), (40.0, 2), (60.0, 2), (80.0, 2)]
 # Share of the drop budget that the model may take
 MODEL_SHARE = 0.8
 # The core grid keeps this far from a macro, the macro grid's halo.
 MACRO_HALO = 2.0
+# Least space between a relief strap and Metal5 of the other rail
+METAL5_SPACE = 0.6
 
 
 def cuts(length, width, space, enclosure):
@@ -130,6 +136,7 @@ class Layout:
         top_width, top_pitch = sizes["top_width"], sizes["top_pitch"]
         width, pitch = sizes["metal5_width"], sizes["metal5_pitch"]
         self.macros = [(m["x"], m["y"], m["x"] + m["width"], m["y"] + m["height"]) for m in plan["macros"]]
+        self.halo = plan["grid"]["macro_halo"]
 
         # Rows cut round the keep-outs
         keepouts = [b["box"] for b in plan["blockages"] if b["kind"] == "hard"]
@@ -155,6 +162,67 @@ class Layout:
                            for y in positions(m[1], m[3], 2.5 * ROW + first * pitch / 2, pitch, width)]
             self.metal5[net] = pieces
 
+        self.relief = {"VSS": [], "VDD": []}
+        if sizes.get("patch_rows"):
+            self._patches()
+            self._beside_tables()
+
+    def _clear(self, net, y, width, span):
+        """Pieces of a relief strap that keep clear of the other rail's Metal5."""
+        other = "VDD" if net == "VSS" else "VSS"
+        blocked = [(piece[2][0] - METAL5_SPACE, piece[2][1] + METAL5_SPACE) for piece in self.metal5[other]
+                   + self.relief[other] if abs(piece[0] - y) < (piece[1] + width) / 2 + METAL5_SPACE]
+        own = [piece for piece in self.metal5[net] + self.relief[net] if abs(piece[0] - y) < 1e-6]
+        blocked += [piece[2] for piece in own]
+        return subtract(span, blocked)
+
+    def _midpoints(self, net, low, high, rows):
+        """Heights midway between two cell rails from low to high, every rows rows, VSS on even rows and VDD on
+        odd ones."""
+        x0, y0 = self.plan["core"][:2]
+        first = 0 if net == "VSS" else 1
+        width = self.sizes["metal5_width"]
+        found = []
+        for row in range(math.ceil((low - y0) / ROW) - 1, math.floor((high - y0) / ROW) + 1):
+            y = y0 + ROW * (row + 0.5)
+            if (row - first) % rows == 0 and low <= y - width / 2 and y + width / 2 <= high:
+                found.append(y)
+        return found
+
+    def _patches(self):
+        """Around each tap, Metal5 of its rail every few rows, across its strap and two straps on each side."""
+        die = self.plan["die"]
+        grid = self.plan["grid"]
+        reach = grid["patch_reach"]
+        half = self.sizes["patch_half"]
+        for net in ("VDD", "VSS"):
+            straps = self.straps[net]
+            tap_y = grid[net.lower() + "_tap_y"] * die[3]
+            for fraction in grid["tap_x"]:
+                number = min(range(len(straps)), key=lambda n: abs(straps[n][0] - fraction * die[2]))
+                west = straps[max(0, number - reach)]
+                east = straps[min(len(straps) - 1, number + reach)]
+                span = (west[0] - west[1] / 2, east[0] + east[1] / 2)
+                for y in self._midpoints(net, tap_y - half, tap_y + half, self.sizes["patch_rows"]):
+                    for part in self._clear(net, y, self.sizes["metal5_width"], span):
+                        self.relief[net].append((y, self.sizes["metal5_width"], part, None))
+
+    def _beside_tables(self):
+        """Beside each table, across the column's east side where the E2 registers sit, Metal5 of both rails
+        every few rows, from the last strap of the rail over the table to the first one east of its keep-out."""
+        tables = [self.macros[number] for number, m in enumerate(self.plan["macros"]) if m["kind"] == "table"]
+        for table in tables:
+            for net in ("VSS", "VDD"):
+                west = max(x - w / 2 for x, w in self.straps[net] if x - w / 2 < table[2])
+                east = min(x + w / 2 for x, w in self.straps[net] if x - w / 2 >= table[2] + self.halo)
+                for y in self._midpoints(net, table[1], table[3], self.sizes["patch_rows"]):
+                    for part in self._clear(net, y, self.sizes["metal5_width"], (west, east)):
+                        self.relief[net].append((y, self.sizes["metal5_width"], part, None))
+
+    def relief_area(self):
+        return sum(piece[1] * (piece[2][1] - piece[2][0]) for pieces in self.relief.values() for piece in pieces)
+
+
 def build(layout, net, current_ma, workload):
     """The rail as a resistive network. TopMetal1 straps run north to south over the die; Metal5 pieces and the
     Metal1 cell rails run east to west. Metal5 and the rails are parallel, so each joins the other only through
@@ -164,7 +232,7 @@ def build(layout, net, current_ma, workload):
     die = plan["die"]
     first = 0 if net == "VSS" else 1
     straps = layout.straps[net]
-    pieces = layout.metal5[net]
+    pieces = layout.metal5[net] + layout.relief[net]
     rows = layout.rows
     count = len(rows)
     network = Network()
@@ -536,7 +604,8 @@ def main():
     parser.add_argument("--workload", help="workload map; without it the cells' load is spread evenly")
     parser.add_argument("--tcl", help="the chosen sizes for the grid stage")
     parser.add_argument("--json", help="the derivation")
-    parser.add_argument("--sizes", help="judge these sizes: TopMetal1 width, pitch, Metal5 width, pitch")
+    parser.add_argument("--sizes", help="judge these sizes: TopMetal1 width, pitch, Metal5 width, pitch, patch "
+                                        "half height, rows between relief straps")
     parser.add_argument("--current", type=float, help="rail current in mA in place of the settings'")
     parser.add_argument("--measured", nargs=2, metavar=("INSTANCES", "DEF"),
                         help="take the workload from sign-off's power/instances.tsv and the DEF that it read")
@@ -547,7 +616,7 @@ def main():
     plan = json.loads(Path(args.floorplan).read_text())
     settings = load_settings(args.settings)
     grid = settings["grid"]
-    plan["grid"] = grid
+    plan["grid"] = dict(grid, macro_halo=settings["macros"]["halo"])
     current = args.current or grid["rail_current_ma"]
     workload = read_workload(args.workload) if args.workload else None
     if args.measured:
@@ -559,28 +628,38 @@ def main():
     limits = limits_of(grid)
 
     if args.sizes:
-        values = [float(value) for value in args.sizes.split(",")]
-        sizes = dict(zip(("top_width", "top_pitch", "metal5_width", "metal5_pitch"), values))
+        values = [float(value) for value in args.sizes.split(",")] + [0.0, 0.0]
+        sizes = dict(zip(("top_width", "top_pitch", "metal5_width", "metal5_pitch", "patch_half", "patch_rows"),
+                         values))
+        sizes["patch_rows"] = int(sizes["patch_rows"])
         layout, results = judge(plan, sizes, current, workload)
         for net, result in results.items():
             print(net, json.dumps(result))
-        print(f"misses: {misses(results, limits) or 'none'}")
+        print(f"relief {layout.relief_area():.0f} um2 of Metal5; misses: {misses(results, limits) or 'none'}")
         return
 
-    # Least Metal5 first, then the least TopMetal1 that meets the budgets. The rails are judged but not yet
-    # relieved.
+    # Least Metal5 first, then the least TopMetal1 that meets the budgets without the rails; then the least
+    # relief that brings the rails within theirs
     metal5_options = sorted((2 * w / p, w, p) for w in METAL5_WIDTHS for p in METAL5_PITCHES)
     top_options = sorted(((2 * w / p, w, p) for w in TOP_WIDTHS for p in TOP_PITCHES
                           if TOP_DENSITY[0] <= 2 * w / p <= TOP_DENSITY[1] and w >= grid["tap_strap_width"]))
     chosen = None
+    tried = []
     for metal5_share, metal5_width, metal5_pitch in metal5_options:
         for top_share, top_width, top_pitch in top_options:
             sizes = {"top_width": top_width, "top_pitch": top_pitch, "metal5_width": metal5_width,
-                     "metal5_pitch": metal5_pitch}
+                     "metal5_pitch": metal5_pitch, "patch_half": 0.0, "patch_rows": 0}
             layout, results = judge(plan, sizes, current, workload)
-            if not misses(results, limits, rails=False):
-                chosen = (sizes, layout, results, metal5_share, top_share)
-                break
+            if misses(results, limits, rails=False):
+                continue
+            for half, rows in RELIEF:
+                sizes.update(patch_half=half, patch_rows=rows)
+                layout, results = judge(plan, sizes, current, workload)
+                tried.append((dict(sizes), max(r["metal1_ma_per_um"] for r in results.values())))
+                if not misses(results, limits):
+                    chosen = (sizes, layout, results, metal5_share, top_share)
+                    break
+            break
         if chosen:
             break
     if chosen is None:
@@ -596,7 +675,9 @@ def main():
         "top_metal1": {"width": sizes["top_width"], "pitch": sizes["top_pitch"], "share_of_layer": round(top_share, 3)},
         "metal5": {"width": sizes["metal5_width"], "pitch": sizes["metal5_pitch"],
                    "share_of_tracks": round(metal5_share, 3)},
-        "misses": misses(results, limits),
+        "relief": {"patch_half": sizes["patch_half"], "patch_reach": grid["patch_reach"], "rows": sizes["patch_rows"],
+                   "metal5_um2": round(layout.relief_area())},
+        "tried": [{"sizes": entry, "metal1_ma_per_um": round(value, 3)} for entry, value in tried],
         "limits": limits,
         "rails": results,
         "taps": taps,
@@ -607,7 +688,10 @@ def main():
         lines = ["# Written by flow/grid.py; do not edit",
                  f"set top_width {sizes['top_width']:g}", f"set top_pitch {sizes['top_pitch']:g}",
                  f"set metal5_width {sizes['metal5_width']:g}", f"set metal5_pitch {sizes['metal5_pitch']:g}",
-                 f"set tap_height {tap_height:.2f}", "set taps {"]
+                 f"set tap_height {tap_height:.2f}",
+                 f"set patch_half {sizes['patch_half']:g}", f"set patch_reach {grid['patch_reach']}",
+                 f"set relief_rows {sizes['patch_rows']}", f"set relief_space {METAL5_SPACE:g}",
+                 f"set macro_halo {settings['macros']['halo']:g}", "set taps {"]
         lines += [f"    {{{tap['net']} {tap['x']:g} {tap['y']:g}}}" for tap in taps]
         lines.append("}")
         Path(args.tcl).write_text("\n".join(lines) + "\n")
@@ -616,9 +700,8 @@ def main():
               f"Metal5 {result['metal5_ma_per_um']:.3f} mA/um, TopMetal1 {result['top_metal1_ma_per_um']:.2f} mA/um, "
               f"TopVia1 {result['top_via1_ma_per_cut']:.3f} mA/cut, taps {result['tap_ma']} mA")
     print(f"TopMetal1 {sizes['top_width']:g} um every {sizes['top_pitch']:g} um, Metal5 {sizes['metal5_width']:g} um "
-          f"every {sizes['metal5_pitch']:g} um")
-    for miss in misses(results, limits):
-        print(f"over the budget: {miss}")
+          f"every {sizes['metal5_pitch']:g} um, relief every {sizes['patch_rows']} rows within "
+          f"{sizes['patch_half']:g} um of each tap and beside the tables")
 
 
 if __name__ == "__main__":

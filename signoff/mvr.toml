@@ -73,18 +73,18 @@ mode = "func"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 sources.VDD = [
-    ["TopMetal1", 231.480, 1135.134],
-    ["TopMetal1", 762.840, 1135.134],
-    ["TopMetal1", 1294.200, 1135.134],
-    ["TopMetal1", 1825.560, 1135.134],
-    ["TopMetal1", 2356.920, 1135.134],
+    ["TopMetal1", 231.480, 1135.135],
+    ["TopMetal1", 762.840, 1135.135],
+    ["TopMetal1", 1294.200, 1135.135],
+    ["TopMetal1", 1825.560, 1135.135],
+    ["TopMetal1", 2356.920, 1135.135],
 ]
 sources.VSS = [
-    ["TopMetal1", 261.000, 1297.296],
-    ["TopMetal1", 792.360, 1297.296],
-    ["TopMetal1", 1323.720, 1297.296],
-    ["TopMetal1", 1796.040, 1297.296],
-    ["TopMetal1", 2327.400, 1297.296],
+    ["TopMetal1", 261.000, 1297.295],
+    ["TopMetal1", 792.360, 1297.295],
+    ["TopMetal1", 1323.720, 1297.295],
+    ["TopMetal1", 1796.040, 1297.295],
+    ["TopMetal1", 2327.400, 1297.295],
 ]
 
 # clock-domain crossings
