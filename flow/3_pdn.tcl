@@ -147,7 +147,7 @@ proc add_relief {rail y x1 x2} {
         }
         set pieces [lmap piece $kept { expr {[lindex $piece 1] > [lindex $piece 0] ? $piece : [continue]} }]
     }
-    set wire [odb::dbSWire_create [$block findNet $rail] ROUTED]
+    set wire {}
     foreach piece $pieces {
         lassign $piece start end
         set inside [lmap strap [dict get $straps $rail] {
@@ -155,6 +155,9 @@ proc add_relief {rail y x1 x2} {
         }]
         if {![llength $inside]} {
             continue
+        }
+        if {$wire eq ""} {
+            set wire [odb::dbSWire_create [$block findNet $rail] ROUTED]
         }
         set start [lindex $inside 0 0]
         set end [lindex $inside end 1]
