@@ -7,7 +7,8 @@ functional mode, in ns. Before the clock tree the clocks are ideal. Area is
 the placed standard-cell area without fill. DRC is the router's count, or
 the kit deck's markers for a sign-off run. Records of the runs are in this
 folder, one file each; the scratch grids grid-2 to grid-5 are recorded
-together in grid-1.rst, the grid check on signoff-2 that started them.
+together in grid-1.rst, the grid check on signoff-2 that started them, and
+grid-7 to grid-9 together in grid-7.rst.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +155,33 @@ together in grid-1.rst, the grid check on signoff-2 that started them.
      - 0.773
      - 0
      - 0.081
+     - 0
+     - 0
+     - n/a
+   * - grid-7
+     - scratch
+     - power and drop
+     - 0.778
+     - 0
+     - 0.054
+     - 0
+     - 0
+     - n/a
+   * - grid-8
+     - scratch
+     - power and drop
+     - 0.425
+     - 0
+     - 0.067
+     - 0
+     - 0
+     - n/a
+   * - grid-9
+     - a275e89
+     - GDS, power and drop
+     - 0.800
+     - 0
+     - 0.120
      - 0
      - 0
      - n/a
