@@ -340,37 +340,106 @@ Power grid
 Signals use Metal1 to Metal5 and the grid uses Metal5 and TopMetal1.
 TopMetal1 straps run north to south over the whole die and Metal5 straps east
 to west over the rows and across the window rows, where they meet the macros'
-Metal4 supply pins. The chip's TopMetal2 reaches the block only at five taps
-per rail, VDD at 0.70 of the die height and VSS at 0.80, at 0.1, 0.3, 0.5, 0.7
-and 0.9 of the width.
+Metal4 supply pins. The cells' Metal1 rails run east to west on every row
+edge, VDD and VSS in turn. The chip's TopMetal2 reaches the block only at five
+taps per rail, VDD at 0.70 of the die height and VSS at 0.80, at 0.1, 0.3,
+0.5, 0.7 and 0.9 of the width.
 
-The straps were sized with a resistive mesh model of both layers, fed only at
-the taps, with 115 mA per rail at 1.25 times the peak workload spread evenly
-over the die (``flow/grid.py``). The budget is 2% of 1.20 V, 24 mV, and the
-model was held to 80% of it because it leaves out the Metal1 rails and the
-uneven load.
+The rails are the third east-west conductor, and near a tap they matter most.
+Each tap feeds one strap, and the current of the neighbouring straps must
+reach that strap sideways. The only sideways paths are the Metal5 straps and
+the rails, which join each other only through TopMetal1, and they share the
+current by their conductance. A rail of 0.44 um on every second row edge has
+about two and a half times the conductance of a 1.2 um Metal5 strap every
+68.04 um, so the rails carry most of it. A denser TopMetal1 pitch does not
+change that share, which is why grid-2 and grid-3 did not help.
 
-==========  ==========  ========  ============  ==============  ============
-Layer       Width (um)  Pitch     Worst         Limit, 70% of   Share
-                        (um)      current       DC limit
-==========  ==========  ========  ============  ==============  ============
-TopMetal1   8.0         59.04     1.58 mA/um    10.5 mA/um      27% of layer
-Metal5      1.2         68.04     1.15 mA/um    1.4 mA/um       3.5% of tracks
-TopVia1     8 cuts      crossing  0.34 mA/cut   0.98 mA/cut
-Tap         8 x 9.74    per tap   23.4 mA       35 mA (5 cuts)
-==========  ==========  ========  ============  ==============  ============
+Sizing model
+^^^^^^^^^^^^
 
-The model gives 13.2 mV (1.10%) on VDD and 15.1 mV (1.25%) on VSS at 1.25
-times peak. Metal5 is nearest its current limit, so current density and not
-drop sets its width.
+``flow/grid.py`` solves a resistive network of each rail: the TopMetal1
+straps, the Metal5 of the core grid cut round the macros and of the macro
+grids over them, and the rails, each joined to the TopMetal1 straps of its
+net that cross it by a via stack. The load is a workload map of the cells' and
+macros' power on the busiest line (``flow/grid_workload.csv``, from run
+grid-6), scaled to 115 mA a rail. That is 40% above the 82.1 mA that the
+routed design draws at 1.25 times the peak workload, and the margin also
+covers the model's error below. The budget is 2% of 1.20 V, 24 mV, of which
+the model may take 80%.
 
-The routed design draws less than the model assumed, 82.1 mA a rail at 1.25
-times the peak workload (78.8 mW at 1.0, run signoff-2), and the sign-off drop
-analysis fed only at the taps reads 0.46% at 1.0 and 0.57% at 1.25 times. The
-straps and vias stay below 70% of their limits, but the Metal1 cell rails do
-not everywhere. A rail reaches the grid only where a TopMetal1 strap of its
-net crosses it, and near a tap the current of the neighbouring straps comes
-in sideways, along the Metal5 straps and the rails. The worst rail carries
-0.884 mA/um against 0.700. Denser TopMetal1 straps did not help and wider
-Metal5 straps did (run grid-1), so the next grid widens Metal5 and adds a
-strap beside the E2 row, whose stream-bus drivers load their rails most.
+Three factors make the model read as sign-off's drop analysis does. The
+analysis joins every cell's supply pin to all rail nodes under it, so the
+cells bridge their rail, which then conducts about six times what its metal
+does. It also feeds each Metal5 via array through a few nodes, where Metal5
+reads about twice its mean density and TopVia1 two and a half times its mean
+current a cut. With these factors the model matched the analyses of five
+grids on drop within 8%, on Metal5 within 20% and on the worst rail within
+about 30% (run grid-6). Where on the die the analysis finds its worst rail
+follows the cells on it, so the place can differ.
+
+Relief
+^^^^^^
+
+The grid stage adds Metal5 where the sideways current converges, so that it
+takes Metal5 rather than the rails:
+
+- Round each tap, Metal5 of the tap's rail every second row (7.56 um) within
+  40 um of the tap's height, across the tap's strap and the two straps of its
+  rail on each side. With one strap on each side the model's worst rail fell
+  by a quarter, with two by 40%, and a third added almost nothing for half
+  again the Metal5.
+- Beside each table, across the column's east side where the E2 registers
+  sit, Metal5 of both rails every second row, from the last strap of the rail
+  over the table to the first one east of it. The column's straps cross its
+  macros, and these rows join them to the straps east of the column, the
+  background table's to the VDD tap's strap at x = 762.84.
+
+Relief straps are 1.2 um wide, midway between two rails like the core grid's,
+keep 0.6 um from the other rail's Metal5, and are joined to each strap of
+their rail by the generator's own TopVia1 array. ``flow/grid.py`` takes the
+least relief of its candidates that meets every limit at 115 mA. The relief
+adds 32,500 um2 of Metal5, 0.8% of the core's area. A first relief in the
+rows between each table and its line buffers (grid-7, grid-8) also passed,
+but those rows carry the E1 wires, whose slack fell from 0.77 to 0.43 ns.
+
+=================  ==========  ========  ==============  ==============
+Layer              Width (um)  Pitch     Share           Worst, model
+                               (um)                      at 115 mA
+=================  ==========  ========  ==============  ==============
+TopMetal1          8.0         59.04     27% of layer    1.72 mA/um
+Metal5, core grid  1.2         68.04     3.5% of tracks  0.95 mA/um
+Metal5, relief     1.2         7.56      local
+Metal1 rails       0.44        7.56                      0.68 mA/um
+TopVia1            9 cuts      crossing                  0.32 mA/cut
+Tap                8 x 9.74    per tap                   27.5 mA
+=================  ==========  ========  ==============  ==============
+
+Against 70% of the DC limits (10.5, 1.4 and 0.7 mA/um, 0.98 mA/cut and 35 mA
+for five TopVia2 cuts) the rails set the relief, and Metal5 of the core grid
+is next. The model's drop is 7.8 mV (0.65%).
+
+Result
+^^^^^^
+
+With the relief, the routed design analysed by sign-off at 1.25 times the
+peak workload (run grid-9, 82.1 mA a rail) reads:
+
+=============  =============  =============  =============
+Figure         VDD            VSS            Limit
+=============  =============  =============  =============
+Drop           0.464%         0.494%         2%
+Metal1         0.328 mA/um    0.509 mA/um    0.70 mA/um
+Metal5         0.710 mA/um    0.596 mA/um    1.40 mA/um
+TopVia1        0.227 mA/cut   0.145 mA/cut   0.98 mA/cut
+Worst tap      21.9 mA        21.8 mA        35 mA
+=============  =============  =============  =============
+
+Without the relief the same placement reads 0.813 mA/um on the VSS rails
+(run grid-6). The worst rail now lies beside the VSS tap at x = 1323.72.
+Global routing ends with no overflow against the real tracks, and with 598
+gcell edges over the adjusted capacity, against 686 without the relief.
+
+The workload map belongs to the placement of run grid-6. After a large change
+of the placement it is written again from a sign-off run's power figures with
+``flow/grid.py --measured POWER/instances.tsv DEF --write-workload
+flow/grid_workload.csv --run NAME``.
