@@ -190,7 +190,8 @@ class Layout:
         return found
 
     def _patches(self):
-        """Around each tap, Metal5 of its rail every few rows, across its strap and two straps on each side."""
+        """Around each tap, Metal5 of its rail every few rows, across its strap and patch_reach straps of its rail
+        on each side."""
         die = self.plan["die"]
         grid = self.plan["grid"]
         reach = grid["patch_reach"]
