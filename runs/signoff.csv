@@ -1,17 +1,17 @@
 name,figure,value
 mvr,bench_line_cycles,1234
-mvr,bench_peak_from_ns,266191
-mvr,bench_peak_to_ns,276912
-mvr,cell_area_um2,660616
+mvr,bench_peak_from_ns,266474
+mvr,bench_peak_to_ns,277199
+mvr,cell_area_um2,655670
 mvr,core_area_um2,4.10992e+06
 mvr,die_area_um2,4.2009e+06
-mvr,excepted_endpoints,11804
+mvr,excepted_endpoints,11834
 mvr,exceptions,18
-mvr,hold_slack_ns,0.046643
+mvr,hold_slack_ns,0.082922
 mvr,max_delays_ns,62.163
 mvr,period_ns,8.695
-mvr,power_mw,78.8222
-mvr,setup_slack_ns,0.775954
-mvr,synth_cells,27938
-mvr,timed_endpoints,34135
-mvr,wire_length_um,2.79267e+06
+mvr,power_mw,78.8464
+mvr,setup_slack_ns,0.7586
+mvr,synth_cells,28047
+mvr,timed_endpoints,34201
+mvr,wire_length_um,2.73042e+06
