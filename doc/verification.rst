@@ -16,8 +16,7 @@ Every run also checks view_sof, view_eol and view_reverse against the
 committed settings, that every output line has exactly 960 pixels, that data
 and markers hold while view_ready is low, and that each line with view_ready
 held high ends within 1,250 core cycles of its input line's layer_eol.
-Together the eight runs simulate in 25.6 s on the present RTL (sign-off's
-bench check on commit 9245996), within sign-off's 40 s.
+Sign-off's bench check builds and runs the eight runs in 34 s (run bench-1).
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +67,10 @@ bench check on commit 9245996), within sign-off's 40 s.
        400 ring cycles of STATUS reads while OVERRUN_COUNT reads the core's count, and one more overrun must set it.
 
 The ``ring``, ``frames``, ``video_reset`` and ``ring_reset`` runs hold the
-block to corrected rules for commit pending, frame closing, dropped first
-lines, video reset and ring reset that the present RTL does not meet yet, so
-they fail until its fixes land. Each failing check names its case and the
-figure it saw, and ``signoff/pending`` lists the four runs.
+block to the rules for commit pending, frame closing, dropped first lines,
+video reset and ring reset that the late review brought in. They failed on
+the RTL frozen before it, each check naming its case and the figure it saw,
+and pass on the RTL of commit 06e4f27 (run bench-1).
 
 Assertions in the RTL check what the bench cannot see at the ports: the
 five-cycle distance from a line-buffer read to its window write, that no window
