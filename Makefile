@@ -564,7 +564,6 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call wrapper_timing,$(mode))))
 
 # Pin table of the integration notes, from the latest DEF
-pin-table: $(HANDOFF)/pins.rst
-$(HANDOFF)/pins.rst: $(FINAL).def scripts/pin_table.py scripts/views.py
-	@mkdir -p $(@D)
+pin-table: doc/pins.rst
+doc/pins.rst: $(FINAL).def scripts/pin_table.py scripts/views.py
 	python3 scripts/pin_table.py --def $< --out $@
