@@ -115,8 +115,8 @@ Routed result
 
 grid-9 went on to the GDS: the router leaves no violation and no antenna
 fault, and global routing no overflow against the real tracks. A clean clone
-of commit ec9a3e1 rebuilds its final DEF to the bit. Sign-off's layout checks
-on it:
+of commit 026907b rebuilds its final DEF to the bit. Sign-off's
+layout checks and the kit's DRC deck on it:
 
 .. code-block:: text
 
@@ -125,6 +125,9 @@ on it:
    PASS  antenna      1 of 1 items passed, 86 s
    PASS  macros       15 of 15 items passed, 108 s
    PASS  routing      6 of 6 items passed, 426 s
+   PASS  drc          3 of 3 items passed, 3578 s
+           note: density was not checked
+   figures: die_area_um2=4.2009e+06 core_area_um2=4.1099e+06 cell_area_um2=6.5567e+05
 
 The same checks passed on grid-7. The analysis of grid-9 was run again on
 main's later commits, which changed only the bench and the records, and read
@@ -132,7 +135,7 @@ the same figures to the last digit (78.846 mW).
 
 Unchecked: the whole sign-off has not run on grid-9, so slack with sign-off's
 extraction, LVS and the other checks are still those of earlier layouts, and
-the kit's DRC deck had not finished when this record was written. The
+the DRC deck left density and the SRAMs' insides unchecked. The
 worst VSS rail reads 0.509 against the model's 0.417 at 82.1 mA; the margin of
 the 115 mA sizing current covers that, but a placement that bridges the
 rails near a tap more strongly could read higher.

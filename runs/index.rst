@@ -184,4 +184,4 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0.120
      - 0
      - 0
-     - n/a
+     - "655,670"
