@@ -1,86 +1,134 @@
 Integration notes
 =================
 
-These notes are for the team that places nemesia-mvr in the chip. The figures
-come from the layout of run signoff-2 (``runs/signoff-2.rst``), with the RTL
-frozen and the outline proposed for freezing.
+These notes are for the team that places nemesia-mvr in the chip as a hard
+macro. Unless a figure names another run, it comes from run release-1, which
+built release 1.0 (commit 1fa5309) from a clean checkout and ran the whole
+sign-off, the project's own checks and ``make handoff`` on it.
 
 Outline and pins
 ----------------
 
-The die is 2,590.56 by 1,621.62 um with the origin at its south-west corner.
-Signal pins sit on the die edge, on Metal3 on the east and west edges and on
-Metal2 on the north edge. The south edge has no pin.
+The die is 2,590.56 by 1,621.62 um with the origin at its south-west corner,
+and the core is inset by 10.08 um on the east and west and 11.34 um on the
+north and south. Signal pins sit on the die edge, on Metal3 on the east and
+west edges and on Metal2 on the north edge. The south edge has no pin.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 60 30
-
-   * - Edge
-     - Pins
-     - Span (um)
-   * - west
-     - layer_valid, layer_sof, layer_eol, layer_data[63:0], vid_clk (y 825.30), vid_rst_n (y 791.70)
-     - y 242 to 1,274
-   * - east
-     - each lane's view_valid, view_sof, view_eol, view_reverse, view_data and view_ready, at the height of its
-       strip
-     - lane 0 y 62 to 251, lane 1 y 462 to 651, lane 2 y 862 to 1,052, lane 3 y 1,262 to 1,453
-   * - north
-     - ring_clk (x 30.24), ring_rst_n, ring_in_*, ring_out_*, test_mode, scan_en, scan_in, scan_out, core_rst_n
-       (x 1,500.96), core_clk (x 1,524.96)
-     - x 30 to 1,525
+=====  ====================================================================  ==================
+Edge   Pins                                                                  Span (um)
+=====  ====================================================================  ==================
+west   layer_valid, layer_sof, layer_eol, layer_data[63:0], vid_clk,         y 242 to 1,274
+       vid_rst_n
+east   each lane's view_valid, view_sof, view_eol, view_reverse, view_data   y 62 to 1,453
+       and view_ready, at the height of its strip
+north  ring_clk, ring_rst_n, ring_in_*, ring_out_*, test_mode, scan_en,      x 30 to 1,525
+       scan_in, scan_out, core_rst_n, core_clk
+=====  ====================================================================  ==================
 
 The layer inputs are meant for the stream decoder abutting on the west and the
 view outputs for the interleaver on the east. Every port is budgeted against
-a sg13g2_buf_4 driver and a 10 fF load.
+a sg13g2_buf_4 driver and a 10 fF load. The full table of pins with their
+layers and centres is at the end of these notes.
 
 Supply taps
 -----------
 
 The block's grid is on Metal5 and TopMetal1, and the chip's TopMetal2 reaches
-it only at ten taps. Each tap is a TopMetal1 pin of 8 by 9.74 um on a strap of
-its rail, sized for at least five TopVia2 cuts. The chip must land its
-TopMetal2 there and nowhere else on the block.
+it only at ten taps, five a rail, in the north half. Each tap is a TopMetal1
+pin of 8 by 9.74 um on a strap of its rail. A tap pin holds up to 20 TopVia2
+cuts (4 by 5 at the kit's pitch). The chip must land at least five there,
+which carry the worst tap's current at 1.25 times the peak within 70% of
+their DC limit, and must not land TopMetal2 vias anywhere else on the block.
 
-====  ===========================================================  ===========
-Rail  Tap centres, x (um)                                          y (um)
-====  ===========================================================  ===========
-VDD   231.48, 762.84, 1,294.20, 1,825.56, 2,356.92                 1,135.135
-VSS   261.00, 792.36, 1,323.72, 1,796.04, 2,327.40                 1,297.295
-====  ===========================================================  ===========
+The currents below come from sign-off's static drop analysis of the peak
+workload (every lane warping full-motion, full-depth content, the busiest
+line of the bench's workload run, 78.8 mW), fed only at the taps, and read by
+``make handoff`` at the peak and at 1.25 times it.
 
-At 1.25 times the peak workload the block draws 82.1 mA a rail in all, and
-no tap carries more than 21.6 mA (check-power on run signoff-2). The block's
-own static drop is then 0.57% of 1.20 V at worst. The Metal1 cell rails near
-the taps carry more than 70% of their DC limit at that load, which is open. The chip's grid
-adds its own drop to this, so the two must share the 2% budget.
+====  ===========  ===========  ============  ===============
+Rail  x (um)       y (um)       Peak (mA)     1.25 x peak (mA)
+====  ===========  ===========  ============  ===============
+VDD   231.48       1,135.135    11.61         14.51
+VDD   762.84       1,135.135    11.44         14.30
+VDD   1,294.20     1,135.135    16.52         20.66
+VDD   1,825.56     1,135.135    17.48         21.85
+VDD   2,356.92     1,135.135    8.65          10.81
+VSS   261.00       1,297.295    12.64         15.80
+VSS   792.36       1,297.295    11.84         14.80
+VSS   1,323.72     1,297.295    15.20         19.00
+VSS   1,796.04     1,297.295    17.43         21.79
+VSS   2,327.40     1,297.295    8.60          10.75
+====  ===========  ===========  ============  ===============
+
+Each rail draws 65.7 mA at the peak and 82.1 mA at 1.25 times it.
+
+Drop and current density
+------------------------
+
+==========================  ==================  ==================
+Figure                      Peak                1.25 x peak
+==========================  ==================  ==================
+Worst drop, VDD             4.45 mV (0.371%)    5.57 mV (0.464%)
+Worst rise, VSS             4.74 mV (0.395%)    5.92 mV (0.494%)
+Metal1, VDD / VSS (mA/um)   0.262 / 0.408       0.328 / 0.509
+Metal5, VDD / VSS (mA/um)   0.568 / 0.477       0.710 / 0.596
+TopVia1, VDD / VSS (mA/cut) 0.181 / 0.116       0.227 / 0.145
+TopMetal1 (mA/um)           1.11                1.39
+==========================  ==================  ==================
+
+The limits are 70% of the technology's DC limits: 0.70 mA/um on Metal1,
+1.40 on Metal2 to Metal5, 0.28 mA/cut on Via1 to Via4, 0.98 on TopVia1 and
+10.5 mA/um on TopMetal1. Every layer and via is within its limit at 1.25
+times the peak; the full report lines are in ``runs/release-1.rst``. The
+worst drop lies in the south-east, farthest from the taps, and the picture
+``runs/release-1-drop.png`` maps it.
+
+The requirements give each rail 2% of the supply at 1.25 times the peak, and
+the drops of the block and of the chip's grid add. The block uses 0.49% on
+its worse rail, so 1.51% (18.1 mV) is left for the chip's grid from its
+supply to the taps' TopMetal2 landings.
 
 Clocks
 ------
 
+The insertion delay from each clock pin to the block's sinks, registers and
+SRAM clock pins included, as ``make check-clocks`` reports it with the
+parasitics of release-1:
+
 ============  =========  =====================  =====================  =====================
 Clock         Frequency  Slow                   Typical                Fast
 ============  =========  =====================  =====================  =====================
-core_clk      115 MHz    1.484 to 1.802 ns      0.944 to 1.141 ns      0.630 to 0.770 ns
-vid_clk       74.25 MHz  0.500 to 0.653 ns      0.316 to 0.411 ns      0.215 to 0.278 ns
-ring_clk      25 MHz     1.259 to 1.354 ns      0.819 to 0.859 ns      0.558 to 0.595 ns
+core_clk      115 MHz    1.495 to 1.818 ns      0.968 to 1.192 ns      0.669 to 0.832 ns
+vid_clk       74.25 MHz  0.520 to 0.673 ns      0.332 to 0.431 ns      0.223 to 0.297 ns
+ring_clk      25 MHz     1.038 to 1.094 ns      0.653 to 0.697 ns      0.435 to 0.470 ns
 ============  =========  =====================  =====================  =====================
 
-The table gives the insertion delay from the clock pin to the block's sinks,
-registers and SRAM clock pins included, as ``make check-clocks`` reports it
-with the parasitics of run signoff-2. The interleaver's
-tree should be balanced to the core clock's mean insertion at the slow corner.
-The three clocks are asynchronous to each other, and the block synchronizes
-every crossing itself.
+The interleaver's tree should be balanced to the core clock's mean
+insertion, 1.66 ns at the slow corner and 0.75 ns at the fast one. The skew
+of the core clock is 0.32 ns at the slow corner and 0.16 ns at the fast one,
+against the specification's 0.6 ns. The three clocks are asynchronous to
+each other, and the block synchronizes every crossing itself.
 
-Resets
-------
+Resets and bring-up
+-------------------
 
 core_rst_n, vid_rst_n and ring_rst_n are asserted asynchronously and released
 inside the block through a synchronizer in each domain. They may be driven
-from any source, and each may be asserted alone. The interface specification
-says what each does.
+from any source, released in any order, and each may be asserted alone. The
+interface specification says what each does, and its Bring-up section gives
+the order in which a host loads the tables and settings and starts the
+stream.
+
+Hold margins
+------------
+
+The thinnest hold margin in the block is into the SRAM input pins at the fast
+corner: 0.083 ns, from the line writer's address register to a line buffer's
+write address (release-1, both modes). It rests on the delay cells that
+timing repair puts on these paths, and detailed routing takes some of it
+back, so any change to the layout must be timed again at the fast corner.
+The path lies inside the block, with launch and capture on the same tree,
+so the chip's clock arrival at the block does not change it.
 
 Views handed over
 -----------------
@@ -194,19 +242,35 @@ bus, a wrong direction, a pin on the wrong edge and a supply pin off its tap.
 ``make handoff-compare`` puts each model in a top of its own
 (``mvr_wrapper``) with the hand-off constraints and compares the port timing
 with the block's own timing of the routed netlist with sign-off's
-parasitics, both modes at all three corners. On run handoff-1 (commit
-142eabf) the two agree within 0.010 ns on the input slacks of every port
-group other than the resets, and within 0.018 ns on every clock-to-output delay. At the inputs the
-model is up to 0.009 ns optimistic for setup and up to 0.010 ns pessimistic
-for hold. At the outputs its slacks are up to 0.091 ns lower than the
-block's, for setup and hold alike. Apart from the resets, the model is
-therefore the more pessimistic view, and by more than it is ever optimistic.
+parasitics, both modes at all three corners. On release-1 the two agree
+within 0.052 ns on the slack of every port group other than the resets, and
+within 0.011 ns on every clock-to-output delay. The model is at most 0.007 ns
+optimistic (ring_in setup) and up to 0.052 ns pessimistic (scan_out setup),
+and of the 90 comparisons 62 read lower slack in the model, 26 higher and 2
+equal. Apart from the resets, the model is therefore the more pessimistic
+view.
+
+=============  ====================  ====================
+Port group     Setup, slow (ns)      Hold, fast (ns)
+=============  ====================  ====================
+layer_*        3.530 / 3.530         0.148 / 0.146
+view_ready     1.261 / 1.265         0.191 / 0.188
+view_*         1.782 / 1.743         0.165 / 0.148
+ring_in_*      14.925 / 14.932       0.156 / 0.149
+ring_out_*     19.743 / 19.705       0.169 / 0.158
+scan and test  3.745 / 3.750         0.124 / 0.121
+scan_out       4.728 / 4.677         0.206 / 0.194
+=============  ====================  ====================
+
+Each cell gives block / model slack in the functional mode. The full table,
+both modes and all corners with the clock-to-output delays, is written to
+``build/handoff/timing/compare.txt``.
 
 The reset inputs are bounded by ``set_max_delay -ignore_clock_latency``, and
 the model holds the clock insertion inside its recovery tables, where that
-option cannot take it out. In shift mode the model is therefore up to 1.3 ns
-optimistic at the slow corner, against a slack of 32.8 ns. In functional mode
-it is up to 4.7 ns pessimistic, because its arcs include the test bypass of
+option cannot take it out. In shift mode the model is therefore up to 1.4 ns
+optimistic at the slow corner, against a slack of 32.5 ns. In functional mode
+it is up to 4.9 ns pessimistic, because its arcs include the test bypass of
 the reset synchronizers. The chip should treat the resets as asynchronous
 inputs, as the block does.
 
@@ -221,12 +285,8 @@ Supply grid at the peak workload
 ``make handoff`` also reads the drop analysis of the sign-off run with
 ``scripts/power_grid.py`` at the peak workload and at 1.25 times it, and
 writes the worst drop, each tap's current and the densest place of each
-layer and via against 70% of its DC limit. ``scripts/drop_map.py`` draws the
-supply that the cells lose, VDD drop plus VSS rise, at 1.25 times the peak.
-On run handoff-1 the VDD Metal1 rail next to the tap at x 762.84 um carries
-0.707 mA/um already at the peak workload, just over the 0.700 allowed at
-1.25 times peak, so the open Metal1 item holds at the peak too.
+layer and via against 70% of its DC limit, which gives the tables above.
+``scripts/drop_map.py`` draws the supply that the cells lose, VDD drop plus
+VSS rise, at 1.25 times the peak, with the taps marked.
 
-The pin table comes from the DEF by ``make pin-table``
-(``build/handoff/pins.rst``), sorted by edge and position, with layer and
-centre.
+.. include:: pins.rst

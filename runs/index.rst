@@ -185,3 +185,21 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 0
      - "655,670"
+   * - record-1
+     - 026907b
+     - sign-off, recorded figures
+     - 0.759
+     - 0
+     - 0.083
+     - 0
+     - n/a
+     - "655,670"
+   * - release-1
+     - 1fa5309
+     - release sign-off and hand-off
+     - 0.759
+     - 0
+     - 0.083
+     - 0
+     - 0
+     - "655,670"

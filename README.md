@@ -8,58 +8,70 @@ own offset, forward-warps both layers into small windows, puts foreground over
 background, fills holes from the nearest background pixel and sends one 24-bit
 view stream to the panel interleaver. A register ring on a 25 MHz clock sets
 the lanes, the depth tables and the border color. The block is flat, in IHP
-SG13G2, with 14 SRAM macros and about 37,000 cells after layout.
+SG13G2, with 14 SRAM macros and 38,408 standard cells after layout, fill
+cells left out (sign-off's placement figure, run release-1).
 
-![Routed layout](runs/route-1.png)
+![Routed layout](runs/route-2.png)
 
-*Routed layout (run route-1, the layout of signoff-2): line buffers and tables
-in the west column, each lane's two windows along the north side of its strip.*
+*Routed layout of release 1.0 (run release-1): line buffers and tables in the
+west column, each lane's two windows along the north side of its strip, the
+ring node in the north-west.*
 
-## Targets and results
+## Release 1.0
 
-Sign-off run signoff-2 gave **SIGNOFF PASS** (29 checks passed, both modes at
-the slow, typical and fast corners with extracted parasitics and 5% OCV), on
-the layout that a clean checkout of commit 7d82882 rebuilds. The design is
-**not signed off** yet, because the project's own grid check fails: at 1.25
-times the peak workload the Metal1 cell rails near the taps and beside the E2
-row carry more than 70% of their DC limit (`signoff/pending`, run grid-1).
+This is release 1.0, commit 1fa5309, and it is **signed off**. From clean
+checkouts of that commit, `make signoff` gave SIGNOFF PASS (30 checks, both
+modes at the slow, typical and fast corners with extracted parasitics and 5%
+OCV, the kit's DRC with its extra rules and LVS) with every own check
+passing, `signoff run signoff/mvr.toml --release` gave SIGNOFF PASS, and
+`make handoff` built every view and passed its port check (run release-1,
+`runs/release-1.rst`). `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns | +0.776 ns func, +13.61 ns shift | signoff-2, 7d82882 |
-| Hold at fast corner | >= 0 | +0.047 ns, both modes | signoff-2, 7d82882 |
-| Line time, 960 pixels | <= 1,250 core cycles | 1,234 | signoff-2 bench, workload, 7d82882 |
-| Core-clock insertion | <= 3.0 ns | 1.80 ns slow, 0.77 ns fast | check-clocks on signoff-2, 7d82882 |
-| Core-clock skew | <= 0.6 ns | 0.32 ns slow, 0.14 ns fast | check-clocks on signoff-2, 7d82882 |
-| Static IR drop at 1.25 x peak | <= 2% per rail | 0.56% VDD, 0.57% VSS | check-power on signoff-2, 7d82882 |
-| Current density at 1.25 x peak | < 70% of DC limit | **Metal1 0.884 mA/um against 0.700**; Metal5 1.01 of 1.40 | check-power on signoff-2, 7d82882 |
-| Tap current at 1.25 x peak | 35 mA (5 TopVia2 cuts) | 21.6 mA worst, 82.1 mA a rail | check-power on signoff-2, 7d82882 |
-| Outline | 1.6:1 at 52% | 2,590.56 x 1,621.62 um, 52.3% | signoff-2, 7d82882 |
-| Size | about 31,000 cells | 27,977 synthesized, NUM_LANES = 4 | synth-1, 854e77d |
-| DRC, LVS, antennas, routing | clean | 0, 0, 0, 0 | signoff-2, 7d82882 |
-| Power on the busiest line | | 78.8 mW | signoff-2, 7d82882 |
+| Core clock, setup at slow corner | 8.695 ns | +0.759 ns func, +14.93 ns shift | release-1, 1fa5309 |
+| Hold at fast corner | >= 0 | +0.083 ns, both modes | release-1, 1fa5309 |
+| Line time, 960 pixels | <= 1,250 core cycles | 1,234 | release-1 bench, workload, 1fa5309 |
+| Core-clock insertion | <= 3.0 ns | 1.82 ns slow, 0.83 ns fast | check-clocks on release-1, 1fa5309 |
+| Core-clock skew | <= 0.6 ns | 0.32 ns slow, 0.16 ns fast | check-clocks on release-1, 1fa5309 |
+| Static IR drop at 1.25 x peak | <= 2% per rail | 0.46% VDD, 0.49% VSS | check-power on release-1, 1fa5309 |
+| Current density at 1.25 x peak | < 70% of DC limit | Metal1 0.509 of 0.700 mA/um, Metal5 0.710 of 1.40 | check-power on release-1, 1fa5309 |
+| Tap current at 1.25 x peak | 35 mA (5 TopVia2 cuts) | 21.9 mA worst, 82.1 mA a rail | check-power on release-1, 1fa5309 |
+| Outline | 1.6:1 at 52%, die_area_um2 4,190,000 to 4,223,000 | 2,590.56 x 1,621.62 um (4,200,904 um2), 52.2% | release-1, 1fa5309 |
+| Size | about 31,000 cells | 28,047 synthesized, NUM_LANES = 4 | release-1, 1fa5309 |
+| DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean, 0 antennas, 0 router violations | release-1, 1fa5309 |
+| Power on the busiest line | | 78.8 mW | release-1, 1fa5309 |
 
-Coverage is 100% of lines and 99.6% of branches, and 27 of 30 mutants and 18
-of 20 in control logic are caught (signoff-2). `runs/index.rst` lists every
-run with its commit, and `runs/signoff.csv` holds the recorded figures.
+Coverage is 100% of lines and 99.6% of branches, and 28 of 30 mutants and 18
+of 20 in control logic are caught (release-1). `runs/index.rst` lists every
+run with its commit, `runs/release-1.rst` records the release runs, and
+`runs/signoff.csv` holds the recorded figures.
 
 ## Status
 
-The RTL is frozen at commit b56f4ad, the last change to `rtl/`. A later RTL
-change needs a reason from a report, a review or a failing test. The outline
-proposed for freezing is the present die, 2,590.56 by 1,621.62 um
-(4,200,904 um2), derived in `doc/plan.rst`.
+The RTL was frozen again at commit 06e4f27, after the fixes of the late
+review (cases T1 to T5 in `doc/design_review.rst`), and the outline is frozen
+at 2,590.56 by 1,621.62 um.
 
-Closed: the specification and its review table, the reference model, the RTL,
-the testbench, synthesis, the flow to a routed GDS with a clean whole
-sign-off run, the crossings list, scan, the clock tree, and the own checks
-other than the grid's current density.
+Open, none of which fails a check:
 
-Open: the Metal1 current density at 1.25 times peak (`signoff/pending`), five
-surviving mutants that no run catches yet (`doc/verification.rst`), and the
-ring clock's registers, which spread along the north edge instead of staying
-in the north-west corner. The hand-off views are built and checked on the
-present layout (run handoff-1), and will be built again from the final one.
+- Four mutants survive, each with its reason in `doc/verification.rst`: two
+  of the ring's table-queue settle counter (one equivalent after reset, one
+  that only shortens the wait, whose late acknowledge cannot arrive at the
+  specified clock rates), the lane's source index reset (equivalent), and
+  the view data loaded while view_valid is low (left free by the
+  specification).
+- The thinnest margin is hold into the SRAM inputs at the fast corner,
+  0.083 ns.
+- Sign-off's DRC checked no metal density and no SRAM's inside, and LVS
+  treats the SRAMs as black boxes.
+- The hand-off views were checked against the block's own timing and ports
+  only: no chip router, DRC deck or other timer has read them, and the
+  Liberty models carry no power data. At the reset inputs the models differ
+  from the block by up to 1.4 ns (`doc/integration.rst`).
+- The grid's sizing model in `flow/grid.py` rests on three factors fitted to
+  the drop analysis, and its workload map belongs to the placement it was
+  measured on (`runs/grid-6.rst`).
 
 ## Using it
 
@@ -77,9 +89,9 @@ interpreter of Python's `tkinter` module.
 | `make signoff` | Everything from a clean checkout to GDS, the whole sign-off run and the own checks |
 | `make checks` | The own checks on the latest layout |
 | `make handoff-signoff` | Sign-off's parasitics, timing and drop analysis for the hand-off views |
-| `make handoff` | The views for the chip in `build/handoff`, their port check and the grid's currents at peak |
+| `make handoff` | The views for the chip in `build/handoff`, their port check and the grid's currents at peak (`HANDOFF_SIGNOFF=build/signoff/mvr` takes them from `make signoff`'s run) |
 | `make handoff-compare` | The Liberty models in a top of their own against the block's own port timing |
-| `make pin-table` | The pin table of the integration notes, from the latest DEF |
+| `make pin-table` | The pin table of the integration notes (`doc/pins.rst`), from the latest DEF |
 
 Builds go to `build/`, which may be a link to a cache folder.
 
@@ -87,9 +99,9 @@ Builds go to `build/`, which may be a link to a cache folder.
 
 - `doc/plan.rst`: the design plan, with the pipeline, line time, floorplan,
   clocking and power grid derived.
-- `doc/interface.rst`: the interface specification, ports, register map and
-  the outcome of every request that can meet another.
+- `doc/interface.rst`: the interface specification, ports, register map, the
+  bring-up order and the outcome of every request that can meet another.
 - `doc/design_review.rst`: the faults found in the plan and what covers each.
 - `doc/verification.rst`: the testbench runs, coverage, mutants and own checks.
-- `doc/integration.rst`: notes for chip integration, with the hand-off views
-  and how they are built.
+- `doc/integration.rst`: notes for chip integration, with the taps' currents,
+  the clocks' insertion, the hand-off views and how they are built.
