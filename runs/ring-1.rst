@@ -49,8 +49,7 @@ Result
 
 Figures from the routed layout's own report (stage 9_final, nominal
 extraction), slow and fast corners, before (handoff-1's layout) and after
-(attempt 4, commit 28172ce). Sign-off's port timing on the final layout is
-in the sign-off record.
+(attempt 4, commit 28172ce).
 
 ==========================  ======================  ======================
 Figure                      Before                  After
@@ -65,6 +64,12 @@ Func setup / hold WNS       0.799 / 0.069 ns        0.773 / 0.081 ns
 Global route overflow       521 edges, 1,415 tr.    629 edges, 1,733 tr.
 Router violations           0                       0
 ==========================  ======================  ======================
+
+Sign-off's port timing, from the block's side of the hand-off comparison
+(functional mode, setup at the slow corner and hold at the fast one), was
+13.611 / 0.165 ns at ring_in and 19.905 / 0.189 ns at ring_out on the layout
+of handoff-1, and is 14.925 / 0.156 ns and 19.743 / 0.169 ns on release 1.0
+(run release-1), whose grid was changed as well.
 
 The ring clock now serves the north-west only, as the plan draws it: the
 corner and the column's east side down to 310 um below the core's top. The
