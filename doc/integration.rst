@@ -119,6 +119,17 @@ interface specification says what each does, and its Bring-up section gives
 the order in which a host loads the tables and settings and starts the
 stream.
 
+Fill and density
+----------------
+
+The block's GDS carries no Activ or metal fill, and sign-off's DRC does not
+judge density. The kit's density rules, run on their own (run density-1),
+find the global densities of Activ (32.7%) and Metal1 to Metal5 (24.7%,
+17.6%, 20.5%, 19.5% and 9.1%) below the kit's minimum of 35%, every 800 um
+window below 25% on Metal1 to Metal5, and no TopMetal2. No greatest density
+is exceeded. The chip's fill step must therefore fill the block's area as
+well. The LEF's obstructions are for routing, not for fill.
+
 Hold margins
 ------------
 

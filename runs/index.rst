@@ -203,3 +203,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 0
      - "655,670"
+   * - density-1
+     - 1fa5309
+     - the kit's density rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 rules
+     - n/a

@@ -63,8 +63,11 @@ Open, none of which fails a check:
   specification).
 - The thinnest margin is hold into the SRAM inputs at the fast corner,
   0.083 ns.
-- Sign-off's DRC checked no metal density and no SRAM's inside, and LVS
-  treats the SRAMs as black boxes.
+- The block carries no Activ or metal fill. Sign-off's DRC does not judge
+  density, and the kit's density rules, run on their own, find Activ and
+  Metal1 to Metal5 below the kit's 35% minimum (run density-1): the chip's
+  fill step must cover the block's area. DRC does not look inside the SRAMs,
+  and LVS treats them as black boxes.
 - The hand-off views were checked against the block's own timing and ports
   only: no chip router, DRC deck or other timer has read them, and the
   Liberty models carry no power data. At the reset inputs the models differ
