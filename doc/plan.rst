@@ -328,9 +328,9 @@ balance macro pins against registers. An SRAM pin more than 100 um from any
 leaf gets its own buffer beside the nearest one. vid_clk serves only the
 column and ring_clk only the ring node, each with a tree of its own.
 
-With the sign-off parasitics of run signoff-2 the core clock reaches its
-sinks, SRAM clock pins included, between 1.48 and 1.80 ns at the slow corner
-and between 0.63 and 0.77 ns at the fast corner, against the limits of 3.0 ns
+With the sign-off parasitics of run release-1 the core clock reaches its
+sinks, SRAM clock pins included, between 1.50 and 1.82 ns at the slow corner
+and between 0.67 and 0.83 ns at the fast corner, against the limits of 3.0 ns
 of insertion and 0.6 ns of skew. Runs cts-1 and route-1 in ``runs/`` record
 how the tree came to this form.
 
