@@ -322,7 +322,9 @@ check-clocks-case:
 	    || { echo "the clock check did not reject $(CLOCK_CASE)"; exit 1; }
 	@echo "clock skew: $(CLOCK_CASE) rejected"
 
-# Supply grid: sign-off's drop analysis read at 1.25 times the workload's power
+# Supply grid: sign-off's drop analysis read at 1.25 times the workload's power. The taps stand in the settings
+# that both releases share.
+POWER_CONFIG := signoff/mvr_shared.toml
 IR_DIR ?= build/signoff/mvr/ir
 IR_DEF ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/mvr.toml", "rb"))["files"]["def"])')
 POWER_CASE := tests/cases/power
@@ -330,7 +332,7 @@ POWER_GRID = python3 scripts/power_grid.py --tech-lef $(TECH_LEF) --settings $(S
 check-power:
 	@mkdir -p $(CHECKS)/power
 	$(POWER_GRID) --ir $(IR_DIR) --def $(IR_DEF) --macro-lef $(SRAMS:%=$(SRAM_VIEWS)/lef/%.lef) \
-	    --config signoff/mvr.toml --report $(CHECKS)/power/grid.txt
+	    --config $(POWER_CONFIG) --report $(CHECKS)/power/grid.txt
 
 check-power-case:
 	@mkdir -p $(CHECKS)/power
@@ -442,9 +444,9 @@ $(HANDOFF)/abstract.lef $(HANDOFF)/mvr.v $(HANDOFF)/mvr_supplies.v &: $(FINAL).o
 	@CORNERS=slow HANDOFF_DB=$(FINAL).odb HANDOFF_OUT=$(HANDOFF) \
 	    $(call handoff_layout,scripts/handoff_views.tcl,$(HANDOFF_LOGS)/views.log)
 
-$(HANDOFF)/mvr.lef: $(HANDOFF)/abstract.lef $(FINAL).def scripts/handoff_lef.py scripts/views.py signoff/mvr.toml \
+$(HANDOFF)/mvr.lef: $(HANDOFF)/abstract.lef $(FINAL).def scripts/handoff_lef.py scripts/views.py $(POWER_CONFIG) \
     $(SETTINGS)
-	python3 scripts/handoff_lef.py --abstract $< --def $(FINAL).def --tech-lef $(TECH_LEF) --config signoff/mvr.toml \
+	python3 scripts/handoff_lef.py --abstract $< --def $(FINAL).def --tech-lef $(TECH_LEF) --config $(POWER_CONFIG) \
 	    --settings $(SETTINGS) --out $@
 
 # Parasitics: sign-off's file of the corner where there is one, which must be newer than the DEF, else the own
@@ -495,9 +497,9 @@ $(HANDOFF_TIMING)/block_shift_%.tsv: $(FINAL).odb $(HANDOFF)/mvr_%.spef $(SHIFT_
 # Ports of every view against the DEF
 HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP)
 $(HANDOFF)/ports.txt: $(HANDOFF)/mvr.lef $(HANDOFF_LIBS) $(HANDOFF)/mvr.v $(HANDOFF)/mvr_supplies.v $(FINAL).def \
-    scripts/check_handoff.py scripts/views.py signoff/mvr.toml
+    scripts/check_handoff.py scripts/views.py $(POWER_CONFIG)
 	@$(HANDOFF_CHECK) --def $(FINAL).def --lef $(HANDOFF)/mvr.lef --liberty $(HANDOFF_LIBS) --netlist $(HANDOFF)/mvr.v \
-	    --supply-netlist $(HANDOFF)/mvr_supplies.v --config signoff/mvr.toml --report $@.new; status=$$?; \
+	    --supply-netlist $(HANDOFF)/mvr_supplies.v --config $(POWER_CONFIG) --report $@.new; status=$$?; \
 	    [ $$status -eq 0 ] && mv $@.new $@
 
 # The checker must reject views whose ports and pins disagree.
@@ -527,18 +529,18 @@ fresh_ir = for file in $(HANDOFF_IR); do [ $$file -nt $(IR_DEF) ] \
 
 # Supply grid at the peak workload and 1.25 times it. The check's verdict is printed but does not stop the views,
 # since a miss is listed in signoff/pending; a grid that cannot be read stops them.
-$(HANDOFF)/power/grid_%.txt: $(HANDOFF_IR) $(IR_DEF) scripts/power_grid.py scripts/layout_data.py signoff/mvr.toml \
+$(HANDOFF)/power/grid_%.txt: $(HANDOFF_IR) $(IR_DEF) scripts/power_grid.py scripts/layout_data.py $(POWER_CONFIG) \
     $(SETTINGS)
 	@mkdir -p $(@D)
 	@$(fresh_ir)
 	@$(POWER_GRID) --ir $(HANDOFF_SIGNOFF)/ir --def $(IR_DEF) --macro-lef $(SRAMS:%=$(SRAM_VIEWS)/lef/%.lef) \
-	    --config signoff/mvr.toml --scale $* --report $@.new; status=$$?; \
+	    --config $(POWER_CONFIG) --scale $* --report $@.new; status=$$?; \
 	    [ $$status -le 1 ] && mv $@.new $@
 
-$(HANDOFF)/power/drop_%.png: $(HANDOFF_IR) $(IR_DEF) scripts/drop_map.py signoff/mvr.toml $(SETTINGS)
+$(HANDOFF)/power/drop_%.png: $(HANDOFF_IR) $(IR_DEF) scripts/drop_map.py $(POWER_CONFIG) $(SETTINGS)
 	@mkdir -p $(@D)
 	@$(fresh_ir)
-	python3 scripts/drop_map.py --ir $(HANDOFF_SIGNOFF)/ir --def $(IR_DEF) --config signoff/mvr.toml \
+	python3 scripts/drop_map.py --ir $(HANDOFF_SIGNOFF)/ir --def $(IR_DEF) --config $(POWER_CONFIG) \
 	    --settings $(SETTINGS) --scale $* --out $@
 
 # The models in a top of their own against the block's own timing, both with the same budgets
@@ -567,3 +569,6 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call wrapper_timing,$(mode))))
 pin-table: doc/pins.rst
 doc/pins.rst: $(FINAL).def scripts/pin_table.py scripts/views.py
 	python3 scripts/pin_table.py --def $< --out $@
+
+# Release 1.1
+include eco/eco.mk

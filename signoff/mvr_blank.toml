@@ -1,0 +1,13 @@
+include = ["signoff/mvr.limits.toml", "signoff/mvr_shared.toml"]
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/flow/1_synth.v"
+def = "build/eco/flow/10_final.def"
+gds = "build/eco/flow/10_final.gds"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_committed.q"]
+to = ["u_control.blank", "u_control.frame_lines", "u_control.global_enable", "u_control.lane_border", "u_control.lane_enable", "u_control.lane_offset", "u_control.lane_shift"]
+reason = "committed settings, blank included, frozen while the load handshake runs; the core loads them on its synchronized load acknowledge"
