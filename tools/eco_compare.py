@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""One round of the functional change: eqcheck of the edited layout netlist against the patched synthesis.
+
+Registers are paired by name and compared from reset, so every compare point that differs is a register input
+whose cone the change has still to copy. Those points are added to the points file for the next round.
+Exit 0 when the two are equivalent, 1 when new points were found, 2 when eqcheck gave no usable answer or the
+same points differ again.
+"""
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--golden", required=True, help="the patched synthesis")
+    parser.add_argument("--candidate", required=True, help="the edited layout's netlist")
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--folder", required=True, help="a real folder, not behind a link")
+    parser.add_argument("--points", required=True)
+    parser.add_argument("--threads", default="4")
+    args = parser.parse_args()
+
+    folder = Path(args.folder).resolve()
+    (folder / "in").mkdir(parents=True, exist_ok=True)
+    remove = Path(__file__).with_name("remove_ports.py")
+    for source, target in ((args.golden, "golden.v"), (args.candidate, "candidate.v")):
+        subprocess.run([sys.executable, str(remove), "--port", "scan_out", source, str(folder / "in" / target)],
+                       check=True)
+
+    design = json.loads(Path(args.design).read_text())
+    clocks = [clock["port"] for clock in design["clocks"]]
+    resets = [design["reset"]] + design.get("more_resets", [])
+    levels = ", ".join(f"{reset['port']}: {0 if reset['active'] == 'low' else 1}" for reset in resets)
+    quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
+    job = [
+        "input_paths:",
+        "  - 'in/golden.v'",
+        "  - 'in/candidate.v'",
+        f"verilog_design1_top: '{design['top']}'",
+        f"verilog_design2_top: '{design['top']}'",
+        f"liberty_files: {quoted(args.libs)}",
+        "registers: paired",
+        "mode: replace",
+        f"clock: {quoted(clocks)}",
+        f"reset: {{{levels}}}",
+        "reset_cycles: 4",
+        "control_rule: off",
+        "constants: {scan_en: 0}",
+        # One sweep that lists every point left, so that a round takes all that it can
+        "search: points",
+        "max_reported_differences: 100000",
+        "budget_wall_s: 1800",
+        f"threads: {args.threads}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    (folder / "job.yaml").write_text("\n".join(job) + "\n")
+    run = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, capture_output=True, text=True)
+    (folder / "eqcheck.out").write_text(run.stdout + run.stderr)
+    report = json.loads((folder / "report.json").read_text())
+    verdict = report.get("verdict")
+    print(f"eqcheck: {verdict}, {report.get('why', '')}")
+    if verdict == "EQUIVALENT" and run.returncode == 0:
+        return 0
+
+    # The sweep names how many points differ and how many it left undecided.
+    counts = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", report.get("why", ""))
+    if not counts:
+        print("eqcheck's report gives no count of the points that differ")
+        return 2
+    if int(counts.group(2)):
+        print(f"eqcheck left {counts.group(2)} points undecided")
+        return 2
+    diagnosis = report.get("diagnosis") or {}
+    found = {item["golden"] for item in diagnosis.get("failing", [])}
+    points = Path(args.points)
+    known = set(points.read_text().split()) if points.exists() else set()
+    new = sorted(found - known)
+    if not new:
+        print("no new compare point differs: the copied cones do not mend the difference")
+        return 2
+    with points.open("a") as handle:
+        handle.writelines(point + "\n" for point in new)
+    print(f"{len(new)} compare points join the change ({len(known) + len(new)} in all)")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
