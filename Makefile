@@ -75,7 +75,7 @@ endef
 
 # Synthesis
 $(STAMPS)/1_synth.sha: STAMP_VALUES = $(TOP) $(PARAMETERS) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(DONT_USE) $(THREADS)
-$(STAMPS)/1_synth.sha: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
+$(STAMPS)/1_synth.sha: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_INCLUDES) FORCE
 	$(stamp)
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
