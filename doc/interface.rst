@@ -10,6 +10,31 @@ reference for the testbench and for the reference model in ``model/``.
 The number of lanes is the top parameter ``NUM_LANES`` (4 in this
 implementation, see the plan). All counts below follow it.
 
+Revisions
+---------
+
+Two revisions of the block exist, and a host tells them apart by IDENT[7:4].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - Revision
+     - Release
+     - IDENT (4 lanes)
+     - Difference
+   * - 0
+     - 1.0
+     - 0x4D04
+     -
+   * - 1
+     - 1.1
+     - 0x4D14
+     - Display blank, CONTROL bit 1 (see Blank under Rendering)
+
+Everything in this document holds for both revisions unless a rule names
+one. Ports, timing and the line time are the same in both.
+
 Ports
 -----
 
@@ -259,6 +284,21 @@ This is the warp of the reference documents with the global shift applied at
 readout (Real-time depth image based rendering hardware accelerator, section
 3, global and local disparity separation), extended with the second layer.
 
+Blank
+^^^^^
+
+Revision 1 can blank the display. While the settings in use have blank at 1
+and the global enable at 1, every enabled lane sends each line exactly as it
+would without blank, but every pixel's color is the border color in use. The
+number of pixels, their order, view_reverse, view_sof, view_eol, the
+handshake and the line time do not change. A disabled lane still keeps
+view_valid low, and with the global enable at 0 nothing is rendered, as
+without blank. Blank is a setting, so it is switched only between frames
+(see Settings and commit), and a frame is either blanked on every line or on
+none. For example, a host that wants a black screen for one frame writes
+BORDER_GB and BORDER_R with 0 and CONTROL with 3, commits, and later writes
+CONTROL with 1 and commits again.
+
 Control ring
 ------------
 
@@ -320,7 +360,7 @@ Offsets are from RING_BASE. Lane registers repeat every four words for lanes
      - CONTROL
      - RW
      - 0
-     - [0] global enable
+     - [0] global enable, [1] blank (revision 1 only)
    * - 0x201
      - COMMIT
      - RW
@@ -360,8 +400,8 @@ Offsets are from RING_BASE. Lane registers repeat every four words for lanes
    * - 0x20F
      - IDENT
      - R
-     - 0x4D0N
-     - [15:8] 0x4D, [3:0] NUM_LANES
+     - 0x4DRN
+     - [15:8] 0x4D, [7:4] revision R, [3:0] NUM_LANES
    * - 0x210 + 4n
      - OFFSET[n]
      - RW
@@ -379,7 +419,9 @@ Offsets are from RING_BASE. Lane registers repeat every four words for lanes
      - [0] lane enable
 
 Reads of the RW registers return what the host wrote, which is not
-necessarily what the core uses. Unused bits read as 0.
+necessarily what the core uses. Unused bits read as 0. In revision 0
+CONTROL bit 1 is unused: it reads 0 and a write to it has no effect. In
+revision 1 a read of CONTROL returns bits [1:0] as written.
 
 With the global enable at 0 the core renders nothing. Every line is handed
 over and ignored, and no frame opens, so settings loads and table writes are
@@ -388,18 +430,18 @@ applied at once.
 Settings and commit
 ^^^^^^^^^^^^^^^^^^^
 
-CONTROL, BORDER_GB, BORDER_R, FRAME_LINES and every lane's OFFSET, SHIFT and
-ENABLE are settings. A write changes only the ring's working copy. A write of
-COMMIT copies all of them at once into the committed copy and sets "commit
-pending". The core loads the committed copy as a whole while no frame is open
-(between the close of one frame and the first line of the next, or while video
-is idle) and applies the settings from the first line of the next frame. A
-commit made while a frame is open therefore takes effect at the frame after it
-ends. "Commit pending" clears only when the core reports that it applied the
-copy. A load that meets the next frame's first line is discarded by the core,
-"commit pending" stays set, and the copy is loaded at the next window, so a
-host that reads "commit pending" as 0 knows that every later frame uses that
-commit or a later one.
+CONTROL (the global enable, and blank in revision 1), BORDER_GB, BORDER_R,
+FRAME_LINES and every lane's OFFSET, SHIFT and ENABLE are settings. A write
+changes only the ring's working copy. A write of COMMIT copies all of them at
+once into the committed copy and sets "commit pending". The core loads the
+committed copy as a whole while no frame is open (between the close of one
+frame and the first line of the next, or while video is idle) and applies the
+settings from the first line of the next frame. A commit made while a frame is
+open therefore takes effect at the frame after it ends. "Commit pending"
+clears only when the core reports that it applied the copy. A load that meets
+the next frame's first line is discarded by the core, "commit pending" stays
+set, and the copy is loaded at the next window, so a host that reads "commit
+pending" as 0 knows that every later frame uses that commit or a later one.
 
 A commit while another is still pending replaces it, and the core loads
 whichever copy is there when it loads. A commit that arrives while the core is
@@ -407,11 +449,16 @@ loading is refused. The order of a commit and a load that meet in the same
 few cycles is free: the commit then takes effect at that frame or the next,
 and never partly.
 
-After a core reset the core has no settings and renders nothing. It loads the
-committed copy as soon as it can, so a core reset never brings in settings
-that were not committed. After a ring reset the committed copy holds the
-defaults and is marked as not made. The core never loads a copy that was not
-made, so it keeps the settings it has until the host commits again.
+After a core reset the core has no settings, blank included, and renders
+nothing. It loads the committed copy as soon as it can, so a core reset never
+brings in settings that were not committed. A ring reset returns the working
+copy to the defaults (blank 0) but does not touch the committed copy, which
+has no reset because the core may be sampling it when the reset strikes. The
+copy is marked as not made instead, and the core never loads a copy that was
+not made, so it keeps the settings it has until the host commits again. A
+ring reset during a load therefore leaves the core with all the old settings
+or all the new ones, never with a mixture such as a new border without its
+blank.
 
 Tables
 ^^^^^^
@@ -466,8 +513,9 @@ synchronizer in its own domain. A reset of one domain does the following.
        flight is written again) and starts rendering at the next line with layer_sof. The table contents are kept.
        OVERRUN_COUNT and FRAME_COUNT return to zero.
    * - ring_rst_n
-     - The ring passes no beat. Every register, the committed copy and the table queue return to their defaults.
-       The core keeps its settings until the next commit.
+     - The ring passes no beat. Every register and the table queue return to their defaults. The committed copy
+       has no reset. It is marked as not made and is never loaded until the next commit, so the core keeps its
+       settings, blank included, until then.
 
 No port accepts a transfer while the logic behind it is in reset. Every
 handshake between the domains returns to idle when either side is reset
@@ -534,6 +582,13 @@ Requests that meet
      - The core discards the load and "commit pending" stays set. The copy is loaded at the next window.
    * - Host write against the core's use of the settings
      - The core never uses the working copy, only the committed one, so writes take effect at a commit.
+   * - Commit of blank while a frame is open
+     - The frame keeps the blank it started with. Blank changes from the first line of the next frame.
+   * - CONTROL write after a commit
+     - Changes the working copy only. A frame after it uses the committed blank until the next COMMIT, even
+       when the write comes while the core is loading.
+   * - Ring reset against a load of the committed copy
+     - The next frame uses all the old settings or all the new ones, blank and border included, never partly.
 
 Scan and test
 -------------
