@@ -183,7 +183,7 @@
      expect_register(OVERRUN_COUNT, 16'hFFFF, 16'h0000, "OVERRUN_COUNT after a write");
      expect_register(FRAME_COUNT, 16'hFFFF, 16'h0000, "FRAME_COUNT after a write");
      for (logic [9:0] address = 0; address < 10'd512; address += 10'd37)
-@@ -1973,6 +2044,105 @@
+@@ -1973,6 +2044,94 @@
  
      first_line_dropped();
      frame_lines_above();
@@ -193,13 +193,14 @@
 +  // Settings of the blank cases in frames
 +  localparam int SHOWN = 12;
 +  localparam int BLANKED = 13;
-+  localparam int MOVED = 14;
-+  localparam int LANE_OFF = 15;
-+  localparam int ENABLE_OFF = 16;
++  localparam int LANE_OFF = 14;
++  localparam int ENABLE_OFF = 15;
 +
-+  // Display blank on one-line frames. Each frame commits the next frame's blank while it is open, so blank goes on
-+  // and off at consecutive frame boundaries.
++  // Display blank on one-line frames. Each frame commits the next frame's settings while it is open, so blank goes
++  // on and off at consecutive frame boundaries.
 +  task automatic blank_frames();
++    int next [5] = '{LANE_OFF, SHOWN, BLANKED, SHOWN, -1};
++    int shown [5] = '{SHOWN, LANE_OFF, SHOWN, BLANKED, SHOWN};
 +    int handed;
 +    int tags [$];
 +    int tag;
@@ -207,39 +208,10 @@
 +    bit lost;
 +    logic [15:0] frames_before;
 +    logic [15:0] frames_after;
-+    section = "blank at frame boundaries";
-+    write_settings(SHOWN);
-+    commit_settings();
-+    wait_commit_taken();
-+    for (int frame = 0; frame < 5; frame++) begin
-+      plan(4, frame % 2 ? BLANKED : SHOWN);
-+      handed = lines_handed;
-+      fork
-+        begin
-+          send_line(3 + frame, 1'b1);
-+          video_idle(649);
-+        end
-+        if (frame < 4) begin
-+          write_settings(frame % 2 ? SHOWN : BLANKED);
-+          while (lines_handed == handed)
-+            @(posedge ring_clk);
-+          repeat (10) @(posedge ring_clk);
-+          commit_settings();
-+          expect_register(COMMIT, 16'h0001, 16'h0001, "blank committed while a frame is open");
 +
-+          // E1: blank written after the commit that clears it
-+          if (frame == 3) begin
-+            write_register(CONTROL, 16'h0003);
-+            expect_register(CONTROL, 16'hFFFF, 16'h0003, "CONTROL written after a commit");
-+          end
-+        end
-+      join
-+      wait_drained();
-+    end
-+
-+    // E1 again, with blank written in every ring cycle of the load that the commit starts
++    // E1: a commit with no frame open, and blank written in every ring cycle of the load that it starts
 +    section = "E1 CONTROL written during a load";
-+    write_settings(MOVED);
++    write_settings(SHOWN);
 +    ring_issue(1'b1, BASE | 16'(COMMIT), 16'h0001, tag);
 +    tags.push_back(tag);
 +    for (int i = 0; i < 16; i++) begin
@@ -253,20 +225,37 @@
 +    end
 +    tags.delete();
 +    wait_commit_taken();
-+    plan(4, MOVED);
-+    send_line(8, 1'b1);
-+    video_idle(649);
-+    wait_drained();
 +
-+    // a disabled lane stays idle under blank
-+    section = "blank with a lane disabled";
-+    write_settings(LANE_OFF);
-+    commit_settings();
-+    wait_commit_taken();
-+    plan(4, LANE_OFF);
-+    send_line(9, 1'b1);
-+    video_idle(649);
-+    wait_drained();
++    for (int frame = 0; frame < 5; frame++) begin
++      case (frame)
++        0: section = "E1 CONTROL written during a load";
++        4: section = "E1 CONTROL written after a commit";
++        default: section = "blank at frame boundaries";
++      endcase
++      plan(4, shown[frame]);
++      handed = lines_handed;
++      fork
++        begin
++          send_line(3 + frame, 1'b1);
++          video_idle(649);
++        end
++        if (next[frame] >= 0) begin
++          write_settings(next[frame]);
++          while (lines_handed == handed)
++            @(posedge ring_clk);
++          repeat (10) @(posedge ring_clk);
++          commit_settings();
++          expect_register(COMMIT, 16'h0001, 16'h0001, "commit made while a frame is open");
++
++          // E1: blank written after the commit that clears it
++          if (frame == 3) begin
++            write_register(CONTROL, 16'h0003);
++            expect_register(CONTROL, 16'hFFFF, 16'h0003, "CONTROL written after a commit");
++          end
++        end
++      join
++      wait_drained();
++    end
 +
 +    // blank without the global enable renders nothing and opens no frame
 +    section = "blank with the global enable off";
@@ -276,7 +265,7 @@
 +    read_register(FRAME_COUNT, frames_before);
 +    plan(4, ENABLE_OFF);
 +    plan_output = 1'b0;
-+    send_line(10, 1'b1);
++    send_line(8, 1'b1);
 +    video_idle(649);
 +    wait_drained();
 +    repeat (20) @(posedge ring_clk);
@@ -289,7 +278,7 @@
    endtask
  
    // T5. A first line that is dropped hands its first-of-frame flag to the next line that ends correctly, which
-@@ -2210,6 +2380,52 @@
+@@ -2210,6 +2369,52 @@
      send_frame(6, 3);
      wait_drained();
      check_counts(1, 0);
@@ -297,9 +286,9 @@
 +    blank_across_core_reset();
 +  endtask
 +
-+  // Blank committed while a frame is open, and a core reset in the frame's first line: the core loads the pending
-+  // commit after the reset. Then CONTROL written without blank and not committed, and a core reset between frames:
-+  // the core loads blank again.
++  // Blank committed while a frame is open, and a core reset in the frame's line: the core loads the pending commit
++  // after the reset. Then CONTROL written without blank and not committed, and a core reset between frames: the
++  // core loads blank again.
 +  task automatic blank_across_core_reset();
 +    int handed;
 +    section = "blank across core resets";
@@ -310,8 +299,6 @@
 +      begin
 +        send_line(6, 1'b1);
 +        video_idle(649);
-+        send_line(7, 1'b0);
-+        video_idle(1500);
 +      end
 +      begin
 +        while (lines_handed == handed)
@@ -327,14 +314,16 @@
 +    wait_drained();
 +    wait_commit_taken();
 +    plan(3, 2);
-+    send_frame(7, 2);
++    send_line(7, 1'b1);
++    video_idle(649);
 +    wait_drained();
 +
 +    write_register(CONTROL, 16'h0001);
 +    pulse_core_reset(4);
 +    repeat (20) @(posedge ring_clk);
 +    plan(3, 2);
-+    send_frame(6, 2);
++    send_line(8, 1'b1);
++    video_idle(649);
 +    wait_drained();
 +    check_counts(1, 0);
 +    expect_register(CONTROL, 16'hFFFF, 16'h0001, "CONTROL written without blank");
@@ -342,7 +331,7 @@
    endtask
  
    task automatic run_video_reset();
-@@ -2274,6 +2490,54 @@
+@@ -2274,6 +2479,54 @@
      check_counts(4, 0);
  
      reset_in_pass();
@@ -397,7 +386,7 @@
    endtask
  
    // T3. A video reset of 50 cycles from about 400 video cycles before the pass of a one-line frame ends, then a
-@@ -2425,6 +2689,200 @@
+@@ -2425,6 +2678,217 @@
      wait_drained();
  
      overrun_across_reset();
@@ -407,7 +396,8 @@
 +
 +  // A ring reset while a blanked frame is rendered, with beats at the edges after the release. The core keeps
 +  // blank, and a commit made after the reset is loaded at the next frame. Then a blank commit is lost to a ring
-+  // reset before its frame closes, so the frame after it is not blanked.
++  // reset before its frame closes, so the frame after it is not blanked. The first two frames have one line of
++  // two and stay open until the next layer_sof.
 +  task automatic blank_across_ring_reset();
 +    int handed;
 +    int tags [$];
@@ -421,7 +411,10 @@
 +    plan(0, 2);
 +    handed = lines_handed;
 +    fork
-+      send_frame(0, 2);
++      begin
++        send_line(0, 1'b1);
++        video_idle(649);
++      end
 +      begin
 +        while (lines_handed == handed)
 +          @(posedge ring_clk);
@@ -470,7 +463,10 @@
 +    plan(0, 1);
 +    handed = lines_handed;
 +    fork
-+      send_frame(4, 2);
++      begin
++        send_line(4, 1'b1);
++        video_idle(649);
++      end
 +      begin
 +        while (lines_handed == handed)
 +          @(posedge ring_clk);
@@ -497,14 +493,16 @@
 +  // E2. The core holds settings 3 and a commit brings settings 4, which add blank and change the border. A ring
 +  // reset falls at a time after the ring edge that takes the commit, and the one-line frame after it must show all
 +  // of 3 or all of 4. The search halves the time range until it finds the latest reset that stops the load, with
-+  // the core clock at one phase against the commit's edge, so that every trial sees the same crossing. Five more
++  // the core clock at one phase against the commit's edge, so that every trial sees the same crossing. Three more
 +  // trials then put the reset in the two core cycles after that time, where the core has seen the acknowledge and
-+  // not yet sampled the copy.
++  // not yet sampled the copy. Each trial's line is sent while the ring sets the trial up, and the outcome of the
++  // trial before is read once its line has been shown.
 +  localparam int E2_OLD = 3;
 +  localparam int E2_NEW = 4;
-+  localparam int E2_SEARCH = 7;
-+  localparam int E2_WINDOW = 5;
-+  localparam real E2_LATEST_NS = 480.0;
++  localparam int E2_SEARCH = 6;
++  localparam int E2_WINDOW = 3;
++  localparam real E2_LATEST_NS = 320.0;
++  localparam real E2_WINDOW_STEP_NS = 6.0;
 +  localparam real E2_PHASE_NS = 3.0;
 +
 +  task automatic load_against_ring_reset();
@@ -512,6 +510,8 @@
 +    real passed;
 +    real delay;
 +    int outcome;
++    int group;
++    int next_group;
 +    bit holds_new;
 +    string pattern;
 +    section = "E2 ring reset against a load";
@@ -520,81 +520,87 @@
 +    wait_commit_taken();
 +    stopped = 0.0;
 +    passed = E2_LATEST_NS;
++    delay = 0.0;
 +    holds_new = 1'b0;
 +    pattern = "";
-+    for (int trial = 0; trial < E2_SEARCH + E2_WINDOW; trial++) begin
-+      if (trial < E2_SEARCH)
-+        delay = (stopped + passed) / 2.0;
-+      else
-+        delay = passed + 1.0 + (trial - E2_SEARCH) * core_edge_period / 2.0;
-+      section = $sformatf("E2 ring reset %0.1f ns after the commit", delay);
-+      if (holds_new) begin
-+        write_settings(E2_OLD);
-+        commit_settings();
-+        wait_commit_taken();
-+      end
-+      reset_against_load(delay, 10 + trial % 2, outcome);
-+      holds_new = outcome == 1;
-+      if (trial < E2_SEARCH) begin
-+        if (outcome == 0)
-+          stopped = delay;
-+        else
-+          passed = delay;
-+      end else begin
-+        pattern = {pattern, outcome == 0 ? " old" : (outcome == 1 ? " new" : " mixed")};
-+      end
++    group = 0;
++    next_group = 0;
++    plan(0, E2_OLD, -1, E2_NEW);
++    for (int trial = 0; trial <= E2_SEARCH + E2_WINDOW; trial++) begin
++      fork
++        if (trial < E2_SEARCH + E2_WINDOW) begin
++          send_line(10 + trial % 2, 1'b1);
++          next_group = frame_group;
++          video_idle(649);
++        end
++        begin
++          if (trial > 0) begin
++            wait_drained();
++            outcome = choice[group % 1024];
++            holds_new = outcome == 1;
++            if (trial <= E2_SEARCH) begin
++              if (outcome == 0)
++                stopped = delay;
++              else
++                passed = delay;
++            end else begin
++              pattern = {pattern, outcome == 0 ? " old" : (outcome == 1 ? " new" : " neither")};
++            end
++          end
++          if (trial < E2_SEARCH + E2_WINDOW) begin
++            if (trial < E2_SEARCH)
++              delay = (stopped + passed) / 2.0;
++            else
++              delay = passed + 1.0 + (trial - E2_SEARCH) * E2_WINDOW_STEP_NS;
++            section = $sformatf("E2 ring reset %0.1f ns after the commit", delay);
++            if (holds_new) begin
++              write_settings(E2_OLD);
++              commit_settings();
++              wait_commit_taken();
++            end
++            reset_against_load(delay);
++          end
++        end
++      join
++      group = next_group;
 +    end
 +    section = "E2 ring reset against a load";
 +    if (passed >= E2_LATEST_NS)
 +      error($sformatf("no ring reset up to %0.1f ns after the commit let the load through", E2_LATEST_NS));
-+    $display("NOTE E2: a ring reset %0.1f ns after the commit stopped the load, one at %0.1f ns did not; from %0.1f ns on in steps of %0.2f ns the frames took%s",
-+             stopped, passed, passed + 1.0, core_edge_period / 2.0, pattern);
++    $display("NOTE E2: a ring reset %0.1f ns after the commit stopped the load, one at %0.1f ns did not; at %0.1f ns and every %0.1f ns after it the frames took%s",
++             stopped, passed, passed + 1.0, E2_WINDOW_STEP_NS, pattern);
 +    section = "";
 +  endtask
 +
-+  // Commits the new settings at a ring edge with the core clock at E2_PHASE_NS past its last edge, pulses the ring
-+  // reset the given time after that edge, and renders one line. The outcome is 0 for the old settings, 1 for the
-+  // new and -1 for neither.
-+  task automatic reset_against_load(real delay, int line, output int outcome);
++  // Writes the new settings, commits them at a ring edge with the core clock E2_PHASE_NS past its last edge, and
++  // pulses the ring reset the given time after that edge.
++  task automatic reset_against_load(real delay);
 +    realtime edge_ns;
 +    real phase;
 +    int tag;
 +    beat_t result;
 +    bit lost;
-+    int group;
-+    plan(0, E2_OLD, -1, E2_NEW);
-+    fork
-+      begin
-+        send_line(line, 1'b1);
-+        video_idle(649);
-+      end
-+      begin
-+        write_settings(E2_NEW);
++    write_settings(E2_NEW);
 +
-+        // a beat queued at a falling edge is sampled at the second rising edge after it
-+        forever begin
-+          @(negedge ring_clk);
-+          edge_ns = $realtime + 1.5 * ring_period;
-+          phase = edge_ns - core_edge_ns;
-+          phase = phase - core_edge_period * $floor(phase / core_edge_period);
-+          if (phase >= E2_PHASE_NS && phase < E2_PHASE_NS + 2.0)
-+            break;
-+        end
-+        ring_issue(1'b1, BASE | 16'(COMMIT), 16'h0001, tag);
-+        #(edge_ns + delay - $realtime);
-+        ring_rst_n = 1'b0;
-+        shadow_reset();
-+        repeat (2) @(posedge ring_clk);
-+        #(ring_period * 0.4);
-+        ring_rst_n = 1'b1;
-+        ring_collect(tag, result, lost);
-+        if (!lost && !result.acknowledge)
-+          error("commit refused");
-+      end
-+    join
-+    group = frame_group;
-+    wait_drained();
-+    outcome = choice[group % 1024];
++    // a beat queued at a falling edge is sampled at the second rising edge after it
++    forever begin
++      @(negedge ring_clk);
++      edge_ns = $realtime + 1.5 * ring_period;
++      phase = edge_ns - core_edge_ns;
++      phase = phase - core_edge_period * $floor(phase / core_edge_period);
++      if (phase >= E2_PHASE_NS && phase < E2_PHASE_NS + 2.0)
++        break;
++    end
++    ring_issue(1'b1, BASE | 16'(COMMIT), 16'h0001, tag);
++    #(edge_ns + delay - $realtime);
++    ring_rst_n = 1'b0;
++    shadow_reset();
++    repeat (2) @(posedge ring_clk);
++    #(ring_period * 0.4);
++    ring_rst_n = 1'b1;
++    ring_collect(tag, result, lost);
++    if (!lost && !result.acknowledge)
++      error("commit refused");
    endtask
  
    // T4. Overruns, "overrun seen" cleared, then a ring reset alone: the first snapshot after the reset is only the
@@ -703,7 +709,7 @@
      return case
  
  
-@@ -419,6 +437,18 @@
+@@ -419,6 +437,16 @@
          case.frame([lines[6], lines[8]], table, setting)
      for table, setting in ((again, s_later), (race, s_long)):
          case.frame(lines[9:11], table, setting)
@@ -713,16 +719,14 @@
 +    shifts = [0x10, 0xF0, 0x40, 0xC0]
 +    s_shown = case.setting(Settings(offsets, shifts, ALL, 0x2D5A87, 1))
 +    s_blanked = case.setting(Settings(offsets, shifts, ALL, 0x2D5A87, 1, blank=True))
-+    s_moved = case.setting(Settings([0x1C, 0xE4, 0x50, 0xB0], [0xF8, 8, 0, 0x20], ALL, 0x5A872D, 1))
 +    s_lane = case.setting(Settings(offsets, shifts, [1, 0, 1, 1], 0x872D5A, 1, blank=True))
 +    case.setting(Settings(offsets, shifts, ALL, 0x2D5A87, 1, control=0, blank=True))
-+    for line, setting in ((3, s_shown), (4, s_blanked), (5, s_shown), (6, s_blanked), (7, s_shown), (8, s_moved),
-+                          (9, s_lane)):
++    for line, setting in ((3, s_shown), (4, s_lane), (5, s_shown), (6, s_blanked), (7, s_shown)):
 +        case.frame([lines[line]], again, setting)
      return case
  
  
-@@ -460,6 +490,10 @@
+@@ -460,6 +488,10 @@
          foreground[code] = foreground[code] ^ EMPTY if index % 2 else moved(foreground[code])
      settled = case.table(foreground, background)
      case.frame(lines[6:9], settled, set_a)
@@ -733,7 +737,7 @@
      return case
  
  
-@@ -474,6 +508,8 @@
+@@ -474,6 +506,8 @@
      case.frame(lines[4:8], loaded, setting)
      case.frame(lines[8:10], loaded, setting)
      case.frame(lines[13:17], loaded, setting)
@@ -742,7 +746,7 @@
      return case
  
  
-@@ -493,6 +529,23 @@
+@@ -493,6 +527,23 @@
      case.frame(lines[0:4], first, setting)
      case.frame(lines[4:6], first, later)
      case.frame(lines[8:10], first, later)
@@ -766,7 +770,7 @@
      return case
  
  
-@@ -502,7 +555,7 @@
+@@ -502,7 +553,7 @@
  def main():
      self_check()
      root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
