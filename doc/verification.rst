@@ -121,6 +121,192 @@ of 30 and 18 of 20 (run signoff-2, commit 7d82882).
      - The specification leaves the outcome free. It changes view_data, view_sof and view_eol only while
        view_valid is low.
 
+Revision 1 bench
+----------------
+
+Release 1.1 adds the display blank of revision 1. Its bench, model and case
+generator are the ones above with ``eco/bench.patch`` applied, and ``make
+eco-src`` builds them, with the RTL patch, in a copy of the sources. The
+patched model renders every pixel of an enabled lane in the border color
+while CONTROL is 3, and the patched generator writes the cases of all eight
+runs under ``tests/cases/bench_blank``. ``make eco-cases`` runs the model's
+self-check, generates the cases again and compares them with the committed
+ones. The bench now expects IDENT to read 0x4D14 and CONTROL bits [1:0] to
+read back as written. No run was added. The blank cases are folded into the
+existing runs, mostly as one-line frames, and come after the cases of
+release 1.0, so those are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Blank cases
+   * - ``workload``
+     - Blank committed while the third frame is open. The fourth frame repeats the first frame's four lines blanked,
+       with no gap in the stream. Each blanked line must take exactly as many core cycles as the shown one, start
+       exactly as far from lane 0's, and start within 2 core cycles (the hand-off's synchronizer) of the same
+       distance from layer_eol. ``FIGURE line_cycles`` stays 1,234.
+   * - ``ring``
+     - E3: CONTROL written with 2, 3, 0xFFFE, 1 and 0 reads back bits [1:0], and IDENT reads 0x4D14 after each
+       write and on every read of it in the run.
+   * - ``frames``
+     - E1: a commit with no frame open, followed by CONTROL writes of 3 in the 16 ring cycles after it, must give
+       an unblanked frame. Then five one-line frames, each committing the next one's settings while it is open:
+       shown, blanked with lane 1 disabled, shown, blanked, shown. After the last commit, which clears blank,
+       CONTROL is written with 3 (E1), and the frame after it must not be blanked. Last, blank with the global enable
+       off must give no view line and leave FRAME_COUNT unchanged. The first two shown frames are rounding probes,
+       described below.
+   * - ``core_reset``
+     - Blank committed while a frame is open and a core reset in the middle of its line, after which the next frame
+       must be blanked. Then CONTROL written with 1 and not committed, and a core reset between frames, after which
+       the next frame must still be blanked. view_ready is high in the first core cycle after each release, when no
+       lane may be valid.
+   * - ``video_reset``
+     - Blank committed while a frame is open, loaded at the next layer_sof. A video reset cuts the second line while
+       the first is rendered blanked, a frame whose layer_sof comes in the first video cycle after the release is
+       skipped, and the frame after it must be blanked. FRAME_COUNT must count two frames.
+   * - ``ring_reset``
+     - A ring reset while a blanked frame is rendered, with beats sampled at the six edges after the release. The
+       first two are not taken, the third reads CONTROL as 0, and blank written after it reads back. The core keeps
+       blank, and a commit made after the reset is loaded at the next frame. A blank commit still pending in an
+       open frame is lost to a ring reset, so the next frame is not blanked and COMMIT reads 0. Then the E2 search
+       below.
+
+The shown frames of ``frames`` use odd offsets on every lane (85, -77, 127
+and -53) and a table with eight codes rewritten just before them. For each
+lane, one code's base puts the product of the offset and the base exactly on
+a rounding half (0x4000 for any odd offset) and another one below it. A
+scaler whose sum is off by any one bit then rounds one of them the other
+way, and the pixel moves. The first probe line carries the codes on the
+foreground and the second on the background, and the generator checks that
+each probe word, rounded the other way, changes its lane's view.
+
+The hazard E2 needs a ring reset in the two core cycles between the load
+acknowledge reaching the core's synchronizer and the core's sample of the
+committed copy, which the ports do not show. The ``ring_reset`` run finds
+that window from the outcome. The core holds settings without blank, and a
+commit brings blank with a new border. The ring reset falls a set time after
+the ring edge that takes the commit, always with the core clock 3 to 5 ns
+past its last edge, so that every trial meets the same crossing. The one-line
+frame after each trial must show all the old settings or all the new ones.
+Both ends of its lines are empty, so every lane shows the border and a frame
+with the new border but without blank matches neither. Six trials halve the
+range from 0 to 320 ns, which ends with the latest reset that stops the load
+and the earliest that lets it through, 5 ns apart. Three more trials put the
+reset 1, 7 and 13 ns after the second of these. On the patched RTL the load
+is stopped at 125 ns and taken from 130 ns, and the three window trials take
+the new settings whole.
+
+Coverage and mutants of revision 1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run blank-function is sign-off's lock, design, bench, coverage and mutant
+checks of the release 1.1 configuration on commit a3d156e, with the RTL patch
+whose SHA-256 begins 9c0f0e57. The lock check is not applicable (no lock
+file).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (bench-1)
+     - Revision 1 (blank-function)
+   * - Lines
+     - 100% (690 of 690)
+     - 100% (696 of 696)
+   * - Branches
+     - 99.6% (265 of 266)
+     - 99.6% (266 of 267)
+   * - Mutants, all modules
+     - 28 of 30
+     - 28 of 30
+   * - Mutants, control logic
+     - 18 of 20
+     - 18 of 20
+   * - ``FIGURE line_cycles``
+     - 1,234
+     - 1,234
+
+The branch left is again the reset synchronizer's test-mode arm. The four
+survivors are the ones of release 1.0 (the ring queue's settle_count bit 0
+stuck at 0 and bit 1 inverted, the lane's source_index without reset, and the
+lane queue's data loaded with data_valid stuck at 1), with the reasons given
+in the table above. No mutant of this draw lies on a line that the RTL patch
+changes, so the blank logic is held by the cases above rather than by the
+mutant figures. The blank cases were seen to fail on these bad inputs: the
+release 1.0 RTL (every run but ``directed`` and ``backpressure`` fails), a
+copy of the patched RTL whose committed blank bit is reset by the ring reset
+(``ring_reset`` fails at E2 with the new border and no blank), and a copy
+whose core takes blank from the working copy (``frames`` fails on both E1
+cases, ``core_reset`` on the uncommitted CONTROL). The workload's timing
+comparison failed on a case file whose blanked settings moved lane 2's shift.
+
+Sign-off draws its mutants from the expressions' text, and the default draw
+misses the blank logic, so two more draws were run with the same bench (runs
+blank-function-seed2 and blank-function-seed3, ``--seed 2`` and ``--seed 3``
+on commit a3d156e). They catch 28 of 30 and 19 of 20 at seed 2, and 27 of 30
+and 17 of 20 at seed 3. Neither draws a mutant on a line that the RTL patch
+changes either. Every survivor lies in logic of release 1.0. A first draw at
+seed 2, on the bench without the rounding probes, left the lane 2 foreground
+scaler's Booth row (digit 1, bit 3 of its inversion stuck at 0) alive, and
+the probes now catch it in ``frames``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Mutant
+     - Verdict
+     - Reason
+   * - ``mvr_lane_queue.sv:54``, view_sof stuck at 1 in the hold of the load (lane 1, seed 2)
+     - survives
+     - The specification leaves the outcome free. It changes view_sof only in cycles where view_valid is low.
+   * - ``mvr_reset_sync.sv:24``, the video reset's test-mode arm stuck at 1 (seeds 2 and 3)
+     - survives
+     - The arm is used only with test_mode at 1, in scan test. The functional runs hold test_mode at 0, as the
+       specification requires in operation, and coverage leaves the same arm uncovered.
+   * - ``mvr_lane_compositor.sv:326`` data_eol (lane 1, seed 2) and ``:284`` read_eol (lane 0, seed 3) never reset
+     - survives
+     - Equivalent after a reset. The stale flag moves down the pipeline with its valid bit low, and the lane queue
+       takes no pixel without it.
+   * - ``mvr_lane_compositor.sv:273``, foreground window read with issue_valid stuck at 1 (lane 1, seed 3)
+     - survives
+     - Extra window reads while no position is issued. Their data enters the pipeline with its valid bit low and
+       no output uses it.
+   * - ``mvr_reset_sync.sv:13``, the core reset synchronizer's first flip-flop never reset (seed 3)
+     - survives
+     - The specification leaves the outcome free. The core domain is released one cycle early, and no release
+       latency is given for the core. The metastability that the second flip-flop guards against is not visible in
+       zero-delay simulation.
+   * - ``mvr_core_control.sv:246``, a line accepted in the cycle that samples the settings (seed 3)
+     - survives, weakness
+     - Not answered. It needs a settings sample and a line's acceptance in the same core cycle, which the ports
+       cannot force. The T2 sweep of ``ring`` steps one ring cycle and does not reach it. A search like the one of
+       E2, over the commit time against layer_eol, could.
+   * - ``mvr_line_writer.sv:163``, line_first loaded in every cycle (seed 3)
+     - survives, weakness
+     - Not answered. A repeat then takes the flag of the last line that ended instead of the lines it stands for.
+       The two differ when one repeat stands for several lines and the last of them to end did not open the frame,
+       as when two skipped lines merge and the earlier one opened a frame. No run has that case, which needs a
+       stall across a frame boundary, about five more lines.
+
+The two weaknesses lie in logic of release 1.0, outside the display blank,
+and are left for a later change of the bench. Their cases would add about a
+second to the runs.
+
+The blank cases add 12% to the simulated time, 6,685 us for the eight runs
+against 5,985 us for release 1.0's bench (run base-bench, sign-off's design
+and bench checks on commit 38cd7cb). The eight runs took 26.2 s together in
+run blank-function and 23.4 s in run base-bench, on a machine shared with
+other work. Sign-off's bench check, which also builds the bench, took 34.7 s
+in blank-function.
+
+The bench does not check the timing of the blank path from the core control
+to the lanes, which rests on sign-off's timing of the release 1.1 layout, and
+E2 is exercised in zero-delay simulation only.
+
 Own checks
 ----------
 
