@@ -233,6 +233,7 @@ clean-flow:
 
 # Checks beyond sign-off: scan shift, reset, clock tree, supply grid and SRAM inputs
 CHECKS := build/checks
+SRAM_SYNTH := $(BUILD)/1_synth.v
 CHECK_THREADS := 4
 # The latest stitched netlist and layout: routed, else placed
 CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/9_final.v $(PLACED).v) $(CI_PLACED).v)
@@ -353,7 +354,7 @@ SRAM_CASE := tests/cases/sram_inputs/async_address.v
 SRAM_INPUTS = python3 scripts/sram_inputs.py --liberty $(TYP_LIBS) --resets $(RESET_PORTS)
 check-sram-inputs:
 	@mkdir -p $(CHECKS)/sram
-	$(SRAM_INPUTS) --netlist $(BUILD)/1_synth.v --json $(CHECKS)/sram/synth.json
+	$(SRAM_INPUTS) --netlist $(SRAM_SYNTH) --json $(CHECKS)/sram/synth.json
 	$(SRAM_INPUTS) --netlist $(CHECK_NETLIST) --json $(CHECKS)/sram/latest.json
 
 check-sram-inputs-case:
@@ -367,7 +368,7 @@ check-sram-inputs-case:
 
 # Continuous integration. Every step runs even after an earlier one failed, and the last line counts them.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-model ci-signoff ci-flow equivalence early ci-checks
+CI_STEPS := ci-model ci-signoff ci-flow equivalence early ci-checks ci-eco
 .PHONY: ci ci-model ci-signoff ci-checks
 ci:
 	@passed=0; failed=0; \
@@ -394,17 +395,19 @@ ci-checks:
 	$(MAKE) --no-print-directory check-cases CHECK_NETLIST=$(CI_PLACED).v
 
 # Sign-off: every stage to the GDS, the whole sign-off run, then the own checks on its parasitics and drop
-# output. Both parts run, and the target fails if either does.
+# output, for release 1.0 and then for release 1.1. Every part runs, and the target fails if any does.
 SIGNOFF_OUT := build/signoff/mvr
 SIGNOFF_SPEF = CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
     CLOCK_SPEF_typ=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
     CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 .PHONY: signoff
-signoff: gds
+signoff: gds eco
 	@status=0; \
 	signoff run signoff/mvr.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks check-cases CHECK_DB=$(FINAL).odb CHECK_NETLIST=$(FINAL).v \
 	    IR_DIR=$(SIGNOFF_OUT)/ir $(SIGNOFF_SPEF) || status=1; \
+	signoff run signoff/mvr_blank.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Hand-off views for the chip: the layout, abstract, Liberty models, netlists, parasitics and constraints of the
@@ -412,6 +415,8 @@ signoff: gds
 # sign-off's, from a run of its slack, electrical, power and ir checks into HANDOFF_SIGNOFF; without that run the
 # flow's own extraction stands in, the same at every corner.
 HANDOFF := build/handoff
+HANDOFF_FINAL := $(FINAL)
+HANDOFF_CONFIG := signoff/mvr.toml
 HANDOFF_SIGNOFF ?= build/signoff/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -430,36 +435,37 @@ HANDOFF_TIMING := $(HANDOFF)/timing
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_SCALES := 1.00 1.25
 
-.PHONY: handoff handoff-signoff handoff-compare check-handoff-case pin-table
-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/ports.txt $(HANDOFF_SCALES:%=$(HANDOFF)/power/grid_%.txt) \
+.PHONY: handoff handoff-views handoff-signoff handoff-compare check-handoff-case pin-table
+handoff: handoff-views handoff-eco
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/ports.txt $(HANDOFF_SCALES:%=$(HANDOFF)/power/grid_%.txt) \
     $(HANDOFF)/power/drop_1.25.png
 	@echo "hand-off views in $(HANDOFF): $(notdir $(HANDOFF_VIEWS))"
 
-$(HANDOFF)/mvr.gds: $(FINAL).gds
+$(HANDOFF)/mvr.gds: $(HANDOFF_FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/abstract.lef $(HANDOFF)/mvr.v $(HANDOFF)/mvr_supplies.v &: $(FINAL).odb scripts/handoff_views.tcl
+$(HANDOFF)/abstract.lef $(HANDOFF)/mvr.v $(HANDOFF)/mvr_supplies.v &: $(HANDOFF_FINAL).odb scripts/handoff_views.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	@CORNERS=slow HANDOFF_DB=$(FINAL).odb HANDOFF_OUT=$(HANDOFF) \
+	@CORNERS=slow HANDOFF_DB=$(HANDOFF_FINAL).odb HANDOFF_OUT=$(HANDOFF) \
 	    $(call handoff_layout,scripts/handoff_views.tcl,$(HANDOFF_LOGS)/views.log)
 
-$(HANDOFF)/mvr.lef: $(HANDOFF)/abstract.lef $(FINAL).def scripts/handoff_lef.py scripts/views.py $(POWER_CONFIG) \
+$(HANDOFF)/mvr.lef: $(HANDOFF)/abstract.lef $(HANDOFF_FINAL).def scripts/handoff_lef.py scripts/views.py $(POWER_CONFIG) \
     $(SETTINGS)
-	python3 scripts/handoff_lef.py --abstract $< --def $(FINAL).def --tech-lef $(TECH_LEF) --config $(POWER_CONFIG) \
+	python3 scripts/handoff_lef.py --abstract $< --def $(HANDOFF_FINAL).def --tech-lef $(TECH_LEF) --config $(POWER_CONFIG) \
 	    --settings $(SETTINGS) --out $@
 
 # Parasitics: sign-off's file of the corner where there is one, which must be newer than the DEF, else the own
 # extraction. The file is rewritten only when its source changes, so that the models follow it.
-$(HANDOFF)/mvr_%.spef: $(FINAL).odb scripts/handoff_spef.tcl FORCE
+$(HANDOFF)/mvr_%.spef: $(HANDOFF_FINAL).odb scripts/handoff_spef.tcl FORCE
 	@mkdir -p $(HANDOFF_LOGS)
 	@source=$(HANDOFF_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef; \
 	if [ -f $$source ]; then \
-	    [ $$source -nt $(FINAL).def ] || { echo "$$source is older than $(FINAL).def: run sign-off again"; exit 1; }; \
+	    [ $$source -nt $(HANDOFF_FINAL).def ] || { echo "$$source is older than $(HANDOFF_FINAL).def: run sign-off again"; exit 1; }; \
 	    cmp -s $$source $@ || cp $$source $@; \
 	    echo "$*: sign-off's parasitics, $$source" > $@.source; \
-	elif [ ! -f $@ ] || [ $(FINAL).odb -nt $@ ] || ! grep -q "own extraction" $@.source; then \
-	    CORNERS=$* HANDOFF_DB=$(FINAL).odb HANDOFF_SPEF=$@ RCX_RULES=$(PLATFORM_RCX) \
+	elif [ ! -f $@ ] || [ $(HANDOFF_FINAL).odb -nt $@ ] || ! grep -q "own extraction" $@.source; then \
+	    CORNERS=$* HANDOFF_DB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$@ RCX_RULES=$(PLATFORM_RCX) \
 	        $(call handoff_layout,scripts/handoff_spef.tcl,$(HANDOFF_LOGS)/spef_$*.log); \
 	    echo "$*: own extraction with $(PLATFORM_RCX), as sign-off's $$source is missing" > $@.source; \
 	fi; cat $@.source
@@ -474,31 +480,31 @@ $(HANDOFF)/mvr_%.sdc: constraints/mvr_%.sdc $(SDC_FILES) scripts/handoff_sdc.py 
 	python3 scripts/handoff_sdc.py --sdc $< --mode $* --insertion $(filter %.txt,$^) --out $@
 
 # Liberty models, one layout session a corner
-$(HANDOFF)/mvr_%.lib: $(FINAL).odb $(HANDOFF)/mvr_%.spef $(HANDOFF)/model.sdc scripts/handoff_model.tcl
-	@CORNERS=$* HANDOFF_DB=$(FINAL).odb HANDOFF_SPEF=$(HANDOFF)/mvr_$*.spef MODEL_SDC=$(HANDOFF)/model.sdc \
+$(HANDOFF)/mvr_%.lib: $(HANDOFF_FINAL).odb $(HANDOFF)/mvr_%.spef $(HANDOFF)/model.sdc scripts/handoff_model.tcl
+	@CORNERS=$* HANDOFF_DB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(HANDOFF)/mvr_$*.spef MODEL_SDC=$(HANDOFF)/model.sdc \
 	    HANDOFF_LIB=$@ $(call handoff_layout,scripts/handoff_model.tcl,$(HANDOFF_LOGS)/model_$*.log)
 	@echo "$@: written"
 
 # The block's own port timing with its parasitics and constraints. The functional session also measures the mean
 # clock arrival that the budgets count from, which the hand-off constraints take.
-$(HANDOFF_TIMING)/block_func_%.tsv $(HANDOFF_TIMING)/insertion_%.txt &: $(FINAL).odb $(HANDOFF)/mvr_%.spef \
+$(HANDOFF_TIMING)/block_func_%.tsv $(HANDOFF_TIMING)/insertion_%.txt &: $(HANDOFF_FINAL).odb $(HANDOFF)/mvr_%.spef \
     $(FUNC_SDC) $(SDC_FILES) scripts/handoff_block_timing.tcl scripts/port_timing.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	@CORNERS=$* MODE=func MODE_SDC=$(FUNC_SDC) HANDOFF_DB=$(FINAL).odb HANDOFF_SPEF=$(HANDOFF)/mvr_$*.spef \
+	@CORNERS=$* MODE=func MODE_SDC=$(FUNC_SDC) HANDOFF_DB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(HANDOFF)/mvr_$*.spef \
 	    PORT_TIMING=$(HANDOFF_TIMING)/block_func_$*.tsv INSERTION=$(HANDOFF_TIMING)/insertion_$*.txt \
 	    $(call handoff_layout,scripts/handoff_block_timing.tcl,$(HANDOFF_LOGS)/block_func_$*.log)
 
-$(HANDOFF_TIMING)/block_shift_%.tsv: $(FINAL).odb $(HANDOFF)/mvr_%.spef $(SHIFT_SDC) $(SDC_FILES) \
+$(HANDOFF_TIMING)/block_shift_%.tsv: $(HANDOFF_FINAL).odb $(HANDOFF)/mvr_%.spef $(SHIFT_SDC) $(SDC_FILES) \
     scripts/handoff_block_timing.tcl scripts/port_timing.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	@CORNERS=$* MODE=shift MODE_SDC=$(SHIFT_SDC) HANDOFF_DB=$(FINAL).odb HANDOFF_SPEF=$(HANDOFF)/mvr_$*.spef \
+	@CORNERS=$* MODE=shift MODE_SDC=$(SHIFT_SDC) HANDOFF_DB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(HANDOFF)/mvr_$*.spef \
 	    PORT_TIMING=$@ $(call handoff_layout,scripts/handoff_block_timing.tcl,$(HANDOFF_LOGS)/block_shift_$*.log)
 
 # Ports of every view against the DEF
 HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP)
-$(HANDOFF)/ports.txt: $(HANDOFF)/mvr.lef $(HANDOFF_LIBS) $(HANDOFF)/mvr.v $(HANDOFF)/mvr_supplies.v $(FINAL).def \
+$(HANDOFF)/ports.txt: $(HANDOFF)/mvr.lef $(HANDOFF_LIBS) $(HANDOFF)/mvr.v $(HANDOFF)/mvr_supplies.v $(HANDOFF_FINAL).def \
     scripts/check_handoff.py scripts/views.py $(POWER_CONFIG)
-	@$(HANDOFF_CHECK) --def $(FINAL).def --lef $(HANDOFF)/mvr.lef --liberty $(HANDOFF_LIBS) --netlist $(HANDOFF)/mvr.v \
+	@$(HANDOFF_CHECK) --def $(HANDOFF_FINAL).def --lef $(HANDOFF)/mvr.lef --liberty $(HANDOFF_LIBS) --netlist $(HANDOFF)/mvr.v \
 	    --supply-netlist $(HANDOFF)/mvr_supplies.v --config $(POWER_CONFIG) --report $@.new; status=$$?; \
 	    [ $$status -eq 0 ] && mv $@.new $@
 
@@ -518,8 +524,8 @@ check-handoff-case:
 	@echo "hand-off ports: $(HANDOFF_CASE) rejected"
 
 # Sign-off's part of the hand-off: parasitics, timing and the drop analysis
-handoff-signoff: gds
-	signoff run signoff/mvr.toml --only slack,electrical,power,ir --out $(HANDOFF_SIGNOFF)
+handoff-signoff: $(HANDOFF_FINAL).gds
+	signoff run $(HANDOFF_CONFIG) --only slack,electrical,power,ir --out $(HANDOFF_SIGNOFF)
 
 HANDOFF_IR := $(HANDOFF_SIGNOFF)/ir/VDD.voltage.csv $(HANDOFF_SIGNOFF)/ir/VSS.voltage.csv
 $(HANDOFF_IR):

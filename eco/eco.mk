@@ -33,8 +33,9 @@ ECO_DATA := $(ECO_BUILD)/eco_cones.tcl
 export ECO_BUILD ECO_DATA
 
 # The synthesis runs in a make of its own, which reads none of the rules below.
-.PHONY: eco eco-synth eco-cones eco-place eco-route eco-final eco-gds
+.PHONY: eco eco-synth eco-cones eco-place eco-route eco-final eco-gds eco-frozen
 eco: eco-gds
+	$(ECO_FROZEN_TABLE) --check
 eco-synth: eco-src
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) SYNTH_SCRIPT=tools/synth_eco.tcl \
 	    SYNTH_INCLUDES=tools/synth.tcl
@@ -95,5 +96,41 @@ eco-place: $(ECO_BUILD)/10_2_eco_place.odb
 eco-route: $(ECO_BUILD)/10_3_eco_route.odb
 eco-final: $(ECO_FINAL).odb
 eco-gds: $(ECO_FINAL).gds
+
+# The sign-off's [frozen] table names the cells that the change adds and removes. It is committed, and make eco
+# checks that the layout just built gives the same.
+ECO_FROZEN_TABLE = python3 flow/eco_frozen.py --start $(FINAL).def --final $(ECO_FINAL).def \
+    --registers $(ECO_BUILD)/reports/10_1_eco_cones.rpt --out signoff/mvr_blank_frozen.toml
+eco-frozen: $(ECO_FINAL).odb
+	$(ECO_FROZEN_TABLE)
 $(ECO_DATA): $(ECO_BUILD)/10_1_eco_cones.odb ;
 endif
+
+# Own checks on the change's layout: scan through every chain with the new flip-flops, the four-state reset of the
+# patched RTL, clock insertion and skew, the grid from the same ten taps, and the SRAM input registers
+ECO_SIGNOFF_OUT := build/signoff/mvr_blank
+ECO_CHECKS := build/checks/blank
+.PHONY: eco-checks handoff-eco handoff-signoff-eco handoff-compare-eco
+eco-checks:
+	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO_DESIGN) CHECKS=$(ECO_CHECKS) CHECK_DB=$(ECO_FINAL).odb \
+	    CHECK_NETLIST=$(ECO_FINAL).v SRAM_SYNTH=$(ECO_BUILD)/1_synth.v IR_DIR=$(ECO_SIGNOFF_OUT)/ir \
+	    IR_DEF=$(ECO_FINAL).def CLOCK_SPEF_slow=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    CLOCK_SPEF_typ=$(ECO_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	    CLOCK_SPEF_fast=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+# Hand-off views of the change's layout, in a folder of their own
+ECO_HANDOFF_VARIABLES = HANDOFF=build/handoff_blank HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_CONFIG=signoff/mvr_blank.toml \
+    HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF) IR_DEF=$(ECO_FINAL).def
+ECO_HANDOFF_SIGNOFF ?= build/signoff/handoff_blank
+handoff-eco: eco-gds
+	@$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_VARIABLES)
+handoff-signoff-eco: eco-gds
+	@$(MAKE) --no-print-directory handoff-signoff $(ECO_HANDOFF_VARIABLES)
+handoff-compare-eco: eco-gds
+	@$(MAKE) --no-print-directory handoff-compare $(ECO_HANDOFF_VARIABLES)
+
+# Continuous integration of the change: the patched model and its cases, then the lock, design and bench of the
+# change's sign-off configuration on the patched copy
+.PHONY: ci-eco
+ci-eco: eco-cases
+	signoff run signoff/mvr_blank.toml --only lock,design,bench --out build/signoff/ci_blank
