@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--folder", required=True, help="a real folder, not behind a link")
     parser.add_argument("--points", required=True)
+    parser.add_argument("--structural-only", required=True, help="points whose cones are copied gate for gate")
     parser.add_argument("--threads", default="4")
     args = parser.parse_args()
 
@@ -83,8 +84,18 @@ def main():
     known = set(points.read_text().split()) if points.exists() else set()
     new = sorted(found - known)
     if not new:
-        print("no new compare point differs: the copied cones do not mend the difference")
-        return 2
+        # Points already copied still differ: their cones took logic matched by function that is not equal.
+        # They are copied gate for gate in the next round, once.
+        plain = Path(args.structural_only)
+        copied = set(plain.read_text().split()) if plain.exists() else set()
+        again = sorted(found - copied)
+        if not again:
+            print("compare points copied gate for gate still differ: the change cannot be mended")
+            return 2
+        with plain.open("a") as handle:
+            handle.writelines(point + "\n" for point in again)
+        print(f"{len(again)} compare points are copied gate for gate in the next round")
+        return 1
     with points.open("a") as handle:
         handle.writelines(point + "\n" for point in new)
     print(f"{len(new)} compare points join the change ({len(known) + len(new)} in all)")

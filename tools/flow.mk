@@ -80,19 +80,21 @@ handoff_layout = FLOW_THREADS=$(CHECK_THREADS) laypnr -no_init -no_splash -threa
 ECO_ROUNDS := 8
 define eco_rounds
 	@mkdir -p $(ECO_BUILD)/rounds $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@rm -rf $(ECO_BUILD)/rounds/* && : > $(ECO_BUILD)/eco_points.txt
+	@rm -rf $(ECO_BUILD)/rounds/* && : > $(ECO_BUILD)/eco_points.txt && : > $(ECO_BUILD)/eco_plain_points.txt
 	@round=1; while :; do \
 	    folder=$(ECO_BUILD)/rounds/$$round; mkdir -p $$folder; echo "eco: round $$round"; \
 	    python3 flow/eco_cones.py --base-synth $(BUILD)/1_synth.v --synth $(ECO_BUILD)/1_synth.v \
 	        --base-final $(FINAL).v --base-def $(FINAL).def --liberty $(SLOW_LIBS) --settings $(SETTINGS) \
-	        --points $(ECO_BUILD)/eco_points.txt --tcl $$folder/cones.tcl --report $$folder/cones.rpt || exit 1; \
+	        --points $(ECO_BUILD)/eco_points.txt --structural-only $(ECO_BUILD)/eco_plain_points.txt \
+	        --tcl $$folder/cones.tcl --report $$folder/cones.rpt || exit 1; \
 	    ECO_BASE_DB=$(FINAL).odb ECO_DATA=$$folder/cones.tcl ECO_DB=$(ECO_BUILD)/10_1_eco_cones.odb \
 	        ECO_NETLIST=$$folder/10_1_eco_cones.v laypnr -no_init -no_splash -threads $(THREADS) \
 	        -log $$folder/edit.log -exit flow/10_1_eco_cones.tcl > /dev/null 2>&1 \
 	        || { grep -B3 "ERROR\|^Error" $$folder/edit.log | tail -20; exit 1; }; \
 	    python3 tools/eco_compare.py --golden $(ECO_BUILD)/1_synth.v --candidate $$folder/10_1_eco_cones.v \
 	        --design $(ECO_DESIGN) --libs $(SLOW_LIBS) --folder $$(readlink -f $(ECO_BUILD))/rounds/$$round/eqcheck \
-	        --points $(ECO_BUILD)/eco_points.txt --threads $(THREADS); \
+	        --points $(ECO_BUILD)/eco_points.txt --structural-only $(ECO_BUILD)/eco_plain_points.txt \
+	        --threads $(THREADS); \
 	    status=$$?; \
 	    [ $$status -eq 0 ] && break; [ $$status -eq 1 ] || exit 1; \
 	    [ $$round -lt $(ECO_ROUNDS) ] || { echo "eco: not equivalent after $(ECO_ROUNDS) rounds"; exit 1; }; \
