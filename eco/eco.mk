@@ -134,3 +134,9 @@ handoff-compare-eco: eco-gds
 .PHONY: ci-eco
 ci-eco: eco-cases
 	signoff run signoff/mvr_blank.toml --only lock,design,bench --out build/signoff/ci_blank
+
+# Map of the change: the cells that it added over the base's layout
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/reports/10_final_eco_map.png
+$(ECO_BUILD)/reports/10_final_eco_map.png: $(ECO_FINAL).odb flow/eco_map.py signoff/mvr_blank_frozen.toml
+	python3 flow/eco_map.py --def $(ECO_FINAL).def --lef $(CELL_LEFS) --frozen signoff/mvr_blank_frozen.toml --out $@

@@ -15,6 +15,7 @@ from netlist import Connectivity, Netlist, ReadError, read_cells  # noqa: E402
 sys.setrecursionlimit(200000)
 
 POINT_PINS = {"data": "D"}
+POINT_KIND = {pin: kind for kind, pin in POINT_PINS.items()}
 TIE_CELLS = {0: ("sg13g2_tielo", "L_LO"), 1: ("sg13g2_tiehi", "L_HI")}
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
 DIODE = "sg13g2_antennanp"
@@ -86,6 +87,59 @@ class Structure:
         return self._number(("gate", function, tuple(sorted(inputs.items()))))
 
 
+class Signatures:
+    """Values of every net under the same random values of the leaves in both syntheses, one bit a pattern."""
+
+    WIDTH = 4096
+    MASK = (1 << WIDTH) - 1
+
+    def __init__(self, cells):
+        self.cells = cells
+        self.memo = {}
+        self.functions = {}
+
+    def leaf(self, key):
+        digest = hashlib.sha256(repr(key).encode()).digest()
+        value = int.from_bytes(digest, "big")
+        while value.bit_length() < self.WIDTH + 256:
+            digest = hashlib.sha256(digest).digest()
+            value = (value << 256) | int.from_bytes(digest, "big")
+        return value & self.MASK
+
+    def function(self, text):
+        if text not in self.functions:
+            python = re.sub(r"[A-Za-z_]\w*", lambda match: f"values['{match.group()}']", text)
+            python = python.replace("!", "~").replace("*", "&").replace("+", "|")
+            python = re.sub(r"(?<![\w'])([01])(?![\w'])", lambda match: "mask" if match.group(1) == "1" else "0",
+                            python)
+            self.functions[text] = eval(f"lambda values, mask: ({python}) & mask")  # noqa: S307
+        return self.functions[text]
+
+    def net(self, connectivity, net):
+        memo_key = (id(connectivity), net)
+        if memo_key not in self.memo:
+            self.memo[memo_key] = self._compute(connectivity, net)
+        return self.memo[memo_key]
+
+    def _compute(self, connectivity, net):
+        if net is None:
+            return self.leaf(("open",))
+        value = connectivity.constant(net)
+        if value is not None:
+            return self.MASK if value else 0
+        source = connectivity.driver.get(net)
+        if source is None:
+            return self.leaf(("undriven", net))
+        if source[0] == "port":
+            return self.leaf(("port", source[1]))
+        instance = connectivity.netlist.instances[source[0]]
+        cell = self.cells[instance.cell]
+        if cell.sequential or source[1] not in cell.function:
+            return self.leaf(("leaf", register_key(instance.name), source[1]))
+        values = {pin: self.net(connectivity, connectivity.net(instance.name, pin)) for pin in cell.inputs}
+        return self.function(re.sub(r"\s+", "", cell.function[source[1]]))(values, self.MASK)
+
+
 def read_placement(path):
     """Instance origins and port pin points of a DEF, in database units."""
     places = {}
@@ -146,8 +200,17 @@ class Patch:
         self.base_nets = {}
         for net in list(self.base.driver) + ["1'b0", "1'b1"]:
             self.base_nets.setdefault(self.structure.net(self.base, net), []).append(net)
+        self.signatures = Signatures(self.cells)
+        self.base_signatures = {}
+        for net in self.base.driver:
+            self.base_signatures.setdefault(self.signatures.net(self.base, net), []).append(net)
+        self.structural_only = set()
+        if args.structural_only and Path(args.structural_only).exists():
+            self.structural_only = set(Path(args.structural_only).read_text().split())
+        self.plain = False
 
         self.created = {}
+        self.matched = 0
         self.clock_members = {}
         self.cell_order = []
         self.new_nets = {}
@@ -188,6 +251,17 @@ class Patch:
             found = self.layout_net(base_net)
             if found is not None:
                 return ("layout", found)
+        # Else logic of the same function, where random patterns set it both ways often enough that a match
+        # by chance is unlikely. Equivalence proves the whole change, and a cone that it finds wrong is copied
+        # gate for gate in the next round.
+        signature = self.signatures.net(self.new, net)
+        ones = bin(signature).count("1")
+        if not self.plain and 64 <= ones <= Signatures.WIDTH - 64:
+            for base_net in self.base_signatures.get(signature, []):
+                found = self.layout_net(base_net)
+                if found is not None:
+                    self.matched += 1
+                    return ("layout", found)
         value = self.new.constant(net)
         if value is not None:
             return ("new", self.tie(value))
@@ -252,7 +326,10 @@ class Patch:
             if pin != "D":
                 record["deferred"].append(pin)
                 continue
+            plain = self.plain
+            self.plain = plain or f"{name}:{POINT_KIND[pin]}" in self.structural_only
             record["pins"][pin] = self.resolve(self.new.net(name, pin))
+            self.plain = plain
 
     # Placement targets: the mean of each new cell's placed neighbours, repeated so that chains settle
     def place(self):
@@ -277,17 +354,26 @@ class Patch:
             return [self.places[database_name(instance)] for instance, _ in self.loads.get(net, [])
                     if database_name(instance) in self.places][:8]
 
+        # A cell goes beside its fan-in, so that the base's nets that it reads stay short. Only a cell with no
+        # placed fan-in goes to its fan-out.
         points = {}
         for _ in range(8):
             for name in self.cell_order:
+                record = self.created[name]
+                inputs = self.cells[record["master"]].inputs
                 neighbours = []
-                for kind, net in self.created[name]["pins"].values():
+                for pin, (kind, net) in record["pins"].items():
+                    if pin not in inputs:
+                        continue
                     if kind == "layout":
                         neighbours += layout_points(net)
-                        continue
-                    neighbours += layout_users.get(net, [])
-                    neighbours += [points[other] for other in owners.get(net, []) + users.get(net, [])
-                                   if other != name and other in points]
+                    else:
+                        neighbours += [points[other] for other in owners.get(net, []) if other != name and other in points]
+                if not neighbours:
+                    for pin, (kind, net) in record["pins"].items():
+                        if pin not in inputs and kind == "new":
+                            neighbours += layout_users.get(net, [])
+                            neighbours += [points[other] for other in users.get(net, []) if other in points]
                 if neighbours:
                     points[name] = (sum(x for x, _ in neighbours) // len(neighbours),
                                     sum(y for _, y in neighbours) // len(neighbours))
@@ -325,8 +411,10 @@ class Patch:
             changed_pins.append((name, POINT_PINS[kind]))
 
         for name, pin in changed_pins:
+            self.plain = f"{name}:{POINT_KIND[pin]}" in self.structural_only
             reference = self.resolve(self.new.net(name, pin))
             self.reconnected.append((self.base_name[name], pin, reference))
+        self.plain = False
         for name in sorted(set(new_leaves) - set(self.base_name)):
             self.create(name)
 
@@ -448,6 +536,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--points", help="compare points found different, one a line")
+    parser.add_argument("--structural-only", help="compare points whose cones take no logic matched by function")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -511,6 +600,7 @@ def main():
         f"changed register pins {len(changed_pins)}",
         f"new registers {len(registers)}",
         f"new gates {len(gates)}",
+        f"nets matched by function {patch.matched}",
         f"removed cells {len(removed_cells)}",
         f"removed nets {len(removed_nets)}",
         f"touched layout nets {len(touched)}",
@@ -524,7 +614,7 @@ def main():
     report.append("removed cells:")
     report += [f"  {name}" for name in removed_cells]
     Path(args.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:7]))
+    print("\n".join(report[:8]))
     return 0
 
 
