@@ -62,6 +62,10 @@ puts "eco: $rerouted nets to route again"
 
 # Timing repair touches only the new cells and the changed nets: every other cell and net of the base is held.
 estimate_parasitics -global_routing
+set start_names [dict create]
+foreach inst [$block getInsts] {
+    dict set start_names [$inst getName] 1
+}
 set held_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $new_cells [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
@@ -76,19 +80,25 @@ foreach net [$block getNets] {
 }
 set_dont_touch [get_cells $held_cells]
 set_dont_touch [get_nets $held_nets]
-global_route -start_incremental
-repair_design -cap_margin 20 -slew_margin 10
-repair_timing -setup -setup_margin 0.9
-repair_timing -hold -hold_margin 0.17
-read_sdc constraints/mvr_shift.sdc
-repair_timing -hold -hold_margin 0.17
-read_sdc $env(FUNC_SDC)
+# Repair may also move cells off sagging rails: the base's cells are locked as well.
 set kept [dict create]
 foreach name $held_cells {
     set inst [$block findInst $name]
     dict set kept $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
+global_route -start_incremental
+repair_design -cap_margin 20 -slew_margin 10
+# The margins lie above the base's own worst slack in each mode, and above it by what sign-off's extraction
+# takes from these estimates, so that new loads on the base's nets are buffered off its paths.
+repair_timing -setup -setup_margin 1.2
+read_sdc constraints/mvr_shift.sdc
+repair_timing -setup -setup_margin 15.6
+read_sdc $env(FUNC_SDC)
+repair_timing -hold -hold_margin 0.17
+read_sdc constraints/mvr_shift.sdc
+repair_timing -hold -hold_margin 0.17
+read_sdc $env(FUNC_SDC)
 detailed_placement
 dict for {inst status} $kept {
     $inst setPlacementStatus $status
@@ -111,5 +121,19 @@ if {$antennas > 0} {
         -output_drc $env(ECO_BUILD)/reports/10_3_eco_route_drc.rpt -verbose 1
 }
 check_placement -verbose
+
+# Cells that repair added take the change's prefix, so that the frozen comparison can tell them from the base's.
+set renamed 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set name [$inst getName]
+    if {[dict exists $start_names $name] || [dict exists $new_cells $name]} {
+        continue
+    }
+    if {![$inst rename eco_$name]} {
+        error "eco: $name cannot take the name eco_$name"
+    }
+    incr renamed
+}
+puts "eco: $renamed cells of repair and antenna repair renamed"
 
 write_db $env(ECO_BUILD)/10_3_eco_route.odb

@@ -16,6 +16,7 @@ sys.setrecursionlimit(200000)
 
 POINT_PINS = {"data": "D"}
 POINT_KIND = {pin: kind for kind, pin in POINT_PINS.items()}
+INVERTER = "sg13g2_inv_2"
 TIE_CELLS = {0: ("sg13g2_tielo", "L_LO"), 1: ("sg13g2_tiehi", "L_HI")}
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
 DIODE = "sg13g2_antennanp"
@@ -210,6 +211,7 @@ class Patch:
         self.plain = False
 
         self.created = {}
+        self.inverters = {}
         self.matched = 0
         self.clock_members = {}
         self.cell_order = []
@@ -262,6 +264,12 @@ class Patch:
                 if found is not None:
                     self.matched += 1
                     return ("layout", found)
+            # The complement of a base net, through one new inverter beside that net's driver
+            for base_net in self.base_signatures.get(signature ^ Signatures.MASK, []):
+                found = self.layout_net(base_net)
+                if found is not None:
+                    self.matched += 1
+                    return ("new", self.inverter(found))
         value = self.new.constant(net)
         if value is not None:
             return ("new", self.tie(value))
@@ -272,6 +280,15 @@ class Patch:
             raise ReadError(f"register {source[0]} of the base has no net in the layout")
         self.create(source[0])
         return ("new", self.new_nets[(source[0], source[1])])
+
+    def inverter(self, layout_net):
+        name = f"eco_inverter_{len(self.inverters)}"
+        if layout_net not in self.inverters:
+            self.inverters[layout_net] = name
+            self.created[name] = {"master": INVERTER, "pins": {"A": ("layout", layout_net), "Y": ("new", f"{name}_Y")},
+                                  "twin": None, "copy": name, "beside": layout_net}
+            self.cell_order.append(name)
+        return f"{self.inverters[layout_net]}_Y"
 
     def tie(self, value):
         if value not in self.ties:
@@ -354,31 +371,41 @@ class Patch:
             return [self.places[database_name(instance)] for instance, _ in self.loads.get(net, [])
                     if database_name(instance) in self.places][:8]
 
-        # A cell goes beside its fan-in, so that the base's nets that it reads stay short. Only a cell with no
-        # placed fan-in goes to its fan-out.
+        # A cell goes to the weighted mean of the pins on its nets, each net weighing one over its pin count
+        # less one, so that a wide net such as the blank bit's pulls little and a gate stays beside the base
+        # nets that it reads.
+        layout_fanout = {}
+        for record in self.created.values():
+            for pin, (kind, net) in record["pins"].items():
+                if kind == "layout":
+                    layout_fanout[net] = layout_fanout.get(net, 0) + 1
         points = {}
         for _ in range(8):
             for name in self.cell_order:
                 record = self.created[name]
-                inputs = self.cells[record["master"]].inputs
-                neighbours = []
+                total_x = total_y = total_weight = 0.0
                 for pin, (kind, net) in record["pins"].items():
-                    if pin not in inputs:
-                        continue
                     if kind == "layout":
-                        neighbours += layout_points(net)
+                        others = layout_points(net)[:1]
+                        count = len(self.loads.get(net, [])) + layout_fanout.get(net, 0)
                     else:
-                        neighbours += [points[other] for other in owners.get(net, []) if other != name and other in points]
-                if not neighbours:
-                    for pin, (kind, net) in record["pins"].items():
-                        if pin not in inputs and kind == "new":
-                            neighbours += layout_users.get(net, [])
-                            neighbours += [points[other] for other in users.get(net, []) if other in points]
-                if neighbours:
-                    points[name] = (sum(x for x, _ in neighbours) // len(neighbours),
-                                    sum(y for _, y in neighbours) // len(neighbours))
+                        others = layout_users.get(net, []) + [points[other] for other in
+                                                              owners.get(net, []) + users.get(net, [])
+                                                              if other != name and other in points]
+                        count = len(layout_users.get(net, [])) + len(owners.get(net, [])) + len(users.get(net, [])) - 1
+                    if not others:
+                        continue
+                    weight = 1.0 / max(1, count) / len(others)
+                    for x, y in others:
+                        total_x += weight * x
+                        total_y += weight * y
+                        total_weight += weight
+                if record.get("beside"):
+                    points[name] = layout_points(record["beside"])[0]
+                elif total_weight:
+                    points[name] = (int(total_x / total_weight), int(total_y / total_weight))
                     # A new register goes beside its twin, whose clock leaf it shares.
-                    if self.created[name].get("clock_pins") is not None:
+                    if record.get("clock_pins") is not None:
                         twin = self.twin(name, points[name])
                         points[name] = self.places[database_name(self.base_name[twin])]
         missing = [name for name in self.cell_order if name not in points]

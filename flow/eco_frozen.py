@@ -66,16 +66,14 @@ def main():
     text = (
         "# Written by flow/eco_frozen.py from the base's and the change's final DEF; make eco checks it.\n"
         "# The change starts from release 1.0's routed layout and keeps its ports, pins, outline, placement and\n"
-        "# clock tree. The cells that it adds carry the prefix eco_ but for its three new flip-flops, which keep their\n"
-        "# RTL names; the base cells that it removes are the dead gates of the old cones.\n"
+        "# clock tree. The three new flip-flops join the clock tree, and the base cells that it removes are the dead\n"
+        "# gates of the old cones. The other new cells (prefix eco_) change no start cell, and the goals bound them.\n"
         "[frozen]\n"
         'start = "build/flow/9_final.def"\n'
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n'
-        f'reason = "{len(added)} cells added by the change (eco_*, and the flip-flops {", ".join(registers)}, '
-        f'which join the clock tree) and {len(removed)} base gates removed as dead logic of the cones that it '
-        'replaced"\n'
+        f'reason = "the flip-flops {", ".join(registers)}, new in release 1.1, join the clock tree, and '
+        f'{len(removed)} base gates are removed as dead logic of the cones that the change replaced"\n'
         "except = [\n"
-        '    "eco_*",\n'
         + quoted(registers)
         + quoted(removed)
         + "]\n"
