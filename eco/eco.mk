@@ -42,6 +42,9 @@ eco-synth: eco-src
 ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/1_synth.v: eco-synth ;
 
+# The base's final DEF and netlist come with its database.
+$(FINAL).def $(FINAL).v: $(FINAL).odb ;
+
 # Cones of the changed registers, in rounds until the edited netlist is equivalent to the patched synthesis
 $(ECO_BUILD)/stamps/10_1_eco_cones.sha: $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(FINAL).def $(FINAL).v \
     flow/eco_cones.py scripts/netlist.py flow/setup.tcl flow/10_1_eco_cones.tcl tools/eco_compare.py \
