@@ -59,8 +59,8 @@ $(ECO_BUILD)/stamps/10_2_eco_place.sha: $(ECO_BUILD)/10_1_eco_cones.odb $(ECO_DA
     flow/10_2_eco_place.tcl FORCE
 	$(stamp)
 
-$(ECO_BUILD)/10_2_eco_place.odb: LOGS = $(ECO_BUILD)/logs
-$(ECO_BUILD)/10_2_eco_place.odb: REPORTS = $(ECO_BUILD)/reports
+$(ECO_BUILD)/10_2_eco_place.odb: private LOGS = $(ECO_BUILD)/logs
+$(ECO_BUILD)/10_2_eco_place.odb: private REPORTS = $(ECO_BUILD)/reports
 $(ECO_BUILD)/10_2_eco_place.odb: $(ECO_BUILD)/stamps/10_2_eco_place.sha
 	$(call layout,flow/10_2_eco_place.tcl,10_2_eco_place)
 
@@ -70,8 +70,8 @@ $(ECO_BUILD)/stamps/10_3_eco_route.sha: $(ECO_BUILD)/10_2_eco_place.odb $(ECO_DA
     flow/setup.tcl flow/10_3_eco_route.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
-$(ECO_BUILD)/10_3_eco_route.odb: LOGS = $(ECO_BUILD)/logs
-$(ECO_BUILD)/10_3_eco_route.odb: REPORTS = $(ECO_BUILD)/reports
+$(ECO_BUILD)/10_3_eco_route.odb: private LOGS = $(ECO_BUILD)/logs
+$(ECO_BUILD)/10_3_eco_route.odb: private REPORTS = $(ECO_BUILD)/reports
 $(ECO_BUILD)/10_3_eco_route.odb: $(ECO_BUILD)/stamps/10_3_eco_route.sha
 	$(call layout,flow/10_3_eco_route.tcl,10_3_eco_route)
 
@@ -82,8 +82,8 @@ $(ECO_BUILD)/stamps/10_final.sha: $(ECO_BUILD)/10_3_eco_route.odb flow/setup.tcl
 	$(stamp)
 
 ECO_FINAL := $(ECO_BUILD)/10_final
-$(ECO_FINAL).odb: LOGS = $(ECO_BUILD)/logs
-$(ECO_FINAL).odb: REPORTS = $(ECO_BUILD)/reports
+$(ECO_FINAL).odb: private LOGS = $(ECO_BUILD)/logs
+$(ECO_FINAL).odb: private REPORTS = $(ECO_BUILD)/reports
 $(ECO_FINAL).odb: $(ECO_BUILD)/stamps/10_final.sha
 	$(call layout,flow/10_4_eco_final.tcl,10_final)
 	@cat $(ECO_BUILD)/reports/10_final_summary.txt
