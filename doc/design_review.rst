@@ -201,3 +201,69 @@ reason. The RTL was frozen again after these changes.
      - serious
      - A dropped line's first-of-frame flag passes to the next line that ends correctly.
      - ``frames`` (a short and a long first line, each followed by good lines)
+
+Review of the display blank change (release 1.1)
+------------------------------------------------
+
+The plan for release 1.1 adds the display blank (CONTROL bit 1) and the IDENT
+revision as a functional change on release 1.0's routed layout. It was read
+against the requirements, the released interface specification and RTL, and
+sign-off's rules for a change of this kind. The five faults below were found by
+reading, and the plan was fixed before the patch was written. The view streams
+under blank, the blank path's timing and the rebuild of release 1.0 held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The host commits CONTROL = 1, then writes CONTROL = 3 without a commit. A committed bit on a leaf of the
+       free ring clock loads every cycle, so the next frame is blanked without a commit.
+     - serious
+     - Each new flip-flop joins the clock net of its RTL twin. The committed bit is bit 103 of the committed copy
+       and goes on that copy's gated clock, and equivalence rejects any other net.
+     - ``frames`` (CONTROL 3 written in each of the 16 ring cycles after a commit of 1, and after a commit made
+       while a frame is open), ``core_reset``; equivalence of the change's layout (run eco-1)
+   * - E2
+     - A ring reset inside the two core cycles between the load acknowledge reaching the core and the sample.
+       A committed bit with a reset falls to 0 while the rest of the copy holds, so the core takes the new
+       border without blank.
+     - serious
+     - The committed bit has no reset, like the rest of the copy. After a ring reset the copy is marked as not
+       made and is never loaded until the next commit.
+     - ``ring_reset`` (the window found by search, then ring resets 1, 7 and 13 ns past its edge, each frame all
+       old or all new settings)
+   * - E3
+     - IDENT is a constant folded into the read data of ring_out_data. Revision 1 sets bit 4, which needs a new
+       term in that register's cone, so a tie-cell swap changes nothing and the host still reads 0x4D04.
+     - serious
+     - ring_out_data[4] and ring_out_data[1] are changed cones, copied like the others. The change finds them by
+       equivalence, not by name.
+     - ``ring`` and ``ring_reset`` (IDENT and CONTROL read back); equivalence of the change's layout, where both
+       bits are among the 578 compare points copied (run eco-1)
+   * - E4
+     - The placement item of the frozen check fails on every base cell that the change removes, when only the new
+       cells are excepted.
+     - serious
+     - ``flow/eco_frozen.py`` writes the cells added and the base cells removed into the frozen table, and
+       ``make eco`` checks that a build gives the same. Goals bound the cells added, removed, moved and resized
+       and the nets rerouted.
+     - The frozen and goals checks of the change's sign-off run (run eco-1)
+   * - E5
+     - A configuration that includes only the locked limits has no taps, modes, scan ports, scan budgets or
+       crossings, so the grid is fed at default sources and the crossings go unchecked.
+     - serious
+     - Both configurations include ``signoff/mvr_shared.toml`` with the modes, inserted scan ports, port budgets,
+       the ten taps with the peak window, and the crossings. Only the committed-settings crossing is written in
+       each, and release 1.1's names the loaded blank bit.
+     - The power, ir and crossings items of the change's sign-off run against the base's (run eco-1)
+
+A minor finding, made while checking E2: the released specification said that
+after a ring reset the committed copy "holds the defaults". The copy has no
+reset. It is marked as not made and is never loaded until the next commit, which
+a host sees the same way. The interface specification now says so.

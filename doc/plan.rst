@@ -443,3 +443,96 @@ The workload map belongs to the placement of run grid-6. After a large change
 of the placement it is written again from a sign-off run's power figures with
 ``flow/grid.py --measured POWER/instances.tsv DEF --write-workload
 flow/grid_workload.csv --run NAME``.
+
+Release 1.1: display blank
+--------------------------
+
+Release 1.1 adds the display blank (CONTROL bit 1) and IDENT revision 1, as
+the interface specification describes. It is built as a functional change on
+release 1.0's routed database, so that release 1.0 keeps building and signing
+off from the same sources. The RTL, testbench and model changes are patches in
+``eco/``, which ``make eco`` applies to a copy in ``build/eco/src``.
+
+The RTL change is small. The working bit sits beside the global enable in the
+ring node, the committed bit is bit 103 of the committed copy (so that every
+register of release 1.0 keeps its name and index), and the core loads it into
+``u_control.blank`` with the other settings. Each lane's compositor selects
+the border color while blank is set. The blank bit reaches the four lanes as
+the border color does, from one register in the core control, as a plain
+single-cycle path.
+
+Building the change
+^^^^^^^^^^^^^^^^^^^
+
+The patched copy is synthesized with the release's script, but with clock
+gate inference off. The patch gives the write enable of CONTROL a seventh bit,
+which made synthesis gate the ring's small registers, and a new gate would
+have moved base registers off their clock nets. Release 1.0 infers no gate, so
+nothing else changes.
+
+Synthesis of the patched copy restructures logic well away from the change,
+so registers cannot be compared by their gates. The change is found by
+equivalence instead, in rounds:
+
+1. ``flow/eco_cones.py`` copies into the layout the fan-in cone of every
+   register input found different so far, and of every new register. A net
+   of the patched synthesis is taken from the layout where the base holds the
+   same logic, first gate for gate (through buffers and inverter pairs), then
+   by function: its values under 4,096 random patterns equal a base net's, or
+   their complement (then through one new inverter beside that net's driver).
+   A net that random patterns set nearly always to one value is never matched
+   by function, since a match by chance is likely there. The old cones' dead
+   gates are swept.
+2. The edit is applied to the base's final database and its netlist is proved
+   against the patched synthesis, registers paired by name. The compare points
+   that differ join the next round. Points that were copied and still differ
+   took a wrong match by function, and the next round copies their cones gate
+   for gate.
+
+Five rounds settle the change at 578 register inputs: the 24 color bits of
+the five queue entries and of the head register in each lane (576), and
+ring_out_data[1] and [4], whose read terms change for CONTROL and IDENT. In
+the fourth round 50 of them still differed, and the fifth copied those gate for
+gate (run eco-1).
+
+New flip-flops are scan twins of the synthesized ones. Each takes the clock
+leaf, scan enable and reset net of its twin, the nearest base register on the
+same clock net of the patched synthesis, and joins the scan chain just ahead of
+it, so chain ports and domains do not change. The committed bit's twin is a
+bit of the committed copy, on that copy's gated clock.
+
+A new cell is placed at the mean of the pins on its nets, each net weighted by
+one over its pin count less one. A wide net such as the blank bit's then pulls
+little, the lanes' select gates stay in the lanes, and a copied gate stays
+beside the base nets that it reads, which keeps the base's wires short. The
+base's fill is taken out, and the legalizer places only the new cells, with
+every base cell locked. Only the nets whose pins changed lose their wires and
+are routed again incrementally. Timing repair then holds every base cell and
+net. Its setup margins (1.2 ns in func mode and 15.6 ns in shift mode) lie
+above the base's own worst slack by more than sign-off's extraction takes from
+the router's estimates, so that new loads on base nets are buffered off the
+base's paths where repair can do so. Antennas are repaired on the new wires,
+and the fill goes back in.
+
+Size of the change
+^^^^^^^^^^^^^^^^^^
+
+The sign-off's goals bound the change. The cones of one lane's queue hold
+about 440 gates once the logic that the layout already holds is taken from it,
+since synthesis rebuilt the queue's select logic around the new color term.
+Four lanes, the ring's two read bits and the core's load condition give about
+1,850 copied gates, and repair adds about one buffer for every six of them.
+
+=================  ========  ==========  ===========================================
+Figure             Goal      Run eco-1   Basis
+=================  ========  ==========  ===========================================
+Cells added        2,500     2,121       1,845 copied cells and flip-flops, repair
+Cells removed      2,300     1,962       The old cones' dead gates
+Nets rerouted      6,500     5,617       Changed nets and the wires beside them
+Cells moved        0         0           Every base cell is locked
+Cells resized      0         0           Repair holds every base cell
+=================  ========  ==========  ===========================================
+
+A patch that inserted only the color select would be about 110 gates. The
+patched synthesis holds no net equal to the old color, though, so the cones
+from the compositor's registers to the queue are copied whole.

@@ -340,6 +340,21 @@ bad input under ``tests/cases/`` (``make check-cases``).
        latest netlist.
      - A netlist with one address register on an asynchronous reset.
 
+``make eco-checks`` runs the same checks on release 1.1: the scan shift on its
+final netlist (the ring chain grows from 419 to 421 flip-flops and one core
+chain from 857 to 858), the reset check on the patched RTL, the clock check
+on its parasitics, the grid from its drop analysis with the same ten taps,
+and the SRAM input check on its synthesized and final netlists.
+
+Equivalence of release 1.1
+--------------------------
+
+The change's own build proves its layout equal to the patched synthesis. Each
+round of ``make eco`` runs equivalence on the edited netlist, with registers
+paired by name from all three resets, and the last round must find them equal
+or the build stops. Sign-off's equiv item then proves the final netlist against
+the same synthesis, and its rtl item against the patched RTL.
+
 Not checked
 -----------
 
