@@ -339,6 +339,10 @@ bad input under ``tests/cases/`` (``make check-cases``).
      - No flip-flop in the fan-in of an SRAM input pin has a live asynchronous reset, in the synthesized and the
        latest netlist.
      - A netlist with one address register on an asynchronous reset.
+   * - ``flow/eco_frozen.py``
+     - Release 1.1's frozen table: the cells that the change adds and removes, with no base cell moved or
+       resized, against the committed table (``make eco``).
+     - Two small DEFs in which the change moves one base cell.
 
 ``make eco-checks`` runs the same checks on release 1.1: the scan shift on its
 final netlist (the ring chain grows from 419 to 421 flip-flops and one core

@@ -143,3 +143,15 @@ ci-eco: eco-cases
 eco-picture: $(ECO_BUILD)/reports/10_final_eco_map.png
 $(ECO_BUILD)/reports/10_final_eco_map.png: $(ECO_FINAL).odb flow/eco_map.py signoff/mvr_blank_frozen.toml
 	python3 flow/eco_map.py --def $(ECO_FINAL).def --lef $(CELL_LEFS) --frozen signoff/mvr_blank_frozen.toml --out $@
+
+# The frozen table's script must reject a change that moves a base cell.
+ECO_FROZEN_CASE := tests/cases/eco
+.PHONY: check-eco-frozen-case
+check-eco-frozen-case:
+	@mkdir -p $(CHECKS)/eco
+	@python3 flow/eco_frozen.py --start $(ECO_FROZEN_CASE)/start.def --final $(ECO_FROZEN_CASE)/final.def \
+	    --registers $(ECO_FROZEN_CASE)/cones.rpt --out $(CHECKS)/eco/frozen.toml > $(CHECKS)/eco/case.txt; \
+	    status=$$?; cat $(CHECKS)/eco/case.txt; \
+	    [ $$status -eq 1 ] && grep -q "^1 base cells moved: u_b" $(CHECKS)/eco/case.txt \
+	    || { echo "the frozen table's script did not reject $(ECO_FROZEN_CASE)"; exit 1; }
+	@echo "frozen table: $(ECO_FROZEN_CASE) rejected"
