@@ -62,9 +62,15 @@ def main():
         "log_file: eqcheck.log",
     ]
     (folder / "job.yaml").write_text("\n".join(job) + "\n")
-    run = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, capture_output=True, text=True)
-    (folder / "eqcheck.out").write_text(run.stdout + run.stderr)
-    report = json.loads((folder / "report.json").read_text())
+    # eqcheck's list of the points that differ comes from a diagnosis that a loaded machine can cut short, and
+    # the report then has none: the run is repeated a few times before the round gives up.
+    for attempt in range(1, 5):
+        run = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, capture_output=True, text=True)
+        (folder / "eqcheck.out").write_text(run.stdout + run.stderr)
+        report = json.loads((folder / "report.json").read_text())
+        if report.get("verdict") == "EQUIVALENT" or report.get("diagnosis"):
+            break
+        print(f"eqcheck attempt {attempt} gave no list of the points that differ")
     verdict = report.get("verdict")
     print(f"eqcheck: {verdict}, {report.get('why', '')}")
     if verdict == "EQUIVALENT" and run.returncode == 0:
@@ -78,7 +84,10 @@ def main():
     if int(counts.group(2)):
         print(f"eqcheck left {counts.group(2)} points undecided")
         return 2
-    diagnosis = report.get("diagnosis") or {}
+    diagnosis = report.get("diagnosis")
+    if not diagnosis:
+        print("eqcheck's report lists no point that differs")
+        return 2
     found = {item["golden"] for item in diagnosis.get("failing", [])}
     points = Path(args.points)
     known = set(points.read_text().split()) if points.exists() else set()
