@@ -212,3 +212,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - n/a
      - 12 rules
      - n/a
+   * - eco-1
+     - 08b4612
+     - release 1.1 change, sign-off slack, frozen and goals
+     - 0.759
+     - 0
+     - 0.083
+     - 0
+     - 0
+     - n/a
