@@ -18,7 +18,7 @@ mvr,wire_length_um,2.73042e+06
 mvr_blank,bench_line_cycles,1234
 mvr_blank,bench_peak_from_ns,266474
 mvr_blank,bench_peak_to_ns,277199
-mvr_blank,cell_area_um2,658028
+mvr_blank,cell_area_um2,657822
 mvr_blank,core_area_um2,4.10992e+06
 mvr_blank,die_area_um2,4.2009e+06
 mvr_blank,excepted_endpoints,11844
@@ -26,8 +26,8 @@ mvr_blank,exceptions,18
 mvr_blank,hold_slack_ns,0.082922
 mvr_blank,max_delays_ns,62.163
 mvr_blank,period_ns,8.695
-mvr_blank,power_mw,79.2836
-mvr_blank,setup_slack_ns,0.695584
+mvr_blank,power_mw,79.1189
+mvr_blank,setup_slack_ns,0.758601
 mvr_blank,synth_cells,27951
 mvr_blank,timed_endpoints,34217
-mvr_blank,wire_length_um,2.95635e+06
+mvr_blank,wire_length_um,2.85228e+06
