@@ -4,7 +4,52 @@ Integration notes
 These notes are for the team that places nemesia-mvr in the chip as a hard
 macro. Unless a figure names another run, it comes from run release-1, which
 built release 1.0 (commit 1fa5309) from a clean checkout and ran the whole
-sign-off, the project's own checks and ``make handoff`` on it.
+sign-off, the project's own checks and ``make handoff`` on it. Release 1.1
+adds the display blank, and its section below gives what changes for the
+chip.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the display blank (CONTROL bit 1) added as a
+functional change on the same routed layout. For the chip it changes:
+
+- the IDENT register, which reads 0x4D14 in place of 0x4D04, so that a host
+  can tell that CONTROL bit 1 exists;
+- CONTROL bit 1, which blanks every enabled lane to the border color from the
+  next frame on, with the view streams' timing and handshake unchanged (the
+  interface specification, Blank);
+- the views, which ``make handoff`` builds for both releases, release 1.1's in
+  ``build/handoff_blank`` under the same file names.
+
+Ports, pins, their order and shapes, the outline, the supply taps and the LEF
+are unchanged: the frozen check of release 1.1's sign-off passes for ports,
+pins, pin order, outline, placement and clock tree, and the two LEF views
+differ only in their header. The figures in the rest of these notes are
+release 1.0's. Release 1.1's, from run release-1.1, are within a few
+picoseconds of them or as below.
+
+==================================  ==========================  ==========================
+Figure                              Release 1.0                 Release 1.1
+==================================  ==========================  ==========================
+Setup, func, slow / typ / fast      0.759 / 2.373 / 3.013       0.759 / 2.370 / 3.012
+Setup, shift, slow / typ / fast     14.925 / 17.368 / 18.690    14.704 / 17.265 / 18.631
+Hold, func, slow / typ / fast       0.347 / 0.203 / 0.083       0.342 / 0.203 / 0.083
+ring_out_* setup, slow (model)      19.743                      19.711
+Drop at 1.25 x peak, VDD / VSS      0.464% / 0.494%             0.467% / 0.497%
+Metal1 at 1.25 x peak, VDD / VSS    0.328 / 0.509 mA/um         0.410 / 0.511 mA/um
+Worst tap at 1.25 x peak            21.85 mA                    21.98 mA
+Current a rail at 1.25 x peak       82.1 mA                     82.4 mA
+Power on the busiest line           78.8 mW                     79.1 mW
+core_clk insertion, slow            1.495 to 1.818 ns           1.495 to 1.818 ns
+ring_clk insertion, slow            1.038 to 1.094 ns           1.051 to 1.109 ns
+==================================  ==========================  ==========================
+
+The ring ports lose up to 0.22 ns of setup, because the change's new read
+logic for CONTROL and IDENT loads the ring node's address decode. The VDD
+rail beside the tap at x = 1,825.56 carries more current, since new cells of
+lane 2's output queue sit near it. Hold into the SRAM inputs at the fast
+corner, the block's thinnest margin, is 0.083 ns in both releases.
 
 Outline and pins
 ----------------
@@ -65,16 +110,16 @@ Each rail draws 65.7 mA at the peak and 82.1 mA at 1.25 times it.
 Drop and current density
 ------------------------
 
-==========================  ==================  ==================
-Figure                      Peak                1.25 x peak
-==========================  ==================  ==================
-Worst drop, VDD             4.45 mV (0.371%)    5.57 mV (0.464%)
-Worst rise, VSS             4.74 mV (0.395%)    5.92 mV (0.494%)
-Metal1, VDD / VSS (mA/um)   0.262 / 0.408       0.328 / 0.509
-Metal5, VDD / VSS (mA/um)   0.568 / 0.477       0.710 / 0.596
-TopVia1, VDD / VSS (mA/cut) 0.181 / 0.116       0.227 / 0.145
-TopMetal1 (mA/um)           1.11                1.39
-==========================  ==================  ==================
+============================  ==================  ==================
+Figure                        Peak                1.25 x peak
+============================  ==================  ==================
+Worst drop, VDD               4.45 mV (0.371%)    5.57 mV (0.464%)
+Worst rise, VSS               4.74 mV (0.395%)    5.92 mV (0.494%)
+Metal1, VDD / VSS (mA/um)     0.262 / 0.408       0.328 / 0.509
+Metal5, VDD / VSS (mA/um)     0.568 / 0.477       0.710 / 0.596
+TopVia1, VDD / VSS (mA/cut)   0.181 / 0.116       0.227 / 0.145
+TopMetal1 (mA/um)             1.11                1.39
+============================  ==================  ==================
 
 The limits are 70% of the technology's DC limits: 0.70 mA/um on Metal1,
 1.40 on Metal2 to Metal5, 0.28 mA/cut on Via1 to Via4, 0.98 on TopVia1 and

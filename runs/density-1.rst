@@ -11,17 +11,17 @@ no Activ or metal fill, and every rule that sets a least density fails.
    ERROR | Violated rules are : {'M3.j', 'M1.j', 'M3Fil.h', 'M4.j', 'M2Fil.h', 'TM2.c', 'AFil.g',
                                  'M5Fil.h', 'M1Fil.h', 'M4Fil.h', 'M5.j', 'M2.j'}
 
-====================  ===============  ========================  ==============
-Layer                 Global density   Least in an 800 um window  Kit's minimum
-====================  ===============  ========================  ==============
-Activ                 32.7%            not failed                 35% global
-Metal1                24.7%            20.2%                      35% / 25%
-Metal2                17.6%            10.4%                      35% / 25%
-Metal3                20.5%            11.6%                      35% / 25%
-Metal4                19.5%            10.6%                      35% / 25%
-Metal5                9.1%             6.3%                       35% / 25%
-TopMetal2             0%                                          25% global
-====================  ===============  ========================  ==============
+====================  ===============  ==========================  ==============
+Layer                 Global density   Least in an 800 um window    Kit's minimum
+====================  ===============  ==========================  ==============
+Activ                 32.7%            not failed                   35% global
+Metal1                24.7%            20.2%                        35% / 25%
+Metal2                17.6%            10.4%                        35% / 25%
+Metal3                20.5%            11.6%                        35% / 25%
+Metal4                19.5%            10.6%                        35% / 25%
+Metal5                9.1%             6.3%                         35% / 25%
+TopMetal2             0%                                            25% global
+====================  ===============  ==========================  ==============
 
 No rule that sets a greatest density failed. TopMetal2 belongs to the chip,
 and the window rules count fill, so every failure is one that the chip's

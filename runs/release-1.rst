@@ -127,19 +127,19 @@ marked (VDD white, VSS black), is ``release-1-drop.png``.
 Before and after
 ----------------
 
-=================================  ==================  ==================
-Figure                             signoff-2, 7d82882  release-1, 1fa5309
-=================================  ==================  ==================
-Setup, func slow (ns)              0.776               0.759
-Hold, fast (ns)                    0.047               0.083
-Metal1 at 1.25 x peak, VDD / VSS   0.884 / 0.747       0.328 / 0.509
-Metal5 at 1.25 x peak (mA/um)      1.009               0.710
-Drop at 1.25 x peak, VDD / VSS     0.557% / 0.570%     0.464% / 0.494%
-Worst tap at 1.25 x peak (mA)      21.6                21.9
-ring_clk pins, x (um)              329 to 1,954        18 to 783
-Standard cells after layout        38,097              38,408
-Standard-cell area (um2)           660,616             655,670
-Mutants caught, all / control      27 of 30 / 18 of 20  28 of 30 / 18 of 20
-=================================  ==================  ==================
+=================================  ====================  ==================
+Figure                             signoff-2, 7d82882    release-1, 1fa5309
+=================================  ====================  ==================
+Setup, func slow (ns)              0.776                 0.759
+Hold, fast (ns)                    0.047                 0.083
+Metal1 at 1.25 x peak, VDD / VSS   0.884 / 0.747         0.328 / 0.509
+Metal5 at 1.25 x peak (mA/um)      1.009                 0.710
+Drop at 1.25 x peak, VDD / VSS     0.557% / 0.570%       0.464% / 0.494%
+Worst tap at 1.25 x peak (mA)      21.6                  21.9
+ring_clk pins, x (um)              329 to 1,954          18 to 783
+Standard cells after layout        38,097                38,408
+Standard-cell area (um2)           660,616               655,670
+Mutants caught, all / control      27 of 30 / 18 of 20    28 of 30 / 18 of 20
+=================================  ====================  ==================
 
 What stays open is listed in the README.
