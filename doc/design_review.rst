@@ -228,7 +228,7 @@ under blank, the blank path's timing and the rebuild of release 1.0 held.
      - Each new flip-flop joins the clock net of its RTL twin. The committed bit is bit 103 of the committed copy
        and goes on that copy's gated clock, and equivalence rejects any other net.
      - ``frames`` (CONTROL 3 written in each of the 16 ring cycles after a commit of 1, and after a commit made
-       while a frame is open), ``core_reset``; equivalence of the change's layout (run eco-1)
+       while a frame is open), ``core_reset``; equivalence of the change's layout (make eco, and sign-off's equiv item in run release-1.1)
    * - E2
      - A ring reset inside the two core cycles between the load acknowledge reaching the core and the sample.
        A committed bit with a reset falls to 0 while the rest of the copy holds, so the core takes the new
@@ -245,7 +245,7 @@ under blank, the blank path's timing and the rebuild of release 1.0 held.
      - ring_out_data[4] and ring_out_data[1] are changed cones, copied like the others. The change finds them by
        equivalence, not by name.
      - ``ring`` and ``ring_reset`` (IDENT and CONTROL read back); equivalence of the change's layout, where both
-       bits are among the 578 compare points copied (run eco-1)
+       bits are among the 578 compare points copied (make eco, run release-1.1)
    * - E4
      - The placement item of the frozen check fails on every base cell that the change removes, when only the new
        cells are excepted.
@@ -253,7 +253,7 @@ under blank, the blank path's timing and the rebuild of release 1.0 held.
      - ``flow/eco_frozen.py`` writes the cells added and the base cells removed into the frozen table, and
        ``make eco`` checks that a build gives the same. Goals bound the cells added, removed, moved and resized
        and the nets rerouted.
-     - The frozen and goals checks of the change's sign-off run (run eco-1)
+     - The frozen and goals checks of the change's sign-off runs (runs eco-1 and release-1.1)
    * - E5
      - A configuration that includes only the locked limits has no taps, modes, scan ports, scan budgets or
        crossings, so the grid is fed at default sources and the crossings go unchecked.
@@ -261,7 +261,7 @@ under blank, the blank path's timing and the rebuild of release 1.0 held.
      - Both configurations include ``signoff/mvr_shared.toml`` with the modes, inserted scan ports, port budgets,
        the ten taps with the peak window, and the crossings. Only the committed-settings crossing is written in
        each, and release 1.1's names the loaded blank bit.
-     - The power, ir and crossings items of the change's sign-off run against the base's (run eco-1)
+     - The power, ir and crossings items of the change's sign-off run against the base's (run release-1.1)
 
 A minor finding, made while checking E2: the released specification said that
 after a ring reset the committed copy "holds the defaults". The copy has no

@@ -35,7 +35,7 @@ Figure                              Release 1.0                 Release 1.1
 Setup, func, slow / typ / fast      0.759 / 2.373 / 3.013       0.759 / 2.370 / 3.012
 Setup, shift, slow / typ / fast     14.925 / 17.368 / 18.690    14.704 / 17.265 / 18.631
 Hold, func, slow / typ / fast       0.347 / 0.203 / 0.083       0.342 / 0.203 / 0.083
-ring_out_* setup, slow (model)      19.743                      19.711
+ring_in / ring_out setup, slow      14.925 / 19.743             14.703 / 19.798
 Drop at 1.25 x peak, VDD / VSS      0.464% / 0.494%             0.467% / 0.497%
 Metal1 at 1.25 x peak, VDD / VSS    0.328 / 0.509 mA/um         0.410 / 0.511 mA/um
 Worst tap at 1.25 x peak            21.85 mA                    21.98 mA

@@ -201,10 +201,11 @@ the new settings whole.
 Coverage and mutants of revision 1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Run blank-function is sign-off's lock, design, bench, coverage and mutant
-checks of the release 1.1 configuration on commit a3d156e, with the RTL patch
-whose SHA-256 begins 9c0f0e57. The lock check is not applicable (no lock
-file).
+Run blank-function is sign-off's design, bench, coverage and mutant checks of
+the release 1.1 configuration on commit a3d156e, with the RTL patch whose
+SHA-256 begins 9c0f0e57, in a scratch clone where the lock could not be
+compared. The release runs of release 1.1 (run release-1.1) gave the same
+coverage and mutant figures, with the lock compared and passing.
 
 .. list-table::
    :header-rows: 1

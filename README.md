@@ -7,9 +7,10 @@ views of it at 115 MHz. Each view lane scales the layers' disparity by its
 own offset, forward-warps both layers into small windows, puts foreground over
 background, fills holes from the nearest background pixel and sends one 24-bit
 view stream to the panel interleaver. A register ring on a 25 MHz clock sets
-the lanes, the depth tables and the border color. The block is flat, in IHP
-SG13G2, with 14 SRAM macros and 38,408 standard cells after layout, fill
-cells left out (sign-off's placement figure, run release-1).
+the lanes, the depth tables and the border color, and since release 1.1 it
+can blank every view to the border color between frames. The block is flat,
+in IHP SG13G2, with 14 SRAM macros and about 38,500 standard cells after
+layout, fill cells left out.
 
 ![Routed layout](runs/route-2.png)
 
@@ -17,64 +18,94 @@ cells left out (sign-off's placement figure, run release-1).
 west column, each lane's two windows along the north side of its strip, the
 ring node in the north-west.*
 
+## Release 1.1
+
+Release 1.1 adds the display blank (CONTROL bit 1) and IDENT revision 1
+(`doc/interface.rst`). It is a functional change on release 1.0's routed
+database, built by `make eco` from the patches in `eco/` (`doc/plan.rst`,
+section "Release 1.1"), and signed off with its own configuration,
+`signoff/mvr_blank.toml`, which holds the same locked limits, modes, taps and
+crossings as release 1.0's. Ports, pins, outline, placement of every base
+cell and the clock tree are those of release 1.0, as the frozen check shows.
+The change adds 2,121 cells and removes 1,962 (map: `runs/release-1.1-eco.png`).
+
+STATUS_1_1
+
+| Target | Limit | Release 1.1 | Release 1.0 (release-1, 1fa5309) |
+|---|---|---|---|
+| Core clock, setup at slow corner | 8.695 ns | +0.759 ns func, +14.70 ns shift | +0.759 ns func, +14.93 ns shift |
+| Hold at fast corner | >= 0 | +0.083 ns, both modes | +0.083 ns, both modes |
+| Line time, 960 pixels | <= 1,250 core cycles | 1,234, blanked lines too | 1,234 |
+| Core-clock insertion | <= 3.0 ns | 1.82 ns slow, 0.83 ns fast | 1.82 ns slow, 0.83 ns fast |
+| Core-clock skew | <= 0.6 ns | 0.32 ns slow, 0.16 ns fast | 0.32 ns slow, 0.16 ns fast |
+| Static IR drop at 1.25 x peak | <= 2% per rail | 0.47% VDD, 0.50% VSS | 0.46% VDD, 0.49% VSS |
+| Current density at 1.25 x peak | < 70% of DC limit | Metal1 0.511 of 0.700 mA/um, Metal5 0.713 of 1.40 | Metal1 0.509 of 0.700 mA/um, Metal5 0.710 of 1.40 |
+| Tap current at 1.25 x peak | 35 mA (5 TopVia2 cuts) | 22.0 mA worst, 82.4 mA a rail | 21.9 mA worst, 82.1 mA a rail |
+| Outline | 1.6:1 at 52%, die_area_um2 4,190,000 to 4,223,000 | unchanged (frozen check), 52.2% | 2,590.56 x 1,621.62 um (4,200,904 um2), 52.2% |
+| Size | about 31,000 cells | 27,951 synthesized, 38,567 after layout | 28,047 synthesized, 38,408 after layout |
+| Size of the change | goals 2,500 added, 2,300 removed, 6,500 nets, none moved | 2,121 added, 1,962 removed, 5,617 nets rerouted, none moved or resized | n/a |
+| DRC, LVS, antennas, routing | clean | DRC_1_1 | 0 DRC (862 rules), LVS clean, 0 antennas, 0 router violations |
+| Power on the busiest line | | 79.1 mW | 78.8 mW |
+
+Coverage of the patched design is 100% of lines and 99.6% of branches, and
+28 of 30 mutants and 18 of 20 in control logic are caught (release-1.1). The
+review cases of the change, E1 to E5, are in `doc/design_review.rst`.
+
 ## Release 1.0
 
-This is release 1.0, commit 1fa5309, and it is **signed off**. From clean
-checkouts of that commit, `make signoff` gave SIGNOFF PASS (30 checks, both
-modes at the slow, typical and fast corners with extracted parasitics and 5%
-OCV, the kit's DRC with its extra rules and LVS) with every own check
-passing, `signoff run signoff/mvr.toml --release` gave SIGNOFF PASS, and
-`make handoff` built every view and passed its port check (run release-1,
-`runs/release-1.rst`). `signoff/pending` is empty.
-
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns | +0.759 ns func, +14.93 ns shift | release-1, 1fa5309 |
-| Hold at fast corner | >= 0 | +0.083 ns, both modes | release-1, 1fa5309 |
-| Line time, 960 pixels | <= 1,250 core cycles | 1,234 | release-1 bench, workload, 1fa5309 |
-| Core-clock insertion | <= 3.0 ns | 1.82 ns slow, 0.83 ns fast | check-clocks on release-1, 1fa5309 |
-| Core-clock skew | <= 0.6 ns | 0.32 ns slow, 0.16 ns fast | check-clocks on release-1, 1fa5309 |
-| Static IR drop at 1.25 x peak | <= 2% per rail | 0.46% VDD, 0.49% VSS | check-power on release-1, 1fa5309 |
-| Current density at 1.25 x peak | < 70% of DC limit | Metal1 0.509 of 0.700 mA/um, Metal5 0.710 of 1.40 | check-power on release-1, 1fa5309 |
-| Tap current at 1.25 x peak | 35 mA (5 TopVia2 cuts) | 21.9 mA worst, 82.1 mA a rail | check-power on release-1, 1fa5309 |
-| Outline | 1.6:1 at 52%, die_area_um2 4,190,000 to 4,223,000 | 2,590.56 x 1,621.62 um (4,200,904 um2), 52.2% | release-1, 1fa5309 |
-| Size | about 31,000 cells | 28,047 synthesized, NUM_LANES = 4 | release-1, 1fa5309 |
-| DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean, 0 antennas, 0 router violations | release-1, 1fa5309 |
-| Power on the busiest line | | 78.8 mW | release-1, 1fa5309 |
-
-Coverage is 100% of lines and 99.6% of branches, and 28 of 30 mutants and 18
-of 20 in control logic are caught (release-1). `runs/index.rst` lists every
-run with its commit, `runs/release-1.rst` records the release runs, and
-`runs/signoff.csv` holds the recorded figures.
+Release 1.0 is commit 1fa5309, and it is **signed off**. From clean checkouts
+of that commit, `make signoff` gave SIGNOFF PASS (30 checks, the kit's DRC
+with its extra rules and LVS) with every own check passing,
+`signoff run signoff/mvr.toml --release` gave SIGNOFF PASS, and `make handoff`
+built every view and passed its port check (run release-1,
+`runs/release-1.rst`). The same sources still build it: the clean build of
+release 1.1 gave the same final DEF, bit for bit. Its figures are in the
+table above. Coverage was 100% of lines and 99.6% of branches, and 28 of 30
+mutants and 18 of 20 in control logic were caught.
 
 ## Status
 
-The RTL was frozen again at commit 06e4f27, after the fixes of the late
-review (cases T1 to T5 in `doc/design_review.rst`), and the outline is frozen
-at 2,590.56 by 1,621.62 um.
+Release 1.0's RTL is frozen at commit 06e4f27, and release 1.1's is that RTL
+with `eco/rtl.patch` applied. The outline is frozen at 2,590.56 by
+1,621.62 um.
 
 Open, none of which fails a check:
 
-- Four mutants survive, each with its reason in `doc/verification.rst`: two
-  of the ring's table-queue settle counter (one equivalent after reset, one
-  that only shortens the wait, whose late acknowledge cannot arrive at the
-  specified clock rates), the lane's source index reset (equivalent), and
-  the view data loaded while view_valid is low (left free by the
-  specification).
+- Release 1.1 loses setup on the ring ports in shift mode: 14.70 ns against
+  14.93 ns at the slow corner. The change's new read logic for CONTROL and
+  IDENT loads the ring node's address decode, which the unchanged read bits
+  share, and repair cannot buffer it off because the router's estimate reads
+  these paths 0.3 ns better than sign-off (`runs/eco-1.rst`). Hold at the
+  slow corner falls by 5 ps (0.342 against 0.347 ns) on a lane's window
+  input; at the fast corner, the block's thinnest margin, it is unchanged.
+- The change copies whole cones: 2,121 cells added and 1,962 removed, where
+  the color select alone would be about 110 gates, because synthesis of the
+  patched copy holds no net equal to the old color (`doc/plan.rst`).
+- eqcheck's list of differing points can be cut short on a loaded machine,
+  so each round of the change repeats eqcheck up to four times before it
+  fails (`tools/README.rst`).
+- Four mutants survive in both releases, each with its reason in
+  `doc/verification.rst`: two of the ring's table-queue settle counter (one
+  equivalent after reset, one that only shortens the wait, whose late
+  acknowledge cannot arrive at the specified clock rates), the lane's source
+  index reset (equivalent), and the view data loaded while view_valid is low
+  (left free by the specification). Two further weaknesses found by other
+  mutant draws on release 1.0 logic are listed there without a test.
 - The thinnest margin is hold into the SRAM inputs at the fast corner,
   0.083 ns.
 - The block carries no Activ or metal fill. Sign-off's DRC does not judge
-  density, and the kit's density rules, run on their own, find Activ and
-  Metal1 to Metal5 below the kit's 35% minimum (run density-1): the chip's
-  fill step must cover the block's area. DRC does not look inside the SRAMs,
-  and LVS treats them as black boxes.
+  density, and the kit's density rules, run on release 1.0 on their own, find
+  Activ and Metal1 to Metal5 below the kit's 35% minimum (run density-1):
+  the chip's fill step must cover the block's area. They were not run on
+  release 1.1. DRC does not look inside the SRAMs, and LVS treats them as
+  black boxes.
 - The hand-off views were checked against the block's own timing and ports
   only: no chip router, DRC deck or other timer has read them, and the
   Liberty models carry no power data. At the reset inputs the models differ
   from the block by up to 1.4 ns (`doc/integration.rst`).
 - The grid's sizing model in `flow/grid.py` rests on three factors fitted to
-  the drop analysis, and its workload map belongs to the placement it was
-  measured on (`runs/grid-6.rst`).
+  the drop analysis, and its workload map belongs to release 1.0's placement
+  (`runs/grid-6.rst`).
 
 ## Using it
 
@@ -89,11 +120,13 @@ interpreter of Python's `tkinter` module.
 | `make ci` | The test command: what continuous integration runs (`.ci/run` calls it) |
 | `make` | Synthesis through the routed GDS, with timing reports and pictures of each stage |
 | `make place`, `make gds` | Stop after detailed placement, or after the merged GDS |
-| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off run and the own checks |
+| `make eco` | Release 1.1: the patched copy, its synthesis and the change on release 1.0's routed database, to its GDS |
+| `make signoff` | Everything from a clean checkout to both GDS, and for release 1.0 and then 1.1 the whole sign-off run and the own checks |
+| `make eco-checks` | The own checks on release 1.1's layout |
 | `make checks` | The own checks on the latest layout |
 | `make handoff-signoff` | Sign-off's parasitics, timing and drop analysis for the hand-off views |
-| `make handoff` | The views for the chip in `build/handoff`, their port check and the grid's currents at peak (`HANDOFF_SIGNOFF=build/signoff/mvr` takes them from `make signoff`'s run) |
-| `make handoff-compare` | The Liberty models in a top of their own against the block's own port timing |
+| `make handoff` | The views for the chip, release 1.0's in `build/handoff` and release 1.1's in `build/handoff_blank`, their port check and the grid's currents at peak (`HANDOFF_SIGNOFF=build/signoff/mvr ECO_HANDOFF_SIGNOFF=build/signoff/mvr_blank` take them from `make signoff`'s runs) |
+| `make handoff-compare`, `handoff-compare-eco` | The Liberty models of either release in a top of their own against the block's own port timing |
 | `make pin-table` | The pin table of the integration notes (`doc/pins.rst`), from the latest DEF |
 
 Builds go to `build/`, which may be a link to a cache folder.
@@ -107,4 +140,5 @@ Builds go to `build/`, which may be a link to a cache folder.
 - `doc/design_review.rst`: the faults found in the plan and what covers each.
 - `doc/verification.rst`: the testbench runs, coverage, mutants and own checks.
 - `doc/integration.rst`: notes for chip integration, with the taps' currents,
-  the clocks' insertion, the hand-off views and how they are built.
+  the clocks' insertion, the hand-off views and how they are built, and what
+  release 1.1 changes for the chip.
