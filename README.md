@@ -81,9 +81,9 @@ Open, none of which fails a check:
 - The change copies whole cones: 2,121 cells added and 1,962 removed, where
   the color select alone would be about 110 gates, because synthesis of the
   patched copy holds no net equal to the old color (`doc/plan.rst`).
-- eqcheck's list of differing points can be cut short on a loaded machine,
-  so each round of the change repeats eqcheck up to four times before it
-  fails (`tools/README.rst`).
+- The equivalence tool's list of differing points can be cut short on a
+  loaded machine, so each round of the change repeats the proof up to four
+  times before it fails (`tools/README.rst`).
 - Four mutants survive in both releases, each with its reason in
   `doc/verification.rst`: two of the ring's table-queue settle counter (one
   equivalent after reset, one that only shortens the wait, whose late
