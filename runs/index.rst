@@ -221,3 +221,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 0
      - n/a
+   * - release-1.1
+     - aa86e0b
+     - release sign-off of both releases and hand-off
+     - 0.759
+     - 0
+     - 0.083
+     - 0
+     - 0
+     - "657,822"

@@ -29,7 +29,15 @@ crossings as release 1.0's. Ports, pins, outline, placement of every base
 cell and the clock tree are those of release 1.0, as the frozen check shows.
 The change adds 2,121 cells and removes 1,962 (map: `runs/release-1.1-eco.png`).
 
-STATUS_1_1
+Release 1.1 is commit aa86e0b, and it is **signed off**. From a clean
+checkout, `make signoff` rebuilt both releases and gave SIGNOFF PASS for
+`signoff/mvr.toml` (30 checks) and for `signoff/mvr_blank.toml` (31 checks,
+the frozen check and the change's goals included), each with the kit's DRC
+and its extra rules and LVS, and every own check passed on both. On a second
+clean checkout, `signoff run signoff/mvr_blank.toml --release` gave SIGNOFF
+PASS, and `make handoff` built both releases' views and passed their port
+checks (run release-1.1, `runs/release-1.1.rst`). `signoff/pending` is
+empty.
 
 | Target | Limit | Release 1.1 | Release 1.0 (release-1, 1fa5309) |
 |---|---|---|---|
@@ -44,8 +52,11 @@ STATUS_1_1
 | Outline | 1.6:1 at 52%, die_area_um2 4,190,000 to 4,223,000 | unchanged (frozen check), 52.2% | 2,590.56 x 1,621.62 um (4,200,904 um2), 52.2% |
 | Size | about 31,000 cells | 27,951 synthesized, 38,567 after layout | 28,047 synthesized, 38,408 after layout |
 | Size of the change | goals 2,500 added, 2,300 removed, 6,500 nets, none moved | 2,121 added, 1,962 removed, 5,617 nets rerouted, none moved or resized | n/a |
-| DRC, LVS, antennas, routing | clean | DRC_1_1 | 0 DRC (862 rules), LVS clean, 0 antennas, 0 router violations |
+| DRC, LVS, antennas, routing | clean | 0 DRC (862 rules), LVS clean (175,328 instances), 0 antennas, 0 router violations | 0 DRC (862 rules), LVS clean, 0 antennas, 0 router violations |
 | Power on the busiest line | | 79.1 mW | 78.8 mW |
+
+The release 1.1 column comes from run release-1.1: sign-off and the own
+checks of `make signoff` on a clean checkout of commit aa86e0b.
 
 Coverage of the patched design is 100% of lines and 99.6% of branches, and
 28 of 30 mutants and 18 of 20 in control logic are caught (release-1.1). The
