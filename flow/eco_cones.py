@@ -35,86 +35,12 @@ def database_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
-class Structure:
-    """Structural identity of every net of both syntheses: equal numbers for equal logic from equal leaves."""
-
-    def __init__(self, cells):
-        self.cells = cells
-        self.numbers = {}
-        self.keys = []
-        self.memo = {}
-
-    def _number(self, key):
-        if key not in self.numbers:
-            self.numbers[key] = len(self.numbers)
-            self.keys.append(key)
-        return self.numbers[key]
-
-    def net(self, connectivity, net):
-        memo_key = (id(connectivity), net)
-        if memo_key in self.memo:
-            return self.memo[memo_key]
-        number = self._compute(connectivity, net)
-        self.memo[memo_key] = number
-        return number
-
-    def _compute(self, connectivity, net):
-        if net is None:
-            return self._number(("open",))
-        value = connectivity.constant(net)
-        if value is not None:
-            return self._number(("constant", value))
-        source = connectivity.driver.get(net)
-        if source is None:
-            return self._number(("undriven", net))
-        if source[0] == "port":
-            return self._number(("port", source[1]))
-        instance = connectivity.netlist.instances[source[0]]
-        cell = self.cells[instance.cell]
-        if cell.sequential:
-            return self._number(("leaf", register_key(instance.name), source[1]))
-        inputs = {pin: self.net(connectivity, connectivity.net(instance.name, pin)) for pin in cell.inputs}
-        function = re.sub(r"\s+", "", cell.function.get(source[1], instance.cell))
-        function = re.sub(r"\((\w+)\)", r"\1", function)
-        # Buffers and inverter pairs are seen through, and drive strengths are alike, since the two syntheses
-        # buffer differently.
-        if function in inputs:
-            return inputs[function]
-        if function.startswith("!") and function[1:] in inputs:
-            inner = self.keys[inputs[function[1:]]]
-            if inner[0] == "not":
-                return inner[1]
-            return self._number(("not", inputs[function[1:]]))
-        return self._number(("gate", function, tuple(sorted(inputs.items()))))
-
-
-class Signatures:
-    """Values of every net under the same random values of the leaves in both syntheses, one bit a pattern."""
-
-    WIDTH = 4096
-    MASK = (1 << WIDTH) - 1
+class NetValues:
+    """A value for every net of a synthesis, computed once from its driver back to the leaves."""
 
     def __init__(self, cells):
         self.cells = cells
         self.memo = {}
-        self.functions = {}
-
-    def leaf(self, key):
-        digest = hashlib.sha256(repr(key).encode()).digest()
-        value = int.from_bytes(digest, "big")
-        while value.bit_length() < self.WIDTH + 256:
-            digest = hashlib.sha256(digest).digest()
-            value = (value << 256) | int.from_bytes(digest, "big")
-        return value & self.MASK
-
-    def function(self, text):
-        if text not in self.functions:
-            python = re.sub(r"[A-Za-z_]\w*", lambda match: f"values['{match.group()}']", text)
-            python = python.replace("!", "~").replace("*", "&").replace("+", "|")
-            python = re.sub(r"(?<![\w'])([01])(?![\w'])", lambda match: "mask" if match.group(1) == "1" else "0",
-                            python)
-            self.functions[text] = eval(f"lambda values, mask: ({python}) & mask")  # noqa: S307
-        return self.functions[text]
 
     def net(self, connectivity, net):
         memo_key = (id(connectivity), net)
@@ -127,7 +53,7 @@ class Signatures:
             return self.leaf(("open",))
         value = connectivity.constant(net)
         if value is not None:
-            return self.MASK if value else 0
+            return self.constant(value)
         source = connectivity.driver.get(net)
         if source is None:
             return self.leaf(("undriven", net))
@@ -135,10 +61,78 @@ class Signatures:
             return self.leaf(("port", source[1]))
         instance = connectivity.netlist.instances[source[0]]
         cell = self.cells[instance.cell]
-        if cell.sequential or source[1] not in cell.function:
+        if cell.sequential:
             return self.leaf(("leaf", register_key(instance.name), source[1]))
-        values = {pin: self.net(connectivity, connectivity.net(instance.name, pin)) for pin in cell.inputs}
-        return self.function(re.sub(r"\s+", "", cell.function[source[1]]))(values, self.MASK)
+        inputs = {pin: self.net(connectivity, connectivity.net(instance.name, pin)) for pin in cell.inputs}
+        return self.gate(instance, cell, source[1], inputs)
+
+
+class Structure(NetValues):
+    """Structural identity of every net of both syntheses: equal numbers for equal logic from equal leaves."""
+
+    def __init__(self, cells):
+        super().__init__(cells)
+        self.numbers = {}
+        self.keys = []
+
+    def leaf(self, key):
+        if key not in self.numbers:
+            self.numbers[key] = len(self.numbers)
+            self.keys.append(key)
+        return self.numbers[key]
+
+    def constant(self, value):
+        return self.leaf(("constant", value))
+
+    def gate(self, instance, cell, pin, inputs):
+        function = re.sub(r"\s+", "", cell.function.get(pin, instance.cell))
+        function = re.sub(r"\((\w+)\)", r"\1", function)
+        # Buffers and inverter pairs are seen through, and drive strengths are alike, since the two syntheses
+        # buffer differently.
+        if function in inputs:
+            return inputs[function]
+        if function.startswith("!") and function[1:] in inputs:
+            inner = self.keys[inputs[function[1:]]]
+            if inner[0] == "not":
+                return inner[1]
+            return self.leaf(("not", inputs[function[1:]]))
+        return self.leaf(("gate", function, tuple(sorted(inputs.items()))))
+
+
+class Signatures(NetValues):
+    """Values of every net under the same random values of the leaves in both syntheses, one bit a pattern."""
+
+    WIDTH = 4096
+    MASK = (1 << WIDTH) - 1
+
+    def __init__(self, cells):
+        super().__init__(cells)
+        self.functions = {}
+
+    def leaf(self, key):
+        digest = hashlib.sha256(repr(key).encode()).digest()
+        value = int.from_bytes(digest, "big")
+        while value.bit_length() < self.WIDTH + 256:
+            digest = hashlib.sha256(digest).digest()
+            value = (value << 256) | int.from_bytes(digest, "big")
+        return value & self.MASK
+
+    def constant(self, value):
+        return self.MASK if value else 0
+
+    def function(self, text):
+        if text not in self.functions:
+            python = re.sub(r"[A-Za-z_]\w*", lambda match: f"values['{match.group()}']", text)
+            python = python.replace("!", "~").replace("*", "&").replace("+", "|")
+            python = re.sub(r"(?<![\w'])([01])(?![\w'])", lambda match: "mask" if match.group(1) == "1" else "0",
+                            python)
+            self.functions[text] = eval(f"lambda values, mask: ({python}) & mask")  # noqa: S307
+        return self.functions[text]
+
+    def gate(self, instance, cell, pin, inputs):
+        if pin not in cell.function:
+            return self.leaf(("leaf", register_key(instance.name), pin))
+        return self.function(re.sub(r"\s+", "", cell.function[pin]))(inputs, self.MASK)
 
 
 def read_placement(path):
@@ -477,7 +471,6 @@ class Patch:
 
     # New registers join the clock net, scan enable and chain of their twin
     def registers_join(self, points):
-        self.scan_links = []
         for name in self.cell_order:
             record = self.created[name]
             if record.get("clock_pins") is None:
@@ -497,7 +490,6 @@ class Patch:
             # The new register goes into the chain just ahead of its twin.
             record["pins"]["SCD"] = ("layout", self.layout.net(twin, "SCD"))
             self.reconnected.append((twin, "SCD", record["pins"]["Q"]))
-            self.scan_links.append((name, twin))
 
     # Cells of the layout that drive nothing once the changed pins have moved
     def sweep(self):
