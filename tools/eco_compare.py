@@ -14,6 +14,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from eqcheck_job import clocks_and_resets, quoted
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -35,10 +37,7 @@ def main():
                        check=True)
 
     design = json.loads(Path(args.design).read_text())
-    clocks = [clock["port"] for clock in design["clocks"]]
-    resets = [design["reset"]] + design.get("more_resets", [])
-    levels = ", ".join(f"{reset['port']}: {0 if reset['active'] == 'low' else 1}" for reset in resets)
-    quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
+    clocks, levels = clocks_and_resets(design)
     job = [
         "input_paths:",
         "  - 'in/golden.v'",

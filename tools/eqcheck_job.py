@@ -6,6 +6,18 @@ import json
 from pathlib import Path
 
 
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def clocks_and_resets(design):
+    """The design's clock ports, and its resets as a map of their asserted levels, for a job file."""
+    clocks = [clock["port"] for clock in design["clocks"]]
+    resets = [design["reset"]] + design.get("more_resets", [])
+    levels = ", ".join(f"{reset['port']}: {0 if reset['active'] == 'low' else 1}" for reset in resets)
+    return clocks, levels
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True)
@@ -15,13 +27,10 @@ def main():
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
-    clocks = [clock["port"] for clock in design["clocks"]]
-    resets = [design["reset"]] + design.get("more_resets", [])
-    levels = ", ".join(f"{reset['port']}: {0 if reset['active'] == 'low' else 1}" for reset in resets)
+    clocks, levels = clocks_and_resets(design)
     # Where the reference holds x (a read past the end of an array, say), any value of the netlist passes.
     kinds = {line.split()[0] for line in Path(args.findings).read_text().splitlines() if line.strip()}
     dont_care = bool(kinds & {"x", "undriven", "full_case", "parallel_case"})
-    quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
