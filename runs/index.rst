@@ -221,6 +221,15 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 0
      - n/a
+   * - release-1.1, B first
+     - 4177bd3
+     - release sign-off of release 1.1, failed its record check (wire length)
+     - 0.759
+     - 0
+     - 0.083
+     - 0
+     - 0
+     - "657,822"
    * - release-1.1
      - aa86e0b
      - release sign-off of both releases and hand-off

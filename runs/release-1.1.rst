@@ -155,7 +155,12 @@ Taps, worst (mA)                   21.85                21.98
 Current a rail (mA)                82.1                 82.4
 =================================  ===================  ===================
 
-Via1 to Via4 stay below 0.05 mA/cut. The VDD rail beside the tap at
+Via1 to Via4 stay below 0.05 mA/cut. ``runs/release-1.1-drop.png`` maps the
+drop at 1.25 times the peak (``make handoff`` in clone A), and
+``runs/release-1.1-eco.png`` the cells that the change added (red) over the
+base's layout (``make eco-picture``): the five queues at the lanes' east ends,
+the ring node's read logic in the north-west and a few cells of the core's
+blank path. The VDD rail beside the tap at
 x = 1,825.56 carries 25% more than before, because new cells of lane 2's
 output queue sit in the rows beside it. The core clock's insertion and skew
 did not change, and it gained one sink (5,167). The ring clock gained the

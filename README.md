@@ -9,8 +9,9 @@ background, fills holes from the nearest background pixel and sends one 24-bit
 view stream to the panel interleaver. A register ring on a 25 MHz clock sets
 the lanes, the depth tables and the border color, and since release 1.1 it
 can blank every view to the border color between frames. The block is flat,
-in IHP SG13G2, with 14 SRAM macros and about 38,500 standard cells after
-layout, fill cells left out.
+in IHP SG13G2, with 14 SRAM macros and 38,567 standard cells after layout,
+fill cells left out (sign-off's placement figure, run release-1.1, commit
+aa86e0b).
 
 ![Routed layout](runs/route-2.png)
 
@@ -27,7 +28,8 @@ section "Release 1.1"), and signed off with its own configuration,
 `signoff/mvr_blank.toml`, which holds the same locked limits, modes, taps and
 crossings as release 1.0's. Ports, pins, outline, placement of every base
 cell and the clock tree are those of release 1.0, as the frozen check shows.
-The change adds 2,121 cells and removes 1,962 (map: `runs/release-1.1-eco.png`).
+The change adds 2,121 cells and removes 1,962 (run release-1.1; map:
+`runs/release-1.1-eco.png`).
 
 Release 1.1 is commit aa86e0b, and it is **signed off**. From a clean
 checkout, `make signoff` rebuilt both releases and gave SIGNOFF PASS for
@@ -80,18 +82,23 @@ Release 1.0's RTL is frozen at commit 06e4f27, and release 1.1's is that RTL
 with `eco/rtl.patch` applied. The outline is frozen at 2,590.56 by
 1,621.62 um.
 
+Closed: the display blank of release 1.1 with the review cases E1 to E5,
+and every target of the table above, for both releases.
+
 Open, none of which fails a check:
 
-- Release 1.1 loses setup on the ring ports in shift mode: 14.70 ns against
-  14.93 ns at the slow corner. The change's new read logic for CONTROL and
+- Release 1.1 loses setup on the ring ports in shift mode: 14.70 ns (run
+  release-1.1, aa86e0b) against 14.93 ns (run release-1, 1fa5309) at the
+  slow corner. The change's new read logic for CONTROL and
   IDENT loads the ring node's address decode, which the unchanged read bits
   share, and repair cannot buffer it off because the router's estimate reads
   these paths 0.3 ns better than sign-off (`runs/eco-1.rst`). Hold at the
   slow corner falls by 5 ps (0.342 against 0.347 ns) on a lane's window
   input; at the fast corner, the block's thinnest margin, it is unchanged.
-- The change copies whole cones: 2,121 cells added and 1,962 removed, where
-  the color select alone would be about 110 gates, because synthesis of the
-  patched copy holds no net equal to the old color (`doc/plan.rst`).
+- The change copies whole cones: 2,121 cells added and 1,962 removed (run
+  release-1.1), where the color select alone would be about 110 gates (an
+  estimate in `doc/plan.rst`), because synthesis of the patched copy holds no
+  net equal to the old color.
 - The equivalence tool's list of differing points can be cut short on a
   loaded machine, so each round of the change repeats the proof up to four
   times before it fails (`tools/README.rst`).
@@ -103,7 +110,7 @@ Open, none of which fails a check:
   (left free by the specification). Two further weaknesses found by other
   mutant draws on release 1.0 logic are listed there without a test.
 - The thinnest margin is hold into the SRAM inputs at the fast corner,
-  0.083 ns.
+  0.083 ns in both releases (runs release-1 and release-1.1).
 - The block carries no Activ or metal fill. Sign-off's DRC does not judge
   density, and the kit's density rules, run on release 1.0 on their own, find
   Activ and Metal1 to Metal5 below the kit's 35% minimum (run density-1):
@@ -113,7 +120,8 @@ Open, none of which fails a check:
 - The hand-off views were checked against the block's own timing and ports
   only: no chip router, DRC deck or other timer has read them, and the
   Liberty models carry no power data. At the reset inputs the models differ
-  from the block by up to 1.4 ns (`doc/integration.rst`).
+  from the block by up to 1.4 ns in both releases (runs release-1 and
+  release-1.1, `doc/integration.rst`).
 - The grid's sizing model in `flow/grid.py` rests on three factors fitted to
   the drop analysis, and its workload map belongs to release 1.0's placement
   (`runs/grid-6.rst`).
