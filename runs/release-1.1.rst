@@ -36,6 +36,13 @@ B: ``make eco``                              about 330 s   built, frozen table a
 B: ``signoff run --release``                 1,190 s       SIGNOFF PASS
 ===========================================  ============  ===============================
 
+Commits after aa86e0b change documents and records, and rewrite two scripts
+without changing what they do: ``flow/eco_cones.py`` (one walk for both kinds
+of net values) and ``tools/eco_compare.py`` (the job file's clock and reset
+lines from ``tools/eqcheck_job.py``). On the committed change's compare points
+the first writes the same patch data and report byte for byte, and both job
+writers write the same job files as before.
+
 Both clones and the working build gave the same final DEF of release 1.0, bit
 for bit, as release 1.0's own run release-1 did, and the same final DEF of
 release 1.1. ``make eco`` checks in each build that the cells added and
