@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of every cell that the DEF places")
     parser.add_argument("--layer-map", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--extra", help="a GDS whose top cell's shapes join the top cell, such as front-end fill")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -51,6 +52,16 @@ def main():
     via1 = layout.find_layer(19, 0)
     if via1 is None or top.begin_shapes_rec(via1).at_end():
         sys.exit("the merged layout has no Via1 shapes")
+
+    if args.extra:
+        extra = db.Layout()
+        extra.read(args.extra)
+        source = extra.cell(args.top)
+        if source is None or source.child_cells():
+            sys.exit(f"{args.extra} needs a flat top cell {args.top}")
+        for index in extra.layer_indexes():
+            info = extra.get_info(index)
+            top.shapes(layout.layer(info.layer, info.datatype)).insert(source.shapes(index))
 
     layout.write(args.out)
     placed = sum(1 for _ in top.each_inst())
