@@ -251,7 +251,7 @@ export TYP_LIBS
     check-power check-power-case power-sources check-sram-inputs check-sram-inputs-case
 checks: check-scan check-reset check-clocks check-power check-sram-inputs
 check-cases: check-scan-case check-reset-case check-clocks-case check-power-case check-sram-inputs-case \
-    check-handoff-case check-eco-frozen-case
+    check-handoff-case check-eco-frozen-case check-fill-case
 
 # Scan: the chains traced in the netlist, then a pattern shifted through all of them
 SCAN_TRACE = python3 scripts/scan_chains.py --liberty $(TYP_LIBS) --settings $(SETTINGS)
@@ -578,3 +578,6 @@ doc/pins.rst: $(FINAL).def scripts/pin_table.py scripts/views.py
 
 # Release 1.1
 include eco/eco.mk
+
+# Fill
+include flow/fill_checks.mk
