@@ -1,5 +1,6 @@
 # Keep-outs of the fill, queried from release 1.1's final database: the outline, the macros and their
-# obstructions, the block pins with the tap pads among them, and the filler cells, where Metal1 fill may go
+# obstructions, the block pins with the tap pads among them, the filler cells, where Metal1 fill may go, and the
+# wires that fill keeps further from, on the clock nets and on the paths with the least setup slack
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $env(FILL_START_DB)
@@ -53,5 +54,49 @@ foreach inst [$block getInsts] {
         incr fillers
     }
 }
+# Wires that keep fill further away: every clock net, and every net on a functional path with less than
+# FILL_SLACK_NS of setup slack at the slow corner, timed on the flow's own extraction of the unfilled layout
+read_sdc $env(FUNC_SDC)
+extract_parasitics -ext_model_file $env(PLATFORM_RCX) -for_timing
+set_propagated_clock [all_clocks]
+set quiet [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set quiet [$net getName] clock
+    }
+}
+set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $env(FILL_SLACK_NS)]
+foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {![dict exists $quiet [$db_net getName]]} {
+            dict set quiet [$db_net getName] timing
+        }
+    }
+}
+set shape [odb::dbShape]
+set wires 0
+dict for {name kind} $quiet {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        puts $out [box_line $kind $name [[$shape getTechLayer] getName] $shape]
+        incr wires
+    }
+}
 close $out
+puts "fill keep-outs: [llength $ends] path ends under $env(FILL_SLACK_NS) ns, [dict size $quiet] nets kept clear,\
+    $wires wire shapes"
 puts "fill keep-outs: [llength [$block getBTerms]] block pins, $fillers filler cells"

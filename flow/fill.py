@@ -53,6 +53,10 @@ FRONT_END_CLEARANCE = 1.1
 FRONT_END_EDGE = 1.0
 
 MACRO_MARGIN = 1.0
+# Clock nets and the nets of the paths with the least setup slack keep fill 2 um away on their own layer and 1 um
+# clear of their footprint on the layers above and below, where a grounded fill would load them most.
+QUIET_CLEARANCE = 2.0
+QUIET_CROSS = 1.0
 PIN_MARGIN = 2.0
 TAP_MARGIN = 5.0
 # GatPoly:nofill at most 400 um x 400 um (GFil.i)
@@ -64,7 +68,7 @@ WINDOW, WINDOW_STEP = 800.0, 400.0
 
 def read_keepouts(path):
     """The database's outline, macros, obstructions, pins, tap pads and filler cells, in database units."""
-    found = {"die": [], "macro": [], "obstruction": [], "pin": [], "tap": [], "filler": []}
+    found = {"die": [], "macro": [], "obstruction": [], "pin": [], "tap": [], "filler": [], "clock": [], "timing": []}
     dbu = None
     for line in open(path):
         words = line.split()
@@ -78,6 +82,11 @@ def read_keepouts(path):
     if dbu is None or len(found["die"]) != 1:
         sys.exit("keep-outs: the file has no outline or no database unit")
     return found, dbu
+
+
+def level(layer):
+    """A metal layer's place in the stack; other layers are far from every metal."""
+    return list(METAL_LAYERS).index(layer) if layer in METAL_LAYERS else -10
 
 
 def boxes(entries, layer=None):
@@ -202,10 +211,13 @@ def main():
             # Metal1 fill stays out of every cell but the filler cells.
             allowed -= (outlines - fillers).sized(um(rule.clearance))
         allowed -= boxes(keepouts["tap"], name).sized(um(TAP_MARGIN))
-        for _, layer, box in keepouts["pin"]:
-            if abs(list(METAL_LAYERS).index(layer) - list(METAL_LAYERS).index(name)) <= 1:
-                allowed -= db.Region(box).sized(um(PIN_MARGIN))
+        allowed -= db.Region([box for _, layer, box in keepouts["pin"]
+                              if abs(level(layer) - level(name)) <= 1]).sized(um(PIN_MARGIN))
         allowed -= drawn(layout, top, number, macro_names).sized(um(rule.clearance))
+        quiet = keepouts["clock"] + keepouts["timing"]
+        allowed -= boxes(quiet, name).sized(um(QUIET_CLEARANCE))
+        allowed -= db.Region([box for _, layer, box in quiet
+                              if abs(level(layer) - level(name)) == 1]).sized(um(QUIET_CROSS))
         left = allowed
         placed = []
         for along, across in rule.shapes:

@@ -43,6 +43,14 @@ def main():
         if other.cell_index() != top.cell_index():
             layout.delete_cell_rec(other.cell_index())
 
+    # The reader keeps the DEF's fill in a cell of its own. Sign-off takes fill only in the top cell itself.
+    fill = layout.cell(f"{args.top}_DEF_FILL")
+    if fill is not None:
+        for instance in list(top.each_inst()):
+            if instance.cell_index == fill.cell_index():
+                instance.flatten()
+        layout.delete_cell(fill.cell_index())
+
     # Every placed cell needs a drawn layout, and the signal wiring its vias.
     placed_cells = {inst.cell_index for inst in top.each_inst()}
     empty = sorted(layout.cell(index).name for index in placed_cells
