@@ -394,20 +394,32 @@ ci-checks:
 	$(MAKE) --no-print-directory check-reset check-sram-inputs check-scan CHECK_NETLIST=$(CI_PLACED).v
 	$(MAKE) --no-print-directory check-cases CHECK_NETLIST=$(CI_PLACED).v
 
-# Sign-off: every stage to the GDS, the whole sign-off run, then the own checks on its parasitics and drop
-# output, for release 1.0 and then for release 1.1. Every part runs, and the target fails if any does.
+# Sign-off: every stage to the GDS, ECO and fill included, then the three releases' sign-off runs side by side and
+# the own checks on their parasitics and drop output. Release 1.2 is timed once more with its fill counted. Every part
+# runs, and the target fails if any does.
 SIGNOFF_OUT := build/signoff/mvr
 SIGNOFF_SPEF = CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
     CLOCK_SPEF_typ=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
     CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+SIGNOFF_LOGS := build/signoff/logs
 .PHONY: signoff
-signoff: gds eco
+signoff: gds eco fill
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run signoff/mvr.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/mvr.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_LOGS)/mvr.log 2>&1 & base=$$!; \
+	signoff run signoff/mvr_blank.toml --out $(ECO_SIGNOFF_OUT) > $(SIGNOFF_LOGS)/mvr_blank.log 2>&1 & blank=$$!; \
+	signoff run signoff/mvr_fill.toml --out $(FILL_SIGNOFF_OUT) > $(SIGNOFF_LOGS)/mvr_fill.log 2>&1 & filled=$$!; \
+	$(MAKE) --no-print-directory fill-timing > $(SIGNOFF_LOGS)/mvr_fill_grounded.log 2>&1 & grounded=$$!; \
+	for job in base blank filled grounded; do \
+	    eval "wait \$$$$job" || status=1; \
+	done; \
+	for name in mvr mvr_blank mvr_fill mvr_fill_grounded; do \
+	    echo "== $$name"; grep -h "^SIGNOFF\|FAIL\|OPEN" $(SIGNOFF_LOGS)/$$name.log | tail -20; \
+	done; \
 	$(MAKE) --no-print-directory checks check-cases CHECK_DB=$(FINAL).odb CHECK_NETLIST=$(FINAL).v \
 	    IR_DIR=$(SIGNOFF_OUT)/ir $(SIGNOFF_SPEF) || status=1; \
-	signoff run signoff/mvr_blank.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory fill-checks || status=1; \
 	exit $$status
 
 # Hand-off views for the chip: the layout, abstract, Liberty models, netlists, parasitics and constraints of the
@@ -418,6 +430,7 @@ HANDOFF := build/handoff
 HANDOFF_FINAL := $(FINAL)
 HANDOFF_CONFIG := signoff/mvr.toml
 HANDOFF_SIGNOFF ?= build/signoff/handoff
+HANDOFF_PARASITICS = $(HANDOFF_SIGNOFF)/parasitics
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 SIGNOFF_CORNER_slow := slow_1p08V_125C
@@ -436,7 +449,7 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_SCALES := 1.00 1.25
 
 .PHONY: handoff handoff-views handoff-signoff handoff-compare check-handoff-case pin-table
-handoff: handoff-views handoff-eco
+handoff: handoff-views handoff-eco handoff-fill
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF)/ports.txt $(HANDOFF_SCALES:%=$(HANDOFF)/power/grid_%.txt) \
     $(HANDOFF)/power/drop_1.25.png
 	@echo "hand-off views in $(HANDOFF): $(notdir $(HANDOFF_VIEWS))"
@@ -459,7 +472,7 @@ $(HANDOFF)/mvr.lef: $(HANDOFF)/abstract.lef $(HANDOFF_FINAL).def scripts/handoff
 # extraction. The file is rewritten only when its source changes, so that the models follow it.
 $(HANDOFF)/mvr_%.spef: $(HANDOFF_FINAL).odb scripts/handoff_spef.tcl FORCE
 	@mkdir -p $(HANDOFF_LOGS)
-	@source=$(HANDOFF_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef; \
+	@source=$(HANDOFF_PARASITICS)/$(SIGNOFF_CORNER_$*).spef; \
 	if [ -f $$source ]; then \
 	    [ $$source -nt $(HANDOFF_FINAL).def ] || { echo "$$source is older than $(HANDOFF_FINAL).def: run sign-off again"; exit 1; }; \
 	    cmp -s $$source $@ || cp $$source $@; \
@@ -578,3 +591,6 @@ doc/pins.rst: $(FINAL).def scripts/pin_table.py scripts/views.py
 
 # Release 1.1
 include eco/eco.mk
+
+# Release 1.2
+include flow/fill.mk
