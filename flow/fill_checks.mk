@@ -1,7 +1,6 @@
 # Fill checks: keep-outs, shape sizes and no-fill markers of the fill's outputs
 
-FILL_BUILD ?= build/fill
-FILL_START_GDS ?= build/eco/flow/10_final.gds
+FILL_START_GDS ?= $(ECO_FINAL).gds
 CHECK_FILL = $(PYTHON_EXE) scripts/check_fill.py
 
 .PHONY: check-fill check-fill-case
@@ -14,7 +13,7 @@ check-fill:
 # The small case: built from the kit's cells, filled, checked, and then every bad input must fail with the
 # lines it expects and no others. Each rule of the check must fail on at least one of them.
 FILL_CASE := tests/cases/fill
-FILL_CASE_BUILD := $(CHECKS)/fill/case
+FILL_CASE_BUILD := $(CHECKS)/fill_case
 FILL_CASE_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 FILL_CASE_CHECK = $(CHECK_FILL) --keepouts $(FILL_CASE)/keepouts.txt --gds $(FILL_CASE_BUILD)/fill_case.gds \
     --top fill_case
