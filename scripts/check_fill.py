@@ -18,11 +18,14 @@ BOUNDARY = (189, 4)
 SIZES = {name: (1.0, 5.0) for name in METALS[:5]} | {"TopMetal1": (5.0, 10.0)}
 PIN_MARGIN = 2.0
 TAP_MARGIN = 5.0
+# Clock nets and the nets of the most critical paths: on their own layer, and on the layers above and below
+NET_MARGIN = 2.0
+NET_CROSS_MARGIN = 1.0
 POLY_TILE = 400.0
 # The GatPoly markers are tiles with gaps between them. Gaps up to 1 um still count as covered.
 POLY_GAP = 1.0
 
-RULES = ["outline", "pin margin", "tap margin", "macro", "obstruction", "Metal1 cells", "TopMetal2",
+RULES = ["outline", "pin margin", "tap margin", "net margin", "macro", "obstruction", "Metal1 cells", "TopMetal2",
          "front-end cells", "markers", "general marker", "GatPoly tiles", "size", "empty"]
 
 
@@ -41,7 +44,7 @@ def four(words, where):
 
 
 def read_keepouts(path):
-    found = {"die": [], "macro": [], "obstruction": [], "pin": [], "tap": [], "filler": []}
+    found = {"die": [], "macro": [], "obstruction": [], "pin": [], "tap": [], "filler": [], "clock": [], "timing": []}
     dbu = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -55,7 +58,7 @@ def read_keepouts(path):
                 raise Unreadable(f"{where}: cannot read '{line.strip()}'")
     if dbu is None or len(found["die"]) != 1:
         raise Unreadable(f"{path}: needs one die line and one dbu line")
-    for _, layer, _ in found["pin"] + found["tap"] + found["obstruction"]:
+    for _, layer, _ in found["pin"] + found["tap"] + found["obstruction"] + found["clock"] + found["timing"]:
         if layer not in METALS:
             raise Unreadable(f"{path}: unknown layer {layer}")
     return found, dbu
@@ -169,6 +172,17 @@ def check(args):
         box = fail("tap margin", name, over(fill[name], margins), f"within {TAP_MARGIN:g} um of a tap pad")
         if box:
             failures[-1] += f" ({near(box, taps, um(TAP_MARGIN))})"
+
+        nets = [entry for entry in keepouts["clock"] + keepouts["timing"] if entry[1] == name]
+        crossing = [entry for entry in keepouts["clock"] + keepouts["timing"]
+                    if abs(METALS.index(entry[1]) - level) == 1]
+        margins = db.Region([area.enlarged(um(NET_MARGIN), um(NET_MARGIN)) for _, _, area in nets]
+                            + [area.enlarged(um(NET_CROSS_MARGIN), um(NET_CROSS_MARGIN)) for _, _, area in crossing])
+        box = fail("net margin", name, over(fill[name], margins),
+                   f"within {NET_MARGIN:g} um of a clock or critical net, or {NET_CROSS_MARGIN:g} um across one")
+        if box:
+            name_near = near(box, nets, um(NET_MARGIN))
+            failures[-1] += f" ({near(box, crossing, um(NET_CROSS_MARGIN)) if name_near == '?' else name_near})"
 
     for name in LOWER_METALS:
         box = fail("macro", name, over(fill[name], db.Region([area for *_, area in keepouts["macro"]])),
