@@ -347,7 +347,7 @@ bad input under ``tests/cases/`` (``make check-cases``).
    * - ``make check-fill``
      - The fill's rectangles, front-end GDS and no-fill markers against its keep-outs, shape sizes and markers
        (below).
-     - 14 edits of the fill's outputs on a small layout.
+     - 16 edits of the fill's outputs on a small layout.
 
 ``make eco-checks`` runs the same checks on release 1.1: the scan shift on its
 final netlist (the ring chain grows from 419 to 421 flip-flops and one core
@@ -361,31 +361,36 @@ Fill
 Release 1.2 adds the project's own fill (``flow/fill.py``), and ``make
 check-fill`` holds its outputs to the fill's keep-outs. No fill rectangle may
 leave the block outline or come within 2 um of a signal pin, on the pin's
-layer or a layer next to it, or within 5 um of a tap pad on its layer. Metal1
-to Metal4 fill must stay off every macro and off each obstruction on its
-layer, and Metal1 fill may lie only over filler cells or outside every cell.
-Activ and GatPoly fill may not overlap any cell, where a cell is an instance
-with a placement boundary or a macro, so the routing's vias do not count. The
-check also wants no shape on TopMetal2 and none on the general no-fill marker
-(160/0), a no-fill marker over the whole block for Activ, Metal1 to Metal5 and
-TopMetal1, GatPoly markers no larger than 400 x 400 um, metal fill shapes of 1
-to 5 um on each side (5 to 10 um on TopMetal1) and at least one fill shape on
-every filled layer. Spacing and density are left to sign-off's DRC.
+layer or a layer next to it, or within 5 um of a tap pad on its layer. Fill
+must keep 2 um from the wires of the clock nets and of the paths with the
+least setup slack on their own layer, and 1 um on the layers above and below
+them. Metal1 to Metal4 fill must stay off every macro and off each obstruction
+on its layer, and Metal1 fill may lie only over filler cells or outside every
+cell. Activ and GatPoly fill may not overlap any cell, where a cell is an
+instance with a placement boundary or a macro, so the routing's vias do not
+count. The check also wants no shape on TopMetal2 and none on the general
+no-fill marker (160/0), a no-fill marker over the whole block for Activ,
+Metal1 to Metal5 and TopMetal1, GatPoly markers no larger than 400 x 400 um,
+metal fill shapes of 1 to 5 um on each side (5 to 10 um on TopMetal1) and at
+least one fill shape on every filled layer. Spacing and density are left to
+sign-off's DRC.
 
 The check's own case (``make check-fill-case``, in CI) is a 150 x 100 um
 layout described in ``tests/cases/fill/layout.txt``. ``scripts/fill_case.py``
-builds it from the kit's cells at test time: four rows of Metal1 rails, a
-span of fillers with an inverter in it, two empty rows, a macro with Metal1
-and Metal2 obstructions, a Metal3 pin at the west edge and a tap pad on
-TopMetal1. It also compares the committed keep-outs with the layout. The fill
-runs on it in under a second and the check must pass. Then each of the 14 bad
-inputs under ``tests/cases/fill/bad`` edits the fill's outputs and must fail
-with exactly the lines that it names. They move one rectangle onto the pin
-(on Metal2), the tap pad, the macro, its Metal2 obstruction, the inverter (on
-Metal1, and an Activ rectangle) or across the west edge, stretch one to 6 um,
-add TopMetal2 fill, a TopMetal2 marker, a 160/0 marker or a 450 um GatPoly
-marker, remove the Metal3 marker, and empty every layer. The target fails if
-any rule of the check fails on none of them.
+builds it from the kit's cells at test time: four rows of Metal1 rails, a span
+of fillers with an inverter in it, two empty rows, a macro with Metal1 and
+Metal2 obstructions, a Metal3 pin at the west edge, a tap pad on TopMetal1, a
+clock wire on Metal2 and a critical net's wire on Metal4. It also compares the
+committed keep-outs with the layout. The fill runs on it in under a second and
+the check must pass. Then each of the 16 bad inputs under
+``tests/cases/fill/bad`` edits the fill's outputs and must fail with exactly
+the lines that it names. They move one rectangle onto the pin (on Metal2), the
+tap pad, beside the clock wire, across the critical wire (on Metal3), the
+macro, its Metal2 obstruction, the inverter (on Metal1, and an Activ
+rectangle) or across the west edge, stretch one to 6 um, add TopMetal2 fill, a
+TopMetal2 marker, a 160/0 marker or a 450 um GatPoly marker, remove the Metal3
+marker, and empty every layer. The target fails if any rule of the check fails
+on none of them.
 
 Equivalence of release 1.1
 --------------------------
