@@ -91,8 +91,9 @@ fill-checks:
 
 # Hand-off views of the filled layout: parasitics and models from the extraction with the fill counted, the drop
 # from sign-off's run on the filled layout itself
+FILL_HANDOFF_SIGNOFF ?= build/signoff/handoff_fill
 FILL_HANDOFF_VARIABLES = HANDOFF=build/handoff_fill HANDOFF_FINAL=$(FILL_FINAL) HANDOFF_CONFIG=signoff/mvr_fill.toml \
-    HANDOFF_SIGNOFF=build/signoff/handoff_fill HANDOFF_PARASITICS=$(FILL_TIMING_OUT)/parasitics IR_DEF=$(FILL_FINAL).def
+    HANDOFF_SIGNOFF=$(FILL_HANDOFF_SIGNOFF) HANDOFF_PARASITICS=$(FILL_TIMING_OUT)/parasitics IR_DEF=$(FILL_FINAL).def
 handoff-fill: fill-gds
 	@$(MAKE) --no-print-directory handoff-views $(FILL_HANDOFF_VARIABLES)
 handoff-signoff-fill: fill-gds

@@ -72,6 +72,8 @@ def read_keepouts(path):
     dbu = None
     for line in open(path):
         words = line.split()
+        if not words:
+            continue
         if words[0] == "dbu":
             dbu = int(words[1])
             continue
@@ -107,7 +109,7 @@ def drawn(layout, top, number, skip):
             continue
         shapes = db.RecursiveShapeIterator(layout, top, index)
         shapes.unselect_cells([layout.cell(name).cell_index() for name in skip if layout.has_cell(name)])
-        region.insert(shapes)
+        region += db.Region(shapes)
     _drawn[number] = region.merged()
     return _drawn[number]
 
@@ -153,7 +155,7 @@ def macro_densities(paths, numbers):
                 for datatype in (DRAWING, PIN):
                     index = layout.find_layer(number, datatype)
                     if index is not None:
-                        region.insert(db.RecursiveShapeIterator(layout, cell, index))
+                        region += db.Region(db.RecursiveShapeIterator(layout, cell, index))
                 found[cell.name][number] = region.merged().area() / outline if outline else 0.0
     return found
 
@@ -188,10 +190,16 @@ def main():
         sys.exit(f"the GDS has no layout of the macros {', '.join(missing)}")
     macros = boxes(keepouts["macro"])
 
-    # Outlines of every placed cell, from its layout, NWell included
+    # Outlines of every placed cell and macro, from its layout, NWell included. The top cell also holds the
+    # routing's via cells, which have no placement boundary.
+    boundary = layout.find_layer(*BOUNDARY)
+    placed = {index for index in range(layout.cells())
+              if layout.cell(index).name in macro_names
+              or boundary is not None and not layout.cell(index).bbox_per_layer(boundary).empty()}
     outlines = db.Region()
     for instance in top.each_inst():
-        outlines.insert(instance.bbox())
+        if instance.cell_index in placed:
+            outlines.insert(instance.bbox())
     fillers = boxes(keepouts["filler"])
 
     out_layout = db.Layout()
@@ -218,6 +226,7 @@ def main():
         allowed -= boxes(quiet, name).sized(um(QUIET_CLEARANCE))
         allowed -= db.Region([box for _, layer, box in quiet
                               if abs(level(layer) - level(name)) == 1]).sized(um(QUIET_CROSS))
+        open_area = allowed.area() / dbu_per_um ** 2
         left = allowed
         placed = []
         for along, across in rule.shapes:
@@ -231,10 +240,11 @@ def main():
             placed += found
         rectangles[name] = placed
         area = sum(box.area() for box in placed) / dbu_per_um ** 2
-        report.append(f"{name}: {len(placed)} fill shapes, {area:.0f} um2")
+        report.append(f"{name}: {open_area:.0f} um2 open, {len(placed)} fill shapes, {area:.0f} um2")
 
     # Activ rectangles, each with a GatPoly strip across its narrow side
     left = db.Region(die).sized(-um(FRONT_END_EDGE)) - outlines.sized(um(FRONT_END_CLEARANCE))
+    open_area = left.area() / dbu_per_um ** 2
     fills = {"Activ": db.Region(), "GatPoly": db.Region()}
     for width, height, poly_width in FRONT_END_PASSES:
         across = width <= height
@@ -254,7 +264,8 @@ def main():
             offset = db.Vector(box.left - footprint.left, box.bottom - footprint.bottom)
             fills["Activ"].insert(activ.moved(offset))
             fills["GatPoly"].insert(poly.moved(offset))
-    report.append(f"Activ: {fills['Activ'].count()} fill rectangles, {fills['Activ'].area() / dbu_per_um ** 2:.0f} um2")
+    report.append(f"Activ: {open_area:.0f} um2 open, {fills['Activ'].count()} fill rectangles, "
+                  f"{fills['Activ'].area() / dbu_per_um ** 2:.0f} um2")
     report.append(f"GatPoly: {fills['GatPoly'].count()} fill strips, "
                   f"{fills['GatPoly'].area() / dbu_per_um ** 2:.0f} um2")
 
