@@ -124,6 +124,32 @@ def place(out, fill_cell, region, shape, step, space, um):
     return rectangles, left
 
 
+def crowded(boxes, space):
+    """Indices of the boxes that lie closer than space to an earlier one. Each pass keeps its spacing inside one
+    polygon of the open region, but two polygons can lie closer than that."""
+    bucket = max(space * 4, 10000)
+    grid = {}
+    for index, box in enumerate(boxes):
+        for x in range((box.left - space) // bucket, (box.right + space) // bucket + 1):
+            for y in range((box.bottom - space) // bucket, (box.top + space) // bucket + 1):
+                grid.setdefault((x, y), []).append(index)
+    dropped = set()
+    for members in grid.values():
+        for position, index in enumerate(members):
+            if index in dropped:
+                continue
+            box = boxes[index]
+            for other in members[position + 1:]:
+                if other in dropped:
+                    continue
+                near = boxes[other]
+                dx = max(0, near.left - box.right, box.left - near.right)
+                dy = max(0, near.bottom - box.top, box.bottom - near.top)
+                if dx * dx + dy * dy < space * space:
+                    dropped.add(max(index, other))
+    return dropped
+
+
 def density(material, macro_share, die, um):
     """Global, least and greatest window density of one layer, in percent. Each macro counts at its master's
     mean density, spread evenly over its outline."""
@@ -207,7 +233,7 @@ def main():
     out = out_layout.create_cell(args.top)
     report = [f"fill of {args.top}: die {die.width() / dbu_per_um:.2f} x {die.height() / dbu_per_um:.2f} um"]
     rectangles = {}
-    metal_cells = []
+    pattern_cells = []
 
     # Metal
     for name, number in METAL_LAYERS.items():
@@ -232,20 +258,23 @@ def main():
         for along, across in rule.shapes:
             width, height = (along, across) if rule.horizontal else (across, along)
             fill_cell = out_layout.create_cell(f"{name}_fill_{width:g}x{height:g}")
-            metal_cells.append(fill_cell)
+            pattern_cells.append(fill_cell)
             shape = db.Box(0, 0, um(width), um(height))
             fill_cell.shapes(out_layout.layer(number, FILLER)).insert(shape)
             found, left = place(out, fill_cell, left, shape, (width + rule.space, height + rule.space),
                                 rule.space, um)
             placed += found
+        dropped = crowded(placed, um(rule.space))
+        placed = [box for index, box in enumerate(placed) if index not in dropped]
         rectangles[name] = placed
         area = sum(box.area() for box in placed) / dbu_per_um ** 2
-        report.append(f"{name}: {open_area:.0f} um2 open, {len(placed)} fill shapes, {area:.0f} um2")
+        report.append(f"{name}: {open_area:.0f} um2 open, {len(placed)} fill shapes, {area:.0f} um2, "
+                      f"{len(dropped)} dropped as too close to another")
 
     # Activ rectangles, each with a GatPoly strip across its narrow side
     left = db.Region(die).sized(-um(FRONT_END_EDGE)) - outlines.sized(um(FRONT_END_CLEARANCE))
     open_area = left.area() / dbu_per_um ** 2
-    fills = {"Activ": db.Region(), "GatPoly": db.Region()}
+    activ_boxes, poly_boxes = [], []
     for width, height, poly_width in FRONT_END_PASSES:
         across = width <= height
         cap = um(POLY_END_CAP)
@@ -254,20 +283,27 @@ def main():
         poly = (db.Box(0, middle, um(width) + 2 * cap, middle + um(poly_width)) if across
                 else db.Box(middle, 0, middle + um(poly_width), um(height) + 2 * cap))
         cell = out_layout.create_cell(f"front_end_fill_{width:g}x{height:g}")
-        cell.shapes(out_layout.layer(1, FILLER)).insert(activ)
-        cell.shapes(out_layout.layer(5, FILLER)).insert(poly)
+        pattern_cells.append(cell)
         footprint = activ + poly
+        cell.shapes(out_layout.layer(1, FILLER)).insert(footprint)
         step = (footprint.width() / dbu_per_um + max(ACTIV_SPACE, POLY_SPACE if across else ACTIV_SPACE),
                 footprint.height() / dbu_per_um + max(ACTIV_SPACE, ACTIV_SPACE if across else POLY_SPACE))
         found, left = place(out, cell, left, footprint, step, POLY_SPACE, um)
         for box in found:
             offset = db.Vector(box.left - footprint.left, box.bottom - footprint.bottom)
-            fills["Activ"].insert(activ.moved(offset))
-            fills["GatPoly"].insert(poly.moved(offset))
-    report.append(f"Activ: {open_area:.0f} um2 open, {fills['Activ'].count()} fill rectangles, "
-                  f"{fills['Activ'].area() / dbu_per_um ** 2:.0f} um2")
-    report.append(f"GatPoly: {fills['GatPoly'].count()} fill strips, "
-                  f"{fills['GatPoly'].area() / dbu_per_um ** 2:.0f} um2")
+            activ_boxes.append(activ.moved(offset))
+            poly_boxes.append(poly.moved(offset))
+    dropped = crowded(activ_boxes, um(ACTIV_SPACE)) | crowded(poly_boxes, um(POLY_SPACE))
+    activ_boxes = [box for index, box in enumerate(activ_boxes) if index not in dropped]
+    poly_boxes = [box for index, box in enumerate(poly_boxes) if index not in dropped]
+    for box in activ_boxes:
+        out.shapes(out_layout.layer(1, FILLER)).insert(box)
+    for box in poly_boxes:
+        out.shapes(out_layout.layer(5, FILLER)).insert(box)
+    fills = {"Activ": db.Region(activ_boxes), "GatPoly": db.Region(poly_boxes)}
+    report.append(f"Activ: {open_area:.0f} um2 open, {len(activ_boxes)} fill rectangles, "
+                  f"{fills['Activ'].area() / dbu_per_um ** 2:.0f} um2, {len(dropped)} dropped as too close to another")
+    report.append(f"GatPoly: {len(poly_boxes)} fill strips, {fills['GatPoly'].area() / dbu_per_um ** 2:.0f} um2")
 
     # No-fill markers over the block for each filled layer; GatPoly's in tiles within the kit's limit
     for number in [1, *METAL_LAYERS.values()]:
@@ -295,8 +331,9 @@ def main():
                                      die, um)
         report.append(f"density {name} {before:.1f} {whole:.1f} {least:.1f} {most:.1f}")
 
-    # The metal fill leaves the GDS here: it comes back through the database and its DEF.
-    for cell in metal_cells:
+    # The metal fill leaves the GDS here: it comes back through the database and its DEF. The front-end shapes
+    # are already in the top cell.
+    for cell in pattern_cells:
         out_layout.delete_cell(cell.cell_index())
     out.flatten(True)
     out_layout.write(args.gds_out)
