@@ -267,3 +267,68 @@ A minor finding, made while checking E2: the released specification said that
 after a ring reset the committed copy "holds the defaults". The copy has no
 reset. It is marked as not made and is never loaded until the next commit, which
 a host sees the same way. The interface specification now says so.
+
+Review of the fill plan (release 1.2)
+-------------------------------------
+
+The plan for release 1.2 hands the block over filled, on release 1.1's routed
+layout. It was read against the requirements, the built floorplan and grid,
+the kit's fill and density rules and sign-off's rules on decks and locked
+limits. The four faults below were found by reading, with the kit's rule
+numbers and the shapes of the filler cell and the line-buffer SRAM, and the
+plan was fixed before the fill script was written. The timing budgets, the
+frozen check, LVS with floating fill and the greatest-density rules held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The rows' Metal1 rails (0.44 um at a 3.78 um pitch) leave 3.34 um clear, and a generic 2.0 x 5.0 um Metal1
+       fill shape needs 1.0 um to other metal, so none fits in a row. Solid fill outside the rows and macros
+       (about 8% of the die) gives 32.7% against 35% global (M1.j) and 25% in an 800 um window (M1Fil.h).
+     - serious
+     - Metal1 fill goes between the rails of the filler cells and of the empty east band, 2.0 um tall and
+       centred, 5.0, 2.5 or 1.2 um long, 0.8 um apart and 0.42 um from other Metal1 (``flow/fill.py``).
+     - Sign-off's density item on the filled GDS (M1.j, M1.k, M1Fil.h, M1Fil.k) and the density table of run
+       release-1.2
+   * - F2
+     - The SRAMs draw nothing above Metal4. With fill kept off the macros on every layer, the 800 um window
+       at the west column, more than half macro, holds about 24% Metal5 against 25% (M5Fil.h), and the die
+       at best 33.8% against 35% (M5.j).
+     - serious
+     - Only Metal1 to Metal4 and the front-end layers keep out of the macros and their obstructions. Metal5 and
+       TopMetal1 are filled over the macros, 0.42 um and 3 um from the macro grid's straps and vias.
+     - Sign-off's density item (M5.j, M5Fil.h), and its routing and LVS items for shorts to the macro grid
+       (run release-1.2)
+   * - F3
+     - The locked limits turn the kit's density rules on, and TM2.c (25% global TopMetal2) fails at 0% on a
+       block that may not draw TopMetal2. The filled release can end SIGNOFF OPEN at best, and its release run
+       fails.
+     - serious
+     - TM2.c is the one expected row of ``signoff/pending``, with the requirements' layer rule as its reason.
+       The README says that release 1.2 is open on that item alone. Every other density rule is judged.
+     - The filled configuration's sign-off run, whose only failing item is TM2.c (run release-1.2)
+   * - F4
+     - The kit's fill step keeps clear only of existing shapes, TRANS and the no-fill markers. Without markers
+       it adds 1 x 1 um squares 0.42 um from the rails and pins inside the block, after the block's sign-off.
+       The general metal no-fill marker would also stop the chip's TopMetal2 fill.
+     - serious
+     - The GDS carries the kit's no-fill marker over the block for Activ, Metal1 to Metal5 and TopMetal1, and
+       GatPoly's in tiles within the kit's 400 um limit (GFil.i). None is drawn for TopMetal2 or as the general
+       marker. The integration notes name the markers.
+     - Sign-off's DRC on the GDS with the markers in (run release-1.2), and the kit's own filler run over a
+       scratch top that holds the block inside a seal ring (run fill-chip-1)
+
+Three minor points were taken into the plan. The shared include does not hold
+the committed-settings crossing, so the filled configuration adds release
+1.1's entry and its design file. Neither of the kit's fill scripts serves as
+it stands, since the flow's rules also fill TopMetal2 and the kit's filler
+scripts fill only inside a seal ring, so the fill is the project's own script.
+Grounded fill bounds setup only, so hold is taken as the worse of the timing
+with and without the fill.

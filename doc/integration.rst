@@ -167,13 +167,13 @@ stream.
 Fill and density
 ----------------
 
-The block's GDS carries no Activ or metal fill, and sign-off's DRC does not
-judge density. The kit's density rules, run on their own (run density-1),
-find the global densities of Activ (32.7%) and Metal1 to Metal5 (24.7%,
-17.6%, 20.5%, 19.5% and 9.1%) below the kit's minimum of 35%, 6 to 24
-windows of 800 um a layer below 25% on Metal1 to Metal5, and no TopMetal2. No greatest density
-is exceeded. The chip's fill step must therefore fill the block's area as
-well. The LEF's obstructions are for routing, not for fill.
+Releases 1.0 and 1.1 carry no Activ or metal fill. The kit's density rules,
+run on release 1.0 alone (run density-1), find Activ (32.7%) and Metal1 to
+Metal5 (24.7%, 17.6%, 20.5%, 19.5% and 9.1%) below the kit's global minimum of
+35%, and 6 to 24 windows of 800 um a layer below 25% on Metal1 to Metal5. With
+either release, the chip's fill step must fill the block's area as well. The
+LEF's obstructions are for routing, not for fill. Release 1.2 carries its own
+fill (see its section).
 
 Hold margins
 ------------

@@ -536,3 +536,137 @@ Cells resized      0         0           Repair holds every base cell
 A patch that inserted only the color select would be about 110 gates. The
 patched synthesis holds no net equal to the old color, though, so the cones
 from the compositor's registers to the queue are copied whole.
+
+Release 1.2: the block filled
+-----------------------------
+
+Release 1.2 is release 1.1 with its own fill, so that the block meets the
+kit's density rules on every layer that it owns and is signed off with the
+fill in place. A fill that the chip adds later would change the block's wire
+capacitance after sign-off, where the thinnest margins are 0.083 ns of hold
+into the SRAMs and 0.759 ns of core setup. ``make fill`` builds it in
+``build/fill`` from release 1.1's final database and GDS, and adds fill
+shapes and nothing else. It compares the DEF it writes with release 1.1's and
+stops if anything but the fill differs.
+
+The stage has three steps:
+
+1. ``flow/11_1_fill_keepouts.tcl`` queries the database for the outline, the
+   macros and their obstructions, the block pins and tap pads, the filler
+   cells, and the wires that the fill keeps further from (below).
+2. ``flow/fill.py`` reads these and release 1.1's GDS and places the fill
+   layer by layer in what is left after the keep-outs and the drawn shapes of
+   the layer, grown by the kit's fill spacing.
+3. ``flow/11_2_fill.tcl`` puts the metal fill into the database as floating
+   fill shapes. The Activ and GatPoly fill and the no-fill markers go into the
+   GDS alone, which the GDS merge takes into the top cell.
+
+TopMetal2 belongs to the chip, and nothing is drawn on it.
+
+Shapes
+^^^^^^
+
+The shapes and spacings come from the kit's fill rules. A fill shape on
+Metal1 to Metal5 may be 1 to 5 um wide (MFil.a1, MFil.a2) and keeps 0.42 um
+from other metal of its layer (MFil.c). Each layer is filled in passes, the
+largest shape first, each pass in what the last one left, 0.8 um from the
+last pass's shapes. The long side follows the layer's routing direction.
+
+Metal1 is the hard layer (F1 in the design review). Outside the rows and
+macros there is only about 8% of the die, so the fill must also go into the
+rows. The rails are 0.44 um wide at a 3.78 um pitch and leave 3.34 um between
+them, so a 2.0 um tall shape centred between them keeps 0.67 um from each.
+Metal1 fill goes only over filler cells and outside every cell, 5.0, 2.5 or
+1.2 um long.
+
+Metal1 to Metal4 keep 1 um from the macros and their obstructions. The SRAMs
+draw nothing above Metal4, so Metal5 and TopMetal1 are filled over them, clear
+of the macro grid's straps and vias, which are drawn shapes like any other
+(F2). Without Metal5 over the macros, the 800 um windows of the west column,
+more than half macro, could not reach 25%.
+
+TopMetal1 fill is 5 um square, 3 um from other TopMetal1 and from each other
+(TM1Fil.a, TM1Fil.b, TM1Fil.c). Activ fill is at most 5 um wide (AFil.a) and
+up to 12 um long along a channel, 0.42 um apart (AFil.b), and each piece has a
+GatPoly strip across its narrow side with 0.18 um of end cap (GFil.j), the
+strips 0.8 um apart (GFil.c). Both stay 1.1 um from every cell's outline,
+NWell included, which covers the kit's spacings to a cell's Activ, GatPoly,
+Cont and NWell (AFil.c, AFil.d, GFil.d, GFil.e). No front-end fill is drawn
+over a cell.
+
+Keep-outs
+^^^^^^^^^
+
+============================  =====================================================
+Keep-out                      Fill kept away by
+============================  =====================================================
+Block outline                 1 um, 1.5 um on TopMetal1
+Macros and obstructions       1 um on Metal1 to Metal4 and the front-end layers
+Signal pins                   2 um on the pin's layer and the layers next to it
+Tap pads                      5 um on TopMetal1, where the chip's TopVia2 lands
+Clock nets, critical paths    2 um on the wire's layer, 1 um on the layers next to it
+============================  =====================================================
+
+The last row covers every clock net and every net on a functional path with
+less than 2 ns of setup slack at the slow corner, as the flow's own extraction
+of the unfilled layout times them (2,005 nets and 30,681 wire shapes). Run
+fill-1 filled without it, at the kit's spacing everywhere, and with the fill
+counted as grounded the core's load path lost 0.49 ns of setup: its long
+nets, on small drivers, gained 10 to 20% of capacitance. With the keep-out
+they gain 1 to 5%, and the path loses 0.08 ns (run fill-2).
+
+Density
+^^^^^^^
+
+The fill script estimates the density of each layer as the kit's rules
+measure it, over the die and over 800 um windows stepped by 400 um, with each
+macro counted at its layout's mean density. Sign-off's density item on the
+filled GDS gives the figures that count (run release-1.2).
+
+===========  ==========  =============  ==========  ==========  ==========  ===========
+Layer        Open (mm2)  Fill (mm2)     Global      Global      Least       Kit's
+                                        before      after       window      limits
+===========  ==========  =============  ==========  ==========  ==========  ===========
+Activ        0.286       0.182          32.6%       37.0%       33.8%       35-55%, 25-65%
+GatPoly                  0.026          23.6%       24.2%       20.9%       15% global
+Metal1       1.369       0.841          24.6%       44.7%       40.2%       35-60%, 25-75%
+Metal2       1.817       0.862          17.7%       38.2%       27.8%       35-60%, 25-75%
+Metal3       1.659       0.789          20.7%       39.5%       30.9%       35-60%, 25-75%
+Metal4       1.791       0.871          19.9%       40.6%       31.9%       35-60%, 25-75%
+Metal5       2.891       1.507          9.2%        45.1%       39.4%       35-60%, 25-75%
+TopMetal1    2.104       0.807          26.9%       46.1%       44.5%       25-70% global
+===========  ==========  =============  ==========  ==========  ==========  ===========
+
+Open is the area left to the fill after the keep-outs and the spacing to
+drawn shapes. The greatest window reads 49% on Metal1 to Metal5 and 39.5% on
+Activ, well inside the greatest densities. Activ has the least room: only
+0.286 mm2 of the die lies outside every cell and 1.1 um from it, mostly the
+core's margin and the channels round the macros, and 12 um long pieces fit
+the channels better than squares.
+
+Timing with the fill
+^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's extraction does not read fill shapes. With 310 Metal5 fill shapes
+placed 0.5 um beside a 967 um Metal5 segment of net9813 in a copy of release
+1.1's database, it gave the net 0.148486 pF with and without them. The same
+shapes as part of VSS gave 0.188825 pF. The fill stage therefore also writes
+a copy of its DEF in which every fill shape is a piece of VSS, and
+``make fill-timing`` runs sign-off's parasitics, slack, clocks and electrical
+checks on it with ``signoff/mvr_fill_grounded.toml``. Grounded fill bounds the
+delay of every wire beside it, so that run gives the setup figures. Hold is
+taken as the worse of that run and sign-off's own run on the filled layout,
+which sees no fill. The hand-off parasitics and models come from the grounded
+run.
+
+No-fill markers
+^^^^^^^^^^^^^^^
+
+The chip's fill step keeps clear only of existing shapes and the no-fill
+markers (F4). The GDS therefore carries the kit's no-fill marker (datatype
+23) over the block for Activ, Metal1 to Metal5 and TopMetal1, and GatPoly's in
+35 tiles of at most 400 um square (GFil.i), 0.5 um apart, too narrow for a
+GatPoly fill shape. No marker is drawn for TopMetal2 or as the general metal
+marker, since either would stop the chip's TopMetal2 fill over the block. The
+kit's global TopMetal2 density rule (TM2.c) therefore fails on the block at
+0%, and it is the one row of ``signoff/pending`` (F3).
