@@ -49,9 +49,31 @@ grounded fill added 10 to 20% to their capacitance (net5445 from 0.1419 to
 median net by 8.5%. Hold into the SRAMs fell by 13 ps because the clock nets
 grew as well.
 
-The whole sign-off run of ``signoff/mvr_fill.toml`` on this layout passed
-its frozen, routing and LVS checks with the fill in the database, so the fill
-shorts nothing and the DEF's cells, nets and wiring are release 1.1's.
+The whole sign-off run of ``signoff/mvr_fill.toml`` on this layout (69
+minutes) passed 29 checks, its frozen, routing and LVS checks among them with
+the fill in the database, so the fill shorts nothing and the DEF's cells, nets
+and wiring are release 1.1's. Of the kit's density rules only TM2.c failed.
+DRC failed on the fill's own spacing, and the record check had no row yet:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 10 items passed, 4138 s
+           fail rule/GFil.c: 3 of 'Min. GatPoly:filler space = 0.80' at (1922.38, 654.87) in mvr, ...
+           fail rule/M1Fil.b: 4 of 'Min. Metal1:filler space = 0.42' at (1491.34, 802.89) in mvr, ...
+           fail rule/M2Fil.b: 39 of 'Min. Metal2:filler space = 0.42' at (1180.16, 496.68) in mvr, ...
+           fail rule/M3Fil.b: 25 of 'Min. Metal3:filler space = 0.42' at (1648.40, 1049.13) in mvr, ...
+           fail rule/M4Fil.b: 23 of 'Min. Metal4:filler space = 0.42' at (1112.96, 973.26) in mvr, ...
+           fail rule/M5Fil.b: 4 of 'Min. Metal5:filler space = 0.42' at (943.12, 260.66) in mvr, ...
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1295.28, 810.81) in mvr
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mvr_fill (not signed off): 29 passed; failed: drc, record
+
+Each pass of the fill places its shapes per polygon of the open area, with
+the pass's spacing inside the polygon, but two polygons can lie closer than
+that. At (1491.34, 802.89) two Metal1 shapes of neighbouring polygons stood
+0.28 um apart. ``flow/fill.py`` now drops every shape that lies closer than
+its layer's fill spacing to an earlier one (416 of 676,000 metal shapes on
+the release layout, none of Activ).
 
 fill-2: clock nets and critical paths kept clear
 ------------------------------------------------

@@ -31,3 +31,19 @@ mvr_blank,setup_slack_ns,0.758601
 mvr_blank,synth_cells,27951
 mvr_blank,timed_endpoints,34217
 mvr_blank,wire_length_um,2.85228e+06
+mvr_fill,bench_line_cycles,1234
+mvr_fill,bench_peak_from_ns,266474
+mvr_fill,bench_peak_to_ns,277199
+mvr_fill,cell_area_um2,657822
+mvr_fill,core_area_um2,4.10992e+06
+mvr_fill,die_area_um2,4.2009e+06
+mvr_fill,excepted_endpoints,11844
+mvr_fill,exceptions,18
+mvr_fill,hold_slack_ns,0.082922
+mvr_fill,max_delays_ns,62.163
+mvr_fill,period_ns,8.695
+mvr_fill,power_mw,79.1189
+mvr_fill,setup_slack_ns,0.758601
+mvr_fill,synth_cells,27951
+mvr_fill,timed_endpoints,34217
+mvr_fill,wire_length_um,2.85228e+06
