@@ -5,8 +5,8 @@ These notes are for the team that places nemesia-mvr in the chip as a hard
 macro. Unless a figure names another run, it comes from run release-1, which
 built release 1.0 (commit 1fa5309) from a clean checkout and ran the whole
 sign-off, the project's own checks and ``make handoff`` on it. Release 1.1
-adds the display blank, and its section below gives what changes for the
-chip.
+adds the display blank and release 1.2 the block's fill, and their sections
+below give what changes for the chip.
 
 Release 1.1
 -----------
@@ -50,6 +50,51 @@ logic for CONTROL and IDENT loads the ring node's address decode. The VDD
 rail beside the tap at x = 1,825.56 carries more current, since new cells of
 lane 2's output queue sit near it. Hold into the SRAM inputs at the fast
 corner, the block's thinnest margin, is 0.083 ns in both releases.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the block's own fill, so that it meets the
+kit's density rules on the layers that it owns and its timing is signed off
+with the fill in place. Function, ports, pins, outline, taps, cells, nets and
+wiring are release 1.1's: the fill stage's DEF equals release 1.1's but for
+its fill, and the frozen check of release 1.2's sign-off holds it to release
+1.1's DEF. The views are built into ``build/handoff_fill`` under the same file
+names, and the LEF equals release 1.1's.
+
+The block fills these layers, and carries the kit's no-fill marker over its
+outline for each, so that the chip's fill step leaves it as signed off:
+
+==========  ==================  ============================================
+Layer       Fill (datatype 22)  No-fill marker (datatype 23)
+==========  ==================  ============================================
+Activ       1/22                1/23 over the block
+GatPoly     5/22                5/23 in 35 tiles of at most 400 um square,
+                                0.5 um apart (the kit's limit, GFil.i)
+Metal1      8/22                8/23 over the block
+Metal2      10/22               10/23 over the block
+Metal3      30/22               30/23 over the block
+Metal4      50/22               50/23 over the block
+Metal5      67/22               67/23 over the block
+TopMetal1   126/22              126/23 over the block
+TopMetal2   none                none
+==========  ==================  ============================================
+
+TopMetal2 and its density remain the chip's. The block draws nothing on it and
+carries neither a TopMetal2 marker nor the general metal marker (160/0), so
+the chip's TopMetal2 fill may go over the block, away from the ten tap pads.
+The kit's global TopMetal2 rule fails on the block alone at 0% and is met by
+the chip. The fill keeps 5 um from the tap pads on TopMetal1 and 2 um from the
+signal pins on their layer and the layers next to it. The metal fill is
+floating, and the grid, the drop and the tap currents are release 1.1's.
+
+The hand-off parasitics and Liberty models of release 1.2 come from sign-off's
+extraction of a copy of the layout in which every fill shape is part of VSS,
+because sign-off's extraction does not read fill shapes. Grounded fill bounds
+the delays, so these views are the slower ones. For hold, the chip should also
+time the block with release 1.1's views, which equal the block without fill.
+The densities that the kit's rules measure on the filled block are in
+``runs/release-1.2.rst``.
 
 Outline and pins
 ----------------

@@ -80,9 +80,11 @@ fill-frozen: $(FILL_FINAL).odb
 fill-timing: $(FILL_FINAL).gds
 	signoff run signoff/mvr_fill_grounded.toml --only parasitics,slack,clocks,electrical --out $(FILL_TIMING_OUT)
 
-# Own checks on the filled layout: clock insertion and skew from the parasitics with the fill counted, the four-state
-# reset, scan shift, the SRAM input registers and the grid from the ten taps
+# Own checks on the filled layout: the fill's keep-outs, shapes and markers, clock insertion and skew from the
+# parasitics with the fill counted, the four-state reset, scan shift, the SRAM input registers and the grid from
+# the ten taps
 fill-checks:
+	@$(MAKE) --no-print-directory check-fill CHECKS=$(FILL_CHECKS)
 	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO_DESIGN) CHECKS=$(FILL_CHECKS) CHECK_DB=$(FILL_FINAL).odb \
 	    CHECK_NETLIST=$(FILL_FINAL).v SRAM_SYNTH=$(ECO_BUILD)/1_synth.v IR_DIR=$(FILL_SIGNOFF_OUT)/ir \
 	    IR_DEF=$(FILL_FINAL).def CLOCK_SPEF_slow=$(FILL_TIMING_OUT)/parasitics/slow_1p08V_125C.spef \
@@ -100,3 +102,10 @@ handoff-signoff-fill: fill-gds
 	@$(MAKE) --no-print-directory handoff-signoff $(FILL_HANDOFF_VARIABLES)
 handoff-compare-fill: fill-gds
 	@$(MAKE) --no-print-directory handoff-compare $(FILL_HANDOFF_VARIABLES)
+
+# Picture of a filled region: rows with filler cells, and the channel at the south-west corner of lane 0's
+# foreground window
+fill-picture: $(FILL_REPORTS)/11_fill_region.png
+$(FILL_REPORTS)/11_fill_region.png: $(FILL_FINAL).gds flow/fill_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/fill_picture.py --gds $< --window 740 230 830 290 --out $@

@@ -239,3 +239,21 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 0
      - "657,822"
+   * - fill-1
+     - a84333a
+     - release 1.2 fill at the kit's spacing, whole sign-off and timing with the fill as VSS
+     - 0.267
+     - 0
+     - 0.070
+     - 0
+     - 98 fill spacing, TM2.c
+     - "657,822"
+   * - fill-2
+     - ed9e931
+     - fill kept clear of clock nets and critical paths, timing with the fill as VSS
+     - 0.682
+     - 0
+     - 0.083
+     - 0
+     - n/a
+     - "657,822"

@@ -11,13 +11,39 @@ the lanes, the depth tables and the border color, and since release 1.1 it
 can blank every view to the border color between frames. The block is flat,
 in IHP SG13G2, with 14 SRAM macros and 38,567 standard cells after layout,
 fill cells left out (sign-off's placement figure, run release-1.1, commit
-aa86e0b).
+aa86e0b). Since release 1.2 it is handed over with its own Activ, GatPoly and
+metal fill.
 
 ![Routed layout](runs/route-2.png)
 
 *Routed layout of release 1.0 (run release-1): line buffers and tables in the
 west column, each lane's two windows along the north side of its strip, the
 ring node in the north-west.*
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with the block's own fill on Activ, GatPoly,
+Metal1 to Metal5 and TopMetal1, and the kit's no-fill marker over the block
+for each of those layers, so that the chip's fill step leaves the block as
+it was signed off. Nothing is drawn on TopMetal2, which belongs to the chip.
+`make fill` builds it from release 1.1's final database (`doc/plan.rst`,
+section "Release 1.2"), and `signoff/mvr_fill.toml` signs it off with the
+kit's density rules on, holding it to release 1.1's DEF by its frozen check.
+
+Release 1.2 is **not signed off: it ends SIGNOFF OPEN** on one item, the
+kit's global TopMetal2 density rule (TM2.c), which fails at 0% on a block that
+may not draw TopMetal2. It is the one row of `signoff/pending`, and the chip's
+TopMetal2 fill over the block meets it. A `--release` run of release 1.2
+cannot pass for the same reason. Every other density rule passes.
+
+Sign-off's extraction does not read fill shapes (measured in `runs/fill-1.rst`:
+a net's capacitance is the same with and without fill beside it), so its own
+timing of the filled layout is release 1.1's. The fill's timing is taken from
+an own run in its place: the fill stage writes a copy of the DEF in which every
+fill shape is part of VSS, and sign-off's parasitics, slack, clocks and
+electrical checks run on that copy (`make fill-timing`,
+`signoff/mvr_fill_grounded.toml`). Grounded fill bounds setup. Hold is the
+worse of that run and sign-off's own, which sees no fill.
 
 ## Release 1.1
 
@@ -38,8 +64,8 @@ the frozen check and the change's goals included), each with the kit's DRC
 and its extra rules and LVS, and every own check passed on both. On a second
 clean checkout, `signoff run signoff/mvr_blank.toml --release` gave SIGNOFF
 PASS, and `make handoff` built both releases' views and passed their port
-checks (run release-1.1, `runs/release-1.1.rst`). `signoff/pending` is
-empty.
+checks (run release-1.1, `runs/release-1.1.rst`). `signoff/pending` held
+no row for releases 1.0 and 1.1 then, and holds none for them now.
 
 | Target | Limit | Release 1.1 | Release 1.0 (release-1, 1fa5309) |
 |---|---|---|---|
@@ -140,11 +166,14 @@ interpreter of Python's `tkinter` module.
 | `make` | Synthesis through the routed GDS, with timing reports and pictures of each stage |
 | `make place`, `make gds` | Stop after detailed placement, or after the merged GDS |
 | `make eco` | Release 1.1: the patched copy, its synthesis and the change on release 1.0's routed database, to its GDS |
-| `make signoff` | Everything from a clean checkout to both GDS, and for release 1.0 and then 1.1 the whole sign-off run and the own checks |
-| `make eco-checks` | The own checks on release 1.1's layout |
+| `make fill` | Release 1.2: release 1.1's layout with its fill, to its GDS, and the check that only the fill differs |
+| `make fill-timing` | Sign-off's timing checks on the copy of release 1.2 with the fill as VSS |
+| `make signoff` | Everything from a clean checkout to the three GDS, then the three releases' whole sign-off runs and release 1.2's timing with the fill, side by side, and the own checks on each |
+| `make eco-checks`, `fill-checks` | The own checks on release 1.1's or release 1.2's layout |
+| `make check-fill` | The fill's keep-outs, shapes and markers on release 1.2 (its small case runs in CI) |
 | `make checks` | The own checks on the latest layout |
 | `make handoff-signoff` | Sign-off's parasitics, timing and drop analysis for the hand-off views |
-| `make handoff` | The views for the chip, release 1.0's in `build/handoff` and release 1.1's in `build/handoff_blank`, their port check and the grid's currents at peak (`HANDOFF_SIGNOFF=build/signoff/mvr ECO_HANDOFF_SIGNOFF=build/signoff/mvr_blank` take them from `make signoff`'s runs) |
+| `make handoff` | The views for the chip, release 1.0's in `build/handoff`, release 1.1's in `build/handoff_blank` and release 1.2's in `build/handoff_fill`, their port check and the grid's currents at peak (`HANDOFF_SIGNOFF=build/signoff/mvr ECO_HANDOFF_SIGNOFF=build/signoff/mvr_blank FILL_HANDOFF_SIGNOFF=build/signoff/mvr_fill` take them from `make signoff`'s runs) |
 | `make handoff-compare`, `handoff-compare-eco` | The Liberty models of either release in a top of their own against the block's own port timing |
 | `make pin-table` | The pin table of the integration notes (`doc/pins.rst`), from the latest DEF |
 
