@@ -344,6 +344,38 @@ check-power-case:
 	    || { echo "the power grid check did not reject $(POWER_CASE)"; exit 1; }
 	@echo "power grid: $(POWER_CASE) rejected"
 
+# Fill at the chip: the kit's own filler, run in place over a scratch top that holds the filled block 30 um inside
+# the kit's seal ring, may add nothing inside the block's outline but TopMetal2 fill. The metal steps run over the
+# whole top. The front-end step runs on eight tiles of the block, each in a ring of its own, because over the
+# whole top it took 36 minutes and 12.4 GiB; make -j4 runs four tiles at once.
+FILL_BUILD ?= build/fill
+FILL_CHIP_GDS ?= $(FILL_BUILD)/11_fill.gds
+FILL_CHIP := build/fill_chip
+FILL_CHIP_TILES := 0 1 2 3 4 5 6 7
+FILL_CHIP_CHECK = $(PYTHON_EXE) scripts/chip_fill_check.py --block $(FILL_CHIP_GDS) --top $(TOP) --margin 30
+.PHONY: fill-chip-check fill-chip-check-case
+fill-chip-check: $(FILL_CHIP)/metal.txt $(FILL_CHIP_TILES:%=$(FILL_CHIP)/front_end_%.txt)
+	@grep -H "^PASS\|^FAIL" $^
+
+$(FILL_CHIP)/metal.txt: FORCE
+	@mkdir -p $(@D)
+	$(FILL_CHIP_CHECK) --steps metal top-metal --work $(FILL_CHIP)/metal --report $@ > $(FILL_CHIP)/metal.log \
+	    || { cat $@; exit 1; }
+
+$(FILL_CHIP)/front_end_%.txt: FORCE
+	@mkdir -p $(@D)
+	$(FILL_CHIP_CHECK) --steps front-end --tile 4 2 $* --work $(FILL_CHIP)/front_end_$* --report $@ \
+	    > $(FILL_CHIP)/front_end_$*.log || { cat $@; exit 1; }
+
+# The same check must reject the block's lower left corner without its no-fill markers.
+fill-chip-check-case:
+	@mkdir -p $(FILL_CHIP)
+	@$(FILL_CHIP_CHECK) --tile 6 4 0 --strip-markers --work $(FILL_CHIP)/case --report $(FILL_CHIP)/case.txt \
+	    > $(FILL_CHIP)/case.log; status=$$?; grep "FAIL" $(FILL_CHIP)/case.txt; \
+	    [ $$status -eq 1 ] && grep -q "^FAIL .* added inside the block" $(FILL_CHIP)/case.txt \
+	    || { echo "the chip fill check did not reject the block without its no-fill markers"; exit 1; }
+	@echo "chip fill: the block without its no-fill markers rejected"
+
 # The [power] table of the sign-off configuration, from the tap pins of the latest DEF
 power-sources:
 	python3 scripts/power_sources.py --def $(CHECK_DB:.odb=.def) --tech-lef $(TECH_LEF)
