@@ -239,3 +239,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 0
      - "657,822"
+   * - fill-chip-1
+     - 60b2371
+     - the kit's filler over the filled block, inside a seal ring
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
