@@ -256,10 +256,12 @@ def main():
         result.read(str(filled))
         chip = result.cell(f"{args.top}_fill_chip")
         block = result.cell(args.top)
+        if chip is None or block is None:
+            raise RunError(f"{filled} lacks the scratch top or the block")
         rings = [result.cell(index) for index in chip.each_child_cell()
                  if result.cell(index).name.startswith("sealring")]
-        if chip is None or block is None or len(rings) != 1:
-            raise RunError(f"{filled} lacks the scratch top, the block or the seal ring")
+        if len(rings) != 1:
+            raise RunError(f"{filled} has {len(rings)} seal rings")
         if result.dbu != dbu:
             raise RunError(f"{filled} has a database unit of {result.dbu}, the block {dbu}")
 
@@ -302,7 +304,7 @@ def main():
         for name in sorted(ran, key=lambda name: LAYERS[name]):
             if not outside.get((LAYERS[name], 22)):
                 faults.append(f"{name}: no fill added between the block and the ring, so the step proves nothing")
-    except (RunError, OSError, RuntimeError) as error:
+    except Exception as error:
         say(f"ERROR chip fill: {error}")
         Path(args.report).write_text("\n".join(lines) + "\n")
         return 2
