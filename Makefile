@@ -347,7 +347,7 @@ check-power-case:
 # Fill at the chip: the kit's own filler, run in place over a scratch top that holds the filled block 30 um inside
 # the kit's seal ring, may add nothing inside the block's outline but TopMetal2 fill. The metal steps run over the
 # whole top. The front-end step runs on eight tiles of the block, each in a ring of its own, because over the
-# whole top it took 36 minutes and 12.4 GiB; make -j4 runs four tiles at once.
+# whole top it took over half an hour and 12.4 GiB; make -j4 runs four tiles at once.
 FILL_BUILD ?= build/fill
 FILL_CHIP_GDS ?= $(FILL_BUILD)/11_fill.gds
 FILL_CHIP := build/fill_chip

@@ -46,8 +46,8 @@ gap, because such a run proves nothing.
 Runs
 ----
 
-The front-end step (Activ and GatPoly) took 36 minutes and 12.4 GiB over
-the whole top, so the make target runs it on eight tiles of the block
+The front-end step (Activ and GatPoly) took over half an hour and 12.4 GiB
+over the whole top, so the make target runs it on eight tiles of the block
 instead, 647.64 x 810.81 um each, every tile inside a ring of its own at
 the same 30 um. Every tile touches the block's outline on two or three
 sides. The whole top was also run once with all three steps.
@@ -57,7 +57,7 @@ Run                    Steps                   Area                Filler      P
 =====================  ======================  ==================  ==========  ============
 metal                  metal, top metal        whole top           324 s       2.08 GiB
 front end, 8 tiles     front end               one tile each       86-274 s    1.18-3.34 GiB
-whole                  all                     whole top           2,185 s     12.42 GiB
+whole                  all                     whole top           2,241 s     12.42 GiB
 case                   all, markers stripped   one corner tile     90 s        1.07 GiB
 =====================  ======================  ==================  ==========  ============
 
@@ -92,11 +92,18 @@ TopMetal2   40,250  1,724                             the chip's layer, expected
    ...
    build/fill_chip/front_end_7.txt:PASS nothing added inside the block but TopMetal2, and fill added on every filled layer around it
 
-The whole-top figures come from a run of the script before commit 60b2371,
-which rounded the outline to whole microns (2,591 x 1,622 um) when it
-compared. That made the outline larger, so its inside counts are on the
-safe side, but its gap check failed on the rounded figures (29.56 and
-29.62 um on the right and top).
+The whole-top run (commit 03879bd, all three steps in one filler run)
+passed with the same counts:
+
+.. code-block:: text
+
+   filler: steps front-end, metal, top-metal, 2241 s, peak 12.42 GiB
+   block cells unchanged: 268 cells, 1164374 shapes
+   PASS nothing added inside the block but TopMetal2, and fill added on every filled layer around it
+
+An earlier whole-top run of the script before commit 60b2371 gave the same
+counts but failed its gap check, because that version rounded the outline
+to whole microns (2,591 x 1,622 um) before comparing.
 
 Bad input
 ---------
@@ -119,6 +126,13 @@ Metal5 and TopMetal1 got no fill inside even without markers, because the
 block's own fill leaves no room for the filler's shapes there. In that
 corner the case therefore shows the markers at work on six of the eight
 layers.
+
+The guard against a run that proves nothing was seen to work once by hand,
+on the same corner tile with its markers and the ring's opening on the
+outline (``--margin 0``). The filler added only TopMetal2 (1,504 shapes,
+all inside), and the check failed on every layer with "no fill added
+between the block and the ring", and on the ring's chamfered corners, which
+then cut into the outline.
 
 Not covered
 -----------
