@@ -49,7 +49,7 @@ Runs
 The front-end step (Activ and GatPoly) took over half an hour and 12.4 GiB
 over the whole top, so the make target runs it on eight tiles of the block
 instead, 647.64 x 810.81 um each, every tile inside a ring of its own at
-the same 30 um. Every tile touches the block's outline on two or three
+the same 30 um. Every tile touches the block's outline on one or two
 sides. The whole top was also run once with all three steps.
 
 =====================  ======================  ==================  ==========  ============
