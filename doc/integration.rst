@@ -88,6 +88,21 @@ the chip. The fill keeps 5 um from the tap pads on TopMetal1 and 2 um from the
 signal pins on their layer and the layers next to it. The metal fill is
 floating, and the grid, the drop and the tap currents are release 1.1's.
 
+With the fill as VSS the block's timing reads as below (run release-1.2, in
+ns). Without fill, as sign-off's own extraction sees it, it is release
+1.1's.
+
+==================================  ==========================  ==========================
+Figure                              Release 1.1, no fill        Release 1.2, fill as VSS
+==================================  ==========================  ==========================
+Setup, func, slow / typ / fast      0.759 / 2.370 / 3.012       0.684 / 2.255 / 2.945
+Setup, shift, slow / typ / fast     14.704 / 17.265 / 18.631    14.195 / 16.986 / 18.470
+Hold, func, slow / typ / fast       0.342 / 0.203 / 0.083       0.364 / 0.235 / 0.101
+core_clk insertion, slow            1.495 to 1.818 ns           1.522 to 1.860 ns
+core_clk insertion, fast            0.669 to 0.832 ns           0.679 to 0.849 ns
+ring_clk insertion, slow            1.051 to 1.109 ns           1.058 to 1.115 ns
+==================================  ==========================  ==========================
+
 The hand-off parasitics and Liberty models of release 1.2 come from sign-off's
 extraction of a copy of the layout in which every fill shape is part of VSS,
 because sign-off's extraction does not read fill shapes. Grounded fill bounds

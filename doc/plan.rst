@@ -634,7 +634,7 @@ Metal2       1.817       0.862          17.7%       38.2%       27.8%       35-6
 Metal3       1.659       0.789          20.7%       39.5%       30.9%       35-60%, 25-75%
 Metal4       1.791       0.871          19.9%       40.6%       31.9%       35-60%, 25-75%
 Metal5       2.891       1.507          9.2%        45.1%       39.4%       35-60%, 25-75%
-TopMetal1    2.104       0.807          26.9%       46.1%       44.5%       25-70% global
+TopMetal1    2.104       0.801          26.9%       45.9%       44.2%       25-70% global
 ===========  ==========  =============  ==========  ==========  ==========  ===========
 
 Open is the area left to the fill after the keep-outs and the spacing to

@@ -392,6 +392,25 @@ TopMetal2 marker, a 160/0 marker or a 450 um GatPoly marker, remove the Metal3
 marker, and empty every layer. The target fails if any rule of the check fails
 on none of them.
 
+``make fill-chip-check`` shows that the chip's own fill step leaves the
+filled block alone (review item F4). ``scripts/chip_fill_check.py`` builds a
+scratch top in ``build/fill_chip`` that holds the block inside the kit's seal
+ring, 30 um from its outline, and runs the kit's filler over it in place: the
+metal steps over the whole top, and the Activ and GatPoly step over eight
+tiles of the block, each in a ring of its own, since over the whole top that
+step took 37 minutes and 12.4 GiB. It passes when the filler adds nothing
+inside the outline on Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and
+adds fill in the gap on each of them, so that a run that fills nothing fails.
+TopMetal2 fill inside the block is expected, since the layer is the chip's.
+``make fill-chip-check-case`` strips the no-fill markers from one corner tile
+and must see the filler fill inside it. Neither target runs in CI, because
+both need the fill stage's GDS. Run fill-chip-1 records the result.
+
+``make fill-checks`` runs the fill check with the own checks on release 1.2:
+the scan shift and SRAM input check on its netlist, which is release 1.1's,
+the reset check on the patched RTL, the clock check on the parasitics with the
+fill as VSS, and the grid from sign-off's drop analysis of the filled layout.
+
 Equivalence of release 1.1
 --------------------------
 

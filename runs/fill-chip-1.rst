@@ -134,6 +134,17 @@ all inside), and the check failed on every layer with "no fill added
 between the block and the ring", and on the ring's chamfered corners, which
 then cut into the outline.
 
+On the release layout
+---------------------
+
+The runs above read the first filled layout (run fill-1). The fill changed
+after it, but not its markers. ``make -j2 fill-chip-check`` was run again on
+the GDS of run release-1.2 (sha256 84193cb5...) and passed in 1,117 s: no
+shape inside the block but TopMetal2 (40,250), and in the gap 11,925 shapes on
+Metal1 and Metal2, 8,672 on Metal3, 8,533 on Metal4, 8,530 on Metal5, 1,492
+on TopMetal1 and 23,050 Activ pieces with their GatPoly over the eight tiles.
+The case with the markers stripped was not run again.
+
 Not covered
 -----------
 

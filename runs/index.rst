@@ -266,3 +266,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - n/a
      - n/a
      - n/a
+   * - release-1.2
+     - 975a1db
+     - sign-off of the three releases, release 1.2 with its fill; hand-off
+     - 0.684
+     - 0
+     - 0.083
+     - 0
+     - 1 (TM2.c)
+     - "657,822"

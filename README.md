@@ -45,6 +45,28 @@ electrical checks run on that copy (`make fill-timing`,
 `signoff/mvr_fill_grounded.toml`). Grounded fill bounds setup. Hold is the
 worse of that run and sign-off's own, which sees no fill.
 
+From a clean checkout of commit 975a1db, `make signoff` built the three
+releases and ran their sign-off and own checks in 5,325 s (run release-1.2,
+`runs/release-1.2.rst`). Release 1.2 gave SIGNOFF OPEN with 30 checks passed
+and only TM2.c open, release 1.1 SIGNOFF PASS, and every own check passed on
+all three releases. Release 1.0's run was stopped in its DRC to spare the
+machine's memory, after every other check had passed, and was run again on
+the same build (below).
+
+| Target | Limit | Release 1.2 (release-1.2, 975a1db) | Release 1.1 (release-1.1, aa86e0b) |
+|---|---|---|---|
+| Setup at slow corner, fill as VSS | >= 0 | +0.684 ns func, +14.20 ns shift | +0.759 ns func, +14.70 ns shift (no fill) |
+| Hold at fast corner, worse of with and without fill | >= 0 | +0.083 ns (+0.101 with the fill as VSS) | +0.083 ns |
+| Core-clock insertion, fill as VSS | <= 3.0 ns | 1.86 ns slow, 0.85 ns fast | 1.82 ns slow, 0.83 ns fast |
+| Core-clock skew, fill as VSS | <= 0.6 ns | 0.34 ns slow, 0.17 ns fast | 0.32 ns slow, 0.16 ns fast |
+| Density, kit's rules | Activ 35-55%, metals 35-60%, windows 25% | Activ 37.0%, Metal1 to Metal5 44.7, 38.2, 39.5, 40.4, 45.1%, TopMetal1 45.9%, no window failed; TopMetal2 0% (TM2.c, pending) | Activ 32.7%, Metal1 to Metal5 9.1 to 24.7% (release 1.0, run density-1) |
+| DRC and LVS | clean | 862 rules with the density deck, 1 marker (TM2.c); LVS clean (175,328 instances, 39,523 nets, 279 ports) | 0 DRC (862 rules), LVS clean |
+| IR drop and current density at 1.25 x peak | 2%, 70% of DC limit | 0.47% VDD, 0.50% VSS, Metal1 0.511 of 0.700 mA/um, as release 1.1 | 0.47% VDD, 0.50% VSS |
+| Net capacitance added by the fill | | +9.7% over all nets, fill as VSS | n/a |
+
+Every other target of the table below holds for release 1.2 with release
+1.1's figures, since the fill changes no cell, net or wire.
+
 ## Release 1.1
 
 Release 1.1 adds the display blank (CONTROL bit 1) and IDENT revision 1
@@ -104,14 +126,30 @@ mutants and 18 of 20 in control logic were caught.
 
 ## Status
 
-Release 1.0's RTL is frozen at commit 06e4f27, and release 1.1's is that RTL
-with `eco/rtl.patch` applied. The outline is frozen at 2,590.56 by
-1,621.62 um.
+Release 1.0's RTL is frozen at commit 06e4f27, and release 1.1's and 1.2's
+are that RTL with `eco/rtl.patch` applied. The outline is frozen at 2,590.56
+by 1,621.62 um.
 
-Closed: the display blank of release 1.1 with the review cases E1 to E5,
-and every target of the table above, for both releases.
+Closed: the display blank of release 1.1 with the review cases E1 to E5; the
+fill of release 1.2 with the review cases F1 to F4; and every target of the
+tables above, for all three releases.
+
+Open, and failing a check: TM2.c on release 1.2, the one row of
+`signoff/pending`, as above. Release 1.2 is therefore not signed off, and
+its `--release` run was not made.
 
 Open, none of which fails a check:
+
+- Release 1.2's timing with the fill rests on an own run: sign-off's own
+  extraction does not read fill, so its timing of the filled layout is
+  release 1.1's, and the fill's effect comes from sign-off's timing checks on
+  a copy with the fill as VSS. Floating fill lies between the two, and no
+  extraction of it as floating fill was made. With the fill as VSS, core
+  setup falls from 0.759 to 0.684 ns and shift setup on the ring ports from
+  14.70 to 14.20 ns at the slow corner (run release-1.2).
+- Release 1.2's Metal2 density has the least room: 38.2% over the die and
+  about 27.8% in its least 800 um window (the fill script's estimate), against
+  35% and 25%.
 
 - Release 1.1 loses setup on the ring ports in shift mode: 14.70 ns (run
   release-1.1, aa86e0b) against 14.93 ns (run release-1, 1fa5309) at the
@@ -137,12 +175,10 @@ Open, none of which fails a check:
   mutant draws on release 1.0 logic are listed there without a test.
 - The thinnest margin is hold into the SRAM inputs at the fast corner,
   0.083 ns in both releases (runs release-1 and release-1.1).
-- The block carries no Activ or metal fill. Sign-off's DRC does not judge
-  density, and the kit's density rules, run on release 1.0 on their own, find
-  Activ and Metal1 to Metal5 below the kit's 35% minimum (run density-1):
-  the chip's fill step must cover the block's area. They were not run on
-  release 1.1. DRC does not look inside the SRAMs, and LVS treats them as
-  black boxes.
+- Releases 1.0 and 1.1 carry no Activ or metal fill, and the kit's density
+  rules, run on release 1.0 on their own, find Activ and Metal1 to Metal5
+  below the kit's 35% minimum (run density-1); release 1.2 is the filled one.
+  DRC does not look inside the SRAMs, and LVS treats them as black boxes.
 - The hand-off views were checked against the block's own timing and ports
   only: no chip router, DRC deck or other timer has read them, and the
   Liberty models carry no power data. At the reset inputs the models differ
