@@ -570,7 +570,10 @@ The shapes and spacings come from the kit's fill rules. A fill shape on
 Metal1 to Metal5 may be 1 to 5 um wide (MFil.a1, MFil.a2) and keeps 0.42 um
 from other metal of its layer (MFil.c). Each layer is filled in passes, the
 largest shape first, each pass in what the last one left, 0.8 um from the
-last pass's shapes. The long side follows the layer's routing direction.
+last pass's shapes. The long side follows the layer's routing direction. A
+pass keeps its spacing only within one piece of the open area, so a shape
+that comes closer than the spacing to an earlier one is dropped (416 of the
+release's metal shapes).
 
 Metal1 is the hard layer (F1 in the design review). Outside the rows and
 macros there is only about 8% of the die, so the fill must also go into the

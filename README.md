@@ -225,4 +225,5 @@ Builds go to `build/`, which may be a link to a cache folder.
 - `doc/verification.rst`: the testbench runs, coverage, mutants and own checks.
 - `doc/integration.rst`: notes for chip integration, with the taps' currents,
   the clocks' insertion, the hand-off views and how they are built, and what
-  release 1.1 changes for the chip.
+  releases 1.1 and 1.2 change for the chip, with the filled layers and their
+  no-fill markers.
