@@ -95,7 +95,7 @@ Setup, shift, slow                  14.704      14.150      14.193
 Hold, func, slow / typ / fast       0.342 /     0.348 /     0.364 /
                                     0.203 /     0.190 /     0.235 /
                                     0.083       0.070       0.100
-Core-clock latency, skew (slow)     1.49, 0.22  1.60, 0.25  1.52, 0.21
+Clock latency, skew (sign-off)      1.50, 0.19  1.60, 0.25  1.52, 0.21
 Net capacitance, all nets           1           +13.6%      +9.7%
 ==================================  ==========  ==========  ==========
 

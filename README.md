@@ -50,8 +50,8 @@ releases and ran their sign-off and own checks in 5,325 s (run release-1.2,
 `runs/release-1.2.rst`). Release 1.2 gave SIGNOFF OPEN with 30 checks passed
 and only TM2.c open, release 1.1 SIGNOFF PASS, and every own check passed on
 all three releases. Release 1.0's run was stopped in its DRC to spare the
-machine's memory, after every other check had passed, and was run again on
-the same build (below).
+machine's memory, after every other check had passed, and run again alone on
+the same build it gave SIGNOFF PASS (30 checks).
 
 | Target | Limit | Release 1.2 (release-1.2, 975a1db) | Release 1.1 (release-1.1, aa86e0b) |
 |---|---|---|---|
