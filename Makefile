@@ -621,6 +621,19 @@ pin-table: doc/pins.rst
 doc/pins.rst: $(FINAL).def scripts/pin_table.py scripts/views.py
 	python3 scripts/pin_table.py --def $< --out $@
 
+# Hand-off targets of a later release: its views, its sign-off run and the comparison of its models, each the
+# release 1.0 target with the release's own variables
+# $(call release_handoff,NAME,GDS_TARGET,VARIABLES)
+define release_handoff
+.PHONY: handoff-$(1) handoff-signoff-$(1) handoff-compare-$(1)
+handoff-$(1): $(2)
+	@$$(MAKE) --no-print-directory handoff-views $$($(3))
+handoff-signoff-$(1): $(2)
+	@$$(MAKE) --no-print-directory handoff-signoff $$($(3))
+handoff-compare-$(1): $(2)
+	@$$(MAKE) --no-print-directory handoff-compare $$($(3))
+endef
+
 # Release 1.1
 include eco/eco.mk
 

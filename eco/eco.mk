@@ -113,7 +113,7 @@ endif
 # patched RTL, clock insertion and skew, the grid from the same ten taps, and the SRAM input registers
 ECO_SIGNOFF_OUT := build/signoff/mvr_blank
 ECO_CHECKS := build/checks/blank
-.PHONY: eco-checks handoff-eco handoff-signoff-eco handoff-compare-eco
+.PHONY: eco-checks
 eco-checks:
 	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO_DESIGN) CHECKS=$(ECO_CHECKS) CHECK_DB=$(ECO_FINAL).odb \
 	    CHECK_NETLIST=$(ECO_FINAL).v SRAM_SYNTH=$(ECO_BUILD)/1_synth.v IR_DIR=$(ECO_SIGNOFF_OUT)/ir \
@@ -125,12 +125,7 @@ eco-checks:
 ECO_HANDOFF_VARIABLES = HANDOFF=build/handoff_blank HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_CONFIG=signoff/mvr_blank.toml \
     HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF) IR_DEF=$(ECO_FINAL).def
 ECO_HANDOFF_SIGNOFF ?= build/signoff/handoff_blank
-handoff-eco: eco-gds
-	@$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_VARIABLES)
-handoff-signoff-eco: eco-gds
-	@$(MAKE) --no-print-directory handoff-signoff $(ECO_HANDOFF_VARIABLES)
-handoff-compare-eco: eco-gds
-	@$(MAKE) --no-print-directory handoff-compare $(ECO_HANDOFF_VARIABLES)
+$(eval $(call release_handoff,eco,eco-gds,ECO_HANDOFF_VARIABLES))
 
 # Continuous integration of the change: the patched model and its cases, then the lock, design and bench of the
 # change's sign-off configuration on the patched copy

@@ -11,8 +11,8 @@ FILL_TIMING_OUT := build/signoff/mvr_fill_grounded
 FILL_CHECKS := build/checks/fill
 SRAM_GDS := $(SRAMS:%=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/%.gds)
 
-.PHONY: fill fill-keepouts fill-shapes fill-gds fill-timing fill-checks fill-frozen handoff-fill handoff-signoff-fill \
-    handoff-compare-fill fill-picture
+.PHONY: fill fill-keepouts fill-shapes fill-gds fill-timing fill-checks fill-frozen \
+    fill-picture
 fill: fill-gds fill-frozen
 
 # Keep-outs queried from the database: outline, macros and their obstructions, pins, tap pads, filler cells, and
@@ -96,12 +96,7 @@ fill-checks:
 FILL_HANDOFF_SIGNOFF ?= build/signoff/handoff_fill
 FILL_HANDOFF_VARIABLES = HANDOFF=build/handoff_fill HANDOFF_FINAL=$(FILL_FINAL) HANDOFF_CONFIG=signoff/mvr_fill.toml \
     HANDOFF_SIGNOFF=$(FILL_HANDOFF_SIGNOFF) HANDOFF_PARASITICS=$(FILL_TIMING_OUT)/parasitics IR_DEF=$(FILL_FINAL).def
-handoff-fill: fill-gds
-	@$(MAKE) --no-print-directory handoff-views $(FILL_HANDOFF_VARIABLES)
-handoff-signoff-fill: fill-gds
-	@$(MAKE) --no-print-directory handoff-signoff $(FILL_HANDOFF_VARIABLES)
-handoff-compare-fill: fill-gds
-	@$(MAKE) --no-print-directory handoff-compare $(FILL_HANDOFF_VARIABLES)
+$(eval $(call release_handoff,fill,fill-gds,FILL_HANDOFF_VARIABLES))
 
 # Picture of a filled region: rows with filler cells, and the channel at the south-west corner of lane 0's
 # foreground window

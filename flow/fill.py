@@ -95,22 +95,26 @@ def boxes(entries, layer=None):
     return db.Region([box for _, on, box in entries if layer is None or on == layer])
 
 
-_drawn = {}
-
-
-def drawn(layout, top, number, skip):
-    """Flat drawing and pin shapes of one layer, with the macros' cells left out."""
-    if number in _drawn:
-        return _drawn[number]
+def layer_shapes(layout, cell, number, skip=()):
+    """Flat drawing and pin shapes of one layer under a cell, merged, with the cells named in skip left out."""
     region = db.Region()
     for datatype in (DRAWING, PIN):
         index = layout.find_layer(number, datatype)
         if index is None:
             continue
-        shapes = db.RecursiveShapeIterator(layout, top, index)
+        shapes = db.RecursiveShapeIterator(layout, cell, index)
         shapes.unselect_cells([layout.cell(name).cell_index() for name in skip if layout.has_cell(name)])
         region += db.Region(shapes)
-    _drawn[number] = region.merged()
+    return region.merged()
+
+
+_drawn = {}
+
+
+def drawn(layout, top, number, skip):
+    """The layer's shapes in the top cell, with the macros' cells left out, read once a layer."""
+    if number not in _drawn:
+        _drawn[number] = layer_shapes(layout, top, number, skip)
     return _drawn[number]
 
 
@@ -177,12 +181,8 @@ def macro_densities(paths, numbers):
             outline = cell.bbox().area()
             found[cell.name] = {}
             for number in numbers:
-                region = db.Region()
-                for datatype in (DRAWING, PIN):
-                    index = layout.find_layer(number, datatype)
-                    if index is not None:
-                        region += db.Region(db.RecursiveShapeIterator(layout, cell, index))
-                found[cell.name][number] = region.merged().area() / outline if outline else 0.0
+                area = layer_shapes(layout, cell, number).area()
+                found[cell.name][number] = area / outline if outline else 0.0
     return found
 
 
