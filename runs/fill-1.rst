@@ -105,6 +105,14 @@ metal fill dropped to 677,164 shapes, and the estimated densities stayed
 above the minimums (Metal2 38.2% global and 27.8% in its least window,
 against 35% and 25%).
 
+A whole sign-off run of ``signoff/mvr_fill.toml`` on the fill-2 layout, in
+a clean clone of ed9e931, passed every check up to LVS and was stopped in its
+DRC once the spacing fault of fill-1 was understood, since its fill still had
+it and the release run would judge the fix. A ``--only parasitics`` run of
+``signoff/mvr_blank.toml`` on the same clone gave SPEF files equal to those of
+the filled layout but for their date line, at all three corners, and a
+partial ``--record`` run wrote release 1.2's rows of ``runs/signoff.csv``.
+
 A further change took the cell outlines for the front-end keep-out only from
 placed cells and macros, not from the router's via cells in the top cell,
 which raised the Activ fill from 0.137 to 0.182 mm2 (about 37% global against

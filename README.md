@@ -146,11 +146,20 @@ Open, none of which fails a check:
   a copy with the fill as VSS. Floating fill lies between the two, and no
   extraction of it as floating fill was made. With the fill as VSS, core
   setup falls from 0.759 to 0.684 ns and shift setup on the ring ports from
-  14.70 to 14.20 ns at the slow corner (run release-1.2).
-- Release 1.2's Metal2 density has the least room: 38.2% over the die and
+  14.70 to 14.20 ns at the slow corner (run release-1.2, 975a1db).
+- Release 1.2's Metal2 density has the least room: 38.21% over the die and
   about 27.8% in its least 800 um window (the fill script's estimate), against
-  35% and 25%.
-
+  35% and 25% (run release-1.2, 975a1db).
+- The kit's filler over release 1.2 (review item F4) ran its Activ and GatPoly
+  step in eight tiles of the block, since over the whole top it took 37
+  minutes and 12.4 GiB. The case with the markers stripped ran only on the
+  first filled layout, the scratch top was not run through DRC, and neither
+  target runs in CI (runs fill-chip-1 and release-1.2).
+- `make signoff`'s run of release 1.0 was stopped in its DRC to spare the
+  machine's memory and passed when run again alone (run release-1.2), so no
+  single `make signoff` has yet given all three verdicts unaided.
+- Release 1.2's Liberty models differ from the block by up to 0.053 ns, and
+  at the reset inputs by up to 5.09 ns (run release-1.2, 975a1db).
 - Release 1.1 loses setup on the ring ports in shift mode: 14.70 ns (run
   release-1.1, aa86e0b) against 14.93 ns (run release-1, 1fa5309) at the
   slow corner. The change's new read logic for CONTROL and
