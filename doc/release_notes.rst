@@ -1,0 +1,513 @@
+Release notes
+=============
+
+nemesia-mvr renders four views of a two-layer depth video for a glasses-free
+3D display. It is one flat block in IHP SG13G2 with 14 SRAM macros. The
+block has one release line of three releases, and a single checkout builds
+all three. Release 1.0 is the block as it was first signed off. Release 1.1
+adds the display blank as a functional change on release 1.0's routed
+layout, and release 1.2 is release 1.1 with the block's own fill.
+
+Every figure here names the run that made it, and the Runs table gives each
+run's commit. Slack is in ns, setup at the slow corner and hold at the fast
+corner unless a row says otherwise.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 975a1db, recorded in run release-1.2. It is **not
+signed off**. Sign-off ends SIGNOFF OPEN on one item, the kit's global
+TopMetal2 density rule (TM2.c), and a release run was not made because it
+cannot pass while that item is open.
+
+What changed
+^^^^^^^^^^^^
+
+Release 1.2 is release 1.1 with the block's own fill on Activ, GatPoly,
+Metal1 to Metal5 and TopMetal1. Over the block the GDS also carries the kit's
+no-fill marker (datatype 23) for each of those layers, so that the chip's
+fill step leaves the block as it was signed off. Nothing is drawn on
+TopMetal2, because that layer belongs to the chip.
+
+The fill adds 675,504 metal fill shapes and 4,274 Activ rectangles with their
+GatPoly strips. It changes no cell, net or wire, and ``make fill`` found its
+DEF equal to release 1.1's apart from the fill shapes. The metal fill is
+floating, so the grid, the drop and the tap currents are those of release 1.1.
+The shapes, keep-outs and densities are derived in the design plan, section
+"Release 1.2: the block filled", and the design review's cases F1 to F4 are
+closed.
+
+Build and sign-off
+^^^^^^^^^^^^^^^^^^
+
+``make fill`` builds release 1.2 in ``build/fill`` from release 1.1's final
+database and GDS, and it stops if its DEF differs from release 1.1's in
+anything but the fill. ``signoff/mvr_fill.toml`` signs it off with the kit's
+density rules turned on (``signoff/mvr_fill.limits.toml``), and its frozen
+check holds the layout to release 1.1's final DEF.
+
+Sign-off's extraction does not read fill shapes, so its own timing of the
+filled layout is that of release 1.1. We therefore time the fill with
+``make fill-timing``, which runs sign-off's parasitics, slack, clocks and
+electrical checks (``signoff/mvr_fill_grounded.toml``) on a copy of the DEF
+in which every fill shape is part of VSS. Grounded fill bounds setup. Hold is
+taken as the worse of that run and sign-off's own run, which sees no fill.
+
+``make fill-checks`` runs the own checks on release 1.2 together with the
+fill check (``make check-fill``). ``make fill-chip-check`` runs the kit's
+filler over the filled block inside the kit's seal ring and checks that it
+adds nothing inside the block but TopMetal2. ``make handoff`` writes the
+views to ``build/handoff_fill``, and ``make handoff-compare-fill`` compares
+their Liberty models with the block's own timing.
+
+Run release-1.2 ran ``make signoff`` on a clean checkout of 975a1db with an
+empty build folder on 15 cores. It built the three releases to their GDS and
+then ran the sign-off of ``signoff/mvr.toml``, ``signoff/mvr_blank.toml`` and
+``signoff/mvr_fill.toml`` and the timing run with the fill as VSS side by
+side, followed by the own checks of each release. The whole target took
+5,325 s, of which the builds took about 16 minutes and release 1.2's
+sign-off about 73 minutes. The base's final DEF equalled release 1.0's bit
+for bit and the change's equalled release 1.1's. A second build of the fill
+stage at commit a053829, whose fill scripts are those of 975a1db, gave the
+same fill DEF and an identical GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run in release-1.2
+     - Verdict
+   * - ``signoff/mvr_fill.toml`` in ``make signoff``
+     - SIGNOFF OPEN, 30 checks passed, TM2.c open (the only DRC marker)
+   * - ``signoff/mvr_fill_grounded.toml`` (fill as VSS)
+     - 4 of 4 timing checks passed
+   * - Own checks of release 1.2, and ``make check-fill`` by hand
+     - Every check passed (FILL PASS in 41 s)
+   * - ``make -j2 fill-chip-check``
+     - PASS on the metal run and the 8 tiles, 1,117 s
+   * - ``make handoff`` for the three releases
+     - 36 views, ports PASS for each release, 226 s
+   * - ``signoff run signoff/mvr_fill.toml --release``
+     - Not made, since TM2.c is open
+
+The same ``make signoff`` gave SIGNOFF PASS for release 1.1 and every own
+check passed on all three releases. Release 1.0's run was stopped, as the
+open items below explain.
+
+Figures
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 32 24
+
+   * - Target
+     - Limit
+     - Release 1.2 (release-1.2, 975a1db)
+     - Release 1.1 (release-1.1, aa86e0b)
+   * - Setup, slow corner, fill as VSS
+     - >= 0
+     - +0.684 ns func, +14.20 ns shift
+     - +0.759 ns func, +14.70 ns shift (no fill)
+   * - Hold, fast corner, worse of with and without fill
+     - >= 0
+     - +0.083 ns (+0.101 ns with the fill as VSS)
+     - +0.083 ns
+   * - Core-clock insertion, fill as VSS
+     - <= 3.0 ns
+     - 1.86 ns slow, 0.85 ns fast
+     - 1.82 ns slow, 0.83 ns fast
+   * - Core-clock skew, fill as VSS
+     - <= 0.6 ns
+     - 0.34 ns slow, 0.17 ns fast
+     - 0.32 ns slow, 0.16 ns fast
+   * - Density, the kit's rules
+     - Activ 35-55%, metals 35-60%, windows 25%
+     - Activ 37.0%, Metal1 to Metal5 44.7, 38.2, 39.5, 40.4 and 45.1%, TopMetal1 45.9%, no window failed,
+       TopMetal2 0% (TM2.c, pending)
+     - Activ 32.7%, Metal1 to Metal5 9.1 to 24.7% (release 1.0, run density-1)
+   * - DRC and LVS
+     - clean
+     - 862 rules with the density deck, 1 marker (TM2.c). LVS clean (175,328 instances, 39,523 nets,
+       279 ports)
+     - 0 DRC markers (862 rules), LVS clean
+   * - IR drop and current density at 1.25 x peak
+     - 2%, 70% of the DC limit
+     - 0.47% VDD, 0.50% VSS, Metal1 0.511 of 0.700 mA/um, as release 1.1
+     - 0.47% VDD, 0.50% VSS
+   * - Net capacitance added by the fill
+     - none set
+     - +9.7% over all nets, fill as VSS
+     - n/a
+
+Every other target in the table of release 1.1 holds for release 1.2 with
+release 1.1's figures, because the fill changes no cell, net or wire.
+
+Open items
+^^^^^^^^^^
+
+**TM2.c, the one failing check.** The kit's global TopMetal2 density rule
+asks for at least 25%, and the block reads 0% because it may not draw
+TopMetal2. The requirements give that layer to the chip, which reaches the
+block only at the ten taps, and the chip's TopMetal2 fill over the block
+meets the rule. The DRC gives one marker at (1295.28, 810.81), and it is the
+one row of ``signoff/pending`` (run release-1.2, commit 975a1db). Release 1.2
+ends SIGNOFF OPEN on this item alone, every other density rule passes, and a
+release run cannot pass for the same reason, so none was made.
+
+**Timing with the fill rests on an own run.** Sign-off's extraction leaves
+fill out. In run fill-1 (commit a84333a) it gave net9813 0.148486 pF both
+with and without 310 Metal5 fill shapes beside it, and 0.188825 pF with the
+same shapes as VSS. The fill's effect on timing therefore comes from
+sign-off's timing checks on the copy with the fill as VSS. With the fill as
+VSS, core setup at the slow corner falls from 0.759 to 0.684 ns and shift
+setup on the ring ports from 14.704 to 14.195 ns, and the capacitance of all
+nets grows by 9.7% (run release-1.2, commit 975a1db). Floating fill lies
+between the two cases, and no extraction of it as floating fill was made.
+The hand-off parasitics and models of release 1.2 come from the grounded
+copy, so the chip should also time hold with release 1.1's views, which
+equal the block without fill.
+
+**Metal2 has the least density margin.** The kit's deck reads Metal2 at
+38.21% over the die, 3.2 points above the 35% minimum. Its least 800 um
+window is about 27.8% against 25%, which is the fill script's estimate and
+not the deck's figure (run release-1.2, commit 975a1db). The deck found no
+window outside the kit's bounds on any layer.
+
+**The kit's filler was run in tiles, on a scratch top, outside CI.** The
+check of review item F4 runs the filler's Activ and GatPoly step on eight
+tiles of the block, 647.64 x 810.81 um each, because over the whole top the
+filler took 2,241 s and 12.42 GiB (run fill-chip-1, at commit 03879bd). On
+a tile, front-end fill along the tile's inner edges counts as outside
+although it would lie over the block on the chip, so only the whole-top run
+gives the true gap. The case with the no-fill markers stripped ran only on
+the first filled layout, where it found fill inside the block on six layers
+(run fill-chip-1, commit 60b2371), and it was not run again on the release
+layout. The filled scratch top was not run through DRC. Neither
+``make fill-chip-check`` nor ``make fill-chip-check-case`` runs in CI,
+because both need the fill stage's GDS. On the release layout the check
+passed in 1,117 s (run release-1.2, commit 975a1db).
+
+**No single make signoff has given all three verdicts unaided.** Three DRC
+runs with the kit's extra rules at once left the machine 4 GB of its 48 GB,
+so release 1.0's sign-off run inside ``make signoff`` was stopped during its
+DRC, after every other check had passed. ``make signoff`` exited 1 for that
+reason. Run again alone on the same build, into a folder of its own, release
+1.0 gave SIGNOFF PASS with 30 checks in 3,586 s (run release-1.2, commit
+975a1db). Release 1.0's own checks in that ``make signoff`` read the stopped
+run's parasitics and drop output, which it had written before it stopped.
+
+**The Liberty models differ from the block at the reset inputs.**
+``make handoff-compare-fill`` found release 1.2's models within 0.06 ns of
+the block's own timing, 0.053 ns at most, on every group but the resets. At
+the reset inputs the models read up to 5.09 ns lower setup slack and up to
+1.39 ns higher (run release-1.2, commit 975a1db). The resets are bounded by
+``set_max_delay -ignore_clock_latency``, and a model holds the clock
+insertion inside its recovery tables, where that option cannot remove it.
+Its arcs also include the test bypass of the reset synchronizers. The chip
+should treat the resets as asynchronous inputs (integration notes, section
+"Checks on the views").
+
+Since release 1.2 keeps release 1.1's cells, nets and wires, the open items
+of release 1.1 hold for it as well. So do those of release 1.0 that concern
+the block as a whole: the surviving mutants, hold into the SRAM inputs
+(0.083 ns without fill, 0.131 ns with the fill as VSS, run release-1.2), the
+SRAMs left unchecked inside by DRC and LVS, hand-off views that no chip tool
+has read, and the grid model's fitted factors.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit aa86e0b, recorded in run release-1.1, and it is
+**signed off**.
+
+What changed
+^^^^^^^^^^^^
+
+Release 1.1 adds the display blank (CONTROL bit 1) and IDENT revision 1, so
+IDENT reads 0x4D14 in place of 0x4D04. With the blank set, every enabled lane
+shows the border color from the next frame on, and the view streams keep
+their timing and handshake (interface specification, section "Blank"). The
+change is made on release 1.0's routed database. Ports, pins, outline, the
+placement of every base cell and the clock tree are release 1.0's, as the
+frozen check shows. The change adds 2,121 cells, removes 1,962, reroutes
+5,617 nets and moves or resizes none. The design review's cases E1 to E5
+are closed.
+
+Coverage of the patched design is 100% of lines (696 of 696) and 99.6% of
+branches (266 of 267), and 28 of 30 mutants and 18 of 20 in control logic
+are caught (run release-1.1).
+
+Build and sign-off
+^^^^^^^^^^^^^^^^^^
+
+``make eco`` applies the patches in ``eco/`` to a copy of the sources,
+synthesizes the patched copy and finds the change by equivalence in rounds.
+It copies the cones that differ into release 1.0's final database, places
+and routes only the new cells and changed nets, and writes the GDS (design
+plan, section "Release 1.1: display blank"). ``signoff/mvr_blank.toml``
+signs it off with the same locked limits, modes, taps and crossings as
+release 1.0's, and adds the frozen table (``signoff/mvr_blank_frozen.toml``)
+and the change's goals. ``make eco-checks`` runs the own checks on the
+patched layout. ``make handoff`` writes the views to
+``build/handoff_blank``, and ``make handoff-compare-eco`` compares their
+models with the block.
+
+Run release-1.1 built two clean clones side by side, each with an empty
+build folder, on 15 cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Run in release-1.1
+     - Time
+     - Verdict
+   * - Clone A, ``make signoff`` of both releases
+     - 7,293 s
+     - SIGNOFF PASS for ``signoff/mvr.toml`` (30 checks) and ``signoff/mvr_blank.toml`` (31 checks), each
+       with the kit's DRC and its extra rules (862 rules) and LVS. Every own check passed on both.
+   * - Clone A, ``make handoff``, ``handoff-compare`` and ``handoff-compare-eco``
+     - 174 s
+     - 24 views, ports PASS for both releases
+   * - Clone B, ``make eco``
+     - about 330 s
+     - Built, frozen table as committed
+   * - Clone B, ``signoff run signoff/mvr_blank.toml --release``
+     - 1,190 s
+     - SIGNOFF PASS (31 checks)
+
+The release run leaves out the kit's extra DRC rules, as sign-off does for a
+release of over 10,000 cells, and ``make signoff`` ran them. The first
+release run on clone B (commit 4177bd3, the row "release-1.1, B first" of the
+Runs table) failed only its record check, with a wire length of 2.852e+06 um
+against 2.956e+06 um recorded. The record still held the figures of the
+change's first layout (run eco-1), and commit aa86e0b recorded those of the
+committed layout. ``signoff/pending`` held no row for releases 1.0 and 1.1
+then, and it holds none for them now.
+
+Both clones built the same final DEF of release 1.1, and the same final DEF
+of release 1.0 as run release-1. Run release-1.2 built both again, bit for
+bit, and gave release 1.1 SIGNOFF PASS with 31 checks at commit 975a1db.
+
+Figures
+^^^^^^^
+
+The release 1.1 column comes from run release-1.1, sign-off and the own
+checks of ``make signoff`` on a clean checkout of aa86e0b. The release 1.0
+column comes from run release-1 on commit 1fa5309.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 30 26
+
+   * - Target
+     - Limit
+     - Release 1.1 (release-1.1, aa86e0b)
+     - Release 1.0 (release-1, 1fa5309)
+   * - Core clock, setup at the slow corner
+     - 8.695 ns period
+     - +0.759 ns func, +14.70 ns shift
+     - +0.759 ns func, +14.93 ns shift
+   * - Hold at the fast corner
+     - >= 0
+     - +0.083 ns, both modes
+     - +0.083 ns, both modes
+   * - Line time, 960 pixels
+     - <= 1,250 core cycles
+     - 1,234, blanked lines too
+     - 1,234
+   * - Core-clock insertion
+     - <= 3.0 ns
+     - 1.82 ns slow, 0.83 ns fast
+     - 1.82 ns slow, 0.83 ns fast
+   * - Core-clock skew
+     - <= 0.6 ns
+     - 0.32 ns slow, 0.16 ns fast
+     - 0.32 ns slow, 0.16 ns fast
+   * - Static IR drop at 1.25 x peak
+     - <= 2% per rail
+     - 0.47% VDD, 0.50% VSS
+     - 0.46% VDD, 0.49% VSS
+   * - Current density at 1.25 x peak
+     - < 70% of the DC limit
+     - Metal1 0.511 of 0.700 mA/um, Metal5 0.713 of 1.40
+     - Metal1 0.509 of 0.700 mA/um, Metal5 0.710 of 1.40
+   * - Tap current at 1.25 x peak
+     - 35 mA (5 TopVia2 cuts)
+     - 22.0 mA worst, 82.4 mA a rail
+     - 21.9 mA worst, 82.1 mA a rail
+   * - Outline
+     - 1.6:1 at 52%, die_area_um2 4,190,000 to 4,223,000
+     - Unchanged (frozen check), 52.2%
+     - 2,590.56 x 1,621.62 um (4,200,904 um2), 52.2%
+   * - Size
+     - About 31,000 cells
+     - 27,951 synthesized, 38,567 after layout
+     - 28,047 synthesized, 38,408 after layout
+   * - Size of the change
+     - Goals 2,500 added, 2,300 removed, 6,500 nets, none moved
+     - 2,121 added, 1,962 removed, 5,617 nets rerouted, none moved or resized
+     - n/a
+   * - DRC, LVS, antennas, routing
+     - clean
+     - 0 DRC markers (862 rules), LVS clean (175,328 instances), 0 antennas, 0 router violations
+     - 0 DRC markers (862 rules), LVS clean, 0 antennas, 0 router violations
+   * - Power on the busiest line
+     - none set
+     - 79.1 mW
+     - 78.8 mW
+
+Open items
+^^^^^^^^^^
+
+**The ring ports lose setup in shift mode.** At the slow corner their shift
+setup slack is 14.704 ns in release 1.1 (run release-1.1, commit aa86e0b)
+against 14.925 ns in release 1.0 (run release-1, commit 1fa5309), and it
+falls by 0.10 and 0.06 ns at the typical and fast corners. These paths run
+from ring_in through the ring node's address decode into ring_out_data. The
+change's new read logic for CONTROL and IDENT loads the decode nets, which
+the unchanged read bits share. Repair cannot buffer them off, because the
+router's estimate reads these paths 0.3 ns better than sign-off, above any
+margin that repair acts on (run eco-1, commit 08b4612). The slack left is
+14.7 ns of a 40 ns period. Hold at the slow corner falls by 5 ps, from 0.347
+to 0.342 ns, on a lane's background warp register into its window's data
+input, a path that the change does not touch. At the fast corner, where the
+block's margin is thinnest, hold is unchanged.
+
+**The change copies whole cones.** It adds 2,121 cells and removes 1,962
+(run release-1.1, commit aa86e0b), where a patch that inserted only the
+color select would be about 110 gates (an estimate in the design plan,
+section "Size of the change"). Synthesis of the patched copy holds no net
+equal to the old color, so the cones from the compositor's registers to the
+queue are copied whole. The change stays inside its goals of 2,500 added and
+2,300 removed.
+
+**Equivalence can be cut short under load.** On a loaded machine the
+equivalence run's list of differing points can be cut short, and the report
+then holds no list at all. Each round of ``make eco`` therefore repeats the
+proof up to four times before the round fails (Tools, section "Release
+1.1"). The builds of the change in runs release-1.1 (commit aa86e0b) and
+release-1.2 (commit 975a1db) both gave the committed change, and no run
+record says how many tries a round took.
+
+Release 1.1 also carries no fill, and the kit's density rules were not run on
+it. It shares that item and the others that concern the whole block with
+release 1.0, below.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 1fa5309, recorded in run release-1, and it is
+**signed off**.
+
+What it is
+^^^^^^^^^^
+
+Release 1.0 is the block as first signed off, from RTL frozen at commit
+06e4f27. Releases 1.1 and 1.2 are that RTL with ``eco/rtl.patch`` applied.
+The outline is 2,590.56 by 1,621.62 um. Coverage is 100% of lines and 99.6%
+of branches, and 28 of 30 mutants and 18 of 20 in control logic are caught
+(runs bench-1 and release-1).
+
+Build and sign-off
+^^^^^^^^^^^^^^^^^^
+
+``make`` runs synthesis through the routed GDS, and ``make gds`` stops after
+the merged GDS. ``signoff/mvr.toml`` signs the block off with the
+specification's limits (``signoff/mvr.limits.toml``) and the macros, modes
+and settings that all three releases share (``signoff/mvr_shared.toml``).
+Run record-1 (commit 026907b) recorded the figures in ``runs/signoff.csv``
+that the release runs' record check compares with.
+
+Run release-1 built two clean clones of 1fa5309 side by side, each with an
+empty build folder, on 15 cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Run in release-1
+     - Time
+     - Verdict
+   * - Clone A, ``make signoff``
+     - 4,128 s
+     - SIGNOFF PASS (30 checks, 862 DRC rules with the kit's extra rules, and LVS). Every own check passed.
+   * - Clone A, ``make handoff``
+     - 101 s
+     - 12 views, ports PASS
+   * - Clone A, ``make handoff-compare``
+     - 13 s
+     - Compared
+   * - Clone B, ``make gds``
+     - 155 s
+     - Built
+   * - Clone B, ``signoff run signoff/mvr.toml --release``
+     - 1,550 s
+     - SIGNOFF PASS (30 checks, 590 DRC rules)
+
+Both clones built the same final DEF, bit for bit, and so did the clean
+builds of runs release-1.1 and release-1.2. In run release-1.2 release 1.0's
+run inside ``make signoff`` was stopped and then passed alone, as described
+under release 1.2. Release 1.0's figures are the last column of the table
+under release 1.1.
+
+Open items
+^^^^^^^^^^
+
+**Four mutants survive, and two weaknesses have no test.** Sign-off catches
+28 of 30 mutants, and 18 of 20 in control logic, in release 1.0 (run
+release-1, commit 1fa5309) and in release 1.1 (run release-1.1, commit
+aa86e0b). Two of the four survivors are in the ring's table-queue settle
+counter. Bit 1 inverted is equivalent after a ring reset, and bit 0 stuck at
+0 only shortens the wait, whose late acknowledge cannot reach the ring at the
+specified clock rates. The lane's source index without reset is equivalent,
+and view data loaded while view_valid is low is an outcome that the
+specification leaves free. The verification notes give each reason (section
+"Coverage and mutants"). Further mutant draws on release 1.1's bench (seed 3
+on commit a3d156e, a draw without a row in the Runs table) found two
+weaknesses in logic of release 1.0 that no test answers yet. One is a line
+accepted in the cycle that samples the settings, and the other is
+line_first loaded in every cycle. Both are listed in the verification notes,
+section "Coverage and mutants of revision 1".
+
+**Hold into the SRAM inputs is the thinnest margin.** At the fast corner it
+is 0.083 ns (0.082922 ns) in releases 1.0 and 1.1 (runs release-1 and
+release-1.1, commits 1fa5309 and aa86e0b), on the path from the line
+writer's address to a line buffer's write address. Release 1.2 has the same
+figure without fill and 0.131 ns with the fill as VSS (run release-1.2,
+commit 975a1db).
+
+**Releases 1.0 and 1.1 carry no fill.** The kit's density deck, run on its
+own on release 1.0's GDS (run density-1, commit 1fa5309), fails all 12 rules
+that set a least density. Activ is 32.7% against 35%, Metal1 to Metal5 read
+24.7, 17.6, 20.5, 19.5 and 9.1% against 35%, and TopMetal2 is 0% against
+25%. No rule that sets a greatest density failed. The kit's density rules
+were not run on release 1.1, which adds no fill. Release 1.2 is the filled
+release.
+
+**DRC does not look inside the SRAMs, and LVS treats them as black boxes.**
+This holds for every release (runs release-1, release-1.1 and release-1.2,
+commits 1fa5309, aa86e0b and 975a1db).
+
+**The hand-off views have been checked against the block alone.** They were
+compared with the block's own timing and ports only. No chip router, DRC
+deck or other timer has read them, LVS of the netlist with supply ports was
+not run, and the Liberty models hold no power data. At the reset inputs the
+models are up to 1.4 ns optimistic in shift mode at the slow corner, where
+release 1.0's model read +1.373 ns (run release-1, commit 1fa5309), and up to
+4.9 ns pessimistic in functional mode. Release 1.1's models agree with the block within 0.09 ns on every
+other group (run release-1.1, commit aa86e0b). The cause is the one given
+under release 1.2, and the integration notes give the comparison by port
+group (section "Checks on the views").
+
+**The grid's sizing model rests on fitted factors.** ``flow/grid.py`` reads
+as sign-off's drop analysis does through three factors fitted to that
+analysis (run grid-6, commit acaba28). The rails conduct 6 times what their
+metal does, because the cells bridge them, and where a Metal5 strap feeds its
+via array Metal5 reads 1.9 times its mean density and TopVia1 2.5 times its
+mean current a cut. With them the model matched the analyses of five grids
+on drop within 8%, on Metal5 within 20% and on the worst rail within about
+30%. The factors come from grids that differ only in their strap sizes, and
+the workload map belongs to the placement of run grid-6 (design plan,
+section "Sizing model").
