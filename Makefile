@@ -426,32 +426,61 @@ ci-checks:
 	$(MAKE) --no-print-directory check-reset check-sram-inputs check-scan CHECK_NETLIST=$(CI_PLACED).v
 	$(MAKE) --no-print-directory check-cases CHECK_NETLIST=$(CI_PLACED).v
 
-# Sign-off: every stage to the GDS, ECO and fill included, then the three releases' sign-off runs side by side and
-# the own checks on their parasitics and drop output. Release 1.2 is timed once more with its fill counted. Every part
-# runs, and the target fails if any does.
+# Sign-off by release line. Line 1 builds releases 1.0, 1.1 and 1.2 from the sources, runs their sign-off, release
+# 1.2's timing with the fill and the kit's filler over it, then the own checks of each release. Whole sign-off runs
+# go two at a time, since three side by side with the filler left 4 GB of the machine's 47 (the measured peaks are
+# in runs/signoff-memory-1.rst). Every part runs, and the target fails if any does.
 SIGNOFF_OUT := build/signoff/mvr
 SIGNOFF_SPEF = CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
     CLOCK_SPEF_typ=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
     CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 SIGNOFF_LOGS := build/signoff/logs
-.PHONY: signoff
-signoff: gds eco fill
-	@mkdir -p $(SIGNOFF_LOGS)
+SIGNOFF_USAGE := build/signoff/usage
+usage = python3 scripts/usage.py --name $(1) --out $(SIGNOFF_USAGE)/$(1).json --
+
+.PHONY: signoff signoff-1 signoff-1-steps signoff-1-base signoff-1-fill signoff-1-checks signoff-timing-fill \
+    signoff-chip-fill
+signoff: signoff-1
+signoff-1:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@$(call usage,signoff-1) $(MAKE) --no-print-directory signoff-1-steps; status=$$?; \
+	python3 scripts/usage.py --table $(SIGNOFF_USAGE)/*.json; exit $$status
+
+signoff-1-steps: gds eco fill
 	@status=0; \
-	signoff run signoff/mvr.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_LOGS)/mvr.log 2>&1 & base=$$!; \
-	signoff run signoff/mvr_blank.toml --out $(ECO_SIGNOFF_OUT) > $(SIGNOFF_LOGS)/mvr_blank.log 2>&1 & blank=$$!; \
-	signoff run signoff/mvr_fill.toml --out $(FILL_SIGNOFF_OUT) > $(SIGNOFF_LOGS)/mvr_fill.log 2>&1 & filled=$$!; \
-	$(MAKE) --no-print-directory fill-timing > $(SIGNOFF_LOGS)/mvr_fill_grounded.log 2>&1 & grounded=$$!; \
-	for job in base blank filled grounded; do \
-	    eval "wait \$$$$job" || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k -j2 signoff-1-base || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-1-fill || status=1; \
+	$(MAKE) --no-print-directory signoff-1-checks || status=1; \
 	for name in mvr mvr_blank mvr_fill mvr_fill_grounded; do \
-	    echo "== $$name"; grep -h "^SIGNOFF\|FAIL\|OPEN" $(SIGNOFF_LOGS)/$$name.log | tail -20; \
+	    echo "== $$name"; grep -h "^SIGNOFF\|^FAIL\|^OPEN" $(SIGNOFF_LOGS)/$$name.log | tail -20; \
 	done; \
+	exit $$status
+
+# One whole run, timed, with its output in its log; each writes to build/signoff/NAME
+signoff-run-%:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@echo "sign-off: $* started $$(date +%H:%M:%S)"
+	@$(call usage,$*) signoff run signoff/$*.toml --out build/signoff/$* > $(SIGNOFF_LOGS)/$*.log 2>&1
+	@echo "sign-off: $* ended $$(date +%H:%M:%S), $$(tail -1 $(SIGNOFF_LOGS)/$*.log)"
+
+signoff-1-base: signoff-run-mvr signoff-run-mvr_blank
+signoff-1-fill: signoff-run-mvr_fill signoff-timing-fill signoff-chip-fill
+signoff-timing-fill:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@$(call usage,mvr_fill_grounded) $(MAKE) --no-print-directory fill-timing > $(SIGNOFF_LOGS)/mvr_fill_grounded.log 2>&1
+signoff-chip-fill:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@$(call usage,fill_chip) $(MAKE) --no-print-directory -j2 fill-chip-check > $(SIGNOFF_LOGS)/fill_chip.log 2>&1 \
+	    || { tail -20 $(SIGNOFF_LOGS)/fill_chip.log; exit 1; }
+	@tail -9 $(SIGNOFF_LOGS)/fill_chip.log
+
+signoff-1-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory checks check-cases CHECK_DB=$(FINAL).odb CHECK_NETLIST=$(FINAL).v \
 	    IR_DIR=$(SIGNOFF_OUT)/ir $(SIGNOFF_SPEF) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory fill-checks || status=1; \
+	$(MAKE) --no-print-directory check-fill || status=1; \
 	exit $$status
 
 # Hand-off views for the chip: the layout, abstract, Liberty models, netlists, parasitics and constraints of the
