@@ -45,6 +45,12 @@ CI_PLACED := $(BUILD)/4_scan_global_place
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
+
+# Loads that repair, the scan-enable tree and the clock leaves may put on a net; unset, the kit's limit of 8
+FLOW_MAX_FANOUT ?=
+ifneq ($(FLOW_MAX_FANOUT),)
+export FLOW_MAX_FANOUT
+endif
 export TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_RC PLATFORM_RCX FUNC_SDC
 export DESIGN_TOP := $(TOP)
 export PYTHONDONTWRITEBYTECODE := 1
@@ -110,9 +116,12 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.sha
 	    --tcl $(BUILD)/grid.tcl --json $(REPORTS)/grid.json
 	$(call layout,flow/3_pdn.tcl,3_pdn)
 
-# Global placement and scan chains
-$(STAMPS)/4_scan_global_place.sha: STAMP_VALUES = $(PLATFORM_RC)
-$(STAMPS)/4_scan_global_place.sha: $(BUILD)/3_pdn.odb $(BUILD)/floorplan.tcl flow/setup.tcl \
+# Global placement and scan chains. A base built for metal-only changes starts from its spare cells
+# (base2/base2.mk).
+PLACE_START ?= 3_pdn
+export PLACE_START
+$(STAMPS)/4_scan_global_place.sha: STAMP_VALUES = $(PLATFORM_RC) $(FLOW_MAX_FANOUT)
+$(STAMPS)/4_scan_global_place.sha: $(BUILD)/$(PLACE_START).odb $(BUILD)/floorplan.tcl flow/setup.tcl \
     flow/4_scan_global_place.tcl flow/scan_stitch.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
@@ -130,7 +139,7 @@ $(PLACED).odb: $(STAMPS)/5_detail_place.sha
 	    --out $(REPORTS)/5_detail_place_units.rpt
 
 # Clock tree, with the core clock's trunk built by hand, and timing repair in both modes
-$(STAMPS)/6_clock_tree.sha: STAMP_VALUES = $(PLATFORM_RC)
+$(STAMPS)/6_clock_tree.sha: STAMP_VALUES = $(PLATFORM_RC) $(FLOW_MAX_FANOUT)
 $(STAMPS)/6_clock_tree.sha: $(PLACED).odb $(BUILD)/floorplan.tcl flow/setup.tcl flow/6_clock_tree.tcl \
     flow/clock_trunk.tcl flow/clock_leaves.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
 	$(stamp)
@@ -140,7 +149,7 @@ $(BUILD)/6_clock_tree.odb: $(STAMPS)/6_clock_tree.sha
 	@cat $(REPORTS)/6_clock_tree_summary.txt
 
 # Global routing, antenna repair and timing repair on the routes
-$(STAMPS)/7_global_route.sha: STAMP_VALUES = $(PLATFORM_RC)
+$(STAMPS)/7_global_route.sha: STAMP_VALUES = $(PLATFORM_RC) $(FLOW_MAX_FANOUT)
 $(STAMPS)/7_global_route.sha: $(BUILD)/6_clock_tree.odb $(BUILD)/floorplan.tcl flow/setup.tcl \
     flow/7_global_route.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
 	$(stamp)
@@ -259,9 +268,13 @@ SCAN_CASE := tests/cases/scan/open_link.toml
 SCAN_LOG := $(CHECKS)/scan/shift.log
 SCAN_COPY := $(CHECKS)/scan/open_link.v
 SCAN_CASE_LOG := $(CHECKS)/scan/open_link.log
+# Spare flip-flops lie on no chain and are listed as spares; the case names chained flip-flops as spares.
+SPARE_PREFIX ?=
+SCAN_SPARE_CASE := u_ring.u_committed
 check-scan:
 	@mkdir -p $(CHECKS)/scan
-	$(SCAN_TRACE) --netlist $(CHECK_NETLIST) --json $(CHECKS)/scan/chains.json --plusargs $(CHECKS)/scan/chains.f
+	$(SCAN_TRACE) --netlist $(CHECK_NETLIST) --json $(CHECKS)/scan/chains.json --plusargs $(CHECKS)/scan/chains.f \
+	    $(if $(SPARE_PREFIX),--spares $(SPARE_PREFIX))
 	@$(call simulate,scan_shift_tb,$(CHECK_NETLIST) scripts/scan_shift_tb.sv,-f $(CHECKS)/scan/chains.f,$(SCAN_LOG)); \
 	    status=$$?; grep "^chain\|SCAN" $(SCAN_LOG); \
 	    grep -q "^SCAN PASS" $(SCAN_LOG) && [ $$status -eq 0 ]
@@ -278,6 +291,11 @@ check-scan-case:
 	    [ $$status -ne 0 ] && grep -q "SCAN FAIL" $(SCAN_CASE_LOG) \
 	    || { echo "the shift simulation did not reject $(SCAN_CASE)"; exit 1; }
 	@echo "scan: $(SCAN_CASE) rejected by the chain trace and by the shift simulation"
+	@$(SCAN_TRACE) --netlist $(CHECK_NETLIST) --spares $(SCAN_SPARE_CASE) > $(CHECKS)/scan/spare_case.txt; \
+	    status=$$?; grep "FAIL" $(CHECKS)/scan/spare_case.txt; \
+	    [ $$status -eq 1 ] && grep -q "^FAIL .* spare flip-flops lie on a chain" $(CHECKS)/scan/spare_case.txt \
+	    || { echo "the chain trace did not reject chained flip-flops named as spares"; exit 1; }
+	@echo "scan: the committed settings' flip-flops, named as spares, rejected on their chains"
 
 # Reset: the RTL from all three resets, with idle inputs; the case loses one output register's reset.
 RESET_CASE := tests/cases/reset/view_eol_reset.patch
@@ -671,3 +689,4 @@ include flow/fill.mk
 
 # Fill checks
 include flow/fill_checks.mk
+

@@ -1,7 +1,7 @@
 # Global placement, scan stitching by location and design repair
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/3_pdn.odb
+read_db $build/$env(PLACE_START).odb
 read_sdc $env(FUNC_SDC)
 source $env(PLATFORM_RC)
 source $build/floorplan.tcl
@@ -46,6 +46,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Buffers for the chains, the enable tree and long nets
 estimate_parasitics -placement
+if {$max_fanout < 8} {
+    set_max_fanout $max_fanout [current_design]
+}
 repair_design
 
 # New cells join the supply nets by the rules of the grid stage.

@@ -17,6 +17,9 @@ global_route -congestion_report_file $build/reports/7_global_route_congestion.rp
 # Timing on the routes; setup reads worse here than after extraction.
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {$max_fanout < 8} {
+    set_max_fanout $max_fanout [current_design]
+}
 # Sign-off's slow corner reads 12% more wire capacitance than the nominal rules used here.
 repair_design -cap_margin 20 -slew_margin 10
 repair_timing -setup -setup_margin 0.1

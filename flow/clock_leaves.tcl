@@ -1,4 +1,4 @@
-# SRAM clock pins join the nearest leaf of their own branch that drives fewer than eight pins, so that they are
+# SRAM clock pins join the nearest leaf of their own branch that has room for one more pin, so that they are
 # clocked with the registers around them. A net that feeds a clock gate is no leaf, since it runs a whole gated
 # tree ahead of the registers.
 
@@ -39,7 +39,7 @@ proc nearest_net {nets x y} {
     set best ""
     set best_distance inf
     foreach net $nets {
-        if {[llength [$net getITerms]] > 8} {
+        if {[llength [$net getITerms]] > $::max_fanout} {
             continue
         }
         lassign [lrange [[driver $net] getAvgXY] 1 2] driver_x driver_y

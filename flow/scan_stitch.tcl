@@ -42,11 +42,11 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Flip-flops by clock domain
+# Flip-flops by clock domain. Spare flip-flops, placed fixed ahead of placement, stay off the chains.
 set domains [dict create]
 foreach inst [$block getInsts] {
     set scan_data [$inst findITerm SCD]
-    if {$scan_data eq "NULL"} {
+    if {$scan_data eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} {
         continue
     }
     set port [clock_port [$inst findITerm CLK]]
@@ -144,8 +144,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "scan: chain $chain on [lindex $scan_domains $chain], [llength $flops] flip-flops"
 }
 
-# Scan enable tree: groups of at most eight loads, split along the longer side, one buffer a group
-set fanout 8
+# Scan enable tree: groups of at most max_fanout loads, split along the longer side, one buffer a group
+set fanout $max_fanout
 set buffer [$db findMaster sg13g2_buf_4]
 set loads [lmap pin [$scan_enable getITerms] { list {*}[centre [$pin getInst]] $pin }]
 proc groups {loads fanout} {

@@ -4,6 +4,26 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# A tie cell that drives nothing in the netlist was kept by synthesis on purpose (a revision bit's other
+# polarity), so the clean-up at the end leaves it.
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            if {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] > 0} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+set kept {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [drives_nothing $inst]} {
+        lappend kept [$inst getName]
+    }
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -50,6 +70,9 @@ while {$again} {
     foreach inst [$block getInsts] {
         set cell [[$inst getMaster] getName]
         if {![string match sg13g2_tie* $cell] && ![string match sg13g2_buf_* $cell]} {
+            continue
+        }
+        if {[$inst getName] in $kept} {
             continue
         }
         set loads 0

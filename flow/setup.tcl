@@ -16,3 +16,7 @@ foreach corner $corners {
         read_liberty -corner $corner $lib
     }
 }
+
+# Loads a net may take from repair, the scan-enable tree and the clock leaves. The kit's Liberty allows 8; a base
+# built for metal-only changes keeps one in reserve on every such net.
+set max_fanout [expr {[info exists env(FLOW_MAX_FANOUT)] ? $env(FLOW_MAX_FANOUT) : 8}]

@@ -129,6 +129,7 @@ def main():
     parser.add_argument("--plusargs", help="chain lengths and inversions for the shift simulation")
     parser.add_argument("--open-link", metavar="CASE", help="write a copy with the link that CASE names left open")
     parser.add_argument("--copy", help="the copy for --open-link")
+    parser.add_argument("--spares", metavar="PREFIX", help="flip-flops named so are spares and stay off the chains")
     args = parser.parse_args()
 
     try:
@@ -168,13 +169,21 @@ def main():
             faults.append(f"chain {chain['chain']} is clocked by {', '.join(clocks)}, not by {domain} alone")
         if not flops:
             faults.append(f"chain {chain['chain']} holds no flip-flop")
+    spares = []
+    if args.spares:
+        spares = [flop for flop in loose if flop.startswith(args.spares)]
+        loose = [flop for flop in loose if not flop.startswith(args.spares)]
+        chained = [flop for chain in chains for flop in chain["flops"] if flop.startswith(args.spares)]
+        if chained:
+            faults.append(f"{len(chained)} spare flip-flops lie on a chain, such as {', '.join(chained[:3])}")
+        print(f"scan chains: {len(spares)} spare flip-flops on no chain")
     if loose:
         faults.append(f"{len(loose)} scan flip-flops lie on no chain, such as {', '.join(loose[:3])}")
     print(f"scan chains: {sum(len(chain['flops']) for chain in chains)} flip-flops on {len(chains)} chains, "
           f"{len(loose)} on none")
 
     if args.json:
-        found = {"netlist": args.netlist, "chains": chains, "loose": loose}
+        found = {"netlist": args.netlist, "chains": chains, "loose": loose, "spares": spares}
         Path(args.json).write_text(json.dumps(found, indent=1) + "\n")
     if args.plusargs:
         words = []
