@@ -690,3 +690,5 @@ include flow/fill.mk
 # Fill checks
 include flow/fill_checks.mk
 
+# Release 2.0
+include base2/base2.mk

@@ -1,5 +1,5 @@
-# Implementation settings of the level mvr, shared by release 1.0 (mvr.toml), release 1.1 (mvr_blank.toml) and
-# release 1.2 (mvr_fill.toml)
+# Implementation settings of the level mvr, shared by release 1.0 (mvr.toml), release 1.1 (mvr_blank.toml),
+# release 1.2 (mvr_fill.toml) and release 2.0 (mvr2.toml, mvr2_fill.toml)
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

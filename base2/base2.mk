@@ -1,0 +1,28 @@
+# Release 2.0, a new base of release 1.1's function with spare cells. The patches of eco/ and base2/rtl.patch are
+# applied to a copy of the sources, and the base's own flow runs on it in a build folder of its own.
+
+BASE2 := build/base2
+BASE2_SRC := $(BASE2)/src
+BASE2_DESIGN := base2/design.json
+BASE2_PATCHES := $(ECO_PATCHES) base2/rtl.patch
+BASE2_BUILD := $(BASE2)/flow
+
+.PHONY: base2-src base2 base2-synth base2-place
+base2-src: $(BASE2_SRC)/patched.sha
+
+$(BASE2_SRC)/patched.sha: $(BASE2_PATCHES) $(ECO_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	    rm -rf $(BASE2_SRC)/rtl $(BASE2_SRC)/tb $(BASE2_SRC)/model && \
+	    cp -r rtl tb model $(BASE2_SRC)/ && \
+	    for patch in $(BASE2_PATCHES); do patch -s -d $(BASE2_SRC) -p1 < $$patch || exit 1; done && \
+	    mv $@.new $@ && echo "base2: $(BASE2_PATCHES) applied to a copy in $(BASE2_SRC)"; fi
+
+# The base's stages on the copy. The revision's tie cells need a synthesis script that keeps them.
+BASE2_VARIABLES = BUILD=$(BASE2_BUILD) DESIGN_JSON=$(BASE2_DESIGN) SYNTH_SCRIPT=tools/synth_base2.tcl \
+    SYNTH_INCLUDES=tools/synth.tcl
+base2-synth: base2-src
+	@$(MAKE) --no-print-directory synth $(BASE2_VARIABLES)
+base2: base2-src
+	@$(MAKE) --no-print-directory gds $(BASE2_VARIABLES)

@@ -1,0 +1,19 @@
+include = ["signoff/mvr2.limits.toml", "signoff/mvr_shared.toml"]
+design = "base2/design.json"
+
+[files]
+synth = "build/base2/flow/1_synth.v"
+def = "build/base2/flow/9_final.def"
+gds = "build/base2/flow/9_final.gds"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_committed.q"]
+to = ["u_control.blank", "u_control.frame_lines", "u_control.global_enable", "u_control.lane_border", "u_control.lane_enable", "u_control.lane_offset", "u_control.lane_shift"]
+reason = "committed settings, blank included, frozen while the load handshake runs; the core loads them on its synchronized load acknowledge"
+
+# Release 2.0 takes release 1.2's place in the chip, so it keeps release 1.1's ports, pins and outline. Its
+# placement, netlist and clock tree are new.
+[frozen]
+start = "build/eco/flow/10_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
