@@ -288,8 +288,8 @@ def check_free_loads(design, spares, settings):
         over = [item for item in counts if item[0] > limit]
         if over:
             faults.append(f"{len(over)} {kind} nets over {limit} loads")
-        figures.append(f"{kind} {counts[0][1]} {counts[0][0]} loads")
-    return faults, ", ".join(figures) + f" (at most {limit})"
+        figures.append(f"{kind} {counts[0][1]} {counts[0][0]} loads ({len(over)} of {len(counts)} over)")
+    return faults, ", ".join(figures) + f", at most {limit}"
 
 
 def check_reach(design, spares, settings):
@@ -335,6 +335,8 @@ def check_placement(design, spares, settings):
     faults = []
     revision = settings["revision"]["value"] + settings["revision"]["other"]
     cells = [name for name in sorted(spares.names) + revision if name in design.components]
+    if not cells:
+        return ["no spare or revision cell"], "nothing to hold"
     loose = [name for name in cells if design.components[name]["status"] != "FIXED"]
     if loose:
         faults.append(f"{len(loose)} cells not FIXED, such as {loose[0]} ({design.components[loose[0]]['status']})")
