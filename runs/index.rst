@@ -275,3 +275,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 1 (TM2.c)
      - "657,822"
+   * - spares-1
+     - d3bc7af
+     - release 1.0 with 35 spare clusters through the final stage, scan stitching patched (scratch)
+     - 0.782
+     - 0
+     - 0.002
+     - n/a
+     - 0
+     - "663,424"
