@@ -88,7 +88,18 @@ chain in shift. The rest of this run used a scratch copy of
 
 Repair warned that the 35 low tie nets, 58 loads each, hold too many pins,
 and left them, since the tie cells are under dont_touch. The timer itself
-reports no fanout limit on a tie net. A second try with eight loads a tie
+reports no fanout limit on a tie net. ``tests/cases/spares/tie_fanout.tcl``
+reads a netlist with a tie cell of 58 loads and an inverter of 12 with the
+kit's slow Liberty (default fanout limit 8), and OpenROAD 26Q2 reports the
+inverter alone::
+
+    Pin                                   Limit Fanout  Slack
+    ---------------------------------------------------------
+    driver/Y                                  8     12     -4 (VIOLATED)
+
+The tie cell has no timing arc, so the timer sets no limit on its pin, and
+the layout tool's timer gives the same report. The clusters therefore keep
+the plan's one tie cell of each polarity. A second try with eight loads a tie
 cell gave no warning, and each cluster held 39 cells (eight tielo).
 
 The clock trunk moves every core-clock load that is not a lane gate onto the
