@@ -204,14 +204,19 @@ $(REPORTS)/%.png: $(BUILD)/%.odb flow/picture.tcl
 
 # Floorplan and scan targets of a placed DEF
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits signoff/mvr.limits.toml \
-    --lef $(TECH_LEF) $(CELL_LEFS) --def
+    --lef $(TECH_LEF) $(CELL_LEFS) $(if $(SPARE_PREFIX),--spares $(SPARE_PREFIX)) --def
 
 # The floorplan check must reject the misplaced case.
 FLOORPLAN_CASE := tests/cases/floorplan/misplaced.def
-check-floorplan-case:
+check-floorplan-case: $(CI_PLACED).odb
 	@if $(CHECK_FLOORPLAN) $(FLOORPLAN_CASE) > $(REPORTS)/floorplan_case.txt 2>&1; then \
 	    cat $(REPORTS)/floorplan_case.txt; echo "the floorplan check passed $(FLOORPLAN_CASE)"; exit 1; fi
 	@echo "floorplan check: misplaced case rejected with $$(grep -c '^FAIL' $(REPORTS)/floorplan_case.txt) faults"
+	@$(CHECK_FLOORPLAN) $(CI_PLACED).def --spares $(SCAN_SPARE_CASE) > $(REPORTS)/floorplan_spare_case.txt 2>&1; \
+	    status=$$?; [ $$status -ne 0 ] && grep -q "spare flip-flops lie on a chain" $(REPORTS)/floorplan_spare_case.txt \
+	    || { cat $(REPORTS)/floorplan_spare_case.txt; echo "the floorplan check took chained flip-flops as spares"; \
+	    exit 1; }
+	@echo "floorplan check: the committed settings' flip-flops, named as spares, rejected on their chains"
 
 # The layout check must reject a constraint that matches nothing.
 CONSTRAINTS_CASE := tests/cases/floorplan/unmatched_constraint.sdc

@@ -28,9 +28,10 @@ foreach inst $trunk_cells {
     $inst setDoNotTouch 1
 }
 
-# Trees below the trunk and on the other two clocks. The kit's fanout limit of 8 holds for clock nets too, and
-# leaves take seven registers, so that each has room for an SRAM clock pin.
-clock_tree_synthesis -sink_clustering_size 7 -max_skew 0.3 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Trees below the trunk and on the other two clocks. The fanout limit (the kit's 8, or less with a load in
+# reserve) holds for clock nets too, and leaves take one register fewer, so that each has room for an SRAM clock pin.
+clock_tree_synthesis -sink_clustering_size [expr {$max_fanout - 1}] -max_skew 0.3 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # Port budgets follow the tree from here on.

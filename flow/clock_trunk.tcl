@@ -1,5 +1,6 @@
 # Core clock trunk: an input buffer at the north pin, a spine down the channel between the window columns, each
-# lane's clock gate on the spine with a west and an east branch, and one branch west into the column
+# lane's clock gate on the spine with a west and an east branch, a branch for any spare flip-flops in each strip, and
+# one branch west into the column
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -107,6 +108,33 @@ foreach lane $lanes {
     split_loads $gated $west $east
     place_buffer clock_lane${lane}_west_branch [expr {$spine_x - 10 * $units}] $y $gated $west
     place_buffer clock_lane${lane}_east_branch [expr {$spine_x + 10 * $units}] $y $gated $east
+}
+
+# Spare flip-flops in the strips, fixed before placement, join a branch of their own beside their lane's gate, so
+# that the column's tree keeps to the column. The nearest lane channel takes each.
+set strip_spares [dict create]
+foreach pin [$port_net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isOutputSignal] || [[$inst getMaster] isBlock] || [$inst findITerm SCD] eq "NULL"
+            || [$inst getPlacementStatus] ne "FIRM"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < [$west_window xMin]} {
+        continue
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest [lindex [lsort -integer -index 1 [lmap lane $lanes {
+        lassign [dict get $channels $lane] bottom top
+        list $lane [expr {$y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0)}]
+    }]] 0 0]
+    dict lappend strip_spares $nearest $pin
+}
+dict for {lane pins} $strip_spares {
+    lassign [dict get $channels $lane] bottom top
+    set net [odb::dbNet_create $block clock_lane${lane}_spares]
+    move_loads $port_net $net $pins
+    place_buffer clock_lane${lane}_spare_branch $spine_x [expr {($bottom + $top) / 2 + 10 * $units}] $trunk $net
 }
 
 # Column branch: every other core clock load, the reader's own gate among them

@@ -238,7 +238,7 @@ def check_pins(check, design, settings, core, lanes):
     check.note(f"{len(design['pins'])} pins")
 
 
-def check_scan(check, design, settings, sizes, pins_of):
+def check_scan(check, design, settings, sizes, pins_of, spares):
     scan = settings["scan"]
     components = design["components"]
     driver = {}
@@ -351,6 +351,13 @@ def check_scan(check, design, settings, sizes, pins_of):
     extra = [pin for pin in design["pins"] if pin.startswith("scan_in[")]
     if len(extra) != scan["chains"]:
         check.fail(f"{len(extra)} scan inputs for {scan['chains']} chains")
+    if spares:
+        idle = sorted(name for name in flops - chained if name.startswith(spares))
+        on_chains = sorted(name for name in chained if name.startswith(spares))
+        if on_chains:
+            check.fail(f"{len(on_chains)} spare flip-flops lie on a chain, such as {on_chains[0]}")
+        check.note(f"{len(idle)} spare flip-flops on no chain")
+        flops = {name for name in flops if not name.startswith(spares)}
     if flops - chained:
         missing = sorted(flops - chained)
         check.fail(f"{len(missing)} scan flip-flops lie on no chain, such as {missing[0]}")
@@ -365,6 +372,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--legal", action="store_true", help="also require every cell placed outside the keep-outs")
+    parser.add_argument("--spares", metavar="PREFIX", help="flip-flops named so are spares and stay off the chains")
     args = parser.parse_args()
 
     settings = load_settings(args.settings)
@@ -396,7 +404,7 @@ def main():
     check_outline(check, design, settings, sizes, core)
     check_macros(check, design, settings, sizes, core, lanes, args.legal)
     check_pins(check, design, settings, core, lanes)
-    check_scan(check, design, settings, sizes, pins_of)
+    check_scan(check, design, settings, sizes, pins_of, args.spares)
 
     for note in check.notes:
         print(f"note: {note}")
