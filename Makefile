@@ -265,7 +265,7 @@ export TYP_LIBS
     check-power check-power-case power-sources check-sram-inputs check-sram-inputs-case
 checks: check-scan check-reset check-clocks check-power check-sram-inputs
 check-cases: check-scan-case check-reset-case check-clocks-case check-power-case check-sram-inputs-case \
-    check-handoff-case check-eco-frozen-case check-fill-case
+    check-handoff-case check-eco-frozen-case check-fill-case check-spares-case
 
 # Scan: the chains traced in the netlist, then a pattern shifted through all of them
 SCAN_TRACE = python3 scripts/scan_chains.py --liberty $(TYP_LIBS) --settings $(SETTINGS)
@@ -695,5 +695,6 @@ include flow/fill.mk
 # Fill checks
 include flow/fill_checks.mk
 
-# Release 2.0
+# Release 2.0 and its spare cells
 include base2/base2.mk
+include flow/spares.mk

@@ -19,10 +19,13 @@ $(BASE2_SRC)/patched.sha: $(BASE2_PATCHES) $(ECO_SOURCES) FORCE
 	    for patch in $(BASE2_PATCHES); do patch -s -d $(BASE2_SRC) -p1 < $$patch || exit 1; done && \
 	    mv $@.new $@ && echo "base2: $(BASE2_PATCHES) applied to a copy in $(BASE2_SRC)"; fi
 
-# The base's stages on the copy. The revision's tie cells need a synthesis script that keeps them.
+# The base's stages on the copy, with the spare stage ahead of global placement and one load in reserve on every
+# net that the flow buffers. The revision's tie cells need a synthesis script that keeps them.
 BASE2_VARIABLES = BUILD=$(BASE2_BUILD) DESIGN_JSON=$(BASE2_DESIGN) SYNTH_SCRIPT=tools/synth_base2.tcl \
-    SYNTH_INCLUDES=tools/synth.tcl
+    SYNTH_INCLUDES=tools/synth.tcl PLACE_START=3_1_spares FLOW_MAX_FANOUT=7 SPARE_PREFIX=spare_
 base2-synth: base2-src
 	@$(MAKE) --no-print-directory synth $(BASE2_VARIABLES)
 base2: base2-src
 	@$(MAKE) --no-print-directory gds $(BASE2_VARIABLES)
+base2-place: base2-src
+	@$(MAKE) --no-print-directory place $(BASE2_VARIABLES)

@@ -1,10 +1,14 @@
 include = ["signoff/mvr2.limits.toml", "signoff/mvr_shared.toml"]
 design = "base2/design.json"
 
+# The layout judged: the final stage, or an earlier one on a trial (-D layout=4_scan_global_place)
+[vars]
+layout = "9_final"
+
 [files]
 synth = "build/base2/flow/1_synth.v"
-def = "build/base2/flow/9_final.def"
-gds = "build/base2/flow/9_final.gds"
+def = "build/base2/flow/$layout.def"
+gds = "build/base2/flow/$layout.gds"
 
 [[crossing]]
 scheme = "qualified"
