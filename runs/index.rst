@@ -284,3 +284,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - n/a
      - 0
      - "663,424"
+   * - base2-trial-1
+     - a895b90
+     - release 2.0 with its spares placed and checked, then the flow to the GDS (flow's figures)
+     - 0.793
+     - 0
+     - 0.083
+     - 0
+     - 0
+     - "649,896"
