@@ -29,3 +29,12 @@ base2: base2-src
 	@$(MAKE) --no-print-directory gds $(BASE2_VARIABLES)
 base2-place: base2-src
 	@$(MAKE) --no-print-directory place $(BASE2_VARIABLES)
+
+# Continuous integration of release 2.0: the lock, design and bench of its configuration, its flow through global
+# placement with the spares and the layout and floorplan checks, equivalence of that netlist with the RTL, and the
+# early sign-off run on it
+.PHONY: ci-base2
+ci-base2: base2-src
+	signoff run signoff/mvr2.toml --only lock,design,bench --out build/signoff/ci_base2
+	@$(MAKE) --no-print-directory ci-flow equivalence $(BASE2_VARIABLES)
+	signoff run signoff/mvr2.toml --early $(BASE2_BUILD)/4_scan_global_place.def --out build/signoff/mvr2.early
