@@ -37,7 +37,7 @@ def step_name(words):
         return "?"
     program = os.path.basename(words[0])
     for word in words[1:]:
-        if word.endswith((".py", ".tcl", ".drc", ".lvs", ".rb")) or word.startswith("-r"):
+        if word.endswith((".py", ".tcl", ".drc", ".lvs", ".rb")):
             return f"{program} {os.path.basename(word)}"
     return program
 
