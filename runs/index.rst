@@ -293,3 +293,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 0
      - "649,896"
+   * - signoff-memory-1
+     - 975a1db
+     - each sign-off run of releases 1.0 to 1.2 timed and its memory measured, on run release-1.2's build
+     - 0.759
+     - 0
+     - 0.083
+     - 0
+     - 1 (TM2.c)
+     - "657,822"
