@@ -332,3 +332,66 @@ it stands, since the flow's rules also fill TopMetal2 and the kit's filler
 scripts fill only inside a seal ring, so the fill is the project's own script.
 Grounded fill bounds setup only, so hold is taken as the worse of the timing
 with and without the fill.
+
+Review of the release 2.0 plan (new base with spare cells)
+----------------------------------------------------------
+
+The plan for release 2.0 builds release 1.1's function again from its RTL,
+with spare cells for later metal-only changes, in the frozen outline with the
+same pins, taps and grid. It was read against the requirements, release
+1.1's change (what a functional fix needed there) and the kit's Liberty
+limits. Three serious faults were found and the plan was fixed before the
+spare stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Spare flip-flops with their clock tied low give about 56 register clock pins that no clock reaches.
+       The timer reports them as unclocked, and sign-off's constrained check fails in every early and whole
+       run.
+     - serious
+     - Each spare flip-flop's clock joins the free clock of its region (core, video or ring clock) before the
+       tree is built, and is balanced as a sink. Data, scan input and scan enable stay tied. Spare flip-flops
+       are fixed but not dont_touch, since a dont_touch sink stops the tree builder.
+     - The trial's early run (constrained 19 of 19) and the first whole run of release 2.0 (constrained and
+       clocks pass), run base2-trial-1
+   * - G2
+     - A fix that adds a flip-flop, as release 1.1 did, must join a clock leaf, a reset net and the scan
+       enable. The flow fills each to the Liberty limit of 8, so the ninth load fails the electrical check,
+       and splitting a net by metal costs a spare buffer and moves the other loads' timing.
+     - serious
+     - The flow keeps one load in reserve: repair, the scan-enable tree and the clock leaves stop at 7
+       (``FLOW_MAX_FANOUT``), and the leaves take 6 registers so that an SRAM clock pin still fits. Sign-off
+       holds the Liberty limit of 8.
+     - The spare check's free-load rule on the final DEF (clock leaf, reset and scan-enable nets at most 7
+       loads), run base2-trial-1; its bad input with a leaf of 8 loads in ``tests/cases/spares``
+   * - G3
+     - Synthesis folds IDENT's constant revision into the read-data cones, so a metal-only change that must
+       read revision 2 would rebuild the IDENT decode from about ten spares and splice it into two cones.
+     - serious
+     - ``base2/rtl.patch`` takes the revision field from four tie cells in a wrapper that synthesis keeps,
+       each placed abutted to a tie cell of the other polarity, so that a bit changes by one Metal1 or Via1
+       connection. The function does not change and IDENT reads 0x4D14.
+     - The spare check's revision rule (four abutted pairs), the bench's IDENT reads on the patched copy, and
+       sign-off's equivalence and RTL checks on release 2.0 (run base2-trial-1)
+
+The minor points were taken into the plan. The cluster holds 32 cells, and
+the count of clusters follows from the siting rule rather than a percentage;
+covering every row within 250 um took 35 clusters, not the 28 estimated (run
+spares-1). Each cluster holds two antenna diodes, since a metal-only change
+cannot add one. Three points concern the filled release 2.0, which is not
+built yet: its fill is to keep 2 um off each cluster on Metal1 and Metal2,
+with a metal-only change stripping and replacing the metal fill while the
+Activ and GatPoly fill stay; its frozen table is to use release 1.2's keep
+list; and its margins are to be compared with release 1.2's, as the unfilled
+ones are with release 1.1's. Our own equivalence run also
+sees the spares, so it was part of the trial, and CI now runs it on release
+2.0 (it counts the 70 spare flip-flops as cells that only load a net). The
+new clock tree's insertion delay goes into the integration notes.

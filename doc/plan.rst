@@ -673,3 +673,152 @@ GatPoly fill shape. No marker is drawn for TopMetal2 or as the general metal
 marker, since either would stop the chip's TopMetal2 fill over the block. The
 kit's global TopMetal2 density rule (TM2.c) therefore fails on the block at
 0%, and it is the one row of ``signoff/pending`` (F3).
+
+Release 2.0: a new base with spare cells
+----------------------------------------
+
+Release 2.0 is the base for the chip's next tape-out. It has release 1.1's
+function, built again from the RTL instead of as a change on release 1.0's
+layout, and spare cells, so that a fix found after that tape-out can go in by
+metal alone. Release 1.1's change copied whole cones (2,121 cells added and
+1,962 removed, run release-1.1), which a metal-only change cannot do, so we
+judge the spare plan by what such a change needs.
+
+The chip sees the same block: outline, ports, pin shapes and order, the ten
+taps and the grid are release 1.1's, and ``signoff/mvr2.toml`` holds the
+layout to release 1.1's final DEF for ports, pins, pin order and outline.
+Placement, netlist and clock tree are new. ``make base2`` applies release
+1.1's patches and ``base2/rtl.patch`` to a copy of the sources and runs the
+base's own stages on it in ``build/base2/flow``.
+
+Revision cells
+^^^^^^^^^^^^^^
+
+Synthesis folds a constant IDENT into the read-data cones, so a later
+revision could not be set by metal (G3). ``base2/rtl.patch`` therefore takes
+IDENT[7:4] from four tie cells in ``mvr_revision``, which synthesis keeps
+(``tools/synth_base2.tcl``), and puts a tie cell of the other polarity beside
+each. The spare stage places each pair abutted in one row near the ring
+node's registers, so that changing a bit moves one Metal1 or Via1 connection.
+The revision still reads 1 (IDENT 0x4D14). Synthesis gives 27,957 cells
+against release 1.1's 27,951: the eight tie cells, less the folded constant.
+The base's script also infers two clock gates in the patched ring node, which
+the floorplan gives the scan enable like every other gate.
+
+Spare clusters
+^^^^^^^^^^^^^^
+
+A cluster holds what a late fix usually needs, with every gate input tied to
+the cluster's tie cells and every output open, so that a fix cuts a tie wire
+and draws a new one without touching a cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Kind
+     - Cell
+     - Count
+   * - NAND2, NOR2, inverter
+     - sg13g2_nand2_1, nor2_1, inv_1
+     - 4 each
+   * - AND2, OR2, XOR2, MUX2, A21OI, O21AI
+     - and2_1, or2_1, xor2_1, mux2_1, a21oi_1, o21ai_1
+     - 2 each
+   * - Buffer to cross a strip
+     - buf_4
+     - 2
+   * - Scan flip-flop with reset
+     - sdfrbp_1
+     - 2
+   * - Antenna diode
+     - antennanp
+     - 2
+   * - Tie low, tie high
+     - tielo, tiehi
+     - 1 each
+
+That is 32 cells and about 410 um2 over three rows. A spare flip-flop's data,
+scan input and scan enable go to the tie-low and its reset to the tie-high,
+but its clock joins the free clock of its region before the tree is built, so
+that it is a balanced sink and no register is unclocked (G1). The diodes stay
+open until a fix needs one, since a metal-only change cannot add a diode.
+
+The count follows from the siting rule: every register lies within 250 um of
+a cluster. ``flow/spares.py`` and ``flow/3_1_spares.tcl`` cover sample points
+along the rows with circles of 235 um (the reach less the sampling margin),
+starting from a lattice over each floorplan region and adding sites where the
+lattice leaves rows open. Sites keep out of the macro halos, the clock spine's
+channel and the tap pads, all found by query. The result is 35 clusters: 22
+along the lanes' logic channels, 6 on the core clock and 4 on the video clock
+in the west column, 2 on the ring clock in the ring node's corner, and one
+east of lane 3's east window. The plan's estimate of 28 left the east ends of
+the window rows and the core's corners out of reach. Each cluster takes the
+clock that most registers within its reach use in a trial placement.
+
+The 1,120 cells cover 14,352 um2, 0.35% of the core. They are placed fixed
+before global placement, and the combinational spares, the tie cells and their
+nets are dont_touch, so placement, repair, scan stitching and filler
+insertion leave them alone. The spare flip-flops are not dont_touch, because
+the tree builder must move their clock pins onto its leaves. One tie cell of
+each polarity serves a cluster's 58 low and 2 high inputs: the timer sets no
+fanout limit on a tie cell, which has no timing arc
+(``tests/cases/spares/tie_fanout.tcl``, run spares-1).
+
+A load in reserve
+^^^^^^^^^^^^^^^^^
+
+A fix that adds a register, as release 1.1 did, must join a clock leaf, a
+reset net and the scan enable (G2). Release 1.0's final layout has 15 clock
+leaves, 217 reset nets and 386 scan-enable nets at the Liberty limit of 8
+loads (the spare check on release 1.0, run spares-1), so a ninth load would
+fail sign-off's electrical check. Release 2.0's flow runs with
+``FLOW_MAX_FANOUT=7``: repair, the scan-enable tree and the clock leaves stop
+at 7 loads, while sign-off still holds 8. The leaves take 6 registers, so
+that an SRAM clock pin still joins a leaf without going over 7.
+
+Flow settings
+^^^^^^^^^^^^^
+
+The stages are release 1.x's scripts, shared. These settings differ, each for
+the reason given; with release 1.x's values the scripts give release 1.0's
+final DEF bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - Setting
+     - Release 1.x
+     - Release 2.0
+     - Reason
+   * - Synthesis script
+     - ``tools/synth.tcl``
+     - the same, revision cells kept
+     - G3; half of the revision cells drive nothing
+   * - Start of global placement
+     - the grid's database
+     - the spare stage's (``PLACE_START``)
+     - the clusters are fixed before placement
+   * - Loads a net may take
+     - 8, the Liberty limit
+     - 7 (``FLOW_MAX_FANOUT``)
+     - G2, from the 8-load nets of release 1.0's layout
+   * - Registers a clock leaf takes
+     - 7
+     - 6
+     - room for an SRAM clock pin within 7 loads
+   * - Core clock trunk
+     - ungated loads on the column's branch
+     - spare flip-flops in the strips on a branch beside their lane's gate
+     - on the column's branch they stretched its tree over the die (skew 0.366 against 0.304 ns, run
+       spares-1)
+   * - Scan chains
+     - every scan flip-flop
+     - fixed spare flip-flops left off
+     - a spare's scan enable is tied low, which would break its chain
+
+The reserve has a cost on nets that are not resets or scan enables: repair
+splits every net over 7 loads. On the ring node's address decode this adds
+fanout buffers between ``ring_in_data`` and ``ring_out_data``, where shift
+mode has 13.8 ns of margin (run base2-1).

@@ -302,3 +302,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 1 (TM2.c)
      - "657,822"
+   * - base2-1
+     - a895b90
+     - first whole sign-off of release 2.0: 30 passed, record row not yet written
+     - 0.718
+     - 0
+     - 0.083
+     - 0
+     - 0
+     - "687,442"
