@@ -1,5 +1,5 @@
-# Keep-outs of the fill, queried from release 1.1's final database: the outline, the macros and their
-# obstructions, the block pins with the tap pads among them, the filler cells, where Metal1 fill may go, and the
+# Keep-outs of the fill, queried from the final database: the outline, the macros and their obstructions, the
+# block pins with the tap pads among them, any spare clusters, the filler cells, where Metal1 fill may go, and the
 # wires that fill keeps further from, on the clock nets and on the paths with the least setup slack
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -44,6 +44,28 @@ foreach bterm [$block getBTerms] {
             puts $out [box_line $kind [$bterm getName] [[$box getTechLayer] getName] $box]
         }
     }
+}
+
+# Spare clusters and the revision cells, by their cells' outlines: a metal-only change wires them on Metal1 and
+# Metal2, so the fill keeps off them there
+set spare_boxes [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^spare_([^_]+)_} $name -> cluster]} {
+        dict lappend spare_boxes $cluster [$inst getBBox]
+    } elseif {[string match u_ring.u_revision.* $name]} {
+        dict lappend spare_boxes revision [$inst getBBox]
+    }
+}
+dict for {cluster cell_boxes} $spare_boxes {
+    set xs {}
+    set ys {}
+    foreach box $cell_boxes {
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    puts $out [join [list spare $cluster - [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] " "]
 }
 
 # Filler cells

@@ -1,6 +1,10 @@
 # Release 1.2: release 1.1 with its fill. The stage starts from release 1.1's final database and GDS and adds fill
-# shapes alone, in a build folder of its own.
+# shapes alone, in a build folder of its own. Release 2.0 runs it on its own final stage (base2/base2.mk).
 
+FILL_START ?= $(ECO_FINAL)
+FILL_DESIGN ?= $(ECO_DESIGN)
+FILL_SYNTH ?= $(ECO_BUILD)/1_synth.v
+FILL_TIMING_CONFIG ?= signoff/mvr_fill_grounded.toml
 FILL_BUILD := build/fill
 FILL_FINAL := $(FILL_BUILD)/11_fill
 FILL_STAMPS := $(FILL_BUILD)/stamps
@@ -19,37 +23,37 @@ fill: fill-gds fill-frozen
 # the wires of the clock nets and of the paths under FILL_SLACK_NS of setup slack (run fill-2)
 FILL_SLACK_NS := 2.0
 $(FILL_STAMPS)/11_1_fill_keepouts.sha: STAMP_VALUES = $(FILL_SLACK_NS) $(PLATFORM_RCX)
-$(FILL_STAMPS)/11_1_fill_keepouts.sha: $(ECO_FINAL).odb flow/setup.tcl flow/11_1_fill_keepouts.tcl $(SDC_FILES) FORCE
+$(FILL_STAMPS)/11_1_fill_keepouts.sha: $(FILL_START).odb flow/setup.tcl flow/11_1_fill_keepouts.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(FILL_BUILD)/keepouts.txt: private LOGS = $(FILL_LOGS)
 $(FILL_BUILD)/keepouts.txt: private REPORTS = $(FILL_REPORTS)
 $(FILL_BUILD)/keepouts.txt: export CORNERS = slow
-$(FILL_BUILD)/keepouts.txt: export FILL_START_DB = $(ECO_FINAL).odb
+$(FILL_BUILD)/keepouts.txt: export FILL_START_DB = $(FILL_START).odb
 $(FILL_BUILD)/keepouts.txt: export FILL_KEEPOUTS = $(FILL_BUILD)/keepouts.txt
 $(FILL_BUILD)/keepouts.txt: export FILL_SLACK_NS := $(FILL_SLACK_NS)
 $(FILL_BUILD)/keepouts.txt: $(FILL_STAMPS)/11_1_fill_keepouts.sha
 	$(call layout,flow/11_1_fill_keepouts.tcl,11_1_fill_keepouts)
 
 # The fill shapes: metal rectangles for the database, Activ and GatPoly fill and the markers for the GDS
-$(FILL_STAMPS)/11_fill_shapes.sha: $(FILL_BUILD)/keepouts.txt $(ECO_FINAL).gds flow/fill.py FORCE
+$(FILL_STAMPS)/11_fill_shapes.sha: $(FILL_BUILD)/keepouts.txt $(FILL_START).gds flow/fill.py FORCE
 	$(stamp)
 
 $(FILL_BUILD)/metal_fill.txt $(FILL_BUILD)/front_end_fill.gds &: $(FILL_STAMPS)/11_fill_shapes.sha
 	@mkdir -p $(FILL_LOGS) $(FILL_REPORTS)
-	$(PYTHON_EXE) flow/fill.py --gds $(ECO_FINAL).gds --top $(TOP) --keepouts $(FILL_BUILD)/keepouts.txt \
+	$(PYTHON_EXE) flow/fill.py --gds $(FILL_START).gds --top $(TOP) --keepouts $(FILL_BUILD)/keepouts.txt \
 	    --macro-gds $(SRAM_GDS) --metal-out $(FILL_BUILD)/metal_fill.txt --gds-out $(FILL_BUILD)/front_end_fill.gds \
 	    --report $(FILL_REPORTS)/11_fill_shapes.txt > $(FILL_LOGS)/11_fill_shapes.log 2>&1 \
 	    || { tail -20 $(FILL_LOGS)/11_fill_shapes.log; exit 1; }
 	@cat $(FILL_REPORTS)/11_fill_shapes.txt
 
 # Metal fill into the database, and the timing copy with the fill as VSS
-$(FILL_STAMPS)/11_fill.sha: $(ECO_FINAL).odb $(FILL_BUILD)/metal_fill.txt flow/setup.tcl flow/11_2_fill.tcl FORCE
+$(FILL_STAMPS)/11_fill.sha: $(FILL_START).odb $(FILL_BUILD)/metal_fill.txt flow/setup.tcl flow/11_2_fill.tcl FORCE
 	$(stamp)
 
 $(FILL_FINAL).odb: private LOGS = $(FILL_LOGS)
 $(FILL_FINAL).odb: private REPORTS = $(FILL_REPORTS)
-$(FILL_FINAL).odb: export FILL_START_DB = $(ECO_FINAL).odb
+$(FILL_FINAL).odb: export FILL_START_DB = $(FILL_START).odb
 $(FILL_FINAL).odb: export FILL_METAL = $(FILL_BUILD)/metal_fill.txt
 $(FILL_FINAL).odb: export FILL_BUILD := $(FILL_BUILD)
 $(FILL_FINAL).odb: $(FILL_STAMPS)/11_fill.sha
@@ -70,7 +74,7 @@ fill-gds: $(FILL_FINAL).gds
 # Release 1.1's cells, nets and wiring are untouched: only the FILLS section of the DEF may differ.
 fill-frozen: $(FILL_FINAL).odb
 	@sed '/^FILLS /,/^END FILLS/d' $(FILL_FINAL).def | grep -v "^#\|^DATE\|^VERSION" > $(FILL_BUILD)/11_fill_nofill.def
-	@grep -v "^#\|^DATE\|^VERSION" $(ECO_FINAL).def > $(FILL_BUILD)/10_final_start.def
+	@grep -v "^#\|^DATE\|^VERSION" $(FILL_START).def > $(FILL_BUILD)/10_final_start.def
 	@cmp -s $(FILL_BUILD)/11_fill_nofill.def $(FILL_BUILD)/10_final_start.def \
 	    || { diff $(FILL_BUILD)/10_final_start.def $(FILL_BUILD)/11_fill_nofill.def | head; \
 	         echo "fill: the DEF differs from release 1.1's outside its fill"; exit 1; }
@@ -78,15 +82,15 @@ fill-frozen: $(FILL_FINAL).odb
 
 # Timing with the fill counted, by sign-off on the copy in which the fill is VSS
 fill-timing: $(FILL_FINAL).gds
-	signoff run signoff/mvr_fill_grounded.toml --only parasitics,slack,clocks,electrical --out $(FILL_TIMING_OUT)
+	signoff run $(FILL_TIMING_CONFIG) --only parasitics,slack,clocks,electrical --out $(FILL_TIMING_OUT)
 
 # Own checks on the filled layout: the fill's keep-outs, shapes and markers, clock insertion and skew from the
 # parasitics with the fill counted, the four-state reset, scan shift, the SRAM input registers and the grid from
 # the ten taps
 fill-checks:
 	@$(MAKE) --no-print-directory check-fill CHECKS=$(FILL_CHECKS)
-	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO_DESIGN) CHECKS=$(FILL_CHECKS) CHECK_DB=$(FILL_FINAL).odb \
-	    CHECK_NETLIST=$(FILL_FINAL).v SRAM_SYNTH=$(ECO_BUILD)/1_synth.v IR_DIR=$(FILL_SIGNOFF_OUT)/ir \
+	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(FILL_DESIGN) CHECKS=$(FILL_CHECKS) CHECK_DB=$(FILL_FINAL).odb \
+	    CHECK_NETLIST=$(FILL_FINAL).v SRAM_SYNTH=$(FILL_SYNTH) IR_DIR=$(FILL_SIGNOFF_OUT)/ir \
 	    IR_DEF=$(FILL_FINAL).def CLOCK_SPEF_slow=$(FILL_TIMING_OUT)/parasitics/slow_1p08V_125C.spef \
 	    CLOCK_SPEF_typ=$(FILL_TIMING_OUT)/parasitics/typ_1p20V_25C.spef \
 	    CLOCK_SPEF_fast=$(FILL_TIMING_OUT)/parasitics/fast_1p32V_m40C.spef

@@ -59,6 +59,9 @@ QUIET_CLEARANCE = 2.0
 QUIET_CROSS = 1.0
 PIN_MARGIN = 2.0
 TAP_MARGIN = 5.0
+# Spare clusters and revision cells keep Metal1 and Metal2 fill this far off, for the wires of a metal-only change
+SPARE_MARGIN = 2.0
+SPARE_LAYERS = ("Metal1", "Metal2")
 # GatPoly:nofill at most 400 um x 400 um (GFil.i)
 POLY_NOFILL_TILE = 400.0
 POLY_NOFILL_GAP = 0.5
@@ -67,8 +70,10 @@ WINDOW, WINDOW_STEP = 800.0, 400.0
 
 
 def read_keepouts(path):
-    """The database's outline, macros, obstructions, pins, tap pads and filler cells, in database units."""
-    found = {"die": [], "macro": [], "obstruction": [], "pin": [], "tap": [], "filler": [], "clock": [], "timing": []}
+    """The database's outline, macros, obstructions, pins, tap pads, filler cells and spare clusters, in database
+    units."""
+    found = {"die": [], "macro": [], "obstruction": [], "pin": [], "tap": [], "filler": [], "clock": [], "timing": [],
+             "spare": []}
     dbu = None
     for line in open(path):
         words = line.split()
@@ -245,6 +250,8 @@ def main():
             # Metal1 fill stays out of every cell but the filler cells.
             allowed -= (outlines - fillers).sized(um(rule.clearance))
         allowed -= boxes(keepouts["tap"], name).sized(um(TAP_MARGIN))
+        if name in SPARE_LAYERS:
+            allowed -= boxes(keepouts["spare"]).sized(um(SPARE_MARGIN))
         allowed -= db.Region([box for _, layer, box in keepouts["pin"]
                               if abs(level(layer) - level(name)) <= 1]).sized(um(PIN_MARGIN))
         allowed -= drawn(layout, top, number, macro_names).sized(um(rule.clearance))

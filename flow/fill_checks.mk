@@ -1,6 +1,6 @@
 # Fill checks: keep-outs, shape sizes and no-fill markers of the fill's outputs
 
-FILL_START_GDS ?= $(ECO_FINAL).gds
+FILL_START_GDS ?= $(FILL_START).gds
 CHECK_FILL = $(PYTHON_EXE) scripts/check_fill.py
 
 .PHONY: check-fill check-fill-case

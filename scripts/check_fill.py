@@ -18,6 +18,8 @@ BOUNDARY = (189, 4)
 SIZES = {name: (1.0, 5.0) for name in METALS[:5]} | {"TopMetal1": (5.0, 10.0)}
 PIN_MARGIN = 2.0
 TAP_MARGIN = 5.0
+# Spare clusters and revision cells, on Metal1 and Metal2
+SPARE_MARGIN = 2.0
 # Clock nets and the nets of the most critical paths: on their own layer, and on the layers above and below
 NET_MARGIN = 2.0
 NET_CROSS_MARGIN = 1.0
@@ -25,7 +27,7 @@ POLY_TILE = 400.0
 # The GatPoly markers are tiles with gaps between them. Gaps up to 1 um still count as covered.
 POLY_GAP = 1.0
 
-RULES = ["outline", "pin margin", "tap margin", "net margin", "macro", "obstruction", "Metal1 cells", "TopMetal2",
+RULES = ["outline", "pin margin", "tap margin", "net margin", "spare margin", "macro", "obstruction", "Metal1 cells", "TopMetal2",
          "front-end cells", "markers", "general marker", "GatPoly tiles", "size", "empty"]
 
 
@@ -44,7 +46,8 @@ def four(words, where):
 
 
 def read_keepouts(path):
-    found = {"die": [], "macro": [], "obstruction": [], "pin": [], "tap": [], "filler": [], "clock": [], "timing": []}
+    found = {"die": [], "macro": [], "obstruction": [], "pin": [], "tap": [], "filler": [], "clock": [], "timing": [],
+             "spare": []}
     dbu = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -183,6 +186,14 @@ def check(args):
         if box:
             name_near = near(box, nets, um(NET_MARGIN))
             failures[-1] += f" ({near(box, crossing, um(NET_CROSS_MARGIN)) if name_near == '?' else name_near})"
+
+        if name in ("Metal1", "Metal2"):
+            spares = keepouts["spare"]
+            margins = db.Region([area.enlarged(um(SPARE_MARGIN), um(SPARE_MARGIN)) for _, _, area in spares])
+            box = fail("spare margin", name, over(fill[name], margins),
+                       f"within {SPARE_MARGIN:g} um of a spare cluster")
+            if box:
+                failures[-1] += f" ({near(box, spares, um(SPARE_MARGIN))})"
 
     for name in LOWER_METALS:
         box = fail("macro", name, over(fill[name], db.Region([area for *_, area in keepouts["macro"]])),

@@ -40,7 +40,7 @@ def read_description(path):
                 entries[kind].append((words[1], words[2], box(words[3:7]), words[7:]))
             elif kind in ("obstruction", "pin", "tap", "clock", "timing"):
                 entries[kind].append((words[1], words[2], box(words[3:7])))
-            elif kind == "wire":
+            elif kind in ("wire", "spare"):
                 entries[kind].append((words[1], box(words[2:6])))
             else:
                 raise ValueError(f"unknown kind {kind}")
@@ -122,6 +122,8 @@ def build(args):
         for name, on, area in case[kind]:
             top.shapes(layer(layout, on, DRAWING)).insert(area)
             expected.append(f"{kind} {name} {on} {area.left} {area.bottom} {area.right} {area.top}")
+    for name, area in case["spare"]:
+        expected.append(f"spare {name} - {area.left} {area.bottom} {area.right} {area.top}")
 
     # The committed keep-outs must be what the database would give for this layout.
     found = collections.Counter(line.strip() for line in open(args.keepouts))
