@@ -449,10 +449,11 @@ ci-checks:
 	$(MAKE) --no-print-directory check-reset check-sram-inputs check-scan CHECK_NETLIST=$(CI_PLACED).v
 	$(MAKE) --no-print-directory check-cases CHECK_NETLIST=$(CI_PLACED).v
 
-# Sign-off by release line. Line 1 builds releases 1.0, 1.1 and 1.2 from the sources, runs their sign-off, release
-# 1.2's timing with the fill and the kit's filler over it, then the own checks of each release. Whole sign-off runs
-# go two at a time, since three side by side with the filler left 4 GB of the machine's 47 (the measured peaks are
-# in runs/signoff-memory-1.rst). Every part runs, and the target fails if any does.
+# Sign-off by release line; make signoff runs every line, one after the other. Line 1 builds releases 1.0, 1.1 and
+# 1.2 from the sources, runs their sign-off, release 1.2's timing with the fill and the kit's filler over it, then
+# the own checks of each release. Whole sign-off runs go two at a time, since three side by side with the filler
+# left 4 GB of the machine's 47 (the measured peaks are in runs/signoff-memory-1.rst). Every part runs, and a
+# target fails if any part does.
 SIGNOFF_OUT := build/signoff/mvr
 SIGNOFF_SPEF = CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
     CLOCK_SPEF_typ=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
@@ -462,8 +463,14 @@ SIGNOFF_USAGE := build/signoff/usage
 usage = python3 scripts/usage.py --name $(1) --out $(SIGNOFF_USAGE)/$(1).json --
 
 .PHONY: signoff signoff-1 signoff-1-steps signoff-1-base signoff-1-fill signoff-1-checks signoff-timing-fill \
-    signoff-chip-fill
-signoff: signoff-1
+    signoff-chip-fill signoff-2 signoff-2-steps signoff-2-runs signoff-2-fill signoff-2-checks signoff-timing-fill2 \
+    signoff-chip-fill2
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1 || status=1; \
+	$(MAKE) --no-print-directory signoff-2 || status=1; \
+	exit $$status
+
 signoff-1:
 	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
 	@$(call usage,signoff-1) $(MAKE) --no-print-directory signoff-1-steps; status=$$?; \
@@ -504,6 +511,44 @@ signoff-1-checks:
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory fill-checks || status=1; \
 	$(MAKE) --no-print-directory check-fill || status=1; \
+	exit $$status
+
+# Line 2 builds release 2.0 and its filled layout, after release 1.1, whose final DEF release 2.0's frozen check
+# reads. The two whole runs go side by side (13.5 GiB and about as much as release 1.2's 15.8, runs base2-1 and
+# signoff-memory-1), then the filled layout's timing with the fill as VSS beside the kit's filler, then the own
+# checks of both layouts.
+signoff-2:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@$(call usage,signoff-2) $(MAKE) --no-print-directory signoff-2-steps; status=$$?; \
+	python3 scripts/usage.py --table $(SIGNOFF_USAGE)/*.json; exit $$status
+
+signoff-2-steps: eco base2-fill
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-2-runs || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-2-fill || status=1; \
+	$(MAKE) --no-print-directory signoff-2-checks || status=1; \
+	for name in mvr2 mvr2_fill mvr2_fill_grounded; do \
+	    echo "== $$name"; grep -h "^SIGNOFF\|^FAIL\|^OPEN" $(SIGNOFF_LOGS)/$$name.log | tail -20; \
+	done; \
+	exit $$status
+
+signoff-2-runs: signoff-run-mvr2 signoff-run-mvr2_fill
+signoff-2-fill: signoff-timing-fill2 signoff-chip-fill2
+signoff-timing-fill2:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@$(call usage,mvr2_fill_grounded) $(MAKE) --no-print-directory base2-fill-timing \
+	    > $(SIGNOFF_LOGS)/mvr2_fill_grounded.log 2>&1
+signoff-chip-fill2:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@$(call usage,fill_chip2) $(MAKE) --no-print-directory -j2 fill-chip-check FILL_CHIP_GDS=build/base2/fill/11_fill.gds \
+	    FILL_CHIP=build/fill_chip_base2 > $(SIGNOFF_LOGS)/fill_chip2.log 2>&1 \
+	    || { tail -20 $(SIGNOFF_LOGS)/fill_chip2.log; exit 1; }
+	@tail -9 $(SIGNOFF_LOGS)/fill_chip2.log
+
+signoff-2-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory base2-checks || status=1; \
+	$(MAKE) --no-print-directory base2-fill-checks || status=1; \
 	exit $$status
 
 # Hand-off views for the chip: the layout, abstract, Liberty models, netlists, parasitics and constraints of the

@@ -38,3 +38,38 @@ ci-base2: base2-src
 	signoff run signoff/mvr2.toml --only lock,design,bench --out build/signoff/ci_base2
 	@$(MAKE) --no-print-directory ci-flow equivalence $(BASE2_VARIABLES)
 	signoff run signoff/mvr2.toml --early $(BASE2_BUILD)/4_scan_global_place.def --out build/signoff/mvr2.early
+
+# Own checks on release 2.0: scan shift through every chain with the spares left off, the four-state reset of the
+# patched RTL, clock insertion and skew, the grid from the ten taps, the SRAM input registers and the spare check
+BASE2_SIGNOFF_OUT := build/signoff/mvr2
+BASE2_CHECKS := build/checks/base2
+.PHONY: base2-checks
+base2-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory checks DESIGN_JSON=$(BASE2_DESIGN) CHECKS=$(BASE2_CHECKS) SPARE_PREFIX=spare_ \
+	    CHECK_DB=$(BASE2_BUILD)/9_final.odb CHECK_NETLIST=$(BASE2_BUILD)/9_final.v \
+	    SRAM_SYNTH=$(BASE2_BUILD)/1_synth.v IR_DIR=$(BASE2_SIGNOFF_OUT)/ir IR_DEF=$(BASE2_BUILD)/9_final.def \
+	    CLOCK_SPEF_slow=$(BASE2_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    CLOCK_SPEF_typ=$(BASE2_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	    CLOCK_SPEF_fast=$(BASE2_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) --no-print-directory check-spares CHECKS=$(BASE2_CHECKS) SPARE_DEF=$(BASE2_BUILD)/9_final.def || status=1; \
+	exit $$status
+
+# Release 2.0 filled: release 1.2's fill stage on release 2.0's final stage, in a build folder of its own. Metal1
+# and Metal2 fill keep off the spare clusters and the revision cells.
+BASE2_FILL := $(BASE2)/fill
+BASE2_FILL_VARIABLES = FILL_BUILD=$(BASE2_FILL) FILL_START=$(BASE2_BUILD)/9_final FILL_DESIGN=$(BASE2_DESIGN) \
+    FILL_SYNTH=$(BASE2_BUILD)/1_synth.v FILL_TIMING_CONFIG=signoff/mvr2_fill_grounded.toml \
+    FILL_SIGNOFF_OUT=build/signoff/mvr2_fill FILL_TIMING_OUT=build/signoff/mvr2_fill_grounded \
+    FILL_CHECKS=build/checks/base2_fill SPARE_PREFIX=spare_
+.PHONY: base2-fill base2-fill-timing base2-fill-checks
+base2-fill: base2
+	@$(MAKE) --no-print-directory fill $(BASE2_FILL_VARIABLES)
+base2-fill-timing:
+	@$(MAKE) --no-print-directory fill-timing $(BASE2_FILL_VARIABLES)
+base2-fill-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory fill-checks $(BASE2_FILL_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory check-spares CHECKS=build/checks/base2_fill SPARE_DEF=$(BASE2_FILL)/11_fill.def \
+	    || status=1; \
+	exit $$status
