@@ -420,6 +420,32 @@ paired by name from all three resets, and the last round must find them equal
 or the build stops. Sign-off's equiv item then proves the final netlist against
 the same synthesis, and its rtl item against the patched RTL.
 
+Release 2.0
+-----------
+
+Release 2.0 runs release 1.1's bench unchanged on its patched copy, since its
+own patch changes no function. The bench's IDENT reads (0x4D14) now go
+through the revision's tie cells. Sign-off's bench check passed on the copy
+(run base2-trial-1), and CI runs it with the lock and design checks of
+``signoff/mvr2.toml``, the flow through global placement, equivalence of the
+placed netlist and the early run.
+
+The spare cells are checked by ``scripts/check_spares.py`` (``make
+check-spares``) on the placed and the final DEF. It counts the clusters'
+cells by kind against ``base2/spares.toml``, finds every spare input on its
+cluster's tie net and every output open, finds the four revision value cells
+each abutted to a tie cell of the other polarity, requires at most 7 loads on
+every clock leaf, reset and scan-enable net, requires every register within
+250 um of a cluster's centre, and requires every spare fixed and clear of
+halos, the spine and the taps. ``make check-spares-case`` runs it on a small
+hand-written DEF in ``tests/cases/spares`` that passes, and on 13 patches of
+it, each of which must fail with the lines it expects; every rule must fail on
+at least one of them. The chain trace and the floorplan check list the spare
+flip-flops as spares and fail if one lies on a chain, which their cases show
+by naming the committed settings' chained flip-flops as spares. The fill
+check's spare-margin rule keeps Metal1 and Metal2 fill 2 um off the clusters,
+with its own bad input.
+
 Not checked
 -----------
 
