@@ -2,15 +2,62 @@ Release notes
 =============
 
 nemesia-mvr renders four views of a two-layer depth video for a glasses-free
-3D display. It is one flat block in IHP SG13G2 with 14 SRAM macros. The
-block has one release line of three releases, and a single checkout builds
-all three. Release 1.0 is the block as it was first signed off. Release 1.1
-adds the display blank as a functional change on release 1.0's routed
-layout, and release 1.2 is release 1.1 with the block's own fill.
+3D display. It is one flat block in IHP SG13G2 with 14 SRAM macros. Line 1
+holds three releases, and a single checkout builds all three. Release 1.0 is
+the block as it was first signed off. Release 1.1 adds the display blank as a
+functional change on release 1.0's routed layout, and release 1.2 is release
+1.1 with the block's own fill. Line 2 starts with release 2.0, a new base of
+release 1.1's function with spare cells, which is not released yet.
 
 Every figure here names the run that made it, and the Runs table gives each
 run's commit. Slack is in ns, setup at the slow corner and hold at the fast
 corner unless a row says otherwise.
+
+Release 2.0, in progress
+------------------------
+
+Release 2.0 is the base of the chip's next tape-out: release 1.1's function
+built again from the RTL (``make base2``), with 35 clusters of spare cells
+and the IDENT revision drawn from tie cells, so that a later fix can go in by
+metal alone. It keeps release 1.1's outline, ports, pins, taps and grid. The
+design plan derives it in its section "Release 2.0: a new base with spare
+cells", and the design review's cases G1 to G3 are covered (runs
+base2-trial-1 and base2-1). It has no release commit yet.
+
+What stands:
+
+- The trial on the placed layout passed sign-off's early run, structure,
+  equivalence and RTL checks and our own equivalence, with no entry for the
+  spares (run base2-trial-1).
+- The first whole sign-off of ``signoff/mvr2.toml`` passed 30 checks and
+  failed only its record check, since ``runs/signoff.csv`` has no release 2.0
+  row yet (run base2-1, commit a895b90).
+- Every own check passed on that layout: scan shift through the eight chains
+  with the 70 spare flip-flops off them, the four-state reset, clock
+  insertion and skew (core clock 1.568 to 1.857 ns, skew 0.289 ns at the slow
+  corner), the grid (0.470% and 0.501% drop at 1.25 times the peak, 83.93 mA a
+  rail), the SRAM input registers and the spare check. These ran on run
+  base2-1's parasitics and drop output with the scripts of commit 254577d.
+- The filled layout builds (``make base2-fill``, 666,560 metal fill shapes),
+  and the fill check and the spare check pass on it.
+
+Open:
+
+- Shift setup on the ring ports is 13.794 ns against release 1.1's 14.704
+  (run base2-1). The load reserve splits the ring node's 8-load decode nets,
+  which adds three fanout buffers on the path from ``ring_in_data``.
+- Functional setup is 0.718 ns against 0.759, on a line buffer to table path
+  of the same kind as release 1.1's worst; the cause has not been traced.
+- VSS Metal1 current density at 1.25 times the peak is 0.614 mA/um against
+  release 1.1's 0.511, under the limit of 0.700, beside the third VSS tap
+  (the own grid check on run base2-1's drop output).
+- With the fill as VSS, one net breaks the capacitance limit: ``rebuffer1118``
+  (a ``buf_1``) drives 302.9 fF against 300, where it drove about 265 fF
+  before the fill (sign-off's timing checks on the grounded copy, with the
+  scripts of commit 254577d). Setup with the fill as VSS is 0.698 ns and hold
+  0.115 ns.
+- Not yet run: the record row, the ``--release`` run, the filled layout's
+  sign-off, the hand-off views and a clean ``make signoff-2``.
 
 Release 1.2
 -----------

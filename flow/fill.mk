@@ -77,8 +77,8 @@ fill-frozen: $(FILL_FINAL).odb
 	@grep -v "^#\|^DATE\|^VERSION" $(FILL_START).def > $(FILL_BUILD)/10_final_start.def
 	@cmp -s $(FILL_BUILD)/11_fill_nofill.def $(FILL_BUILD)/10_final_start.def \
 	    || { diff $(FILL_BUILD)/10_final_start.def $(FILL_BUILD)/11_fill_nofill.def | head; \
-	         echo "fill: the DEF differs from release 1.1's outside its fill"; exit 1; }
-	@echo "fill: the DEF equals release 1.1's but for $$(grep '^FILLS' $(FILL_FINAL).def)"
+	         echo "fill: the DEF differs from $(FILL_START).def outside its fill"; exit 1; }
+	@echo "fill: the DEF equals $(FILL_START).def but for $$(grep '^FILLS' $(FILL_FINAL).def)"
 
 # Timing with the fill counted, by sign-off on the copy in which the fill is VSS
 fill-timing: $(FILL_FINAL).gds

@@ -311,3 +311,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 0
      - "687,442"
+   * - base2-fill-1
+     - 254577d
+     - release 2.0 filled; its timing with the fill as VSS misses one capacitance limit
+     - 0.698
+     - 0
+     - 0.115
+     - 0
+     - n/a
+     - "687,442"
