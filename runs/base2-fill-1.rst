@@ -53,6 +53,22 @@ Core clock arrival, mean           1.585 ns       1.607 ns
 Wire capacitance                   457.6 pF       501.8 pF
 =================================  =============  ===============
 
-The miss is open. Either the fill keeps off nets within a margin of their
-capacitance limit, or the flow leaves more margin on them. Neither has been
-tried yet, and the filled configuration's whole sign-off has not been run.
+A second try left more margin in the flow: repair on the global routes kept
+30% of each capacitance limit free instead of 20% (a scratch setting, not
+committed), and the whole flow and fill ran again. It did not mend the net,
+since ``rebuffer1118`` is a buffer of timing repair, which that margin does
+not govern, and it cost hold:
+
+=================================  ==============  ==============
+Sign-off's timing checks           Margin 20%      Margin 30%
+=================================  ==============  ==============
+``rebuffer1118``, fill as VSS      302.9 fF        306.1 fF
+Setup, func, no fill               0.718 ns        0.779 ns
+Setup, shift, no fill              13.794 ns       14.174 ns
+Hold, fast, no fill                0.083 ns        0.057 ns
+=================================  ==============  ==============
+
+The setting was dropped and the layout built again with the committed
+scripts. The miss stays open. The next try is to keep the fill off nets
+within a margin of their capacitance limit, or to mend the net on the routed
+layout, and the filled configuration's whole sign-off has not been run.
