@@ -235,14 +235,17 @@ layout. The filled scratch top was not run through DRC. Neither
 because both need the fill stage's GDS. On the release layout the check
 passed in 1,117 s (run release-1.2, commit 975a1db).
 
-**No single make signoff has given all three verdicts unaided.** Three DRC
-runs with the kit's extra rules at once left the machine 4 GB of its 48 GB,
-so release 1.0's sign-off run inside ``make signoff`` was stopped during its
-DRC, after every other check had passed. ``make signoff`` exited 1 for that
-reason. Run again alone on the same build, into a folder of its own, release
-1.0 gave SIGNOFF PASS with 30 checks in 3,586 s (run release-1.2, commit
-975a1db). Release 1.0's own checks in that ``make signoff`` read the stopped
-run's parasitics and drop output, which it had written before it stopped.
+**Closed since: one make signoff-1 gives all three verdicts unaided.** In
+run release-1.2, three DRC runs with the kit's extra rules at once left the
+machine 4 GB of its 47 GiB, so release 1.0's sign-off run inside ``make
+signoff`` was stopped during its DRC, after every other check had passed, and
+``make signoff`` exited 1. Run again alone on the same build, release 1.0 gave
+SIGNOFF PASS with 30 checks in 3,586 s (run release-1.2, commit 975a1db).
+Each run's memory was then measured (12.3 to 16.0 GiB at the peak, run
+signoff-memory-1), and ``make signoff-1`` now runs two whole runs at a time.
+From a clean checkout of 72eb6b6 it gave release 1.0 and 1.1 SIGNOFF PASS,
+release 1.2 SIGNOFF OPEN on TM2.c alone and every own check in 8,195 s, with
+at least 18.56 GiB free throughout (run line1-1).
 
 **The Liberty models differ from the block at the reset inputs.**
 ``make handoff-compare-fill`` found release 1.2's models within 0.06 ns of

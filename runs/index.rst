@@ -320,3 +320,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - n/a
      - "687,442"
+   * - line1-1
+     - 72eb6b6
+     - make signoff-1 from a clean checkout: releases 1.0 and 1.1 SIGNOFF PASS, 1.2 OPEN on TM2.c alone
+     - 0.759
+     - 0
+     - 0.083
+     - 0
+     - 1 (TM2.c)
+     - "657,822"

@@ -1,17 +1,14 @@
 # nemesia-mvr
 
 nemesia-mvr is the rendering path of a glasses-free 3D display processor. It
-takes a 960x540 two-layer depth video (foreground and background, each with
-24-bit color and 8-bit depth) on a 74.25 MHz video clock, and renders four
-views of it at 115 MHz. Each view lane scales the layers' disparity by its
-own offset, forward-warps both layers into small windows, puts foreground over
-background, fills holes from the nearest background pixel and sends one 24-bit
+takes a 960x540 two-layer depth video on a 74.25 MHz video clock and renders
+four views of it at 115 MHz. Each view lane forward-warps both layers by its
+own offset, puts foreground over background, fills holes and sends one 24-bit
 view stream to the panel interleaver. A register ring on a 25 MHz clock sets
 the lanes, the depth tables and the border color, and since release 1.1 it
-can blank every view to the border color between frames. The block is flat,
-in IHP SG13G2, with 14 SRAM macros and 38,567 standard cells after layout
-(fill cells left out, run release-1.1). Since release 1.2 it is handed over
-with its own Activ, GatPoly and metal fill.
+can blank the views. The block is flat, in IHP SG13G2, with 14 SRAM macros and
+38,567 standard cells after layout (run release-1.1). Since release 1.2 it is
+handed over with its own fill.
 
 ![Routed layout](runs/route-2.png)
 
@@ -47,7 +44,9 @@ fill changes no cell, net or wire.
 - Release 1.0 is signed off at commit 1fa5309 (SIGNOFF PASS, release run passed).
 - Release 1.1 is signed off at commit aa86e0b (SIGNOFF PASS, release run passed).
 - Release 1.2 at commit 975a1db is not signed off. It ends SIGNOFF OPEN on the kit's TopMetal2 density rule (TM2.c) alone, which the chip's TopMetal2 fill meets.
-- Open without failing a check: fill timing from an own run, Metal2 density margin, the kit's filler run in tiles, no single `make signoff` with all three verdicts unaided, model differences at the resets, ring-port shift setup, size of the change, equivalence under load, four surviving mutants, SRAM hold of 0.083 ns, no fill in 1.0 and 1.1, SRAMs unchecked inside, views unread by chip tools and the grid model's fitted factors. The [release notes](doc/release_notes.rst) give each with its figure, run and commit.
+- `make signoff-1` on a clean checkout of 72eb6b6 gave all three verdicts above and every own check unaided in 2 h 17 min, with 18.6 of 47 GiB free at the least (run line1-1).
+- Release 2.0, a new base with spare cells, is built but not released: its first whole sign-off passed all but the record row (run base2-1), and its filled layout misses one capacitance limit with the fill as VSS (run base2-fill-1).
+- Open without failing a check: fill timing from an own run, Metal2 density margin, the kit's filler run in tiles, model differences at the resets, ring-port shift setup, size of the change, equivalence under load, four surviving mutants, SRAM hold of 0.083 ns, no fill in 1.0 and 1.1, SRAMs unchecked inside, views unread by chip tools, the grid model's factors, and release 2.0's margins. The [release notes](doc/release_notes.rst) give each with its figure, run and commit.
 
 ## Using it
 
@@ -65,13 +64,16 @@ the Tcl interpreter of Python's `tkinter` module.
 | `make eco` | Release 1.1 on release 1.0's routed database, to its GDS |
 | `make fill` | Release 1.2, release 1.1's layout with its fill, to its GDS |
 | `make fill-timing` | Sign-off's timing of release 1.2 with the fill as VSS |
-| `make signoff-1` | Release line 1 from a clean checkout: builds 1.0, 1.1 and 1.2, runs their sign-off, 1.2's timing with the fill and every own check, scheduled so that the runs' peak memory stays within three quarters of the machine |
-| `make signoff` | Every release line (today line 1) |
-| `make checks`, `eco-checks`, `fill-checks` | The own checks on release 1.0's latest layout, or on release 1.1 or 1.2 |
+| `make signoff-1` | Line 1 from a clean checkout: builds 1.0 to 1.2, runs their sign-off, 1.2's timing with the fill and every own check, two whole runs at a time to stay within three quarters of the memory |
+| `make signoff-2` | Line 2 in the same way: release 2.0, unfilled and filled |
+| `make signoff` | Every release line, one after the other |
+| `make base2`, `make base2-fill` | Release 2.0 with its spares to its GDS, and filled |
+| `make base2-checks` | The own checks on release 2.0, the spare check among them |
+| `make checks`, `eco-checks`, `fill-checks` | The own checks on release 1.0, 1.1 or 1.2 |
 | `make check-fill` | The fill's keep-outs, shapes and markers |
 | `make handoff` | The chip's views of the three releases and their port check |
 | `make handoff-signoff` | Sign-off's parasitics and timing for the views |
-| `make handoff-compare`, `handoff-compare-eco`, `handoff-compare-fill` | A release's Liberty models against the block's own port timing |
+| `make handoff-compare` | The Liberty models against the block's own port timing (`-eco`, `-fill` for 1.1, 1.2) |
 | `make pin-table` | The pin table of the integration notes |
 
 Builds go to `build/`, which may be a link to a cache folder.
