@@ -15,6 +15,22 @@ mvr,setup_slack_ns,0.7586
 mvr,synth_cells,28047
 mvr,timed_endpoints,34201
 mvr,wire_length_um,2.73042e+06
+mvr2,bench_line_cycles,1234
+mvr2,bench_peak_from_ns,266474
+mvr2,bench_peak_to_ns,277199
+mvr2,cell_area_um2,687442
+mvr2,core_area_um2,4.10992e+06
+mvr2,die_area_um2,4.2009e+06
+mvr2,excepted_endpoints,11844
+mvr2,exceptions,18
+mvr2,hold_slack_ns,0.082782
+mvr2,max_delays_ns,62.163
+mvr2,period_ns,8.695
+mvr2,power_mw,80.5703
+mvr2,setup_slack_ns,0.717729
+mvr2,synth_cells,27957
+mvr2,timed_endpoints,34221
+mvr2,wire_length_um,2.78495e+06
 mvr_blank,bench_line_cycles,1234
 mvr_blank,bench_peak_from_ns,266474
 mvr_blank,bench_peak_to_ns,277199
