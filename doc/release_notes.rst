@@ -30,8 +30,10 @@ What stands:
   equivalence and RTL checks and our own equivalence, with no entry for the
   spares (run base2-trial-1).
 - The first whole sign-off of ``signoff/mvr2.toml`` passed 30 checks and
-  failed only its record check, since ``runs/signoff.csv`` has no release 2.0
-  row yet (run base2-1, commit a895b90).
+  failed only its record check, since ``runs/signoff.csv`` had no release 2.0
+  row yet (run base2-1, commit a895b90). A partial ``--record`` run on the
+  layout rebuilt by the committed scripts gave the same figures and wrote the
+  row (commit a354557).
 - Every own check passed on that layout: scan shift through the eight chains
   with the 70 spare flip-flops off them, the four-state reset, clock
   insertion and skew (core clock 1.568 to 1.857 ns, skew 0.289 ns at the slow
@@ -56,8 +58,8 @@ Open:
   before the fill (sign-off's timing checks on the grounded copy, with the
   scripts of commit 254577d). Setup with the fill as VSS is 0.698 ns and hold
   0.115 ns.
-- Not yet run: the record row, the ``--release`` run, the filled layout's
-  sign-off, the hand-off views and a clean ``make signoff-2``.
+- Not yet recorded: the ``--release`` run, the filled layout's sign-off,
+  the hand-off views and a clean ``make signoff-2``.
 
 Release 1.2
 -----------
