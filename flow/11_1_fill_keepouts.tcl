@@ -101,6 +101,50 @@ foreach path_end $ends {
         }
     }
 }
+# Nets whose load comes near their driver's capacitance limit keep clear as well, when FILL_CAP_RATIO is set: the
+# fill as VSS adds a fifth to many nets (run fill-2), and on release 2.0 it took a net from 263 to 303 fF of a 300 fF
+# limit (run base2-fill-1). The timer's report of every driver against its limit is read back line by line.
+set near_limit 0
+if {[info exists env(FILL_CAP_RATIO)] && $env(FILL_CAP_RATIO) ne ""} {
+    set report_file [file join [file dirname $env(FILL_KEEPOUTS)] fill_capacitance.txt]
+    report_check_types -max_capacitance -max_count 10000000 -digits 5 > $report_file
+    set report [open $report_file r]
+    set rows 0
+    while {[gets $report line] >= 0} {
+        if {$line eq "" || $line eq "max capacitance" || [regexp {^Pin +Limit +Cap +Slack$} $line] \
+                || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+) +([0-9.]+) +([0-9.]+) +(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit load]} {
+            error "fill keep-outs: unparsed line of the capacitance report: $line"
+        }
+        incr rows
+        if {$limit <= 0 || $load < $env(FILL_CAP_RATIO) * $limit} {
+            continue
+        }
+        set pattern [string map {[ \\[ ] \\]} $pin]
+        set object [expr {[string first / $pin] >= 0 ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
+        if {[llength $object] != 1} {
+            error "fill keep-outs: $pin names [llength $object] pins"
+        }
+        set net [get_nets -quiet -of_objects $object]
+        if {$net eq ""} {
+            error "fill keep-outs: no net on $pin"
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {![dict exists $quiet [$db_net getName]]} {
+            dict set quiet [$db_net getName] load
+            incr near_limit
+        }
+    }
+    close $report
+    if {$rows == 0} {
+        error "fill keep-outs: the capacitance report holds no pin"
+    }
+    puts "fill keep-outs: $rows pins against their capacitance limit, $near_limit more nets at\
+        $env(FILL_CAP_RATIO) of it or above kept clear"
+}
+
 set shape [odb::dbShape]
 set wires 0
 dict for {name kind} $quiet {

@@ -20,9 +20,11 @@ SRAM_GDS := $(SRAMS:%=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/%.gds)
 fill: fill-gds fill-frozen
 
 # Keep-outs queried from the database: outline, macros and their obstructions, pins, tap pads, filler cells, and
-# the wires of the clock nets and of the paths under FILL_SLACK_NS of setup slack (run fill-2)
+# the wires of the clock nets, of the paths under FILL_SLACK_NS of setup slack (run fill-2) and of the nets loaded to
+# FILL_CAP_RATIO of their driver's capacitance limit or more (run base2-fill-2)
 FILL_SLACK_NS := 2.0
-$(FILL_STAMPS)/11_1_fill_keepouts.sha: STAMP_VALUES = $(FILL_SLACK_NS) $(PLATFORM_RCX)
+FILL_CAP_RATIO := 0.7
+$(FILL_STAMPS)/11_1_fill_keepouts.sha: STAMP_VALUES = $(FILL_SLACK_NS) $(FILL_CAP_RATIO) $(PLATFORM_RCX)
 $(FILL_STAMPS)/11_1_fill_keepouts.sha: $(FILL_START).odb flow/setup.tcl flow/11_1_fill_keepouts.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
@@ -32,6 +34,7 @@ $(FILL_BUILD)/keepouts.txt: export CORNERS = slow
 $(FILL_BUILD)/keepouts.txt: export FILL_START_DB = $(FILL_START).odb
 $(FILL_BUILD)/keepouts.txt: export FILL_KEEPOUTS = $(FILL_BUILD)/keepouts.txt
 $(FILL_BUILD)/keepouts.txt: export FILL_SLACK_NS := $(FILL_SLACK_NS)
+$(FILL_BUILD)/keepouts.txt: export FILL_CAP_RATIO := $(FILL_CAP_RATIO)
 $(FILL_BUILD)/keepouts.txt: $(FILL_STAMPS)/11_1_fill_keepouts.sha
 	$(call layout,flow/11_1_fill_keepouts.tcl,11_1_fill_keepouts)
 

@@ -73,7 +73,7 @@ def read_keepouts(path):
     """The database's outline, macros, obstructions, pins, tap pads, filler cells and spare clusters, in database
     units."""
     found = {"die": [], "macro": [], "obstruction": [], "pin": [], "tap": [], "filler": [], "clock": [], "timing": [],
-             "spare": []}
+             "load": [], "spare": []}
     dbu = None
     for line in open(path):
         words = line.split()
@@ -255,7 +255,7 @@ def main():
         allowed -= db.Region([box for _, layer, box in keepouts["pin"]
                               if abs(level(layer) - level(name)) <= 1]).sized(um(PIN_MARGIN))
         allowed -= drawn(layout, top, number, macro_names).sized(um(rule.clearance))
-        quiet = keepouts["clock"] + keepouts["timing"]
+        quiet = keepouts["clock"] + keepouts["timing"] + keepouts["load"]
         allowed -= boxes(quiet, name).sized(um(QUIET_CLEARANCE))
         allowed -= db.Region([box for _, layer, box in quiet
                               if abs(level(layer) - level(name)) == 1]).sized(um(QUIET_CROSS))

@@ -47,7 +47,7 @@ def four(words, where):
 
 def read_keepouts(path):
     found = {"die": [], "macro": [], "obstruction": [], "pin": [], "tap": [], "filler": [], "clock": [], "timing": [],
-             "spare": []}
+             "load": [], "spare": []}
     dbu = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -61,7 +61,7 @@ def read_keepouts(path):
                 raise Unreadable(f"{where}: cannot read '{line.strip()}'")
     if dbu is None or len(found["die"]) != 1:
         raise Unreadable(f"{path}: needs one die line and one dbu line")
-    for _, layer, _ in found["pin"] + found["tap"] + found["obstruction"] + found["clock"] + found["timing"]:
+    for _, layer, _ in found["pin"] + found["tap"] + found["obstruction"] + found["clock"] + found["timing"] + found["load"]:
         if layer not in METALS:
             raise Unreadable(f"{path}: unknown layer {layer}")
     return found, dbu
@@ -176,13 +176,13 @@ def check(args):
         if box:
             failures[-1] += f" ({near(box, taps, um(TAP_MARGIN))})"
 
-        nets = [entry for entry in keepouts["clock"] + keepouts["timing"] if entry[1] == name]
-        crossing = [entry for entry in keepouts["clock"] + keepouts["timing"]
+        nets = [entry for entry in keepouts["clock"] + keepouts["timing"] + keepouts["load"] if entry[1] == name]
+        crossing = [entry for entry in keepouts["clock"] + keepouts["timing"] + keepouts["load"]
                     if abs(METALS.index(entry[1]) - level) == 1]
         margins = db.Region([area.enlarged(um(NET_MARGIN), um(NET_MARGIN)) for _, _, area in nets]
                             + [area.enlarged(um(NET_CROSS_MARGIN), um(NET_CROSS_MARGIN)) for _, _, area in crossing])
         box = fail("net margin", name, over(fill[name], margins),
-                   f"within {NET_MARGIN:g} um of a clock or critical net, or {NET_CROSS_MARGIN:g} um across one")
+                   f"within {NET_MARGIN:g} um of a clock, critical or near-limit net, or {NET_CROSS_MARGIN:g} um across one")
         if box:
             name_near = near(box, nets, um(NET_MARGIN))
             failures[-1] += f" ({near(box, crossing, um(NET_CROSS_MARGIN)) if name_near == '?' else name_near})"

@@ -38,7 +38,7 @@ def read_description(path):
                 entries[kind].append((words[1], words[2], int(words[3]), int(words[4]), words[5], int(words[6])))
             elif kind == "macro":
                 entries[kind].append((words[1], words[2], box(words[3:7]), words[7:]))
-            elif kind in ("obstruction", "pin", "tap", "clock", "timing"):
+            elif kind in ("obstruction", "pin", "tap", "clock", "timing", "load"):
                 entries[kind].append((words[1], words[2], box(words[3:7])))
             elif kind in ("wire", "spare"):
                 entries[kind].append((words[1], box(words[2:6])))
@@ -118,7 +118,7 @@ def build(args):
             expected.append(f"{kind} {name} {on} {area.left} {area.bottom} {area.right} {area.top}")
     for on, area in case["wire"]:
         top.shapes(layer(layout, on, DRAWING)).insert(area)
-    for kind in ("clock", "timing"):
+    for kind in ("clock", "timing", "load"):
         for name, on, area in case[kind]:
             top.shapes(layer(layout, on, DRAWING)).insert(area)
             expected.append(f"{kind} {name} {on} {area.left} {area.bottom} {area.right} {area.top}")
