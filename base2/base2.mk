@@ -73,3 +73,34 @@ base2-fill-checks:
 	$(MAKE) --no-print-directory check-spares CHECKS=build/checks/base2_fill SPARE_DEF=$(BASE2_FILL)/11_fill.def \
 	    || status=1; \
 	exit $$status
+
+# Hand-off views of release 2.0, from its filled layout as for release 1.2: parasitics and models from the
+# extraction with the fill counted, the drop from sign-off's run on the filled layout itself. The abstract must
+# keep release 1.2's pins, outline and taps.
+BASE2_HANDOFF := build/handoff_base2
+BASE2_HANDOFF_SIGNOFF ?= build/signoff/handoff_base2
+BASE2_HANDOFF_VARIABLES = HANDOFF=$(BASE2_HANDOFF) HANDOFF_FINAL=$(BASE2_FILL)/11_fill \
+    HANDOFF_CONFIG=signoff/mvr2_fill.toml HANDOFF_SIGNOFF=$(BASE2_HANDOFF_SIGNOFF) \
+    HANDOFF_PARASITICS=build/signoff/mvr2_fill_grounded/parasitics IR_DEF=$(BASE2_FILL)/11_fill.def
+$(eval $(call release_handoff,base2,base2-fill,BASE2_HANDOFF_VARIABLES))
+handoff: handoff-base2
+
+.PHONY: handoff-base2-lef
+handoff-base2-lef: handoff-base2 handoff-fill
+	@python3 scripts/compare_lef.py --reference build/handoff_fill/mvr.lef --lef $(BASE2_HANDOFF)/mvr.lef
+
+# The LEF comparison must pass the reference with other obstructions and reject a wider outline, a moved pin, a
+# tap pad on another layer and a missing pin, each with one difference.
+LEF_CASE := tests/cases/lef
+.PHONY: check-lef-case
+check-lef-case:
+	@python3 scripts/compare_lef.py --reference $(LEF_CASE)/reference.lef --lef $(LEF_CASE)/good.lef \
+	    || { echo "the LEF comparison rejected $(LEF_CASE)/good.lef"; exit 1; }
+	@for bad in $(LEF_CASE)/bad/*.lef; do \
+	    out=$$(python3 scripts/compare_lef.py --reference $(LEF_CASE)/reference.lef --lef $$bad); status=$$?; \
+	    echo "$$out" | grep "^FAIL" | sed "s|^|$$(basename $$bad .lef): |"; \
+	    [ $$status -eq 1 ] && [ $$(echo "$$out" | grep -c "^FAIL") -eq 1 ] \
+	    || { echo "the LEF comparison did not reject $$bad with one difference"; exit 1; }; \
+	done
+	@echo "LEF comparison: the case passes, $$(ls $(LEF_CASE)/bad/*.lef | wc -l) bad abstracts rejected"
+check-cases: check-lef-case
