@@ -86,7 +86,9 @@ $(eval $(call release_handoff,base2,base2-fill,BASE2_HANDOFF_VARIABLES))
 handoff: handoff-base2
 
 .PHONY: handoff-base2-lef
-handoff-base2-lef: handoff-base2 handoff-fill
+handoff-base2-lef: fill base2-fill
+	@$(MAKE) --no-print-directory build/handoff_fill/mvr.lef $(FILL_HANDOFF_VARIABLES)
+	@$(MAKE) --no-print-directory $(BASE2_HANDOFF)/mvr.lef $(BASE2_HANDOFF_VARIABLES)
 	@python3 scripts/compare_lef.py --reference build/handoff_fill/mvr.lef --lef $(BASE2_HANDOFF)/mvr.lef
 
 # The LEF comparison must pass the reference with other obstructions and reject a wider outline, a moved pin, a
