@@ -31,6 +31,22 @@ mvr2,setup_slack_ns,0.717729
 mvr2,synth_cells,27957
 mvr2,timed_endpoints,34221
 mvr2,wire_length_um,2.78495e+06
+mvr2_fill,bench_line_cycles,1234
+mvr2_fill,bench_peak_from_ns,266474
+mvr2_fill,bench_peak_to_ns,277199
+mvr2_fill,cell_area_um2,687442
+mvr2_fill,core_area_um2,4.10992e+06
+mvr2_fill,die_area_um2,4.2009e+06
+mvr2_fill,excepted_endpoints,11844
+mvr2_fill,exceptions,18
+mvr2_fill,hold_slack_ns,0.082782
+mvr2_fill,max_delays_ns,62.163
+mvr2_fill,period_ns,8.695
+mvr2_fill,power_mw,80.5703
+mvr2_fill,setup_slack_ns,0.717729
+mvr2_fill,synth_cells,27957
+mvr2_fill,timed_endpoints,34221
+mvr2_fill,wire_length_um,2.78495e+06
 mvr_blank,bench_line_cycles,1234
 mvr_blank,bench_peak_from_ns,266474
 mvr_blank,bench_peak_to_ns,277199
