@@ -607,7 +607,8 @@ Block outline                 1 um, 1.5 um on TopMetal1
 Macros and obstructions       1 um on Metal1 to Metal4 and the front-end layers
 Signal pins                   2 um on the pin's layer and the layers next to it
 Tap pads                      5 um on TopMetal1, where the chip's TopVia2 lands
-Clock nets, critical paths    2 um on the wire's layer, 1 um on the layers next to it
+Clock nets, critical paths,   2 um on the wire's layer, 1 um on the layers next to it
+nets near their load limit
 ============================  =====================================================
 
 The last row covers every clock net and every net on a functional path with
@@ -617,6 +618,15 @@ fill-1 filled without it, at the kit's spacing everywhere, and with the fill
 counted as grounded the core's load path lost 0.49 ns of setup: its long
 nets, on small drivers, gained 10 to 20% of capacitance. With the keep-out
 they gain 1 to 5%, and the path loses 0.08 ns (run fill-2).
+
+The same row also holds every net whose load reaches 0.7 of its driver's
+capacitance limit on the flow's own extraction. Release 2.0 needed it: a
+``buf_1`` of timing repair drove 263 fF of wire, and with the fill as VSS it
+reached 302.9 fF against its 300 fF limit (run base2-fill-1). The flow's
+extraction reads that net about 12% below sign-off's, and the fill adds up to
+a fifth to a net, so 0.7 leaves room for both. On release 1.1 no net reaches
+0.7 and the fill is unchanged. On release 2.0 the one net is kept clear and
+the worst load with the fill as VSS is 78% of its limit (run base2-fill-2).
 
 Density
 ^^^^^^^

@@ -329,3 +329,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 1 (TM2.c)
      - "657,822"
+   * - base2-fill-2
+     - f66b933
+     - release 2.0 filled with near-limit nets kept clear; its timing with the fill as VSS passes
+     - 0.699
+     - 0
+     - 0.115
+     - 0
+     - n/a
+     - "687,442"
