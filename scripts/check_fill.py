@@ -61,7 +61,8 @@ def read_keepouts(path):
                 raise Unreadable(f"{where}: cannot read '{line.strip()}'")
     if dbu is None or len(found["die"]) != 1:
         raise Unreadable(f"{path}: needs one die line and one dbu line")
-    for _, layer, _ in found["pin"] + found["tap"] + found["obstruction"] + found["clock"] + found["timing"] + found["load"]:
+    wired = found["pin"] + found["tap"] + found["obstruction"] + found["clock"] + found["timing"] + found["load"]
+    for _, layer, _ in wired:
         if layer not in METALS:
             raise Unreadable(f"{path}: unknown layer {layer}")
     return found, dbu
@@ -182,7 +183,8 @@ def check(args):
         margins = db.Region([area.enlarged(um(NET_MARGIN), um(NET_MARGIN)) for _, _, area in nets]
                             + [area.enlarged(um(NET_CROSS_MARGIN), um(NET_CROSS_MARGIN)) for _, _, area in crossing])
         box = fail("net margin", name, over(fill[name], margins),
-                   f"within {NET_MARGIN:g} um of a clock, critical or near-limit net, or {NET_CROSS_MARGIN:g} um across one")
+                   f"within {NET_MARGIN:g} um of a clock, critical or near-limit net, "
+                   f"or {NET_CROSS_MARGIN:g} um across one")
         if box:
             name_near = near(box, nets, um(NET_MARGIN))
             failures[-1] += f" ({near(box, crossing, um(NET_CROSS_MARGIN)) if name_near == '?' else name_near})"
