@@ -30,6 +30,11 @@ base2: base2-src
 base2-place: base2-src
 	@$(MAKE) --no-print-directory place $(BASE2_VARIABLES)
 
+# Pictures of the placed and routed layout, and the map of the clusters and their reach
+.PHONY: base2-pictures
+base2-pictures: base2
+	@$(MAKE) --no-print-directory picture spares-map $(BASE2_VARIABLES)
+
 # Continuous integration of release 2.0: the lock, design and bench of its configuration, its flow through global
 # placement with the spares and the layout and floorplan checks, equivalence of that netlist with the RTL, and the
 # early sign-off run on it

@@ -338,3 +338,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - n/a
      - "687,442"
+   * - release-2.0
+     - 5fde748
+     - make signoff-2 from a clean checkout: release 2.0 SIGNOFF PASS (and its release run), filled OPEN on TM2.c alone
+     - 0.718
+     - 0
+     - 0.083
+     - 0
+     - 1 (TM2.c)
+     - "687,442"
