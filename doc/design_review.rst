@@ -386,12 +386,14 @@ The minor points were taken into the plan. The cluster holds 32 cells, and
 the count of clusters follows from the siting rule rather than a percentage;
 covering every row within 250 um took 35 clusters, not the 28 estimated (run
 spares-1). Each cluster holds two antenna diodes, since a metal-only change
-cannot add one. Three points concern the filled release 2.0, which is not
-built yet: its fill is to keep 2 um off each cluster on Metal1 and Metal2,
-with a metal-only change stripping and replacing the metal fill while the
-Activ and GatPoly fill stay; its frozen table is to use release 1.2's keep
-list; and its margins are to be compared with release 1.2's, as the unfilled
-ones are with release 1.1's. Our own equivalence run also
-sees the spares, so it was part of the trial, and CI now runs it on release
-2.0 (it counts the 70 spare flip-flops as cells that only load a net). The
-new clock tree's insertion delay goes into the integration notes.
+cannot add one. Three points concern the filled release 2.0. Its fill keeps
+2 um off each cluster on Metal1 and Metal2, so a metal-only change strips and
+replaces the metal fill while the Activ and GatPoly fill stay (the fill
+check's spare-margin rule, runs base2-fill-1 and release-2.0). Its frozen
+table uses release 1.2's keep list and passed (run release-2.0). Its margins
+are compared with release 1.2's, and the unfilled ones with release 1.1's, in
+run release-2.0, which gives the cause of each smaller one. Our own
+equivalence run also sees the spares, so it was part of the trial, and CI now
+runs it on release 2.0 (it counts the 70 spare flip-flops as cells that only
+load a net). The new clock tree's insertion delay is in the integration
+notes, section "Release 2.0".

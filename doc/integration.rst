@@ -5,8 +5,9 @@ These notes are for the team that places nemesia-mvr in the chip as a hard
 macro. Unless a figure names another run, it comes from run release-1, which
 built release 1.0 (commit 1fa5309) from a clean checkout and ran the whole
 sign-off, the project's own checks and ``make handoff`` on it. Release 1.1
-adds the display blank and release 1.2 the block's fill, and their sections
-below give what changes for the chip.
+adds the display blank and release 1.2 the block's fill. Release 2.0 is a new
+implementation of release 1.2 with spare cells, for the chip's next
+tape-out. Their sections below give what changes for the chip.
 
 Release 1.1
 -----------
@@ -110,6 +111,75 @@ the delays, so these views are the slower ones. For hold, the chip should also
 time the block with release 1.1's views, which equal the block without fill.
 The densities that the kit's rules measure on the filled block are in
 ``runs/release-1.2.rst``.
+
+Release 2.0
+-----------
+
+Release 2.0 has release 1.1's function, built again from the RTL through the
+whole flow with 35 clusters of spare cells, and it is handed over filled like
+release 1.2. It is a drop-in for release 1.2. Ports, pin order, pin shapes,
+the outline, the ten tap pads and the grid design are the same, the frozen
+check of its sign-off holds ports, pins, pin order and outline to release
+1.1's DEF, and ``make handoff-base2-lef`` finds its LEF equal to release
+1.2's in outline, every pin and every tap pad, with the same 481 obstruction
+shapes. Only the pins' antenna figures differ, since the routing is new. The
+views are built into ``build/handoff_base2`` under the same file names.
+
+The clock tree is new, so the chip must balance the interleaver's tree
+against release 2.0's core-clock insertion. The mean arrival at the block's
+sinks, which the hand-off constraints count the port budgets from, is from
+the hand-off timing with the fill as VSS (run release-2.0, in ns):
+
+========  =====================  =====================  =========================
+Clock     Release 1.2            Release 2.0            Release 2.0, min to max
+          slow / typ / fast      slow / typ / fast      slow (skew)
+========  =====================  =====================  =========================
+core_clk  1.524 / 0.980 / 0.672  1.607 / 1.027 / 0.703  1.594 to 1.899 (0.305)
+ring_clk  1.031 / 0.653 / 0.435  1.098 / 0.689 / 0.451  1.118 to 1.186 (0.068)
+vid_clk   0.527 / 0.334 / 0.225  0.517 / 0.328 / 0.223  0.521 to 0.687 (0.165)
+========  =====================  =====================  =========================
+
+The core clock arrives 0.083 ns later at the slow corner and 0.031 ns later
+at the fast one. Its skew stays well inside the specification's 0.6 ns.
+
+The block also contains cells that the chip's netlist and ECO flows must keep:
+
+- 35 spare clusters of 32 cells each, named ``spare_cNN_<kind>_<n>`` and
+  placed fixed under ``dont_touch``. Each holds four ``nand2``, ``nor2`` and
+  ``inv``, two each of ``and2``, ``or2``, ``xor2``, ``mux2``, ``a21oi``,
+  ``o21ai``, ``buf_4``, scan flip-flops and antenna diodes, and one tie cell
+  of each polarity. Their inputs are tied and their outputs open. The spare
+  flip-flops sit on their region's core-clock leaf with data, scan input and
+  scan enable low and reset high, and they are not on a scan chain.
+- The IDENT revision field comes from four tie cells in
+  ``u_ring.u_revision``, each beside a tie cell of the other polarity, so
+  that a metal-only release can change the revision.
+- Every clock leaf, reset and scan-enable net drives at most 7 loads, one
+  below the library limit, so that a new flip-flop can join it by metal.
+
+The scan chains are stitched again, so the chip's test patterns must be
+generated from release 2.0's netlist. The chain count and the scan ports are
+unchanged.
+
+With the fill as VSS the block's timing reads as below (run release-2.0, in
+ns, TNS 0 throughout):
+
+==================================  ==========================  ==========================
+Figure                              Release 1.2                 Release 2.0
+==================================  ==========================  ==========================
+Setup, func, slow / typ / fast      0.684 / 2.255 / 2.945       0.699 / 2.187 / 2.899
+Setup, shift, slow / typ / fast     14.195 / 16.986 / 18.470    13.530 / 16.506 / 18.191
+Hold, func, slow / typ / fast       0.342 / 0.203 / 0.083       0.254 / 0.197 / 0.083
+Power on the busiest line           79.1 mW                     80.6 mW
+Current a rail at 1.25 x peak       82.4 mA                     83.9 mA
+Worst tap at 1.25 x peak            22.0 mA                     22.2 mA
+==================================  ==========================  ==========================
+
+Hold in this table is the worse of the runs with and without fill, as for
+release 1.2. The ring ports' shift setup is 0.67 ns lower, because the
+reserved load splits the ring node's decode nets and adds buffers on the path
+from ``ring_in_data``. As for release 1.2, the hand-off parasitics and models
+come from the extraction with the fill as VSS.
 
 Outline and pins
 ----------------

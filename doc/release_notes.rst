@@ -7,59 +7,117 @@ holds three releases, and a single checkout builds all three. Release 1.0 is
 the block as it was first signed off. Release 1.1 adds the display blank as a
 functional change on release 1.0's routed layout, and release 1.2 is release
 1.1 with the block's own fill. Line 2 starts with release 2.0, a new base of
-release 1.1's function with spare cells, which is not released yet.
+release 1.1's function with spare cells, handed over filled like release 1.2.
 
 Every figure here names the run that made it, and the Runs table gives each
 run's commit. Slack is in ns, setup at the slow corner and hold at the fast
 corner unless a row says otherwise.
 
-Release 2.0, in progress
-------------------------
+Release 2.0
+-----------
 
-Release 2.0 is the base of the chip's next tape-out: release 1.1's function
-built again from the RTL (``make base2``), with 35 clusters of spare cells
-and the IDENT revision drawn from tie cells, so that a later fix can go in by
-metal alone. It keeps release 1.1's outline, ports, pins, taps and grid. The
-design plan derives it in its section "Release 2.0: a new base with spare
-cells", and the design review's cases G1 to G3 are covered (runs
-base2-trial-1 and base2-1). It has no release commit yet.
+Release 2.0 is commit 5fde748, recorded in run release-2.0. Its unfilled
+configuration is signed off: ``signoff/mvr2.toml`` gave SIGNOFF PASS in
+``make signoff-2`` and in a release run, each on a clean checkout. Like
+release 1.2 it is handed over filled, and ``signoff/mvr2_fill.toml`` ends
+SIGNOFF OPEN on TM2.c alone, so the handed-over layout is **not signed off**.
 
-What stands:
+What changed
+^^^^^^^^^^^^
 
-- The trial on the placed layout passed sign-off's early run, structure,
-  equivalence and RTL checks and our own equivalence, with no entry for the
-  spares (run base2-trial-1).
-- The first whole sign-off of ``signoff/mvr2.toml`` passed 30 checks and
-  failed only its record check, since ``runs/signoff.csv`` had no release 2.0
-  row yet (run base2-1, commit a895b90). A partial ``--record`` run on the
-  layout rebuilt by the committed scripts gave the same figures and wrote the
-  row (commit a354557).
-- Every own check passed on that layout: scan shift through the eight chains
-  with the 70 spare flip-flops off them, the four-state reset, clock
-  insertion and skew (core clock 1.568 to 1.857 ns, skew 0.289 ns at the slow
-  corner), the grid (0.470% and 0.501% drop at 1.25 times the peak, 83.93 mA a
-  rail), the SRAM input registers and the spare check. These ran on run
-  base2-1's parasitics and drop output with the scripts of commit 254577d.
-- The filled layout builds (``make base2-fill``, 666,560 metal fill shapes),
-  and the fill check and the spare check pass on it.
+Release 2.0 is the base of the chip's next tape-out. It has release 1.1's
+function, built again from the RTL through the whole flow (``make base2``),
+with 35 clusters of 32 spare cells and the IDENT revision drawn from tie
+cells, so that a later fix can go in by metal alone. It keeps release 1.1's
+outline, ports, pins, taps and grid, and its LEF equals release 1.2's in
+outline, pins and tap pads. The design plan derives it in its section
+"Release 2.0: a new base with spare cells", and the design review's cases G1
+to G3 are covered (runs base2-trial-1, base2-1 and release-2.0).
 
-Open:
+The flow keeps one load in reserve on every clock leaf, reset and
+scan-enable net (7 of the Liberty's 8). The fill stage of release 1.2 runs on
+release 2.0's final stage with Metal1 and Metal2 fill kept 2 um off the
+clusters, and it now also keeps clear of nets loaded to 0.7 of their
+capacitance limit (run base2-fill-2), which leaves release 1.2's fill
+unchanged.
 
-- Shift setup on the ring ports is 13.794 ns against release 1.1's 14.704
-  (run base2-1). The load reserve splits the ring node's 8-load decode nets,
-  which adds three fanout buffers on the path from ``ring_in_data``.
-- Functional setup is 0.718 ns against 0.759, on a line buffer to table path
-  of the same kind as release 1.1's worst; the cause has not been traced.
+Build and sign-off
+^^^^^^^^^^^^^^^^^^
+
+``make signoff-2`` builds releases 1.0 and 1.1, release 2.0 and its fill, and
+runs the sign-off of both configurations side by side, the timing with the
+fill as VSS beside the kit's filler, and every own check on both layouts.
+Run release-2.0 ran it on a clean checkout of 5fde748 in 3,691 s, with a peak
+of 30.49 GiB and at least 17.41 GiB of 47 free, and it exited 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run in release-2.0
+     - Verdict
+   * - ``signoff/mvr2.toml`` in ``make signoff-2``
+     - SIGNOFF PASS, 31 checks
+   * - ``signoff/mvr2.toml --release``, second clean checkout
+     - SIGNOFF PASS, 31 checks, 829 s
+   * - ``signoff/mvr2_fill.toml`` in ``make signoff-2``
+     - SIGNOFF OPEN, 30 checks passed, TM2.c open (the only DRC marker)
+   * - ``signoff/mvr2_fill_grounded.toml`` (fill as VSS)
+     - 4 of 4 timing checks passed
+   * - ``make -j2 fill-chip-check`` on the filled GDS
+     - PASS on the metal run and the 8 tiles, 697 s
+   * - Own checks of both layouts, the spare check among them
+     - Every check passed
+   * - ``make handoff-base2`` and ``handoff-base2-lef`` (working build, same DEFs)
+     - 12 views, ports PASS, LEF PASS against release 1.2's
+
+Figures
+^^^^^^^
+
+Slack in ns, TNS 0 throughout. Hold of the filled layout is the worse of
+with and without fill.
+
+====================================  ===================  =================================
+Figure (run release-2.0)              Release 2.0          2.0, fill as VSS
+====================================  ===================  =================================
+Setup, func, slow / typ / fast        0.718/2.284/2.955    0.699/2.187/2.899
+Setup, shift, slow / typ / fast       13.79/16.65/18.27    13.53/16.51/18.19
+Hold, slow / typ / fast               0.254/0.197/0.083    0.254/0.197/0.083
+Core clock, slow, insertion and skew  1.568-1.857, 0.289   1.594-1.899, 0.305
+Drop at 1.25 x peak, VDD / VSS        0.470% / 0.501%      as unfilled
+Metal1 at 1.25 x peak, VDD / VSS      0.422 / 0.614 mA/um  as unfilled
+Worst tap, current a rail             22.2 mA, 83.9 mA     as unfilled
+Cells, synthesized and placed         27,957, 41,461       as unfilled
+Spares, utilization                   1,120 cells, 52.9%   as unfilled
+Farthest register from a cluster      227.3 um             as unfilled
+Density, the kit's rules              no fill              Activ 37.1%, metals 38.0 to 45.8%
+DRC markers, LVS                      0, clean             1 (TM2.c), clean
+====================================  ===================  =================================
+
+Open
+^^^^
+
+- TM2.c on the filled layout, with release 1.2's reason (the requirements
+  give TopMetal2 to the chip).
+- Shift setup on the ring ports is 13.79 ns unfilled and 13.53 ns filled,
+  against 14.70 and 14.20 for releases 1.1 and 1.2, because the load reserve
+  adds three fanout buffers to the ring node's decode (run base2-1).
+- Functional setup is 0.718 ns against release 1.1's 0.759, since timing
+  repair left a ``buf_1`` on the worst path's SRAM read data (run
+  release-2.0).
 - VSS Metal1 current density at 1.25 times the peak is 0.614 mA/um against
-  release 1.1's 0.511, under the limit of 0.700, beside the third VSS tap
-  (the own grid check on run base2-1's drop output).
-- With the fill as VSS, one net breaks the capacitance limit: ``rebuffer1118``
-  (a ``buf_1``) drives 302.9 fF against 300, where it drove about 265 fF
-  before the fill (sign-off's timing checks on the grounded copy, with the
-  scripts of commit 254577d). Setup with the fill as VSS is 0.698 ns and hold
-  0.115 ns.
-- Not yet recorded: the ``--release`` run, the filled layout's sign-off,
-  the hand-off views and a clean ``make signoff-2``.
+  0.511, under the limit of 0.700, on the rail row below the VSS taps whose
+  reading follows the cells placed on it (run release-2.0).
+- Core-clock insertion ends 39 ps later at the slow corner (1.857 ns), so the
+  chip must balance the interleaver's tree to release 2.0's figure
+  (integration notes, section "Release 2.0").
+- The filled layout's timing rests on the grounded copy, as for release 1.2.
+- The hand-off views were built in the working build, not in a clean clone.
+- The frozen check of ``mvr2_fill.toml`` reports one rerouted net although its
+  seven items find no change and the layout text of both DEFs is identical.
+  Its cause was not traced.
+- Release 1.2's and 1.1's open items below also stand for release 2.0,
+  except the size of the change, which a new base does not have.
 
 Release 1.2
 -----------

@@ -444,7 +444,16 @@ at least one of them. The chain trace and the floorplan check list the spare
 flip-flops as spares and fail if one lies on a chain, which their cases show
 by naming the committed settings' chained flip-flops as spares. The fill
 check's spare-margin rule keeps Metal1 and Metal2 fill 2 um off the clusters,
-with its own bad input.
+with its own bad input, and its net-margin rule covers the nets that the fill
+keeps clear for their load, with the bad input ``load_net``.
+
+Release 2.0 replaces release 1.2 at the chip, so ``make handoff-base2-lef``
+compares its LEF with release 1.2's (``scripts/compare_lef.py``). The outline,
+every pin's direction, use and shapes and the tap pads must be equal, while
+obstructions are only reported. ``make check-lef-case`` (in CI) passes a copy
+of a small abstract with one more obstruction and rejects four bad ones, each
+with one difference: a wider outline, a moved pin, a tap pad on another layer
+and a missing pin.
 
 Not checked
 -----------
