@@ -68,8 +68,8 @@ of 30.49 GiB and at least 17.41 GiB of 47 free, and it exited 0.
      - PASS on the metal run and the 8 tiles, 697 s
    * - Own checks of both layouts, the spare check among them
      - Every check passed
-   * - ``make handoff-base2`` and ``handoff-base2-lef`` (working build, same DEFs)
-     - 12 views, ports PASS, LEF PASS against release 1.2's
+   * - ``make handoff`` and ``handoff-base2-lef`` (working build, same DEFs)
+     - 12 views a release, ports PASS for all four, release 2.0's LEF PASS against release 1.2's
 
 Figures
 ^^^^^^^

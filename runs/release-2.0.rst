@@ -203,9 +203,9 @@ causes:
 - **Hold at the slow corner** falls from 0.342 to 0.254 ns with the new
   tree. The fast corner's, which signs off hold, is unchanged to 0.1 ps.
 - **Core-clock insertion** at the slow corner ends 39 ps later (1.857 ns).
-  The leaves take 6 registers instead of 7 so that the reserved load stays
-  free, and the 70 spare flip-flops are sinks too, so the tree has more
-  leaves. Its skew is lower, 0.289 ns against 0.323.
+  A leaf takes 6 registers instead of 7, so that an SRAM clock pin still
+  fits within the 7 loads, and the 70 spare flip-flops are sinks too, so the
+  tree has more leaves. Its skew is lower, 0.289 ns against 0.323.
 - **Drop, tap and rail currents** rise by about 1.8% with the power: the
   spare flip-flops' clock pins and the extra leaf buffers add 1.2 mW of
   clock power.
@@ -236,6 +236,25 @@ SIGNOFF OPEN on TM2.c alone, so the handed-over layout is not signed off, as
 for release 1.2. A release run of it cannot pass while TM2.c is open, and
 none was made.
 
+Hand-off
+--------
+
+``make handoff-base2`` built release 2.0's twelve views from the filled
+layout in the working build (the same DEFs as above), and their port check
+passed: 277 signal bits and both supplies in the LEF, the three Liberty
+models and both netlists agree with the DEF. ``make handoff-base2-lef`` found
+the LEF equal to release 1.2's in outline, all 279 pins and the ten tap pads,
+with the same 481 obstruction shapes; only the pins' antenna figures differ.
+The mean core-clock arrival that the hand-off constraints count from is
+1.607 / 1.027 / 0.703 ns at the slow, typical and fast corners (release 1.2:
+1.524 / 0.980 / 0.672). ``make handoff-compare-base2`` timed the Liberty
+models in a top of their own against the block. They agree within 0.11 ns of
+slack except at the reset inputs (4.21 ns lower to 1.37 ns higher) and at
+``scan_out``'s slow-corner delays (up to 1.07 ns longer), as release 1.2's
+models did at the resets. After the hand-off sign-off runs of releases 1.0
+to 1.2, ``make handoff`` built the views of all four releases (167 s), and the
+port check passed on each.
+
 Not run
 -------
 
@@ -243,8 +262,6 @@ The frozen check of ``mvr2_fill.toml`` passed its seven items with no change,
 and the layout text that it wrote of both DEFs is identical, yet its figures
 count one rerouted net. Which net it counts was not traced.
 
-
-The hand-off views were built by ``make handoff-base2`` in the working build
-on the same DEFs, not in the clean clone. The filled layout's timing rests on
-the grounded copy, as for release 1.2, since sign-off's extraction does not
-read fill.
+The hand-off views were built in the working build, not in the clean clone.
+The filled layout's timing rests on the grounded copy, as for release 1.2,
+since sign-off's extraction does not read fill.
