@@ -114,8 +114,8 @@ Open
 - The filled layout's timing rests on the grounded copy, as for release 1.2.
 - The hand-off views were built in the working build, not in a clean clone.
 - The frozen check of ``mvr2_fill.toml`` reports one rerouted net although its
-  seven items find no change and the layout text of both DEFs is identical.
-  Its cause was not traced.
+  seven items find no change and the NETS and SPECIALNETS sections of both
+  DEFs are equal net for net. What it counts was not found.
 - Release 1.2's and 1.1's open items below also stand for release 2.0,
   except the size of the change, which a new base does not have.
 

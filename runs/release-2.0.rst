@@ -260,7 +260,10 @@ Not run
 
 The frozen check of ``mvr2_fill.toml`` passed its seven items with no change,
 and the layout text that it wrote of both DEFs is identical, yet its figures
-count one rerouted net. Which net it counts was not traced.
+count one rerouted net. A script comparing the NETS and SPECIALNETS sections
+of the two DEFs that the check wrote found them equal net for net (41,366 and
+2 nets), so the count is no change of a signal or supply net's wiring. What
+the check counts there was not found.
 
 The hand-off views were built in the working build, not in the clean clone.
 The filled layout's timing rests on the grounded copy, as for release 1.2,
