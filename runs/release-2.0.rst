@@ -59,17 +59,17 @@ e34c9056 (release 2.0 filled).
 Time and memory
 ---------------
 
-=============================  =======  =========  ===================  ====================
-Part                           Wall s   Peak GiB   Heaviest at peak     Least free GiB
-=============================  =======  =========  ===================  ====================
-Builds to both GDS             507
-``mvr2.toml``                  2,235    13.80      Python 5.92          17.41
-``mvr2_fill.toml``             2,347    16.84      Python 7.85          17.41
-Grounded timing                219      5.51       static timing 5.37   38.10
-Kit's filler, ``-j2``          697      5.72       KLayout 5.22         35.53
-Own checks, both layouts       about 140
-Whole target                   3,691    30.49                           17.41
-=============================  =======  =========  ===================  ====================
+========================  =========  ========  ==================  ==============
+Part                      Wall s     Peak GiB  Heaviest at peak    Least free GiB
+========================  =========  ========  ==================  ==============
+Builds to both GDS        507
+``mvr2.toml``             2,235      13.80     Python 5.92         17.41
+``mvr2_fill.toml``        2,347      16.84     Python 7.85         17.41
+Grounded timing           219        5.51      static timing 5.37  38.10
+Kit's filler, ``-j2``     697        5.72      KLayout 5.22        35.53
+Own checks, both layouts  about 140
+Whole target              3,691      30.49                         17.41
+========================  =========  ========  ==================  ==============
 
 The line took 1 h 2 min, far inside four and a half hours. Its two whole runs
 peaked at 30.49 GiB together, inside the 35 GiB that the schedule allows,
