@@ -68,8 +68,10 @@ of 30.49 GiB and at least 17.41 GiB of 47 free, and it exited 0.
      - PASS on the metal run and the 8 tiles, 697 s
    * - Own checks of both layouts, the spare check among them
      - Every check passed
-   * - ``make handoff`` and ``handoff-base2-lef`` (working build, same DEFs)
-     - 12 views a release, ports PASS for all four, release 2.0's LEF PASS against release 1.2's
+   * - ``make handoff-base2``, ``handoff-base2-lef`` and ``handoff-compare-base2`` on the clean checkout
+     - 12 views, ports PASS, LEF PASS against release 1.2's, models within 0.11 ns but at the resets and scan_out
+   * - ``make handoff`` in the working build (same DEFs)
+     - Views of all four releases, ports PASS for each
 
 Figures
 ^^^^^^^
@@ -112,7 +114,6 @@ Open
   chip must balance the interleaver's tree to release 2.0's figure
   (integration notes, section "Release 2.0").
 - The filled layout's timing rests on the grounded copy, as for release 1.2.
-- The hand-off views were built in the working build, not in a clean clone.
 - The frozen check of ``mvr2_fill.toml`` reports one rerouted net although its
   seven items find no change and the NETS and SPECIALNETS sections of both
   DEFs are equal net for net. What it counts was not found.

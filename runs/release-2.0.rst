@@ -239,9 +239,11 @@ none was made.
 Hand-off
 --------
 
-``make handoff-base2`` built release 2.0's twelve views from the filled
-layout in the working build (the same DEFs as above), and their port check
-passed: 277 signal bits and both supplies in the LEF, the three Liberty
+After ``make signoff-2``, the first clean clone ran ``make
+handoff-signoff-base2``, ``handoff-base2``, ``handoff-base2-lef`` and
+``handoff-compare-base2`` (607 s, building release 1.2's fill for the LEF
+comparison, whose DEF came out 04cb044e again). Release 2.0's twelve views
+came from the filled layout, and their port check passed: 277 signal bits and both supplies in the LEF, the three Liberty
 models and both netlists agree with the DEF. ``make handoff-base2-lef`` found
 the LEF equal to release 1.2's in outline, all 279 pins and the ten tap pads,
 with the same 481 obstruction shapes; only the pins' antenna figures differ.
@@ -251,9 +253,10 @@ The mean core-clock arrival that the hand-off constraints count from is
 models in a top of their own against the block. They agree within 0.11 ns of
 slack except at the reset inputs (4.21 ns lower to 1.37 ns higher) and at
 ``scan_out``'s slow-corner delays (up to 1.07 ns longer), as release 1.2's
-models did at the resets. After the hand-off sign-off runs of releases 1.0
-to 1.2, ``make handoff`` built the views of all four releases (167 s), and the
-port check passed on each.
+models did at the resets. The working build, on the same DEFs, gave
+identical views, and there ``make handoff`` built the views of all four
+releases (167 s after their hand-off sign-off runs), with the port check
+passing on each.
 
 Not run
 -------
@@ -265,6 +268,5 @@ of the two DEFs that the check wrote found them equal net for net (41,366 and
 2 nets), so the count is no change of a signal or supply net's wiring. What
 the check counts there was not found.
 
-The hand-off views were built in the working build, not in the clean clone.
 The filled layout's timing rests on the grounded copy, as for release 1.2,
 since sign-off's extraction does not read fill.
