@@ -69,7 +69,7 @@ of 30.49 GiB and at least 17.41 GiB of 47 free, and it exited 0.
    * - Own checks of both layouts, the spare check among them
      - Every check passed
    * - ``make handoff-base2``, ``handoff-base2-lef`` and ``handoff-compare-base2`` on the clean checkout
-     - 12 views, ports PASS, LEF PASS against release 1.2's, models within 0.11 ns but at the resets and scan_out
+     - 12 views, ports PASS, LEF PASS against release 1.2's, models within 0.11 ns except at the resets and scan_out
    * - ``make handoff`` in the working build (same DEFs)
      - Views of all four releases, ports PASS for each
 
