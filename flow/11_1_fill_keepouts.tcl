@@ -82,6 +82,18 @@ read_sdc $env(FUNC_SDC)
 extract_parasitics -ext_model_file $env(PLATFORM_RCX) -for_timing
 set_propagated_clock [all_clocks]
 set quiet [dict create]
+
+# A net keeps the kind it was first found as; returns 1 when the net is new
+proc keep_clear {net kind} {
+    global quiet
+    set name [[sta::sta_to_db_net $net] getName]
+    if {[dict exists $quiet $name]} {
+        return 0
+    }
+    dict set quiet $name $kind
+    return 1
+}
+
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
         dict set quiet [$net getName] clock
@@ -92,58 +104,48 @@ set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_p
 foreach path_end $ends {
     foreach pin [[$path_end path] pins] {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            continue
-        }
-        set db_net [sta::sta_to_db_net $net]
-        if {![dict exists $quiet [$db_net getName]]} {
-            dict set quiet [$db_net getName] timing
+        if {$net ne ""} {
+            keep_clear $net timing
         }
     }
 }
-# Nets whose load comes near their driver's capacitance limit keep clear as well, when FILL_CAP_RATIO is set: the
-# fill as VSS adds a fifth to many nets (run fill-2), and on release 2.0 it took a net from 263 to 303 fF of a 300 fF
-# limit (run base2-fill-1). The timer's report of every driver against its limit is read back line by line.
+# Nets loaded to FILL_CAP_RATIO of their driver's capacitance limit or more keep clear as well: the fill as VSS adds
+# a fifth to many nets (run fill-2), and on release 2.0 it took a net from 263 to 303 fF of a 300 fF limit (run
+# base2-fill-1). The timer's report of every driver against its limit is read back line by line.
 set near_limit 0
-if {[info exists env(FILL_CAP_RATIO)] && $env(FILL_CAP_RATIO) ne ""} {
-    set report_file [file join [file dirname $env(FILL_KEEPOUTS)] fill_capacitance.txt]
-    report_check_types -max_capacitance -max_count 10000000 -digits 5 > $report_file
-    set report [open $report_file r]
-    set rows 0
-    while {[gets $report line] >= 0} {
-        if {$line eq "" || $line eq "max capacitance" || [regexp {^Pin +Limit +Cap +Slack$} $line] \
-                || [regexp {^-+$} $line]} {
-            continue
-        }
-        if {![regexp {^(\S+) +([0-9.]+) +([0-9.]+) +(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit load]} {
-            error "fill keep-outs: unparsed line of the capacitance report: $line"
-        }
-        incr rows
-        if {$limit <= 0 || $load < $env(FILL_CAP_RATIO) * $limit} {
-            continue
-        }
-        set pattern [string map {[ \\[ ] \\]} $pin]
-        set object [expr {[string first / $pin] >= 0 ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
-        if {[llength $object] != 1} {
-            error "fill keep-outs: $pin names [llength $object] pins"
-        }
-        set net [get_nets -quiet -of_objects $object]
-        if {$net eq ""} {
-            error "fill keep-outs: no net on $pin"
-        }
-        set db_net [sta::sta_to_db_net $net]
-        if {![dict exists $quiet [$db_net getName]]} {
-            dict set quiet [$db_net getName] load
-            incr near_limit
-        }
+set report_file [file join [file dirname $env(FILL_KEEPOUTS)] fill_capacitance.txt]
+report_check_types -max_capacitance -max_count 10000000 -digits 5 > $report_file
+set report [open $report_file r]
+set rows 0
+while {[gets $report line] >= 0} {
+    if {$line eq "" || $line eq "max capacitance" || [regexp {^Pin +Limit +Cap +Slack$} $line] \
+            || [regexp {^-+$} $line]} {
+        continue
     }
-    close $report
-    if {$rows == 0} {
-        error "fill keep-outs: the capacitance report holds no pin"
+    if {![regexp {^(\S+) +([0-9.]+) +([0-9.]+) +(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit load]} {
+        error "fill keep-outs: unparsed line of the capacitance report: $line"
     }
-    puts "fill keep-outs: $rows pins against their capacitance limit, $near_limit more nets at\
-        $env(FILL_CAP_RATIO) of it or above kept clear"
+    incr rows
+    if {$limit <= 0 || $load < $env(FILL_CAP_RATIO) * $limit} {
+        continue
+    }
+    set pattern [string map {[ \\[ ] \\]} $pin]
+    set object [expr {[string first / $pin] >= 0 ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
+    if {[llength $object] != 1} {
+        error "fill keep-outs: $pin names [llength $object] pins"
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq ""} {
+        error "fill keep-outs: no net on $pin"
+    }
+    incr near_limit [keep_clear $net load]
 }
+close $report
+if {$rows == 0} {
+    error "fill keep-outs: the capacitance report holds no pin"
+}
+puts "fill keep-outs: $rows pins against their capacitance limit, $near_limit more nets at\
+    $env(FILL_CAP_RATIO) of it or above kept clear"
 
 set shape [odb::dbShape]
 set wires 0

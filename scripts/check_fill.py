@@ -128,6 +128,7 @@ def check(args):
     layout, top = read_gds(args.gds, args.top, dbu)
     out_layout, out_top = read_gds(args.front_end, args.top, dbu)
     die = keepouts["die"][0][2]
+    quiet = keepouts["clock"] + keepouts["timing"] + keepouts["load"]
 
     def um(value):
         return int(round(value * dbu))
@@ -177,9 +178,8 @@ def check(args):
         if box:
             failures[-1] += f" ({near(box, taps, um(TAP_MARGIN))})"
 
-        nets = [entry for entry in keepouts["clock"] + keepouts["timing"] + keepouts["load"] if entry[1] == name]
-        crossing = [entry for entry in keepouts["clock"] + keepouts["timing"] + keepouts["load"]
-                    if abs(METALS.index(entry[1]) - level) == 1]
+        nets = [entry for entry in quiet if entry[1] == name]
+        crossing = [entry for entry in quiet if abs(METALS.index(entry[1]) - level) == 1]
         margins = db.Region([area.enlarged(um(NET_MARGIN), um(NET_MARGIN)) for _, _, area in nets]
                             + [area.enlarged(um(NET_CROSS_MARGIN), um(NET_CROSS_MARGIN)) for _, _, area in crossing])
         box = fail("net margin", name, over(fill[name], margins),
