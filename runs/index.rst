@@ -338,6 +338,15 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - n/a
      - "687,442"
+   * - release-2.0-stopped
+     - 6f74f7d
+     - make signoff-2 stopped in its builds: no record rows for the filled configuration; rows written (5fde748)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - release-2.0
      - 5fde748
      - make signoff-2 from a clean checkout: release 2.0 SIGNOFF PASS (and its release run), filled OPEN on TM2.c alone

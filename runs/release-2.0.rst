@@ -9,7 +9,8 @@ beside ``mvr2_fill.toml``, then the timing with the fill as VSS beside the
 kit's filler, and then every own check on both layouts. No run was stopped
 or repeated by hand, and the target exited 0. A second clean clone of the
 same commit ran ``signoff run signoff/mvr2.toml --release`` after ``make eco
-base2``.
+base2``. An earlier clean run, of 6f74f7d, was stopped in its builds because
+the filled configuration had no record rows yet (run release-2.0-stopped).
 
 Verdicts
 --------

@@ -7,13 +7,13 @@ own offset, puts foreground over background, fills holes and sends one 24-bit
 view stream to the panel interleaver. A register ring on a 25 MHz clock sets
 the lanes, the depth tables and the border color, and since release 1.1 it
 can blank the views. The block is flat, in IHP SG13G2, with 14 SRAM macros and
-38,567 standard cells after layout (run release-1.1). Since release 1.2 it is
+38,567 standard cells after layout (run release-1.1, commit aa86e0b). Since release 1.2 it is
 handed over with its own fill. Release 2.0 builds the same function again
 with 1,120 spare cells for metal-only fixes.
 
 ![Routed layout](runs/route-2.png)
 
-*Routed layout of release 1.0 (run release-1), with the line buffers and tables in the west column and the lanes' windows along the north side of their strips.*
+*Routed layout of release 1.0 (run release-1, commit 1fa5309), with the line buffers and tables in the west column and the lanes' windows along the north side of their strips.*
 
 ## Targets and results
 
@@ -47,7 +47,8 @@ fill changes no cell, net or wire.
 - Releases 1.0 (commit 1fa5309) and 1.1 (aa86e0b) are signed off: SIGNOFF PASS, release run passed.
 - Release 1.2 (975a1db) is not signed off. It ends SIGNOFF OPEN on the kit's TopMetal2 density rule (TM2.c) alone, which the chip's TopMetal2 fill meets.
 - Release 2.0 (5fde748) is signed off unfilled (SIGNOFF PASS, release run passed). As handed over, filled, it ends SIGNOFF OPEN on TM2.c alone like release 1.2.
-- On clean checkouts, `make signoff-1` gave line 1's verdicts in 2 h 17 min (run line1-1) and `make signoff-2` line 2's in 1 h 2 min (run release-2.0), each with every own check and over 17 of 47 GiB free.
+- On clean checkouts, `make signoff-1` gave line 1's verdicts in 2 h 17 min (run line1-1, commit 72eb6b6) and `make signoff-2` line 2's in 1 h 2 min (run release-2.0, 5fde748), each with every own check and over 17 of 47 GiB free.
+- Closed: the sign-off target that ran out of memory (runs signoff-memory-1 and line1-1), and release 2.0's filled capacitance miss of 302.9 fF against 300 (run base2-fill-2, f66b933).
 - Open without failing a check: fill timing from an own run, Metal2 density margin, the kit's filler run in tiles, model differences at the resets, ring-port shift setup, size of the change, equivalence under load, four surviving mutants, SRAM hold of 0.083 ns, SRAMs unchecked inside, views unread by chip tools, the grid model's factors, and release 2.0's lower margins against 1.1. The [release notes](doc/release_notes.rst) give each with its figure, run and commit.
 
 ## Using it
