@@ -13,7 +13,7 @@ implementation, see the plan). All counts below follow it.
 Revisions
 ---------
 
-Two revisions of the block exist, and a host tells them apart by IDENT[7:4].
+Three revisions of the block exist, and a host tells them apart by IDENT[7:4].
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +28,17 @@ Two revisions of the block exist, and a host tells them apart by IDENT[7:4].
      - 0x4D04
      -
    * - 1
-     - 1.1
+     - 1.1, 1.2, 2.0
      - 0x4D14
      - Display blank, CONTROL bit 1 (see Blank under Rendering)
+   * - 2
+     - 2.1
+     - 0x4D24
+     - OVERRUN_COUNT saturates, and a saturated count sets "overrun seen" at every copy (see Status)
 
-Everything in this document holds for both revisions unless a rule names
-one. Ports, timing and the line time are the same in both.
+Everything in this document holds for every revision unless a rule names
+one. Ports, timing and the line time are the same in all. Revision 2 keeps
+revision 1's blank.
 
 Ports
 -----
@@ -287,10 +292,10 @@ readout (Real-time depth image based rendering hardware accelerator, section
 Blank
 ^^^^^
 
-Revision 1 can blank the display. While the settings in use have blank at 1
-and the global enable at 1, every enabled lane sends each line exactly as it
-would without blank, but every pixel's color is the border color in use. The
-number of pixels, their order, view_reverse, view_sof, view_eol, the
+Revisions 1 and 2 can blank the display. While the settings in use have blank
+at 1 and the global enable at 1, every enabled lane sends each line exactly as
+it would without blank, but every pixel's color is the border color in use.
+The number of pixels, their order, view_reverse, view_sof, view_eol, the
 handshake and the line time do not change. A disabled lane still keeps
 view_valid low, and with the global enable at 0 nothing is rendered, as
 without blank. Blank is a setting, so it is switched only between frames
@@ -360,7 +365,7 @@ Offsets are from RING_BASE. Lane registers repeat every four words for lanes
      - CONTROL
      - RW
      - 0
-     - [0] global enable, [1] blank (revision 1 only)
+     - [0] global enable, [1] blank (revisions 1 and 2)
    * - 0x201
      - COMMIT
      - RW
@@ -391,7 +396,7 @@ Offsets are from RING_BASE. Lane registers repeat every four words for lanes
      - OVERRUN_COUNT
      - R
      - 0
-     - Lines rendered again since the core reset, wrapping
+     - Lines rendered again since the core reset, wrapping. Revision 2: holds at 0xFFFF (see Status)
    * - 0x20A
      - FRAME_COUNT
      - R
@@ -421,7 +426,7 @@ Offsets are from RING_BASE. Lane registers repeat every four words for lanes
 Reads of the RW registers return what the host wrote, which is not
 necessarily what the core uses. Unused bits read as 0. In revision 0
 CONTROL bit 1 is unused: it reads 0 and a write to it has no effect. In
-revision 1 a read of CONTROL returns bits [1:0] as written.
+revisions 1 and 2 a read of CONTROL returns bits [1:0] as written.
 
 With the global enable at 0 the core renders nothing. Every line is handed
 over and ignored, and no frame opens, so settings loads and table writes are
@@ -430,7 +435,7 @@ applied at once.
 Settings and commit
 ^^^^^^^^^^^^^^^^^^^
 
-CONTROL (the global enable, and blank in revision 1), BORDER_GB, BORDER_R,
+CONTROL (global enable, and blank from revision 1), BORDER_GB, BORDER_R,
 FRAME_LINES and every lane's OFFSET, SHIFT and ENABLE are settings. A write
 changes only the ring's working copy. A write of COMMIT copies all of them at
 once into the committed copy and sets "commit pending". The core loads the
@@ -480,12 +485,28 @@ well within the vertical blanking of the 960x540 timing.
 Status
 ^^^^^^
 
-OVERRUN_COUNT and FRAME_COUNT are kept in the core domain and copied into the
-ring domain within 16 ring cycles of a change. "Overrun seen" is set in the
-ring domain whenever its copy of OVERRUN_COUNT changes to a value other than
-zero. The first copy after a ring reset is only the reference, so a ring reset
-alone never sets "overrun seen". "Video idle" is high from a video reset until
-the first frame after it is taken.
+OVERRUN_COUNT and FRAME_COUNT are kept in the core domain. The ring node
+copies both through a four-phase handshake that runs all the time while
+neither domain is in reset, so a new copy arrives at least every 16 ring
+cycles (every 7 at the clocks of this document) and a change is in the copy
+within 16 ring cycles. "Overrun seen" is set in the ring domain whenever its
+copy of OVERRUN_COUNT changes to a value other than zero. The first copy after
+a ring reset is only the reference and sets nothing, so a ring reset alone
+never sets "overrun seen", except on a saturated count in revision 2.
+
+In revisions 0 and 1 OVERRUN_COUNT wraps. In revision 2 it counts up to
+0xFFFF and then holds 0xFFFF until a core reset returns it to zero, and
+FRAME_COUNT still wraps. A count of 0xFFFF means at least 65,535 repeated
+lines since the core reset. Every copy that reads 0xFFFF also sets "overrun
+seen", except the reference copy after a ring reset. Saturation is therefore
+a standing condition: until a core reset (whose zero is in the copy within 16
+ring cycles), "overrun seen" is set again at every copy, whether or not lines
+are still repeated. A host that clears it reads it set again within 16 ring
+cycles with no further overrun, and after a ring reset it is set by the copy
+after the reference. Later overruns are not told apart from none.
+
+"Video idle" is high from a video reset until the first frame after it is
+taken.
 
 Resets
 ------
@@ -511,7 +532,7 @@ synchronizer in its own domain. A reset of one domain does the following.
      - Every lane drops view_valid at once and the running line is abandoned. The core keeps no settings and no
        frame state. After the release it loads the committed settings, applies any queued table writes (an entry in
        flight is written again) and starts rendering at the next line with layer_sof. The table contents are kept.
-       OVERRUN_COUNT and FRAME_COUNT return to zero.
+       OVERRUN_COUNT and FRAME_COUNT return to zero, which in revision 2 ends a saturated count.
    * - ring_rst_n
      - The ring passes no beat. Every register and the table queue return to their defaults. The committed copy
        has no reset. It is marked as not made and is never loaded until the next commit, so the core keeps its
@@ -571,9 +592,9 @@ Requests that meet
      - Cannot occur. The compositor reads a position only after the last source that can write it, and the lane
        pauses the line reader before a write could reach a slot that is still unread.
    * - New line against a running line
-     - The new line is not stored. The stored line is rendered again in its place and OVERRUN_COUNT counts it. If a
-       second line is skipped before that repeat has been handed to the core, the two merge into one repeat and the
-       frame has one line fewer at the output.
+     - The new line is not stored. The stored line is rendered again in its place and OVERRUN_COUNT counts it
+       (in revision 2 up to 0xFFFF). If a second line is skipped before that repeat has been handed to the core, the
+       two merge into one repeat and the frame has one line fewer at the output.
    * - layer_sof against "buffer in use" settling after vid_rst_n
      - The frame is skipped whole, as in the reset table.
    * - layer_sof against "buffer in use" before any frame is taken after vid_rst_n
