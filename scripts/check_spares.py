@@ -12,11 +12,50 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 from design_data import read_def, read_lef_pins, read_lef_sizes  # noqa: E402
 
-RULES = ["mix", "ties", "free loads", "reach", "placement"]
+RULES = ["mix", "ties", "free loads", "reach", "placement", "change"]
+CHANGE_RULES = ["change"]
 
 
 class Unreadable(Exception):
     pass
+
+
+def read_change(path):
+    """The used spares and moved revision bits of a metal change's report."""
+    used = {}
+    bits = {}
+    summaries = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["spare"]:
+            if len(words) < 6:
+                raise Unreadable(f"change report line {number}: a spare without a connection")
+            name, kind, cluster, role = words[1:5]
+            pins = {}
+            for word in words[5:]:
+                pin, _, net = word.partition("=")
+                if not pin or not net or pin in pins:
+                    raise Unreadable(f"change report line {number}: unread connection '{word}'")
+                pins[pin] = net
+            if name in used:
+                raise Unreadable(f"change report line {number}: {name} is used twice")
+            used[name] = {"kind": kind, "cluster": cluster, "role": role, "pins": pins}
+        elif words[:1] == ["revision"]:
+            match = re.fullmatch(r"revision bit (\d+): (\S+) -> (\S+)", line.strip())
+            if not match or int(match.group(1)) in bits:
+                raise Unreadable(f"change report line {number}: unread revision line '{line.strip()}'")
+            bits[int(match.group(1))] = (match.group(2), match.group(3))
+        elif re.match(r"\d+ spares used\b", line):
+            summaries.append(int(words[0]))
+
+    # The closing count guards against a report cut short.
+    if len(summaries) != 1:
+        raise Unreadable(f"change report: {len(summaries)} lines count the spares used, not 1")
+    if summaries[0] != len(used):
+        raise Unreadable(f"change report: {len(used)} spare lines for {summaries[0]} spares used")
+    if not used and not bits:
+        raise Unreadable("change report: no spare and no revision bit")
+    return {"used": used, "bits": bits}
 
 
 def section_count(text, name):
@@ -113,8 +152,10 @@ def overlaps(a, b):
 class Spares:
     """Spare cells by cluster and kind, and what each kind should hold."""
 
-    def __init__(self, design, settings):
+    def __init__(self, design, settings, change=None):
         self.settings = settings
+        self.change = change
+        self.used = change["used"] if change else {}
         kinds = settings["cluster"]["kinds"]
         ties = settings["ties"]
         self.tie_kinds = {ties["low"].replace("sg13g2_", ""): ("low", ties["low"]),
@@ -123,6 +164,7 @@ class Spares:
         self.cell_of.update({kind: cell for kind, (_, cell) in self.tie_kinds.items()})
         pattern = re.compile(rf"^spare_(.+)_({'|'.join(map(re.escape, self.cell_of))})_(\d+)$")
         self.clusters = defaultdict(lambda: defaultdict(list))
+        self.cluster_of = {}
         self.stray = []
         for name in sorted(design.components):
             if not name.startswith("spare_"):
@@ -130,6 +172,7 @@ class Spares:
             match = pattern.match(name)
             if match:
                 self.clusters[match.group(1)][match.group(2)].append(name)
+                self.cluster_of[name] = match.group(1)
             else:
                 self.stray.append(name)
         self.names = {name for kinds_found in self.clusters.values() for names in kinds_found.values()
@@ -212,7 +255,11 @@ def check_ties(design, spares, settings):
                         faults.append(f"{name} drives {len(loads)} pins, more than {ties['loads_per_tie']}")
                     continue
                 open_kind = kinds.get(kind, {}).get("open", False)
+                # The pins that a metal change names are held to their new nets by the change rule.
+                named = spares.used.get(name, {}).get("pins", {})
                 for pin in design.signal_pins(master, "INPUT"):
+                    if pin in named:
+                        continue
                     net = design.net_of.get((name, pin))
                     if open_kind:
                         if net and len(design.nets[net]) > 1:
@@ -229,6 +276,8 @@ def check_ties(design, spares, settings):
                     else:
                         tied += 1
                 for pin in design.signal_pins(master, "OUTPUT"):
+                    if pin in named:
+                        continue
                     net = design.net_of.get((name, pin))
                     if net and len(design.nets[net]) > 1:
                         faults.append(f"{name}/{pin} drives {net}")
@@ -364,15 +413,94 @@ def check_placement(design, spares, settings):
     return faults, f"{len(cells) - len(loose)} of {len(cells)} cells FIXED, {clear} clear of halos, spine and taps"
 
 
+def check_change(design, spares, settings):
+    faults = []
+    used = spares.used
+
+    # Used spares on the report's nets
+    for name, entry in sorted(used.items()):
+        if name not in design.components:
+            faults.append(f"the report names {name}, which the DEF lacks")
+            continue
+        if name not in spares.names or spares.kind_of(name) in spares.tie_kinds:
+            faults.append(f"{name} is no spare gate of a cluster")
+            continue
+        kind = spares.kind_of(name)
+        cluster = spares.cluster_of[name]
+        if (kind, cluster) != (entry["kind"], entry["cluster"]):
+            faults.append(f"{name} is a {kind} of cluster {cluster}, not a {entry['kind']} of {entry['cluster']}")
+        master = design.components[name]["master"]
+        outputs = design.signal_pins(master, "OUTPUT")
+        inputs = design.signal_pins(master, "INPUT")
+        for pin, net in entry["pins"].items():
+            if net not in design.nets:
+                faults.append(f"the report names net {net}, which the DEF lacks")
+                continue
+            found = design.net_of.get((name, pin))
+            if pin in inputs:
+                if found != net:
+                    faults.append(f"{name}/{pin} is on {found}, not {net}" if found
+                                  else f"{name}/{pin} is open, not on {net}")
+            elif pin in outputs:
+                drivers = [member for member in design.nets[net] if design.direction(*member) == "drives"]
+                if found != net:
+                    faults.append(f"{name}/{pin} drives {found or 'nothing'}, not {net}")
+                elif len(drivers) > 1:
+                    faults.append(f"{net} has {len(drivers)} drivers")
+                elif not design.loads(net):
+                    faults.append(f"{name}/{pin} drives {net}, which has no load")
+            else:
+                faults.append(f"{master} has no signal pin {pin} ({name})")
+
+    # Revision pairs named by the report
+    revision = settings["revision"]
+    moved = spares.change["bits"]
+    for bit, (value, other) in sorted(moved.items()):
+        for cell in (value, other):
+            if cell not in design.components:
+                faults.append(f"the report names {cell}, which the DEF lacks")
+        if bit >= len(revision["value"]) or (value, other) != (revision["value"][bit], revision["other"][bit]):
+            faults.append(f"revision bit {bit} is {value} -> {other}, which is no revision pair")
+
+    # A moved bit takes its level from the other cell, which leaves the value cell without a load.
+    def output_net(cell):
+        net = design.net_of.get((cell, design.signal_pins(design.components[cell]["master"], "OUTPUT")[0]))
+        return net if net and design.loads(net) else None
+
+    for bit, (value, other) in enumerate(zip(revision["value"], revision["other"])):
+        if value not in design.components or other not in design.components:
+            continue
+        source, idle = (other, value) if bit in moved else (value, other)
+        net = output_net(idle)
+        if net and bit in moved:
+            faults.append(f"revision bit {bit}: {idle} still drives {net}")
+        elif net:
+            faults.append(f"revision bit {bit}: {idle} drives {net}, but the report does not move the bit")
+        if not output_net(source):
+            faults.append(f"revision bit {bit}: {source} drives no load")
+
+    # Kinds and clusters as the report gives them
+    kinds = defaultdict(int)
+    for entry in used.values():
+        kinds[entry["kind"]] += 1
+    order = list(settings["cluster"]["kinds"]) + sorted(set(kinds) - set(settings["cluster"]["kinds"]))
+    counts = ", ".join(f"{kinds[kind]} {kind}" for kind in order if kinds[kind])
+    clusters = ", ".join(sorted({entry["cluster"] for entry in used.values()}))
+    figure = f"{len(used)} spares used: {counts} in clusters {clusters}" if used else "no spare used"
+    return faults, f"{figure}, {len(moved)} of {len(revision['value'])} revision bits moved"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--settings")
+    parser.add_argument("--change", help="report of a metal change that uses spares")
     parser.add_argument("--rules", action="store_true", help="list the rules' names and stop")
     args = parser.parse_args()
+    rules = RULES if args.change else [rule for rule in RULES if rule not in CHANGE_RULES]
     if args.rules:
-        print("\n".join(RULES))
+        print("\n".join(rules))
         return
     if not (args.def_file and args.lef and args.settings):
         parser.error("--def, --lef and --settings are needed")
@@ -381,10 +509,13 @@ def main():
     try:
         with open(args.settings, "rb") as handle:
             settings = tomllib.load(handle)
+        change = read_change(args.change) if args.change else None
         design = Design(args.def_file, args.lef)
-        spares = Spares(design, settings)
-        for rule, check in zip(RULES, (check_mix, check_ties, check_free_loads, check_reach, check_placement)):
-            faults, figure = check(design, spares, settings)
+        spares = Spares(design, settings, change)
+        checks = dict(zip(RULES, (check_mix, check_ties, check_free_loads, check_reach, check_placement,
+                                  check_change)))
+        for rule in rules:
+            faults, figure = checks[rule](design, spares, settings)
             results.append((rule, faults, figure))
     except (OSError, KeyError, ValueError, AttributeError, IndexError, Unreadable, tomllib.TOMLDecodeError) as error:
         print(f"FAIL check: cannot run ({type(error).__name__}: {error})")
