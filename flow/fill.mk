@@ -38,15 +38,19 @@ $(FILL_BUILD)/keepouts.txt: export FILL_CAP_RATIO := $(FILL_CAP_RATIO)
 $(FILL_BUILD)/keepouts.txt: $(FILL_STAMPS)/11_1_fill_keepouts.sha
 	$(call layout,flow/11_1_fill_keepouts.tcl,11_1_fill_keepouts)
 
-# The fill shapes: metal rectangles for the database, Activ and GatPoly fill and the markers for the GDS
-$(FILL_STAMPS)/11_fill_shapes.sha: $(FILL_BUILD)/keepouts.txt $(FILL_START).gds flow/fill.py FORCE
+# The fill shapes: metal rectangles for the database, Activ and GatPoly fill and the markers for the GDS. A
+# metal-only change fills some metal layers again and reuses the rest from the release it changes (FILL_REUSE).
+FILL_SHAPE_OPTIONS ?=
+FILL_REUSE ?=
+$(FILL_STAMPS)/11_fill_shapes.sha: STAMP_VALUES = $(FILL_SHAPE_OPTIONS)
+$(FILL_STAMPS)/11_fill_shapes.sha: $(FILL_BUILD)/keepouts.txt $(FILL_START).gds flow/fill.py $(FILL_REUSE) FORCE
 	$(stamp)
 
 $(FILL_BUILD)/metal_fill.txt $(FILL_BUILD)/front_end_fill.gds &: $(FILL_STAMPS)/11_fill_shapes.sha
 	@mkdir -p $(FILL_LOGS) $(FILL_REPORTS)
 	$(PYTHON_EXE) flow/fill.py --gds $(FILL_START).gds --top $(TOP) --keepouts $(FILL_BUILD)/keepouts.txt \
 	    --macro-gds $(SRAM_GDS) --metal-out $(FILL_BUILD)/metal_fill.txt --gds-out $(FILL_BUILD)/front_end_fill.gds \
-	    --report $(FILL_REPORTS)/11_fill_shapes.txt > $(FILL_LOGS)/11_fill_shapes.log 2>&1 \
+	    --report $(FILL_REPORTS)/11_fill_shapes.txt $(FILL_SHAPE_OPTIONS) > $(FILL_LOGS)/11_fill_shapes.log 2>&1 \
 	    || { tail -20 $(FILL_LOGS)/11_fill_shapes.log; exit 1; }
 	@cat $(FILL_REPORTS)/11_fill_shapes.txt
 

@@ -7,6 +7,7 @@ GatPoly fill and the markers go into the GDS alone.
 import argparse
 import dataclasses
 import re
+import shutil
 import sys
 
 import klayout.db as db
@@ -191,6 +192,30 @@ def macro_densities(paths, numbers):
     return found
 
 
+def density_lines(args, keepouts, layout, top, macro_names, fills, rectangles, die, um):
+    """Density of each layer with its fill."""
+    macro_layouts = macro_densities(args.macro_gds, [*FRONT_END_LAYERS.values(), *METAL_LAYERS.values()])
+    missing = [name for name in macro_names if name not in macro_layouts]
+    if missing:
+        sys.exit(f"no layout given for the macros {', '.join(missing)}")
+    fills = {**fills, **{name: db.Region(placed) for name, placed in rectangles.items()}}
+    lines = ["density (%): layer, global before and after, least window after, greatest window after"]
+    for name, number in {**FRONT_END_LAYERS, **METAL_LAYERS}.items():
+        macro_share = [(db.Box(box), macro_layouts[master].get(number, 0.0)) for _, master, box in keepouts["macro"]]
+        before = density(drawn(layout, top, number, macro_names), macro_share, die, um)[0]
+        whole, least, most = density((drawn(layout, top, number, macro_names) + fills[name]).merged(), macro_share,
+                                     die, um)
+        lines.append(f"density {name} {before:.1f} {whole:.1f} {least:.1f} {most:.1f}")
+    return lines
+
+
+def write_metal(path, rectangles):
+    with open(path, "w") as handle:
+        for name, placed in rectangles.items():
+            for box in placed:
+                handle.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True, help="the release's merged GDS")
@@ -200,7 +225,13 @@ def main():
     parser.add_argument("--metal-out", required=True, help="metal fill rectangles for the database")
     parser.add_argument("--gds-out", required=True, help="front-end fill and no-fill markers")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--metal-layers", nargs="+", choices=list(METAL_LAYERS), default=list(METAL_LAYERS),
+                        help="metal layers to fill; the others take their fill from --reuse-metal")
+    parser.add_argument("--reuse-metal", help="an earlier release's metal fill rectangles")
+    parser.add_argument("--reuse-front-end", help="an earlier release's front-end fill and markers, taken as they are")
     args = parser.parse_args()
+    if set(args.metal_layers) != set(METAL_LAYERS) and not args.reuse_metal:
+        sys.exit("a fill of some metal layers needs --reuse-metal for the others")
 
     keepouts, dbu_per_um = read_keepouts(args.keepouts)
     layout = db.Layout()
@@ -240,8 +271,20 @@ def main():
     rectangles = {}
     pattern_cells = []
 
-    # Metal
+    # Metal, and the fill of the layers left as they were
+    reused = {}
+    if args.reuse_metal:
+        with open(args.reuse_metal) as handle:
+            for line in handle:
+                name, *values = line.split()
+                if name not in METAL_LAYERS or len(values) != 4:
+                    sys.exit(f"{args.reuse_metal}: cannot read '{line.strip()}'")
+                reused.setdefault(name, []).append(db.Box(*(int(value) for value in values)))
     for name, number in METAL_LAYERS.items():
+        if name not in args.metal_layers:
+            rectangles[name] = reused.get(name, [])
+            report.append(f"{name}: {len(rectangles[name])} fill shapes taken from {args.reuse_metal}")
+            continue
         rule = METAL_FILL[name]
         allowed = db.Region(die).sized(-um(rule.edge))
         if name in LOWER_METALS:
@@ -277,6 +320,24 @@ def main():
         area = sum(box.area() for box in placed) / dbu_per_um ** 2
         report.append(f"{name}: {open_area:.0f} um2 open, {len(placed)} fill shapes, {area:.0f} um2, "
                       f"{len(dropped)} dropped as too close to another")
+
+    if args.reuse_front_end:
+        front_end = db.Layout()
+        front_end.read(args.reuse_front_end)
+        source = front_end.cell(args.top)
+        if source is None:
+            sys.exit(f"{args.reuse_front_end} has no cell {args.top}")
+        fills = {name: db.Region(source.begin_shapes_rec(front_end.layer(number, FILLER)))
+                 for name, number in FRONT_END_LAYERS.items()}
+        report.append(f"Activ and GatPoly fill and the no-fill markers taken from {args.reuse_front_end}: "
+                      f"{fills['Activ'].count()} and {fills['GatPoly'].count()} fill shapes")
+        write_metal(args.metal_out, rectangles)
+        report += density_lines(args, keepouts, layout, top, macro_names, fills, rectangles, die, um)
+        shutil.copyfile(args.reuse_front_end, args.gds_out)
+        with open(args.report, "w") as handle:
+            handle.write("\n".join(report) + "\n")
+        print("\n".join(report))
+        return
 
     # Activ rectangles, each with a GatPoly strip across its narrow side
     left = db.Region(die).sized(-um(FRONT_END_EDGE)) - outlines.sized(um(FRONT_END_CLEARANCE))
@@ -324,19 +385,7 @@ def main():
             tiles += 1
     report.append(f"no-fill markers: Activ, Metal1 to Metal5 and TopMetal1 over the block, GatPoly in {tiles} tiles")
 
-    # Density of each layer with its fill
-    macro_layouts = macro_densities(args.macro_gds, [*FRONT_END_LAYERS.values(), *METAL_LAYERS.values()])
-    missing = [name for name in macro_names if name not in macro_layouts]
-    if missing:
-        sys.exit(f"no layout given for the macros {', '.join(missing)}")
-    fills.update({name: db.Region(placed) for name, placed in rectangles.items()})
-    report.append("density (%): layer, global before and after, least window after, greatest window after")
-    for name, number in {**FRONT_END_LAYERS, **METAL_LAYERS}.items():
-        macro_share = [(db.Box(box), macro_layouts[master].get(number, 0.0)) for _, master, box in keepouts["macro"]]
-        before = density(drawn(layout, top, number, macro_names), macro_share, die, um)[0]
-        whole, least, most = density((drawn(layout, top, number, macro_names) + fills[name]).merged(), macro_share,
-                                     die, um)
-        report.append(f"density {name} {before:.1f} {whole:.1f} {least:.1f} {most:.1f}")
+    report += density_lines(args, keepouts, layout, top, macro_names, fills, rectangles, die, um)
 
     # The metal fill leaves the GDS here: it comes back through the database and its DEF. The front-end shapes
     # are already in the top cell.
@@ -344,11 +393,7 @@ def main():
         out_layout.delete_cell(cell.cell_index())
     out.flatten(True)
     out_layout.write(args.gds_out)
-
-    with open(args.metal_out, "w") as handle:
-        for name, placed in rectangles.items():
-            for box in placed:
-                handle.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
+    write_metal(args.metal_out, rectangles)
 
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
