@@ -265,7 +265,7 @@ export TYP_LIBS
     check-power check-power-case power-sources check-sram-inputs check-sram-inputs-case
 checks: check-scan check-reset check-clocks check-power check-sram-inputs
 check-cases: check-scan-case check-reset-case check-clocks-case check-power-case check-sram-inputs-case \
-    check-handoff-case check-eco-frozen-case check-fill-case check-spares-case
+    check-handoff-case check-eco-frozen-case check-fill-case check-spares-case check-spares-change-case
 
 # Scan: the chains traced in the netlist, then a pattern shifted through all of them
 SCAN_TRACE = python3 scripts/scan_chains.py --liberty $(TYP_LIBS) --settings $(SETTINGS)
@@ -423,7 +423,8 @@ check-sram-inputs-case:
 
 # Continuous integration. Every step runs even after an earlier one failed, and the last line counts them.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-model ci-signoff ci-flow equivalence early ci-checks ci-eco ci-base2
+CI_STEPS := ci-model ci-signoff ci-flow equivalence early ci-checks ci-eco ci-base2 ci-revision2 ci-unit \
+    unit-benches-cases
 .PHONY: ci ci-model ci-signoff ci-checks
 ci:
 	@passed=0; failed=0; \
@@ -463,8 +464,8 @@ SIGNOFF_USAGE := build/signoff/usage
 usage = python3 scripts/usage.py --name $(1) --out $(SIGNOFF_USAGE)/$(1).json --
 
 .PHONY: signoff signoff-1 signoff-1-steps signoff-1-base signoff-1-fill signoff-1-checks signoff-timing-fill \
-    signoff-chip-fill signoff-2 signoff-2-steps signoff-2-runs signoff-2-fill signoff-2-checks signoff-timing-fill2 \
-    signoff-chip-fill2
+    signoff-chip-fill signoff-2 signoff-2-steps signoff-2-runs signoff-2-runs21 signoff-2-fill signoff-2-checks \
+    signoff-timing-fill2 signoff-chip-fill2 signoff-timing-fill21 signoff-chip-fill21
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1 || status=1; \
@@ -514,26 +515,29 @@ signoff-1-checks:
 	exit $$status
 
 # Line 2 builds release 2.0 and its filled layout, after release 1.1, whose final DEF release 2.0's frozen check
-# reads. The two whole runs go side by side (13.5 GiB and about as much as release 1.2's 15.8, runs base2-1 and
-# signoff-memory-1), then the filled layout's timing with the fill as VSS beside the kit's filler, then the own
-# checks of both layouts.
+# reads, then release 2.1 on release 2.0 and its filled layout. Whole runs go two at a time: release 2.0's two
+# (13.8 and 16.8 GiB, run release-2.0), then release 2.1's two, about as large. Then the timing with the fill as
+# VSS and the kit's filler of both filled layouts side by side (about 5.5 GiB each), then the own checks of all
+# four layouts.
 signoff-2:
 	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
 	@$(call usage,signoff-2) $(MAKE) --no-print-directory signoff-2-steps; status=$$?; \
 	python3 scripts/usage.py --table $(SIGNOFF_USAGE)/*.json; exit $$status
 
-signoff-2-steps: eco base2-fill
+signoff-2-steps: eco base2-fill revision2-fill
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-2-runs || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-2-fill || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-2-runs21 || status=1; \
+	$(MAKE) --no-print-directory -k -j4 signoff-2-fill || status=1; \
 	$(MAKE) --no-print-directory signoff-2-checks || status=1; \
-	for name in mvr2 mvr2_fill mvr2_fill_grounded; do \
+	for name in mvr2 mvr2_fill mvr2_fill_grounded mvr21 mvr21_fill mvr21_fill_grounded; do \
 	    echo "== $$name"; grep -h "^SIGNOFF\|^FAIL\|^OPEN" $(SIGNOFF_LOGS)/$$name.log | tail -20; \
 	done; \
 	exit $$status
 
 signoff-2-runs: signoff-run-mvr2 signoff-run-mvr2_fill
-signoff-2-fill: signoff-timing-fill2 signoff-chip-fill2
+signoff-2-runs21: signoff-run-mvr21 signoff-run-mvr21_fill
+signoff-2-fill: signoff-timing-fill2 signoff-chip-fill2 signoff-timing-fill21 signoff-chip-fill21
 signoff-timing-fill2:
 	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
 	@$(call usage,mvr2_fill_grounded) $(MAKE) --no-print-directory base2-fill-timing \
@@ -544,11 +548,23 @@ signoff-chip-fill2:
 	    FILL_CHIP=build/fill_chip_base2 > $(SIGNOFF_LOGS)/fill_chip2.log 2>&1 \
 	    || { tail -20 $(SIGNOFF_LOGS)/fill_chip2.log; exit 1; }
 	@tail -9 $(SIGNOFF_LOGS)/fill_chip2.log
+signoff-timing-fill21:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@$(call usage,mvr21_fill_grounded) $(MAKE) --no-print-directory revision2-fill-timing \
+	    > $(SIGNOFF_LOGS)/mvr21_fill_grounded.log 2>&1
+signoff-chip-fill21:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@$(call usage,fill_chip21) $(MAKE) --no-print-directory -j2 fill-chip-check \
+	    FILL_CHIP_GDS=build/revision2/fill/11_fill.gds FILL_CHIP=build/fill_chip_revision2 \
+	    > $(SIGNOFF_LOGS)/fill_chip21.log 2>&1 || { tail -20 $(SIGNOFF_LOGS)/fill_chip21.log; exit 1; }
+	@tail -9 $(SIGNOFF_LOGS)/fill_chip21.log
 
 signoff-2-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory base2-checks || status=1; \
 	$(MAKE) --no-print-directory base2-fill-checks || status=1; \
+	$(MAKE) --no-print-directory revision2-checks || status=1; \
+	$(MAKE) --no-print-directory revision2-fill-checks || status=1; \
 	exit $$status
 
 # Hand-off views for the chip: the layout, abstract, Liberty models, netlists, parasitics and constraints of the
@@ -743,3 +759,9 @@ include flow/fill_checks.mk
 # Release 2.0 and its spare cells
 include base2/base2.mk
 include flow/spares.mk
+
+# Release 2.1, revision 2, as a metal-only change on release 2.0
+include eco/revision2/revision2.mk
+include eco/revision2/mask.mk
+include eco/revision2/layout.mk
+include tests/unit/unit.mk

@@ -31,6 +31,22 @@ mvr2,setup_slack_ns,0.717729
 mvr2,synth_cells,27957
 mvr2,timed_endpoints,34221
 mvr2,wire_length_um,2.78495e+06
+mvr21,bench_line_cycles,1234
+mvr21,bench_peak_from_ns,266474
+mvr21,bench_peak_to_ns,277199
+mvr21,cell_area_um2,687442
+mvr21,core_area_um2,4.10992e+06
+mvr21,die_area_um2,4.2009e+06
+mvr21,excepted_endpoints,11844
+mvr21,exceptions,18
+mvr21,hold_slack_ns,0.082782
+mvr21,max_delays_ns,62.163
+mvr21,period_ns,8.695
+mvr21,power_mw,80.572
+mvr21,setup_slack_ns,0.717796
+mvr21,synth_cells,27951
+mvr21,timed_endpoints,34221
+mvr21,wire_length_um,2.792e+06
 mvr2_fill,bench_line_cycles,1234
 mvr2_fill,bench_peak_from_ns,266474
 mvr2_fill,bench_peak_to_ns,277199
