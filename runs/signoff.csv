@@ -47,6 +47,22 @@ mvr21,setup_slack_ns,0.717796
 mvr21,synth_cells,27951
 mvr21,timed_endpoints,34221
 mvr21,wire_length_um,2.792e+06
+mvr21_fill,bench_line_cycles,1234
+mvr21_fill,bench_peak_from_ns,266474
+mvr21_fill,bench_peak_to_ns,277199
+mvr21_fill,cell_area_um2,687442
+mvr21_fill,core_area_um2,4.10992e+06
+mvr21_fill,die_area_um2,4.2009e+06
+mvr21_fill,excepted_endpoints,11844
+mvr21_fill,exceptions,18
+mvr21_fill,hold_slack_ns,0.082782
+mvr21_fill,max_delays_ns,62.163
+mvr21_fill,period_ns,8.695
+mvr21_fill,power_mw,80.572
+mvr21_fill,setup_slack_ns,0.717796
+mvr21_fill,synth_cells,27951
+mvr21_fill,timed_endpoints,34221
+mvr21_fill,wire_length_um,2.792e+06
 mvr2_fill,bench_line_cycles,1234
 mvr2_fill,bench_peak_from_ns,266474
 mvr2_fill,bench_peak_to_ns,277199

@@ -140,3 +140,22 @@ handoff-revision2-lef: base2-fill revision2-fill
 	@$(MAKE) --no-print-directory $(BASE2_HANDOFF)/mvr.lef $(BASE2_HANDOFF_VARIABLES)
 	@$(MAKE) --no-print-directory $(REVISION2_HANDOFF)/mvr.lef $(REVISION2_HANDOFF_VARIABLES)
 	@python3 scripts/compare_lef.py --reference $(BASE2_HANDOFF)/mvr.lef --lef $(REVISION2_HANDOFF)/mvr.lef
+
+# Slack of the change's paths against release 2.0's, each layout in its own session a corner: setup at the slow
+# corner and hold at the fast one, at the count registers and at overrun seen
+CHANGE_ENDPOINTS := u_control.overrun_count*/D u_ring.overrun_seen*/D
+CHANGE_NETS := rev2_core_all_ones rev2_core_enable_gated rev2_ring_all_ones rev2_ring_set_gated
+.PHONY: revision2-paths
+revision2-paths:
+	@mkdir -p $(REVISION2_CHECKS)
+	@for release in base2:$(BASE2_BUILD)/9_final.odb revision2:$(REVISION2_FINAL).odb; do \
+	    for corner in slow fast; do \
+	        out=$(REVISION2_CHECKS)/paths_$${release%%:*}_$$corner.txt; \
+	        CHANGE_DB=$${release#*:} CORNERS=$$corner MODE_SDC=$(FUNC_SDC) RCX_RULES=$(PLATFORM_RCX) \
+	            CHANGE_ENDPOINTS="$(CHANGE_ENDPOINTS)" CHANGE_NETS="$(CHANGE_NETS)" CHANGE_PATHS=$$out FLOW_BUILD=$(REVISION2_BUILD) \
+	            FLOW_THREADS=$(CHECK_THREADS) \
+	            $(call check_layout,scripts/change_paths.tcl,$(REVISION2_CHECKS)/paths_$${release%%:*}_$$corner.log) \
+	            || exit 1; \
+	        cat $$out; \
+	    done; \
+	done
