@@ -397,3 +397,75 @@ equivalence run also sees the spares, so it was part of the trial, and CI now
 runs it on release 2.0 (it counts the 70 spare flip-flops as cells that only
 load a net). The new clock tree's insertion delay is in the integration
 notes, section "Release 2.0".
+
+Review of the release 2.1 plan (first metal-only change)
+--------------------------------------------------------
+
+The plan for release 2.1 makes OVERRUN_COUNT saturate as a metal-only change
+on release 2.0's layout, with every cell, placement and front-end mask and
+every mask from Via3 up as taped out. It was read against the requirements,
+release 2.0's layout and the router's behaviour on a routed database. Three
+serious faults were found and the plan was fixed before the change's script
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The router's ordinary ECO pass, with untouched wires marked fixed and the top layer lowered to Metal3,
+       moves neighbouring nets and clock trunks whatever their wire type, or stops at the old guides. The frozen layer list, nets rerouted and the mask check then fail, and the clock insertion
+       that the chip balanced against moves. Routing a touched net again whole also deletes its old Metal4
+       pieces.
+     - serious
+     - The new connections are routed alone in a scratch session opened from the edited DEF, with every
+       other net held as special wiring and Metal1 to Metal3 as the only layers, and their wiring is joined
+       to the edited DEF. A touched net keeps every wire it had. A load that moves to a gate's output is cut
+       at its pin. The script lists every wire it removes and stops if one lies on Via3 or above.
+     - Sign-off's frozen check on ``signoff/mvr21.toml`` and ``mvr21_fill.toml`` (Via3 to TopMetal1
+       unchanged, 0 cells added, removed, moved or resized, nets rerouted within the report's count), the
+       mask check (only Metal1, Via1, Metal2, Via2 and Metal3 change), runs metal-1 and release-2.1
+   * - H2
+     - Every build of release 2.1 rebuilds release 2.0 from its scripts, and the frozen and mask checks
+       compare release 2.1 with that rebuild. A tool update that moves one cell of the rebuild passes every
+       check, and the new Metal1 to Metal3 masks then meet front-end and upper masks of another layout.
+     - serious
+     - The change's first stage checks the rebuilt release 2.0 against the recorded digests of its final and
+       filled DEFs (9acaf667, e34c9056) and a committed file of geometry digests of its filled GDS, one per
+       layer and datatype, and stops on any difference. The mask check compares release 2.1's unchanged
+       layers with the same file.
+     - ``make revision2-base-check`` (BASE PASS on every build) and its case with one moved cell, which
+       fails (``tests/cases/mask``, in CI)
+   * - H3
+     - A burst of exactly 65,535 repeated lines fills the count and the source recovers. Every copy after
+       that reads 0xFFFF and sets "overrun seen" again within 16 ring cycles of each clear, so a host that
+       followed the plan's wording would log ongoing overruns on a healthy block.
+     - serious
+     - The specification states that saturation is a standing condition, set again at every copy until a
+       core reset whether or not lines are still repeated, that 0xFFFF means at least 65,535 repeated lines
+       since the core reset, and that later overruns are not told apart. Telling them apart needs a new
+       core-to-ring event, beyond a metal-only change.
+     - The ring node's unit bench (the bit set again after a clear with no further overrun), which fails
+       on release 2.0 in CI
+
+The minor points were taken into the plan. A 16-input detector from two-input
+spares takes 15 gates, more NAND-type gates than one cluster holds, so an
+A21OI with B1 left on its tie-low serves as a NAND and a MUX2 with A0 left low
+as an AND, and the clusters are chosen by estimated route length round the
+west column's macros. The detectors and their two gating gates took 34 gates
+from four clusters (run metal-1). The script stops if a net that it taps
+already carries 8 loads, and the most loaded tapped net carries 5 before the
+change. The ring's copy of the counts sits behind a clock gate that opens only
+at a capture, but "overrun seen" and its set term do not, so no gate's enable
+takes the new term. The top-level bench cannot reach the new terms, so the
+unit benches test them (``tests/unit``), sign-off's coverage and mutant bars
+hold on the patched copy with no mutant drawn in the new lines, and the new
+terms' proof is the equivalence of the layout's netlist with the patched RTL's
+synthesis (runs metal-1 and release-2.1). The unit benches test each reset
+alone at saturation in mid-traffic and a ring read in the first cycle that the
+reset rules allow.

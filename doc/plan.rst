@@ -832,3 +832,167 @@ The reserve has a cost on nets that are not resets or scan enables: repair
 splits every net over 7 loads. On the ring node's address decode this adds
 fanout buffers between ``ring_in_data`` and ``ring_out_data``, where shift
 mode has 13.8 ns of margin (run base2-1).
+
+Release 2.1: the first metal-only change
+----------------------------------------
+
+Release 2.1 is revision 2 of the function (see the interface specification,
+section "Status"): OVERRUN_COUNT holds at 0xFFFF until a core reset, and every
+copy of a saturated count sets "overrun seen". We make it the way a fix after
+release 2.0's tape-out would be made. Every cell, every placement, every
+front-end mask and every mask from Via3 up stay as release 2.0 has them, and
+only Metal1, Via1, Metal2, Via2 and Metal3 change. The RTL and bench changes
+are the patches in ``eco/revision2``, which ``make revision2-src`` applies to
+a copy after release 2.0's. ``make revision2`` builds the layout and
+``make revision2-fill`` its filled hand-off.
+
+The change starts from release 2.0 as taped out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every build of release 2.1 builds release 2.0 again from its scripts, so the
+first stage checks that rebuild against what was taped out (H2). The digests
+of release 2.0's final and filled DEFs (9acaf667 and e34c9056) and a digest of
+every layer and datatype of its filled GDS are committed in
+``eco/revision2/base_digests.txt``, written by ``scripts/mask_check.py``. The
+check stops the change on any difference. A layer's digest is taken over its
+merged shapes, so it does not depend on how the GDS splits them into cells.
+
+What the change does
+^^^^^^^^^^^^^^^^^^^^
+
+``flow/metal_eco.py`` edits release 2.0's routed DEF. It finds every object by
+query, with the names and roles in ``eco/revision2/change.toml``:
+
+* the sixteen core count registers, by name, and the net that enables their
+  increment, as the net nearest the registers that all sixteen data cones
+  share (``net12752``, an active-low enable).
+* the sixteen ring copy registers, as the registers that each bit of the
+  core's snapshot reaches through buffers and inverter pairs.
+* the set term of "overrun seen", as the net nearest that register whose cone
+  holds every ring copy and both qualifiers (``u_ring._0471_``).
+* the revision pairs, as each revision tie cell and the tie cell of the other
+  polarity abutting it.
+* the free spares, whose inputs are all on their cluster's tie cells and whose
+  outputs are open.
+
+The core detector is a tree of two-input spares: eight NANDs on pairs of count
+bits, four NORs, and three ANDs give "all ones". An OR of the enable and "all
+ones" then drives the two loads of the enable, so that a full count stops
+counting. The ring detector does the same on the ring copy, with a ninth NAND
+on the two qualifiers (captured and reference) and a last NAND and NOR that
+join it, and an OR adds that term to the set term in front of its one load.
+Pairs are formed by position, since an AND does not care which bits it joins.
+
+We put each gating gate in front of the loads rather than after the old
+driver. The enable's driver sits 1.05 mm east of the count registers, so
+cutting at the driver would need a new 1 mm connection on the three low
+layers. Cut at its two loads, the enable keeps its whole wire and gains one
+branch. The enable then reaches the OR's input alone, which took its wire on
+Metal4 over the antenna ratio (224 against 200), so a spare diode of the same
+cluster joins it. The two revision bits take their other tie cell as the
+driver, and the tie cells that gave revision 1 are left without a load.
+
+Each gate goes to the cluster with the least estimated route length to its
+inputs and its load, counted round the macros and their halos, which block
+the low layers. A NAND may be a NAND2 or an A21OI with B1 left on its tie-low,
+and an AND an AND2 or a MUX2 with A0 left low. A spare is taken only if no
+other net's Metal2 lies over the pins it would use, since the router could
+not reach them there. The result, from the change's report
+(``reports/12_1_metal_edit.rpt``, run release-2.1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Cluster
+     - Spares used
+     - Reason
+   * - c04
+     - 4 NAND2, 2 A21OI, 2 NOR2, 2 AND2, 1 OR2, 1 diode
+     - the nearest cluster to the count registers, 60 to 100 um west of them: most of the core detector, the
+       gating gate in front of the enable's loads and the enable's diode
+   * - c05
+     - 4 NAND2, 2 A21OI, 4 NOR2, 2 AND2
+     - the next one, 100 um east of the registers: the rest of the core detector, and the ring detector's
+       first gates for the copies of bits 0, 1, 3, 5, 6, 11, 14 and 15 (x 715 to 773 um), since c04's NANDs
+       were taken
+   * - c01
+     - 4 NAND2, 1 A21OI, 2 NOR2, 1 AND2
+     - among the ring copies of bits 4, 8, 9, 10, 12 and 13 (x 396 to 525 um): their first gates, the copies
+       of bits 2 and 7, and the join of the two halves
+   * - c00
+     - 1 NAND2, 1 NOR2, 1 OR2
+     - beside "overrun seen" and its qualifiers: the qualifiers' NAND, the last NOR and the gating gate
+
+That is 34 gates and one diode. No spare flip-flop is used, so the clock tree
+and the scan chains are release 2.0's. No tapped net carried more than 5
+loads, so none comes near the limit of 8 at which the script stops. What
+stays free in the four clusters is in the report: c04, the core control's
+nearest, keeps three inverters, a MUX2, two O21AIs, an OR2, an XOR2 and a
+diode. A larger fix there, such as a second 16-bit compare, would need about
+15 two-input gates from c05 and the clusters beyond it. A cluster would serve
+such detectors better with more NAND2 and NOR2 than with its XOR2 and buffer
+pairs.
+
+Routing on three layers
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The router's own ECO pass moves neighbouring nets and clock trunks, so the
+new wiring is routed alone (H1). ``flow/12_2_metal_route.tcl`` opens the
+edited DEF in a scratch session and holds every other net's wiring as special
+wiring, which the router never rips up. A net that the change touches keeps
+its old wiring as its own special wiring and only the pins that it must
+reach: its new pins, and an anchor on its old wiring, a pin shape on the
+Metal2 or Metal3 wire or via nearest the new pins. The router then draws only
+the new branch, on Metal1 to Metal3, and ``flow/metal_eco.py splice`` adds that
+branch to the net in the edited DEF. Before routing, the script lists the 701
+wire pieces that the change removes (Metal2 272, Via1 243, Via2 94, Metal3 92)
+and stops if one lies on Via3 or above.
+
+Three things in the scratch session are not what one would expect:
+
+* The router does not see the pins of special nets, so it drew a Metal1 wire
+  across four cells' pins in a first trial. Every pin of a held net within
+  30 um of the change becomes a Metal1 blockage.
+* A used cluster's tie-low net runs its trunk on Metal2 over the inputs that
+  it holds, so pruning the used inputs' branches still left no way in. The
+  four used clusters' tie nets are routed again whole, inside their clusters
+  on Metal1 to Metal3, which the mask rule allows. They are the only nets
+  whose old wiring is not kept.
+* The wiring's Via1 on a pin that a touched net lets go for the session is
+  held as a blockage, not as wiring, because it would short to the pin.
+
+The new wiring is 7,672 um (Metal3 5,608, Metal2 2,058 and Metal1 6 um) with
+367 vias, on 76 routed nets: 34 new nets, 38 touched nets and the 4 tie nets
+(run release-2.1). The longest are the ring tree's, since the ring copies lie
+over 450 um of the ring node's rows. Router violations and antenna
+violations are 0 in the final stage.
+
+Filled hand-off and the masks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0's fill covers the new wires on Metal2 and Metal3, so the metal
+fill of Metal1 to Metal3 is placed again after the routing, with release
+1.2's rules and keep-outs, by the fill stage on release 2.1's database. The
+fill of Metal4, Metal5 and TopMetal1 and the Activ and GatPoly fill with their
+markers are release 2.0's, taken as they are (``flow/fill.py`` with
+``--metal-layers`` and ``--reuse-metal``, ``--reuse-front-end``). Sign-off's
+frozen check reads only the database's layers, so the own mask check
+compares release 2.1's filled GDS with release 2.0's layer by layer and with
+the committed digests. The masks that change are Metal1, Via1, Metal2, Via2
+and Metal3 (drawing and fill). Every other layer and datatype, 42 of 50 in the
+GDS, is identical (run release-2.1).
+
+Sign-off
+^^^^^^^^
+
+``signoff/mvr21.toml`` holds the change to release 2.0's final DEF and
+``signoff/mvr21_fill.toml`` to its filled DEF, with the frozen keep list
+ports, pins, pin order, outline, placement, base layers and clock tree, and
+the layers Via3 to TopMetal1 unchanged. Their goals allow no cell added,
+removed, moved or resized, and at most the report's 78 nets rerouted (79 for
+the filled layout, if sign-off counts the fill as a net). Equivalence proves
+the layout's netlist against the patched RTL's synthesis, which is the proof
+that the new connections make the new function, since the top-level bench
+cannot reach 65,535 overruns. The unit benches in ``tests/unit`` show the
+function itself on the patched RTL and fail on release 2.0's.

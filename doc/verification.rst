@@ -455,17 +455,91 @@ of a small abstract with one more obstruction and rejects four bad ones, each
 with one difference: a wider outline, a moved pin, a tap pad on another layer
 and a missing pin.
 
+Release 2.1
+-----------
+
+Revision 2's patch changes two terms that the top-level bench cannot reach,
+since saturation needs 65,535 repeated lines and the bench's budget is 20 s.
+The bench on the patched copy checks IDENT 0x4D24 and runs every revision 1
+test as before. Sign-off's bench check passed on the copy, and CI runs it
+with the lock and design checks of ``signoff/mvr21.toml`` (``make
+ci-revision2``, which also holds the patched model's cases equal to the
+committed ones).
+
+The new terms are tested by three unit benches in ``tests/unit``, written
+from the specification by an engineer other than the patch's author:
+
+================  ===========================================================
+Bench             What it shows
+================  ===========================================================
+``core_control``  The count reaches 0xFFFF by 65,535 real repeated lines,
+                  holds there across more of them, and returns to 0 on a
+                  core reset, while FRAME_COUNT still counts.
+``ring_node``     Every copy of 0xFFFF sets "overrun seen", but not the
+                  reference copy after a ring reset, whose next copy does. The
+                  bit is set again after a host clear with no further
+                  overrun, revision 1's change rule holds below 0xFFFF, and
+                  IDENT reads 0x4D24.
+``control_pair``  The two modules joined as in the top: a core reset at
+                  saturation with a copy in flight, at three points of the
+                  handshake, and a ring reset at saturation, each alone in
+                  mid-traffic and each followed by ring reads of
+                  OVERRUN_COUNT and STATUS in the first cycle the reset rules
+                  allow.
+================  ===========================================================
+
+``make ci-unit`` (in CI) runs each bench on revision 2, where it must pass,
+and on release 2.0, where it must fail with at least one named check.
+``make unit-benches-cases`` (in CI) patches four faults into copies of the
+revision 2 RTL (the reference copy counted, the bit set every cycle, the
+saturation held across a core reset in the ring, FRAME_COUNT held with the
+overrun count) and requires each to be rejected by its bench with the named
+check. The three benches take about 12 s together.
+
+Sign-off's coverage and mutant checks passed on the patched copy: lines
+100% (696 of 696), branches 99.6% (266 of 267, the reset synchronizer's
+test-mode arm), and 28 of 30 mutants caught, 18 of 20 in control logic. The
+survivors are the four recorded for releases 1.0 and 1.1. No mutant was drawn
+in the lines that revision 2 changes, and the unit benches, which sign-off
+does not run, are what tests them.
+
+Equivalence of the layout's netlist with the patched RTL's synthesis is the
+proof that the metal change makes the new function. The change's own checks
+are:
+
+- The base check (``scripts/mask_check.py base``), the change's first stage,
+  holds release 2.0's final and filled DEFs to their recorded digests and
+  every layer of its filled GDS to ``eco/revision2/base_digests.txt``.
+- The mask check (``make revision2-mask-check``) compares release 2.1's
+  filled GDS with release 2.0's by an XOR and a digest of every layer and
+  datatype, and with the committed digests. It passes only if every layer but
+  Metal1, Via1, Metal2, Via2 and Metal3 is identical.
+- ``make check-mask-case`` (in CI) builds a small layout from
+  ``tests/cases/mask`` and eleven variants. The base check fails the one with
+  a cell moved by one site, the compare fails the one with an Activ fill
+  shape moved and a Metal4 shape added and names exactly those two masks, and
+  unreadable or missing inputs fail. A variant with the same geometry cut
+  into other shapes passes.
+- The spare check with the change's report (``--change``) holds each used
+  spare to its new connections and its other inputs to their ties, and the
+  moved revision bits to their other cell, while every other spare keeps
+  release 2.0's rules. ``make check-spares-change-case`` (in CI) passes a
+  small change and rejects twelve bad inputs, each with its expected lines.
+- ``make revision2-paths`` gives the slack at the count registers and at
+  "overrun seen", and through the detectors, against release 2.0's, with the
+  flow's own extraction. It is a measurement, not a pass or fail check.
+
 Not checked
 -----------
 
-Counter wrap-around, FRAME_COUNT while the core has no settings and the view
-outputs while view_valid is low are not checked. The exact cycle at which a
-commit or a table write meets a frame start cannot be forced from the ports,
-so the frames run tries three offsets and accepts either outcome, and the
-commit sweep of the ring run accepts either outcome as long as "commit
-pending" agrees with it. The hand-off from the video clock to the first
-line-buffer read is not stated, so line times are checked against the
-1,250-cycle limit and the lanes only against each other. The timing
-part of the second review's case S4 (a reset edge close to a clock edge) is
-not visible in zero-delay simulation and rests on the SRAM input register
-check.
+FRAME_COUNT wrap-around, OVERRUN_COUNT wrap-around in revisions 0 and 1,
+FRAME_COUNT while the core has no settings and the view outputs while
+view_valid is low are not checked. The exact cycle at which a commit or a
+table write meets a frame start cannot be forced from the ports, so the frames
+run tries three offsets and accepts either outcome, and the commit sweep of
+the ring run accepts either outcome as long as "commit pending" agrees with
+it. The hand-off from the video clock to the first line-buffer read is not
+stated, so line times are checked against the 1,250-cycle limit and the lanes
+only against each other. The timing part of the second review's case S4 (a
+reset edge close to a clock edge) is not visible in zero-delay simulation and
+rests on the SRAM input register check.
