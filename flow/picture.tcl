@@ -5,4 +5,6 @@ foreach lef $env(CELL_LEFS) {
     read_lef $lef
 }
 read_def $env(PICTURE_DEF)
-save_image -resolution 1.5 $env(PICTURE_PNG)
+# Microns a pixel: 1.5 for the stage reports, coarser for the README's small picture
+set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 1.5}]
+save_image -resolution $resolution $env(PICTURE_PNG)

@@ -159,3 +159,11 @@ revision2-paths:
 	        cat $$out; \
 	    done; \
 	done
+
+# Pictures: the change's new wires over the clusters, and a small picture of the whole routed layout
+.PHONY: revision2-pictures
+revision2-pictures: $(REVISION2_FINAL).odb
+	python3 scripts/change_map.py --start $(REVISION2_START).def --final $(REVISION2_FINAL).def \
+	    --report $(REVISION2_REPORT) --lef $(TECH_LEF) $(CELL_LEFS) --out $(REVISION2_REPORTS)/12_final_change.png
+	PICTURE_DEF=$(REVISION2_FINAL).def PICTURE_PNG=$(REVISION2_REPORTS)/12_final_small.png PICTURE_RESOLUTION=4.05 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(REVISION2_LOGS)/picture_12_final.log 2>&1
