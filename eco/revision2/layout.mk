@@ -27,6 +27,15 @@ $(REVISION2_BASE_REPORT): $(REVISION2_BASE_DEF) $(REVISION2_BASE_FILL_DEF) $(REV
     $(REVISION2_BASE_DIGESTS) scripts/mask_check.py
 	@$(MAKE) --no-print-directory revision2-base-check || { rm -f $@; exit 1; }
 
+# Release 2.0's layouts, which the check reads, come from their own targets, so that make revision2 also starts from
+# an empty build folder. Only the top make has these rules, since release 2.0's own builds make the same files.
+ifeq ($(origin BUILD)$(origin FILL_BUILD),filefile)
+$(REVISION2_BASE_DEF):
+	@$(MAKE) --no-print-directory base2
+$(REVISION2_BASE_FILL_DEF) $(REVISION2_BASE_GDS) &: $(REVISION2_BASE_DEF)
+	@$(MAKE) --no-print-directory base2-fill
+endif
+
 # The edit: cells and nets by query, the spares and their cuts, the change's report
 $(REVISION2_STAMPS)/12_1_metal_edit.sha: $(REVISION2_BASE_REPORT) $(REVISION2_START).def $(REVISION2_CHANGE) \
     flow/metal_eco.py scripts/check_spares.py flow/design_data.py FORCE
