@@ -181,6 +181,44 @@ reserved load splits the ring node's decode nets and adds buffers on the path
 from ``ring_in_data``. As for release 1.2, the hand-off parasitics and models
 come from the extraction with the fill as VSS.
 
+Release 2.1
+-----------
+
+Release 2.1 is revision 2 (IDENT 0x4D24), made by metal alone on release
+2.0's layout, and it drops into the chip in place of release 2.0. Every
+cell, every placement, the clock tree, the pins, the outline and the ten taps
+are release 2.0's, and so is every mask but five. ``make handoff-revision2-lef``
+finds its LEF equal to release 2.0's in outline, every pin, every tap pad and
+the obstructions. The views are built into ``build/handoff_revision2``.
+
+For the mask order, the mask check (``make revision2-mask-check``, run
+release-2.1) compares the filled GDS with release 2.0's layer by layer:
+
+==============================  ===========================================================
+Masks                           Layers (GDS layer/datatype)
+==============================  ===========================================================
+New                             Metal1 (8/0, fill 8/22), Via1 (19/0), Metal2 (10/0, fill
+                                10/22), Via2 (29/0), Metal3 (30/0, fill 30/22)
+Reused from release 2.0         every other layer and datatype: Activ, GatPoly, Cont, pSD,
+                                NWell, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, their
+                                fill and no-fill markers, and the pin and text layers
+==============================  ===========================================================
+
+The core clock's insertion is release 2.0's, since no clock net changed, so
+the interleaver's tree stays balanced against the figures of section
+"Release 2.0". Run release-2.1 gives 1.568 to 1.857 ns at the slow corner
+and 0.664 to 0.826 ns at the fast one unfilled, and 1.594 to 1.899 and 0.673
+to 0.845 ns with the fill as VSS, each equal to release 2.0's. Setup in
+functional mode and hold are release 2.0's. The ring ports' shift setup is
+13.483 ns at the slow corner with the fill as VSS, 47 ps less than release
+2.0's, and their budgets do not change.
+
+The change uses 35 of release 2.0's spare cells, named in the change's report
+(``build/revision2/flow/reports/12_1_metal_edit.rpt``), and leaves 1,085
+spares for later fixes. No spare flip-flop is used, so the scan chains are
+release 2.0's. The chip's test patterns must still come from release 2.1's
+netlist, since 34 gates now join the logic.
+
 Outline and pins
 ----------------
 

@@ -8,10 +8,119 @@ the block as it was first signed off. Release 1.1 adds the display blank as a
 functional change on release 1.0's routed layout, and release 1.2 is release
 1.1 with the block's own fill. Line 2 starts with release 2.0, a new base of
 release 1.1's function with spare cells, handed over filled like release 1.2.
+Release 2.1 is revision 2 of the function, made by metal alone on release
+2.0's layout.
 
 Every figure here names the run that made it, and the Runs table gives each
 run's commit. Slack is in ns, setup at the slow corner and hold at the fast
 corner unless a row says otherwise.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit fb55d14, recorded in run release-2.1. Its unfilled
+configuration is signed off: ``signoff/mvr21.toml`` gave SIGNOFF PASS in
+``make signoff-2`` on a clean checkout of fb55d14 and in a release run on a
+clean checkout of 74bd61a, which adds only build rules. Handed
+over filled, ``signoff/mvr21_fill.toml`` ends SIGNOFF OPEN on TM2.c alone, as
+for releases 1.2 and 2.0, so the handed-over layout is **not signed off**.
+
+What changed
+^^^^^^^^^^^^
+
+Release 2.1 is revision 2 (IDENT 0x4D24): OVERRUN_COUNT holds at 0xFFFF until
+a core reset, and every copy of a saturated count into the ring domain sets
+"overrun seen", except the reference copy after a ring reset (interface
+specification, section "Status"). It is made as a fix after release 2.0's
+tape-out would be: 34 spare gates and one spare diode in four clusters are
+joined by new wiring on Metal1 to Metal3, two revision bits move to their
+other tie cell, and every cell, every placement and every mask but Metal1,
+Via1, Metal2, Via2 and Metal3 stays as release 2.0 has them. The design plan
+derives it in its section "Release 2.1: the first metal-only change", and the
+design review's cases H1 to H3 are covered (runs metal-1 and release-2.1).
+
+Build and sign-off
+^^^^^^^^^^^^^^^^^^
+
+``make revision2`` first checks the rebuilt release 2.0 against the digests
+of what was taped out, then edits its routed DEF, routes the new connections
+alone on three layers, and joins them to the DEF. ``make revision2-fill``
+places the metal fill of Metal1 to Metal3 again and takes the rest of release
+2.0's fill as it is. ``make signoff-2`` now signs off releases 2.0 and 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run in release-2.1
+     - Verdict
+   * - ``signoff/mvr21.toml`` in ``make signoff-2``
+     - SIGNOFF PASS, 31 passed
+   * - ``signoff/mvr21.toml --release``, on a clean checkout of 74bd61a
+     - SIGNOFF PASS, 31 passed, release true
+   * - ``signoff/mvr21_fill.toml`` in ``make signoff-2``
+     - SIGNOFF OPEN, 30 passed, open: drc (TM2.c alone)
+   * - ``signoff/mvr21_fill_grounded.toml`` (fill as VSS)
+     - parasitics, slack, clocks and electrical passed
+   * - ``make -j2 fill-chip-check`` on the filled GDS
+     - nothing added inside the block on any layer but TopMetal2
+   * - Own checks of both layouts, the spare and mask checks among them
+     - all passed: scan shift, reset, clocks, grid, SRAM inputs, spares, fill and masks
+   * - Release 2.0 in the same run
+     - SIGNOFF PASS, and filled OPEN on TM2.c alone, as in run release-2.0
+
+Figures of release 2.1 (run release-2.1), with release 2.0's from the same
+run where they differ:
+
+- Change: 35 spares (34 gates and a diode) in clusters c00, c01, c04 and c05,
+  78 nets (34 new), 76 of them routed on Metal1 to Metal3, 701 wire pieces
+  removed and none on Via3 or above. Router violations, wiring faults and
+  antenna violations 0.
+- Frozen: cells added, removed, moved and resized 0. Nets rerouted 76 (goal
+  78), and 77 on the filled layout, whose fill sign-off counts as one net
+  (goal 79). Ports, pins, outline, placement, base layers, clock tree and
+  every layer from Via3 up are unchanged.
+- Setup, func: 0.718 / 2.284 / 2.955 ns at the slow, typical and fast corners,
+  0.699 / 2.187 / 2.899 with the fill as VSS, as for release 2.0. Setup,
+  shift: 13.739 / 16.617 / 18.255 ns (release 2.0: 13.794 / 16.648 / 18.272),
+  13.483 / 16.479 / 18.176 with the fill as VSS (13.530 / 16.506 / 18.191).
+  Hold: 0.254 / 0.197 / 0.083 ns, 0.326 / 0.235 / 0.115 with the fill as
+  VSS, as for release 2.0.
+- Core-clock insertion and skew, the grid's drop, currents and taps, power
+  (80.57 mW) and utilization (52.9%) are release 2.0's.
+- Density: Metal3 39.48% (release 2.0: 39.50%), every other layer as for
+  release 2.0. DRC 0 markers unfilled and TM2.c alone filled. LVS clean on
+  both, comparing 175,859 instances, 42,483 nets and 279 ports.
+- Masks that change: Metal1, Via1, Metal2, Via2 and Metal3, drawing and fill.
+  The other 42 layers and datatypes are identical to release 2.0's.
+- Coverage on the patched copy: lines 100%, branches 99.6%. Mutants: 28 of 30
+  and 18 of 20 in control logic, with the four survivors of releases 1.0 and
+  1.1.
+- ``make signoff-2``: 1 h 52 min, peak 29.95 GiB, least free 17.98 GiB.
+
+Open
+^^^^
+
+- TM2.c on the filled layout, with release 1.2's reason.
+- Shift setup on the ring ports is 55 ps lower than release 2.0's unfilled
+  and 47 ps lower filled. The ring detector's new 609 um wire
+  ``rev2_ring_and_1`` runs beside the ring node's read-mux net
+  ``u_ring._0366_``, and their 5.3 fF of coupling slows the ``nor3_1`` that
+  drives it by 48 ps (run release-2.1). The margin is 13.5 ns of a 40 ns
+  period.
+- The new terms are out of the top-level bench's reach, since saturation
+  needs 65,535 repeated lines. The unit benches test them, and equivalence
+  proves the layout against the patched RTL. Sign-off's line coverage counts
+  the new lines, which run in every cycle, but no top-level run reaches
+  0xFFFF, and no mutant of sign-off's draw lies in them.
+- The four used clusters' tie nets were routed again whole, the only nets
+  whose old wiring the change did not keep, since their trunks covered the
+  inputs it needed (run metal-1).
+- ``make signoff`` has not run as one job from one clean checkout. Each line
+  has run clean on its own (runs line1-1 and release-2.1).
+- Release 2.0's open items stand for release 2.1. Its filled check's one
+  rerouted net is closed: it is the fill, which sign-off reads from the DEF's
+  FILLS section as a net (run metal-1).
 
 Release 2.0
 -----------
@@ -115,8 +224,8 @@ Open
   (integration notes, section "Release 2.0").
 - The filled layout's timing rests on the grounded copy, as for release 1.2.
 - The frozen check of ``mvr2_fill.toml`` reports one rerouted net although its
-  seven items find no change and the NETS and SPECIALNETS sections of both
-  DEFs are equal net for net. What it counts was not found.
+  seven items find no change. Closed in release 2.1: the one net is the fill
+  (run metal-1).
 - Release 1.2's and 1.1's open items below also stand for release 2.0,
   except the size of the change, which a new base does not have.
 

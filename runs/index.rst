@@ -356,3 +356,21 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 1 (TM2.c)
      - "687,442"
+   * - metal-1
+     - 3672ec0
+     - release 2.1's change routed on three layers, from 31 router violations to none; sign-off passed all but its record rows
+     - 0.718
+     - 0
+     - 0.083
+     - n/a
+     - 0
+     - "687,442"
+   * - release-2.1
+     - fb55d14
+     - make signoff-2 from a clean checkout: releases 2.0 and 2.1 SIGNOFF PASS, both filled OPEN on TM2.c alone; 2.1's release run on 74bd61a
+     - 0.718
+     - 0
+     - 0.083
+     - n/a
+     - 1 (TM2.c)
+     - "687,442"
