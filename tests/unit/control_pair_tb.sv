@@ -3,54 +3,21 @@
 
 module control_pair_tb;
 
+  localparam string BENCH = "control_pair";
   localparam int LANES = 4;
-  localparam real CORE_PERIOD = 8.695;
-  localparam real RING_PERIOD = 40.0;
-  localparam real RING_PHASE = 5.3;
   localparam int HAND_OFF_LIMIT = 400;
-  localparam int MAX_FAILURES = 20;
   localparam int SATURATION = 65535;
   localparam int STEADY_READS = 48;
   localparam int COPY_READS = 18;
 
-  // Checks
+`include "unit_checks.svh"
 
-  int failures = 0;
+  // Resets
 
-  task automatic finish_run();
-    if (failures == 0)
-      $display("UNIT PASS control_pair");
-    else
-      $display("UNIT FAIL control_pair: %0d failed checks", failures);
-    $finish;
-  endtask
-
-  function automatic void fail(string message);
-    failures++;
-    $error("control_pair: %s", message);
-  endfunction
-
-  always @(failures)
-    if (failures >= MAX_FAILURES) begin
-      $display("control_pair: stopped after %0d failed checks", failures);
-      finish_run();
-    end
-
-  // Clocks and resets
-
-  logic core_clk = 1'b0;
-  logic ring_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
   logic core_reset_n;
   logic ring_reset_n;
-
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
-
-  initial begin
-    #(RING_PHASE);
-    forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
-  end
 
   mvr_reset_sync u_core_reset (
     .clk(core_clk),
@@ -190,37 +157,9 @@ module control_pair_tb;
     .snapshot_frame_count(snapshot_frame_count)
   );
 
-  // Line hand-off
-  // The bench answers "buffer in use" on the core clock without a synchronizer, the fastest hand-off that the
-  // core control allows. Every line carries line_first, and the settings make one-line frames, so every line
-  // handed over while the core has its settings is rendered.
-  task automatic hand_off(logic first, logic again);
-    int cycles;
-    @(negedge core_clk);
-    line_first = first;
-    line_repeat = again;
-    line_request = 1'b1;
-    cycles = 0;
-    while (buffer_in_use !== 1'b1) begin
-      @(negedge core_clk);
-      cycles++;
-      if (cycles > HAND_OFF_LIMIT) begin
-        fail("line not accepted");
-        line_request = 1'b0;
-        return;
-      end
-    end
-    line_request = 1'b0;
-    cycles = 0;
-    while (buffer_in_use !== 1'b0) begin
-      @(negedge core_clk);
-      cycles++;
-      if (cycles > HAND_OFF_LIMIT) begin
-        fail("buffer in use held after the line");
-        return;
-      end
-    end
-  endtask
+  // Line hand-off. Every line carries line_first, and the settings make one-line frames, so every line handed
+  // over while the core has its settings is rendered.
+`include "line_host.svh"
 
   // Background line traffic
   localparam int TRAFFIC_OFF = 0;
@@ -253,14 +192,6 @@ module control_pair_tb;
     end
   endtask
 
-  task automatic pulse_ring_reset(int cycles);
-    @(posedge ring_clk);
-    #(RING_PERIOD * 0.3);
-    ring_rst_n = 1'b0;
-    repeat (cycles) @(posedge ring_clk);
-    #(RING_PERIOD * 0.3);
-    ring_rst_n = 1'b1;
-  endtask
 
   // A commit that meets a load is refused, and the host retries it.
   task automatic commit_settings(string what);

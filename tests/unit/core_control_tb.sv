@@ -3,51 +3,18 @@
 
 module core_control_tb;
 
+  localparam string BENCH = "core_control";
   localparam int LANES = 4;
-  localparam real CORE_PERIOD = 8.695;
-  localparam real RING_PERIOD = 40.0;
-  localparam real RING_PHASE = 5.3;
   localparam int HAND_OFF_LIMIT = 400;
   localparam int HANDSHAKE_LIMIT = 40;
-  localparam int MAX_FAILURES = 20;
   localparam int SATURATION = 65535;
 
-  // Checks
+`include "unit_checks.svh"
 
-  int failures = 0;
+  // Reset
 
-  task automatic finish_run();
-    if (failures == 0)
-      $display("UNIT PASS core_control");
-    else
-      $display("UNIT FAIL core_control: %0d failed checks", failures);
-    $finish;
-  endtask
-
-  function automatic void fail(string message);
-    failures++;
-    $error("core_control: %s", message);
-  endfunction
-
-  always @(failures)
-    if (failures >= MAX_FAILURES) begin
-      $display("core_control: stopped after %0d failed checks", failures);
-      finish_run();
-    end
-
-  // Clocks and reset
-
-  logic core_clk = 1'b0;
-  logic ring_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic core_reset_n;
-
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
-
-  initial begin
-    #(RING_PHASE);
-    forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
-  end
 
   mvr_reset_sync u_core_reset (
     .clk(core_clk),
@@ -196,36 +163,7 @@ module core_control_tb;
       fail($sformatf("%s: FRAME_COUNT %04h, expected %04h", what, frame_count, 16'(frames)));
   endtask
 
-  // Line hand-off
-  // The bench answers "buffer in use" on the core clock without a synchronizer, the fastest hand-off that the
-  // module allows.
-  task automatic hand_off(logic first, logic again);
-    int cycles;
-    @(negedge core_clk);
-    line_first = first;
-    line_repeat = again;
-    line_request = 1'b1;
-    cycles = 0;
-    while (buffer_in_use !== 1'b1) begin
-      @(negedge core_clk);
-      cycles++;
-      if (cycles > HAND_OFF_LIMIT) begin
-        fail("line not accepted");
-        line_request = 1'b0;
-        return;
-      end
-    end
-    line_request = 1'b0;
-    cycles = 0;
-    while (buffer_in_use !== 1'b0) begin
-      @(negedge core_clk);
-      cycles++;
-      if (cycles > HAND_OFF_LIMIT) begin
-        fail("buffer in use held after the line");
-        return;
-      end
-    end
-  endtask
+`include "line_host.svh"
 
   task automatic pulse_core_reset(int cycles);
     @(posedge core_clk);

@@ -99,6 +99,16 @@
       fail($sformatf("%s: read of %s passed with ring_out_valid %b", what, register_name(offset), passed));
   endtask
 
+  // Ring reset of some ring cycles, away from the clock's edges
+  task automatic pulse_ring_reset(int cycles);
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    ring_rst_n = 1'b1;
+  endtask
+
   // Status copies. The node lowers its request at the edge that takes the core's snapshot, so each fall outside a
   // ring reset is one copy into the ring domain. The monitor looks half a nanosecond after the edge, before a beat
   // served at that edge is read back, so a beat sees every copy taken up to its own edge.

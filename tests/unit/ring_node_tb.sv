@@ -3,11 +3,8 @@
 
 module ring_node_tb;
 
+  localparam string BENCH = "ring_node";
   localparam int LANES = 4;
-  localparam real CORE_PERIOD = 8.695;
-  localparam real RING_PERIOD = 40.0;
-  localparam real RING_PHASE = 5.3;
-  localparam int MAX_FAILURES = 20;
 
   // Reads over three copies
   localparam int STEADY_READS = 48;
@@ -15,42 +12,12 @@ module ring_node_tb;
   // Reads for a change to reach the copy, 16 ring cycles and two for the read
   localparam int COPY_READS = 18;
 
-  // Checks
+`include "unit_checks.svh"
 
-  int failures = 0;
+  // Reset
 
-  task automatic finish_run();
-    if (failures == 0)
-      $display("UNIT PASS ring_node");
-    else
-      $display("UNIT FAIL ring_node: %0d failed checks", failures);
-    $finish;
-  endtask
-
-  function automatic void fail(string message);
-    failures++;
-    $error("ring_node: %s", message);
-  endfunction
-
-  always @(failures)
-    if (failures >= MAX_FAILURES) begin
-      $display("ring_node: stopped after %0d failed checks", failures);
-      finish_run();
-    end
-
-  // Clocks and reset
-
-  logic core_clk = 1'b0;
-  logic ring_clk = 1'b0;
   logic ring_rst_n = 1'b1;
   logic ring_reset_n;
-
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
-
-  initial begin
-    #(RING_PHASE);
-    forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
-  end
 
   mvr_reset_sync u_ring_reset (
     .clk(ring_clk),
@@ -154,14 +121,6 @@ module ring_node_tb;
     end
   endtask
 
-  task automatic pulse_ring_reset(int cycles);
-    @(posedge ring_clk);
-    #(RING_PERIOD * 0.3);
-    ring_rst_n = 1'b0;
-    repeat (cycles) @(posedge ring_clk);
-    #(RING_PERIOD * 0.3);
-    ring_rst_n = 1'b1;
-  endtask
 
   // The first two edges after a ring reset take no beat, and the third serves one.
   task automatic after_ring_reset(string what);
