@@ -39,6 +39,19 @@ check-spares:
 SPARE_CASE := tests/cases/spares
 SPARE_CASE_BUILD := $(CHECKS)/spares_case
 SPARE_CASE_CHECK = $(CHECK_SPARES) --settings $(SPARE_CASE)/spares.toml
+# $(call spare_rejected,ARGUMENTS): in a loop over the bad inputs, with $$bad, $$name and $$out set, the check on
+# ARGUMENTS must fail with the lines that the bad input expects and no others
+define spare_rejected
+$(SPARE_CASE_CHECK) $(1) > $$out.txt; status=$$?; \
+grep "^FAIL" $$out.txt | sed "s|^|$$name: |"; \
+[ $$status -eq 1 ] && grep -q "^SPARES FAIL" $$out.txt \
+|| { echo "the spare check did not reject $$bad"; exit 1; }; \
+sed -n 's/^expect //p' $$bad > $$out.expected; \
+missing=$$(while read -r line; do grep -qF -e "$$line" $$out.txt || echo "$$line"; done < $$out.expected); \
+[ -z "$$missing" ] && [ $$(grep -c "^FAIL" $$out.txt) -eq $$(wc -l < $$out.expected) ] \
+|| { echo "$$bad: expected"; cat $$out.expected; exit 1; };
+endef
+
 check-spares-case:
 	@rm -rf $(SPARE_CASE_BUILD)
 	@mkdir -p $(SPARE_CASE_BUILD)
@@ -47,14 +60,7 @@ check-spares-case:
 	@for bad in $(SPARE_CASE)/bad/*.patch; do \
 	    name=$$(basename $$bad .patch); out=$(SPARE_CASE_BUILD)/$$name; \
 	    patch -s -o - $(SPARE_CASE)/good.def < $$bad > $$out.def || exit 1; \
-	    $(SPARE_CASE_CHECK) --def $$out.def > $$out.txt; status=$$?; \
-	    grep "^FAIL" $$out.txt | sed "s|^|$$name: |"; \
-	    [ $$status -eq 1 ] && grep -q "^SPARES FAIL" $$out.txt \
-	    || { echo "the spare check did not reject $$bad"; exit 1; }; \
-	    sed -n 's/^expect //p' $$bad > $$out.expected; \
-	    missing=$$(while read -r line; do grep -qF -e "$$line" $$out.txt || echo "$$line"; done < $$out.expected); \
-	    [ -z "$$missing" ] && [ $$(grep -c "^FAIL" $$out.txt) -eq $$(wc -l < $$out.expected) ] \
-	    || { echo "$$bad: expected"; cat $$out.expected; exit 1; }; \
+	    $(call spare_rejected,--def $$out.def) \
 	done
 	@unseen=$$(python3 scripts/check_spares.py --rules | while read -r rule; do \
 	    cat $(SPARE_CASE_BUILD)/*.txt | grep -q "^FAIL $$rule:" || echo "$$rule"; done); \
@@ -76,14 +82,7 @@ check-spares-change-case:
 	@for bad in $(SPARE_CASE)/change_bad/*.patch; do \
 	    name=$$(basename $$bad .patch); out=$(SPARE_CHANGE_BUILD)/$$name; \
 	    cp -r $(SPARE_CHANGE_BUILD)/good $$out && patch -s -d $$out -p0 < $$bad || exit 1; \
-	    $(SPARE_CASE_CHECK) --def $$out/change.def --change $$out/change.rpt > $$out.txt; status=$$?; \
-	    grep "^FAIL" $$out.txt | sed "s|^|$$name: |"; \
-	    [ $$status -eq 1 ] && grep -q "^SPARES FAIL" $$out.txt \
-	    || { echo "the spare check did not reject $$bad"; exit 1; }; \
-	    sed -n 's/^expect //p' $$bad > $$out.expected; \
-	    missing=$$(while read -r line; do grep -qF -e "$$line" $$out.txt || echo "$$line"; done < $$out.expected); \
-	    [ -z "$$missing" ] && [ $$(grep -c "^FAIL" $$out.txt) -eq $$(wc -l < $$out.expected) ] \
-	    || { echo "$$bad: expected"; cat $$out.expected; exit 1; }; \
+	    $(call spare_rejected,--def $$out/change.def --change $$out/change.rpt) \
 	done
 	@python3 scripts/check_spares.py --rules > $(SPARE_CHANGE_BUILD)/plain_rules.list
 	@unseen=$$(python3 scripts/check_spares.py --rules --change $(SPARE_CASE)/change.rpt \
