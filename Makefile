@@ -747,6 +747,20 @@ handoff-compare-$(1): $(2)
 	@$$(MAKE) --no-print-directory handoff-compare $$($(3))
 endef
 
+# A release's patched sources: the rule that copies rtl, tb and model to a folder of its own and applies the
+# release's patches, again only when a patch or a source changes. EXTRA names more folders of the copy to clear.
+# $(call patched_copy,NAME,FOLDER,PATCHES[,EXTRA])
+define patched_copy
+$(2)/patched.sha: $(3) $$(ECO_SOURCES) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else \
+	    rm -rf $(2)/rtl $(2)/tb $(2)/model $(addprefix $(2)/,$(4)) && \
+	    cp -r rtl tb model $(2)/ && \
+	    for patch in $(3); do patch -s -d $(2) -p1 < $$$$patch || exit 1; done && \
+	    mv $$@.new $$@ && echo "$(1): $(3) applied to a copy in $(2)"; fi
+endef
+
 # Release 1.1
 include eco/eco.mk
 

@@ -10,14 +10,7 @@ BASE2_BUILD := $(BASE2)/flow
 .PHONY: base2-src base2 base2-synth base2-place
 base2-src: $(BASE2_SRC)/patched.sha
 
-$(BASE2_SRC)/patched.sha: $(BASE2_PATCHES) $(ECO_SOURCES) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
-	    rm -rf $(BASE2_SRC)/rtl $(BASE2_SRC)/tb $(BASE2_SRC)/model && \
-	    cp -r rtl tb model $(BASE2_SRC)/ && \
-	    for patch in $(BASE2_PATCHES); do patch -s -d $(BASE2_SRC) -p1 < $$patch || exit 1; done && \
-	    mv $@.new $@ && echo "base2: $(BASE2_PATCHES) applied to a copy in $(BASE2_SRC)"; fi
+$(eval $(call patched_copy,base2,$(BASE2_SRC),$(BASE2_PATCHES)))
 
 # The base's stages on the copy, with the spare stage ahead of global placement and one load in reserve on every
 # net that the flow buffers. The revision's tie cells need a synthesis script that keeps them.

@@ -13,14 +13,7 @@ ECO_SOURCES := $(RTL_FILES) tb/mvr_tb.sv $(wildcard model/*.py)
 eco-src: $(ECO_SRC)/patched.sha
 
 # The copy is made again only when a patch or a source changes.
-$(ECO_SRC)/patched.sha: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
-	    rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests && \
-	    cp -r rtl tb model $(ECO_SRC)/ && \
-	    for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done && \
-	    mv $@.new $@ && echo "eco: $(ECO_PATCHES) applied to a copy in $(ECO_SRC)"; fi
+$(eval $(call patched_copy,eco,$(ECO_SRC),$(ECO_PATCHES),tests))
 
 # The patched model checks itself, and the committed cases of revision 1 are exactly what it generates.
 eco-cases: eco-src

@@ -10,14 +10,7 @@ REVISION2_PATCHES := $(BASE2_PATCHES) eco/revision2/rtl.patch eco/revision2/benc
 .PHONY: revision2-src
 revision2-src: $(REVISION2_SRC)/patched.sha
 
-$(REVISION2_SRC)/patched.sha: $(REVISION2_PATCHES) $(ECO_SOURCES) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
-	    rm -rf $(REVISION2_SRC)/rtl $(REVISION2_SRC)/tb $(REVISION2_SRC)/model && \
-	    cp -r rtl tb model $(REVISION2_SRC)/ && \
-	    for patch in $(REVISION2_PATCHES); do patch -s -d $(REVISION2_SRC) -p1 < $$patch || exit 1; done && \
-	    mv $@.new $@ && echo "revision2: $(REVISION2_PATCHES) applied to a copy in $(REVISION2_SRC)"; fi
+$(eval $(call patched_copy,revision2,$(REVISION2_SRC),$(REVISION2_PATCHES)))
 
 # The patched model checks itself, and the committed cases of revision 1 are exactly what it generates: revision 2
 # changes no view line.
