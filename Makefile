@@ -171,8 +171,8 @@ $(BUILD)/8_detail_route.odb: $(STAMPS)/8_detail_route.sha
 
 # Fill, supply connections and the final views
 $(STAMPS)/9_final.sha: STAMP_VALUES = $(PLATFORM_RC) $(PLATFORM_RCX)
-$(STAMPS)/9_final.sha: $(BUILD)/8_detail_route.odb flow/setup.tcl flow/9_final.tcl flow/stage_report.tcl \
-    $(SDC_FILES) FORCE
+$(STAMPS)/9_final.sha: $(BUILD)/8_detail_route.odb flow/setup.tcl flow/9_final.tcl flow/final_checks.tcl \
+    flow/stage_report.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(FINAL).odb: $(STAMPS)/9_final.sha

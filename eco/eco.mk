@@ -71,7 +71,7 @@ $(ECO_BUILD)/10_3_eco_route.odb: $(ECO_BUILD)/stamps/10_3_eco_route.sha
 # Fill and the final views
 $(ECO_BUILD)/stamps/10_final.sha: STAMP_VALUES = $(PLATFORM_RC) $(PLATFORM_RCX)
 $(ECO_BUILD)/stamps/10_final.sha: $(ECO_BUILD)/10_3_eco_route.odb flow/setup.tcl flow/10_4_eco_final.tcl \
-    flow/stage_report.tcl $(SDC_FILES) FORCE
+    flow/final_checks.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 ECO_FINAL := $(ECO_BUILD)/10_final

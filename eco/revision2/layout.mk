@@ -68,14 +68,13 @@ $(REVISION2_BUILD)/12_2_metal_route.def: $(REVISION2_STAMPS)/12_2_metal_route.sh
 # Checks and views of the changed layout, with nothing placed or routed again
 $(REVISION2_STAMPS)/12_final.sha: STAMP_VALUES = $(PLATFORM_RC) $(PLATFORM_RCX)
 $(REVISION2_STAMPS)/12_final.sha: $(REVISION2_BUILD)/12_2_metal_route.def flow/setup.tcl flow/12_3_metal_final.tcl \
-    flow/stage_report.tcl $(SDC_FILES) FORCE
+    flow/final_checks.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(REVISION2_FINAL).odb: private LOGS = $(REVISION2_LOGS)
 $(REVISION2_FINAL).odb: private REPORTS = $(REVISION2_REPORTS)
 $(REVISION2_FINAL).odb: export FLOW_BUILD := $(REVISION2_BUILD)
 $(REVISION2_FINAL).odb: export METAL_ROUTED_DEF := $(REVISION2_BUILD)/12_2_metal_route.def
-$(REVISION2_FINAL).odb: export METAL_REPORTS := $(REVISION2_REPORTS)
 $(REVISION2_FINAL).odb: $(REVISION2_STAMPS)/12_final.sha
 	$(call layout,flow/12_3_metal_final.tcl,12_final)
 	@cat $(REVISION2_REPORTS)/12_final_summary.txt
