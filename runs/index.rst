@@ -374,3 +374,21 @@ grid-7 to grid-9 together in grid-7.rst.
      - n/a
      - 1 (TM2.c)
      - "687,442"
+   * - release-2.1-stopped
+     - fb55d14
+     - second clean clone for 2.1's release run: make eco base2 revision2 had no rule for release 2.0's filled DEF; fixed in 74bd61a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - rebuild-1
+     - ac47d1a
+     - final stages rebuilt after their checks moved to one script: the four final and both filled DEFs unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

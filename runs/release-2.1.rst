@@ -14,9 +14,9 @@ A second clean clone ran ``make revision2`` and then ``signoff run
 signoff/mvr21.toml --release``. Its first try, at fb55d14, stopped in the
 build: ``make eco base2 revision2`` had no rule for release 2.0's filled DEF,
 which the change's base check reads, since only ``make signoff-2`` built
-release 2.0's fill first. Commit 74bd61a gives ``make revision2`` the rules
-for release 2.0's layouts, and a fresh clone of it ran the build and the
-release run. That commit changes only make rules, in
+release 2.0's fill first (run release-2.1-stopped). Commit 74bd61a gives
+``make revision2`` the rules for release 2.0's layouts, and a fresh clone of
+it ran the build and the release run. That commit changes only make rules, in
 ``eco/revision2/layout.mk``.
 
 Verdicts
