@@ -42,6 +42,7 @@ of with and without fill. Release 1.0's figures are in the release notes.
 - Releases 2.0 (5fde748) and 2.1 (fb55d14) are signed off unfilled: SIGNOFF PASS, release run passed (2.1's on 74bd61a, which adds only build rules). Release 2.1 changes only Metal1 to Metal3 and their vias.
 - As handed over, filled, releases 1.2 (975a1db), 2.0 and 2.1 are not signed off. Each ends SIGNOFF OPEN on the kit's TopMetal2 density rule (TM2.c) alone, which the chip's TopMetal2 fill meets.
 - `make signoff-2` gave line 2's verdicts on a clean checkout in 1 h 52 min (run release-2.1), and `make signoff-1` line 1's in 2 h 17 min (run line1-1).
+- Closed with release 2.1: the one rerouted net that release 2.0's filled frozen check counted is the fill itself (run metal-1, commit 3672ec0).
 - Open without failing a check: fill timing from an own run, ring-port shift margin, the new terms out of the top-level bench's reach, equivalence under load, four surviving mutants, SRAM hold of 0.083 ns, SRAMs unchecked inside, views unread by chip tools, the grid model's factors. The [release notes](doc/release_notes.rst) give each with its figure, run and commit.
 
 ## Using it
