@@ -51,6 +51,21 @@ FLOW_MAX_FANOUT ?=
 ifneq ($(FLOW_MAX_FANOUT),)
 export FLOW_MAX_FANOUT
 endif
+# Cell that takes the place of a smallest buffer on SRAM read data after repair; unset, repair's choice stands
+FLOW_SRAM_READ_BUFFER ?=
+ifneq ($(FLOW_SRAM_READ_BUFFER),)
+export FLOW_SRAM_READ_BUFFER
+endif
+# Hold in ns that the repair on the global routes adds at the SRAM inputs alone; unset, none
+FLOW_SRAM_HOLD_GUARD ?=
+ifneq ($(FLOW_SRAM_HOLD_GUARD),)
+export FLOW_SRAM_HOLD_GUARD
+endif
+# Set to 1, each SRAM clock pin takes a clock leaf of its own
+FLOW_SRAM_LEAF_ALONE ?=
+ifneq ($(FLOW_SRAM_LEAF_ALONE),)
+export FLOW_SRAM_LEAF_ALONE
+endif
 export TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_RC PLATFORM_RCX FUNC_SDC
 export DESIGN_TOP := $(TOP)
 export PYTHONDONTWRITEBYTECODE := 1
@@ -112,8 +127,8 @@ $(STAMPS)/3_pdn.sha: $(BUILD)/2_floorplan.odb flow/grid.py $(GRID_WORKLOAD) $(PY
 	$(stamp)
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.sha
-	python3 flow/grid.py --floorplan $(BUILD)/floorplan.json --settings $(SETTINGS) --workload $(GRID_WORKLOAD) \
-	    --tcl $(BUILD)/grid.tcl --json $(REPORTS)/grid.json
+	python3 flow/grid.py --floorplan $(BUILD)/floorplan.json --settings $(SETTINGS) \
+	    $(if $(GRID_WORKLOAD),--workload $(GRID_WORKLOAD)) --tcl $(BUILD)/grid.tcl --json $(REPORTS)/grid.json
 	$(call layout,flow/3_pdn.tcl,3_pdn)
 
 # Global placement and scan chains. A base built for metal-only changes starts from its spare cells
@@ -139,9 +154,9 @@ $(PLACED).odb: $(STAMPS)/5_detail_place.sha
 	    --out $(REPORTS)/5_detail_place_units.rpt
 
 # Clock tree, with the core clock's trunk built by hand, and timing repair in both modes
-$(STAMPS)/6_clock_tree.sha: STAMP_VALUES = $(PLATFORM_RC) $(FLOW_MAX_FANOUT)
+$(STAMPS)/6_clock_tree.sha: STAMP_VALUES = $(PLATFORM_RC) $(FLOW_MAX_FANOUT) $(FLOW_SRAM_READ_BUFFER) $(FLOW_SRAM_LEAF_ALONE)
 $(STAMPS)/6_clock_tree.sha: $(PLACED).odb $(BUILD)/floorplan.tcl flow/setup.tcl flow/6_clock_tree.tcl \
-    flow/clock_trunk.tcl flow/clock_leaves.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
+    flow/clock_trunk.tcl flow/clock_leaves.tcl flow/sram_read_buffers.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/6_clock_tree.odb: $(STAMPS)/6_clock_tree.sha
@@ -149,9 +164,9 @@ $(BUILD)/6_clock_tree.odb: $(STAMPS)/6_clock_tree.sha
 	@cat $(REPORTS)/6_clock_tree_summary.txt
 
 # Global routing, antenna repair and timing repair on the routes
-$(STAMPS)/7_global_route.sha: STAMP_VALUES = $(PLATFORM_RC) $(FLOW_MAX_FANOUT)
+$(STAMPS)/7_global_route.sha: STAMP_VALUES = $(PLATFORM_RC) $(FLOW_MAX_FANOUT) $(FLOW_SRAM_READ_BUFFER) $(FLOW_SRAM_HOLD_GUARD)
 $(STAMPS)/7_global_route.sha: $(BUILD)/6_clock_tree.odb $(BUILD)/floorplan.tcl flow/setup.tcl \
-    flow/7_global_route.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
+    flow/7_global_route.tcl flow/sram_read_buffers.tcl flow/sram_hold_guard.tcl flow/stage_report.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/7_global_route.odb: $(STAMPS)/7_global_route.sha
@@ -203,7 +218,8 @@ $(REPORTS)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	    > $(LOGS)/picture_$*.log 2>&1
 
 # Floorplan and scan targets of a placed DEF
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits signoff/mvr.limits.toml \
+FLOORPLAN_LIMITS ?= signoff/mvr.limits.toml
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(FLOORPLAN_LIMITS) \
     --lef $(TECH_LEF) $(CELL_LEFS) $(if $(SPARE_PREFIX),--spares $(SPARE_PREFIX)) --def
 
 # The floorplan check must reject the misplaced case.
@@ -348,7 +364,7 @@ check-clocks-case:
 
 # Supply grid: sign-off's drop analysis read at 1.25 times the workload's power. The taps stand in the settings
 # that both releases share.
-POWER_CONFIG := signoff/mvr_shared.toml
+POWER_CONFIG := signoff/mvr_taps.toml
 IR_DIR ?= build/signoff/mvr/ir
 IR_DEF ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/mvr.toml", "rb"))["files"]["def"])')
 POWER_CASE := tests/cases/power

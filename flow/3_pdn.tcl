@@ -246,6 +246,17 @@ foreach rail {VDD VSS} {
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $top_metal1 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]
         $pin setPlacementStatus FIRM
+
+        # Keep cells out from under the tap's strap over the relief rows: they would bridge the rails there and
+        # draw more of the converging current into them.
+        if {[info exists tap_keepout] && $patch_half > 0} {
+            set margin [expr {round($tap_keepout * $units)}]
+            set centre [expr {$fraction_y * [$die dy]}]
+            set first [expr {int(floor(($centre - $patch_half * $units - [$core yMin]) / $row_units + 1e-9))}]
+            set last [expr {int(ceil(($centre + $patch_half * $units - [$core yMin]) / $row_units - 1e-9))}]
+            odb::dbBlockage_create $block [expr {$x1 - $margin}] [expr {[$core yMin] + $first * $row_units}] \
+                [expr {$x2 + $margin}] [expr {[$core yMin] + $last * $row_units}]
+        }
     }
 }
 

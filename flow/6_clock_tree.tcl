@@ -46,6 +46,9 @@ read_sdc constraints/mvr_shift.sdc
 repair_timing -hold -hold_margin 0.1
 read_sdc $env(FUNC_SDC)
 
+if {[info exists env(FLOW_SRAM_READ_BUFFER)]} {
+    source [file join [file dirname [info script]] sram_read_buffers.tcl]
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -23,11 +23,25 @@ if {$max_fanout < 8} {
 # Sign-off's slow corner reads 12% more wire capacitance than the nominal rules used here.
 repair_design -cap_margin 20 -slew_margin 10
 repair_timing -setup -setup_margin 0.1
-# Detailed routing took up to 0.07 ns of hold from the SRAM inputs, which need 0.1 ns at sign-off.
+# Detailed routing took up to 0.07 ns of hold from the SRAM inputs, which need 0.1 ns at sign-off. A build may
+# give the SRAM inputs more, as hold uncertainty on the SRAM clock pins for this repair alone, so that the other
+# endpoints get no more buffers.
+if {[info exists env(FLOW_SRAM_HOLD_GUARD)]} {
+    source [file join [file dirname [info script]] sram_hold_guard.tcl]
+}
 repair_timing -hold -hold_margin 0.17
 read_sdc constraints/mvr_shift.sdc
+if {[info exists env(FLOW_SRAM_HOLD_GUARD)]} {
+    set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+}
 repair_timing -hold -hold_margin 0.17
 read_sdc $env(FUNC_SDC)
+if {[info exists env(FLOW_SRAM_HOLD_GUARD)]} {
+    unset_clock_uncertainty -hold $sram_clock_pins
+}
+if {[info exists env(FLOW_SRAM_READ_BUFFER)]} {
+    source [file join [file dirname [info script]] sram_read_buffers.tcl]
+}
 detailed_placement
 global_connect
 global_route -end_incremental

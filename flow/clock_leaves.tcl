@@ -52,18 +52,29 @@ proc nearest_net {nets x y} {
     list $best $best_distance
 }
 
+proc holds_sram {net} {
+    foreach pin [$net getITerms] {
+        if {[[[$pin getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Where no leaf lies within reach, the pin gets a buffer of its own beside the driver of the nearest leaf, so that
 # the long wire to the pin slows no register's edge. The pin is then clocked one buffer after the registers.
 set reach [expr {100 * $units}]
 set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set added 0
+# A build may keep each SRAM pin on a leaf of its own, so that both ports of a window never share one.
+set sram_alone [expr {[info exists ::env(FLOW_SRAM_LEAF_ALONE)] && $::env(FLOW_SRAM_LEAF_ALONE)}]
 foreach held $sram_clock_pins {
     lassign $held pin root
     lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
     set leaves {}
     foreach entry [tree_nets $root] {
         lassign $entry net leaf
-        if {$leaf && ![string match clock_sram_* [$net getName]]} {
+        if {$leaf && ![string match clock_sram_* [$net getName]] && !($sram_alone && [holds_sram $net])} {
             lappend leaves $net
         }
     }

@@ -52,6 +52,10 @@ MODEL_SHARE = 0.8
 MACRO_HALO = 2.0
 # Least space between a relief strap and Metal5 of the other rail
 METAL5_SPACE = 0.6
+# The grid stage keeps relief clear of each via between a rail and TopMetal1 by the via's whole box, whose
+# TopMetal1 landing reaches this far from the rail. A relief strap wider than 1.2 um therefore stops at every strap
+# of the other rail.
+RAIL_VIA_HALF = 0.63
 
 
 def cuts(length, width, space, enclosure):
@@ -125,6 +129,31 @@ class Network:
         self.edges.append((first, second, conductance, kind, info))
 
 
+def tap_heights(plan):
+    """Each rail's tap row as a fraction of the die's height: the settings' fraction, or the middle of the logic
+    channel of the strip that they name, on the manufacturing grid."""
+    grid = plan["grid"]
+    die_height = plan["die"][3]
+    heights = {}
+    for net in ("VDD", "VSS"):
+        if net.lower() + "_tap_strip" in grid:
+            lane = grid[net.lower() + "_tap_strip"]
+            logic = [strip["logic"] for strip in plan["strips"] if strip["lane"] == lane]
+            if not logic:
+                raise SystemExit(f"{net} taps: the floorplan has no strip {lane}")
+            step = grid["manufacturing_grid"]
+            heights[net] = round(sum(logic[0]) / 2 / step) * step / die_height
+        else:
+            heights[net] = grid[net.lower() + "_tap_y"]
+    # The chip's TopMetal2 reaches only the north half, and the relief of one rail's taps must not reach the
+    # other's.
+    if min(heights.values()) < 0.5:
+        raise SystemExit(f"tap rows at {heights} of the die's height: the chip reaches only the north half")
+    if abs(heights["VDD"] - heights["VSS"]) * die_height < 2 * max(half for half, _ in RELIEF):
+        raise SystemExit(f"tap rows at {heights} of the die's height lie within each other's relief")
+    return heights
+
+
 class Layout:
     """Straps, Metal5 pieces and rows of both rails, as 3_pdn.tcl builds them."""
 
@@ -162,16 +191,45 @@ class Layout:
                            for y in positions(m[1], m[3], 2.5 * ROW + first * pitch / 2, pitch, width)]
             self.metal5[net] = pieces
 
+        self.tap_y = {net: fraction * die[3] for net, fraction in plan["grid"]["tap_heights"].items()}
         self.relief = {"VSS": [], "VDD": []}
         if sizes.get("patch_rows"):
             self._patches()
             self._beside_tables()
+        self.keepouts = self._keepouts()
+
+    def tap_strap(self, net, fraction):
+        straps = self.straps[net]
+        return min(range(len(straps)), key=lambda n: abs(straps[n][0] - fraction * self.plan["die"][2]))
+
+    def _keepouts(self):
+        """Placement keep-outs under each tap's strap, tap_keepout wide beyond each edge, over the rows within
+        patch_half of the tap's height: the west and east edge, and the first and last row."""
+        grid = self.plan["grid"]
+        half = self.sizes["patch_half"]
+        if not grid.get("tap_keepout") or not half:
+            return []
+        y0 = self.plan["core"][1]
+        found = []
+        for net in ("VDD", "VSS"):
+            for fraction in grid["tap_x"]:
+                x, width = self.straps[net][self.tap_strap(net, fraction)]
+                rows = (math.floor((self.tap_y[net] - half - y0) / ROW + 1e-9),
+                        math.ceil((self.tap_y[net] + half - y0) / ROW - 1e-9) - 1)
+                found.append((x - width / 2 - grid["tap_keepout"], x + width / 2 + grid["tap_keepout"], *rows))
+        return found
 
     def _clear(self, net, y, width, span):
-        """Pieces of a relief strap that keep clear of the other rail's Metal5."""
+        """Pieces of a relief strap that keep clear of the other rail's Metal5 and of its rails' vias."""
         other = "VDD" if net == "VSS" else "VSS"
         blocked = [(piece[2][0] - METAL5_SPACE, piece[2][1] + METAL5_SPACE) for piece in self.metal5[other]
                    + self.relief[other] if abs(piece[0] - y) < (piece[1] + width) / 2 + METAL5_SPACE]
+        y0 = self.plan["core"][1]
+        for edge in (math.floor((y - y0) / ROW), math.ceil((y - y0) / ROW)):
+            if abs(y0 + edge * ROW - y) < RAIL_VIA_HALF + width / 2 + METAL5_SPACE and edge % 2 == (other == "VDD"):
+                rail = [part for row in (edge - 1, edge) if 0 <= row < len(self.rows) for part in self.rows[row]]
+                blocked += [(x - strap / 2 - METAL5_SPACE, x + strap / 2 + METAL5_SPACE)
+                            for x, strap in self.straps[other] if any(low <= x <= high for low, high in rail)]
         own = [piece for piece in self.metal5[net] + self.relief[net] if abs(piece[0] - y) < 1e-6]
         blocked += [piece[2] for piece in own]
         return subtract(span, blocked)
@@ -192,15 +250,14 @@ class Layout:
     def _patches(self):
         """Around each tap, Metal5 of its rail every few rows, across its strap and patch_reach straps of its rail
         on each side."""
-        die = self.plan["die"]
         grid = self.plan["grid"]
         reach = grid["patch_reach"]
         half = self.sizes["patch_half"]
         for net in ("VDD", "VSS"):
             straps = self.straps[net]
-            tap_y = grid[net.lower() + "_tap_y"] * die[3]
+            tap_y = self.tap_y[net]
             for fraction in grid["tap_x"]:
-                number = min(range(len(straps)), key=lambda n: abs(straps[n][0] - fraction * die[2]))
+                number = self.tap_strap(net, fraction)
                 west = straps[max(0, number - reach)]
                 east = straps[min(len(straps) - 1, number + reach)]
                 span = (west[0] - west[1] / 2, east[0] + east[1] / 2)
@@ -230,7 +287,6 @@ def build(layout, net, current_ma, workload):
     TopMetal1: the rails by a via stack where a strap of their rail crosses them, Metal5 by a TopVia1 array."""
     plan = layout.plan
     x0, y0 = plan["core"][:2]
-    die = plan["die"]
     first = 0 if net == "VSS" else 1
     straps = layout.straps[net]
     pieces = layout.metal5[net] + layout.relief[net]
@@ -265,9 +321,9 @@ def build(layout, net, current_ma, workload):
     strap_nodes = {number: set() for number in range(len(straps))}
     dangling = []
 
-    def line(kind, key, y, span, line_width, sheet, spread, points, via_conductance, via_cuts):
-        """A rail or Metal5 piece: a node under each strap that crosses it, joined to the strap by vias. False
-        where no strap crosses it."""
+    def line(kind, key, y, span, line_width, sheet, spread, points, via_conductance, via_cuts, bare=((), 0.0)):
+        """A rail or Metal5 piece: a node under each strap that crosses it, joined to the strap by vias, and
+        bare as the x ranges where it has its own sheet. False where no strap crosses it."""
         numbers = crossing(*span)
         if not numbers:
             return False
@@ -287,7 +343,12 @@ def build(layout, net, current_ma, workload):
             ends = lumped(spread, inner.get(place, []), xa, xb)
             network.load[a] += ends[0]
             network.load[b] += ends[1]
-            network.edge(a, b, line_width / (sheet * (xb - xa)), kind, (line_width, ends, y, xa, xb))
+            inside = sum(max(0.0, min(high, xb) - max(low, xa)) for low, high in bare[0])
+            if inside:
+                conductance = line_width / (sheet * (xb - xa - inside) + bare[1] * inside)
+            else:
+                conductance = line_width / (sheet * (xb - xa))
+            network.edge(a, b, conductance, kind, (line_width, ends, y, xa, xb))
         # Pieces beyond the outer straps carry their own load to them.
         for end, (x, node), place in ((span[0], nodes[0], -1), (span[1], nodes[-1], len(nodes) - 1)):
             low, high = min(end, x), max(end, x)
@@ -306,9 +367,13 @@ def build(layout, net, current_ma, workload):
     def rail_cuts(strap_width):
         return cuts(strap_width, LOWER_VIA["width"], LOWER_VIA["space"], LOWER_VIA["enclosure"])
 
+    # Cells bridge a rail but in the keep-outs under the taps, where no cell lies on either side of it.
+    rail_sheet = METAL1["sheet"] / plan["grid"]["rail_bridging"]
+    bare_sheet = METAL1["sheet"] / plan["grid"]["tap_bridging"]
     lost = 0.0
     for edge in range(first, count + 1, 2):
         y = y0 + edge * ROW
+        bare = [(west, east) for west, east, low, high in layout.keepouts if low < edge <= high]
         sides = [rows[edge - 1] if edge > 0 else [], rows[edge] if edge < count else []]
         spread = cell_spread.get(edge, [])
         points = sorted(cell_points.get(edge, []))
@@ -318,8 +383,8 @@ def build(layout, net, current_ma, workload):
             # a map bin's centre may lie just off a row's end
             own_points = [item for item in points
                           if min(spans, key=lambda s: max(s[0] - item[0], item[0] - s[1], 0.0)) == span]
-            if not line("rail", (edge, span[0]), y, span, METAL1["width"], METAL1["sheet"] / RAIL_BRIDGING,
-                        own_spread, own_points, rail_stack, rail_cuts):
+            if not line("rail", (edge, span[0]), y, span, METAL1["width"], rail_sheet, own_spread, own_points,
+                        rail_stack, rail_cuts, (bare, bare_sheet)):
                 lost += sum(item[2] for item in own_spread) + sum(item[1] for item in own_points)
 
     # Metal5
@@ -340,9 +405,9 @@ def build(layout, net, current_ma, workload):
 
     # Taps, each on the strap of its rail nearest its planned place
     taps = []
-    tap_y = round(plan["grid"][net.lower() + "_tap_y"] * die[3], 4)
+    tap_y = round(layout.tap_y[net], 4)
     for fraction in plan["grid"]["tap_x"]:
-        number = min(range(len(straps)), key=lambda n: abs(straps[n][0] - fraction * die[2]))
+        number = layout.tap_strap(net, fraction)
         strap_nodes[number].add(tap_y)
         taps.append(number)
 
@@ -549,10 +614,80 @@ def coarse(workload, step):
             "macros": dict(workload["macros"])}
 
 
-def write_workload(path, workload, run, step):
-    lines = [f"# Workload map of the supply grid model, written by flow/grid.py --write-workload from the power figures",
-             f"# of run {run}: cell power in mW by row from the core's lower edge and by {step:g} um of x, and each macro's.",
-             "kind,row_or_name,x_um,power_mw"]
+def derived_workload(source, source_plan, plan, step):
+    """A map of another floorplan moved onto this one: each lane's cell power onto the strip of its lane and the
+    column's onto the column, linearly between the edges of their macros, and each macro's power to the macro of
+    its name. Lanes beyond the map's take its last lane's cells and windows."""
+    def through(pairs):
+        pairs = sorted(set(pairs))
+        if any(b[1] < a[1] for a, b in zip(pairs, pairs[1:])):
+            raise SystemExit(f"the floorplans' edges {pairs} do not keep their order")
+        return lambda value: float(np.interp(value, *zip(*pairs)))
+
+    def edges(floorplan, kind, axis):
+        size = "width" if axis == "x" else "height"
+        return {m["name"]: (m[axis], m[axis] + m[size]) for m in floorplan["macros"] if m["kind"] in kind}
+
+    def paired(first, second):
+        return [pair for name in first for pair in zip(first[name], second[name])]
+
+    old_core, core = source_plan["core"], plan["core"]
+    old_column, column = source_plan["column"][2], plan["column"][2]
+    old_windows = {name: span for name, span in edges(source_plan, ("window",), "x").items()
+                   if name.startswith("g_lane[0].")}
+    x_map = through([(old_core[0], core[0]), (old_column, column), (old_core[2], core[2])]
+                    + paired(old_windows, edges(plan, ("window",), "x")))
+    column_map = through([(old_core[1], core[1]), (old_core[3], core[3]),
+                          (source_plan["ring_corner"][1], plan["ring_corner"][1])]
+                         + paired(edges(source_plan, ("line", "table"), "y"), edges(plan, ("line", "table"), "y")))
+    old_strips = source_plan["strips"]
+    strip_maps = {}
+    for strip in plan["strips"]:
+        old = old_strips[min(strip["lane"], len(old_strips) - 1)]
+        strip_maps.setdefault(old["lane"], []).append(
+            through([(old["bottom"], strip["bottom"]), (old["logic"][1], strip["logic"][1]),
+                     (old["top"], strip["top"])]))
+
+    # Each bin's power spread evenly over its mapped box and summed by row and step of x
+    bins = {}
+    for row, x, value in source["cells"]:
+        low, high = old_core[1] + row * ROW, old_core[1] + (row + 1) * ROW
+        middle = (low + high) / 2
+        lanes = [strip["lane"] for strip in old_strips if strip["bottom"] <= middle < strip["top"]]
+        for west, east, y_maps in ((x - step / 2, min(x + step / 2, old_column), [column_map]),
+                                   (max(x - step / 2, old_column), x + step / 2,
+                                    strip_maps.get(lanes[0], []) if lanes else None)):
+            if east <= west:
+                continue
+            if y_maps is None:
+                raise SystemExit(f"the map's bin at row {row}, x {x:g} lies in no strip")
+            share = value * (east - west) / step
+            for y_map in y_maps:
+                box = (x_map(west), y_map(low), x_map(east), y_map(high))
+                area = (box[2] - box[0]) * (box[3] - box[1])
+                for target_row in range(math.floor((box[1] - core[1]) / ROW), math.ceil((box[3] - core[1]) / ROW)):
+                    rows = min(box[3], core[1] + (target_row + 1) * ROW) - max(box[1], core[1] + target_row * ROW)
+                    for column_bin in range(math.floor(box[0] / step), math.ceil(box[2] / step)):
+                        across = min(box[2], (column_bin + 1) * step) - max(box[0], column_bin * step)
+                        if rows > 0 and across > 0:
+                            key = (target_row, column_bin)
+                            bins[key] = bins.get(key, 0.0) + share * rows * across / area
+
+    macros = {}
+    for m in plan["macros"]:
+        name = m["name"]
+        if m["lane"] is not None and m["lane"] >= len(old_strips):
+            name = name.replace(f"g_lane[{m['lane']}].", f"g_lane[{len(old_strips) - 1}].")
+        if name not in source["macros"]:
+            raise SystemExit(f"the map has no power for {name}")
+        macros[m["name"]] = source["macros"][name]
+    return {"cells": [(row, (column_bin + 0.5) * step, value) for (row, column_bin), value in sorted(bins.items())],
+            "macros": macros}
+
+
+def write_workload(path, workload, header):
+    lines = ["# Workload map of the supply grid model, written by flow/grid.py " + header[0]]
+    lines += ["# " + line for line in header[1:]] + ["kind,row_or_name,x_um,power_mw"]
     lines += [f"cell,{row},{x:g},{value:.4f}" for row, x, value in workload["cells"] if value >= 5e-5]
     lines += [f"macro,{name},,{value:.4f}" for name, value in sorted(workload["macros"].items())]
     Path(path).write_text("\n".join(lines) + "\n")
@@ -610,21 +745,45 @@ def main():
     parser.add_argument("--current", type=float, help="rail current in mA in place of the settings'")
     parser.add_argument("--measured", nargs=2, metavar=("INSTANCES", "DEF"),
                         help="take the workload from sign-off's power/instances.tsv and the DEF that it read")
-    parser.add_argument("--write-workload", help="write the measured workload as a map")
+    parser.add_argument("--derive-workload", nargs=2, metavar=("MAP", "FLOORPLAN"),
+                        help="take the workload from a map of another floorplan")
+    parser.add_argument("--write-workload", help="write the measured or derived workload as a map")
     parser.add_argument("--run", default="unnamed", help="the run that measured the workload, for the map's header")
+    parser.add_argument("--rail-bridging", type=float, default=RAIL_BRIDGING,
+                        help="factor by which cells raise a rail's conductance")
+    parser.add_argument("--tap-bridging", type=float, default=1.0,
+                        help="the same factor in the keep-outs under the taps, as if cells lay there")
     args = parser.parse_args()
 
     plan = json.loads(Path(args.floorplan).read_text())
     settings = load_settings(args.settings)
     grid = settings["grid"]
-    plan["grid"] = dict(grid, macro_halo=settings["macros"]["halo"])
+    plan["grid"] = dict(grid, macro_halo=settings["macros"]["halo"],
+                        manufacturing_grid=settings["macros"]["manufacturing_grid"], rail_bridging=args.rail_bridging,
+                        tap_bridging=args.tap_bridging)
+    plan["grid"]["tap_heights"] = tap_heights(plan)
     current = args.current or grid["rail_current_ma"]
+    step = grid["workload_step"]
     workload = read_workload(args.workload) if args.workload else None
     if args.measured:
         workload = measured_workload(*args.measured, plan)
         if args.write_workload:
-            write_workload(args.write_workload, coarse(workload, grid["workload_step"]), args.run,
-                           grid["workload_step"])
+            write_workload(args.write_workload, coarse(workload, step), [
+                "--write-workload from the power figures",
+                f"of run {args.run}: cell power in mW by row from the core's lower edge and by {step:g} um of x, and "
+                f"each macro's."])
+            return
+    if args.derive_workload:
+        source_map, source_floorplan = args.derive_workload
+        workload = derived_workload(read_workload(source_map), json.loads(Path(source_floorplan).read_text()), plan,
+                                    step)
+        if args.write_workload:
+            write_workload(args.write_workload, workload, [
+                f"--derive-workload from {source_map}",
+                f"(run {args.run}) on the floorplan {source_floorplan}: each lane's cell power moved",
+                "onto its strip and the column's onto the column, linearly between the edges of their macros; lanes",
+                "that the map lacks take its last lane's cells and windows. Cell power in mW by row from the core's",
+                f"lower edge and by {step:g} um of x, and each macro's."])
             return
     limits = limits_of(grid)
 
@@ -669,10 +828,11 @@ def main():
     sizes, layout, results, metal5_share, top_share = chosen
     tap_height = grid["tap_cuts"] * TOP_VIA2["width"] + (grid["tap_cuts"] - 1) * TOP_VIA2["space"] \
         + 2 * TOP_VIA2["enclosure"]
-    taps = [{"net": net, "x": x, "y": grid[net.lower() + "_tap_y"]} for net in ("VDD", "VSS") for x in grid["tap_x"]]
+    taps = [{"net": net, "x": x, "y": plan["grid"]["tap_heights"][net]} for net in ("VDD", "VSS")
+            for x in grid["tap_x"]]
     derivation = {
         "rail_current_ma": current, "workload": args.workload, "model_share": MODEL_SHARE,
-        "rail_bridging": RAIL_BRIDGING, "metal5_crowding": METAL5_CROWDING,
+        "rail_bridging": args.rail_bridging, "metal5_crowding": METAL5_CROWDING,
         "top_metal1": {"width": sizes["top_width"], "pitch": sizes["top_pitch"], "share_of_layer": round(top_share, 3)},
         "metal5": {"width": sizes["metal5_width"], "pitch": sizes["metal5_pitch"],
                    "share_of_tracks": round(metal5_share, 3)},
@@ -683,6 +843,9 @@ def main():
         "rails": results,
         "taps": taps,
     }
+    if layout.keepouts:
+        derivation["tap_keepout"] = {"margin": grid["tap_keepout"], "um2": round(sum(
+            (east - west) * (last + 1 - first) * ROW for west, east, first, last in layout.keepouts))}
     if args.json:
         Path(args.json).write_text(json.dumps(derivation, indent=1) + "\n")
     if args.tcl:
@@ -692,8 +855,11 @@ def main():
                  f"set tap_height {tap_height:.2f}",
                  f"set patch_half {sizes['patch_half']:g}", f"set patch_reach {grid['patch_reach']}",
                  f"set relief_rows {sizes['patch_rows']}", f"set relief_space {METAL5_SPACE:g}",
-                 f"set macro_halo {settings['macros']['halo']:g}", "set taps {"]
-        lines += [f"    {{{tap['net']} {tap['x']:g} {tap['y']:g}}}" for tap in taps]
+                 f"set macro_halo {settings['macros']['halo']:g}"]
+        if layout.keepouts:
+            lines.append(f"set tap_keepout {grid['tap_keepout']:g}")
+        lines.append("set taps {")
+        lines += [f"    {{{tap['net']} {tap['x']:g} {tap['y']}}}" for tap in taps]
         lines.append("}")
         Path(args.tcl).write_text("\n".join(lines) + "\n")
     for net, result in results.items():
@@ -703,6 +869,13 @@ def main():
     print(f"TopMetal1 {sizes['top_width']:g} um every {sizes['top_pitch']:g} um, Metal5 {sizes['metal5_width']:g} um "
           f"every {sizes['metal5_pitch']:g} um, relief every {sizes['patch_rows']} rows within "
           f"{sizes['patch_half']:g} um of each tap and beside the tables")
+    if layout.keepouts:
+        print(f"placement keep-outs {grid['tap_keepout']:g} um beyond each tap's strap over the relief rows, "
+              f"{derivation['tap_keepout']['um2']} um2")
+    worst_tap = max(max(result["tap_ma"]) for result in results.values())
+    least = math.ceil(worst_tap / (grid["current_limit_share"] * TOP_VIA2["limit"]))
+    print(f"worst tap {worst_tap:.2f} mA: {least} TopVia2 cuts at {grid['current_limit_share']:.0%} of their rating "
+          f"carry it")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-include = ["signoff/mvr.limits.toml", "signoff/mvr_shared.toml"]
+include = ["signoff/mvr.limits.toml", "signoff/mvr_shared.toml", "signoff/mvr_taps.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/mvr2.limits.toml", "signoff/mvr_shared.toml"]
+include = ["signoff/mvr2.limits.toml", "signoff/mvr_shared.toml", "signoff/mvr_taps.toml"]
 design = "base2/design.json"
 
 # The layout judged: the final stage, or an earlier one on a trial (-D layout=4_scan_global_place)

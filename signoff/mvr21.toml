@@ -1,4 +1,4 @@
-include = ["signoff/mvr2.limits.toml", "signoff/mvr_shared.toml"]
+include = ["signoff/mvr2.limits.toml", "signoff/mvr_shared.toml", "signoff/mvr_taps.toml"]
 design = "eco/revision2/design.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Timing of the filled release 2.1 with its fill counted, on the copy of its DEF in which every fill shape is a
 # piece of VSS, as for release 1.2 (make revision2-fill-timing)
-include = ["signoff/mvr2_fill.limits.toml", "signoff/mvr_shared.toml"]
+include = ["signoff/mvr2_fill.limits.toml", "signoff/mvr_shared.toml", "signoff/mvr_taps.toml"]
 design = "eco/revision2/design.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = ["signoff/mvr2_fill.limits.toml", "signoff/mvr_shared.toml"]
+include = ["signoff/mvr2_fill.limits.toml", "signoff/mvr_shared.toml", "signoff/mvr_taps.toml"]
 design = "base2/design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/mvr.limits.toml", "signoff/mvr_shared.toml", "signoff/mvr_blank_frozen.toml"]
+include = ["signoff/mvr.limits.toml", "signoff/mvr_shared.toml", "signoff/mvr_taps.toml", "signoff/mvr_blank_frozen.toml"]
 design = "eco/design.json"
 
 [files]

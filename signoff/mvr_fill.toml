@@ -1,4 +1,4 @@
-include = ["signoff/mvr_fill.limits.toml", "signoff/mvr_shared.toml"]
+include = ["signoff/mvr_fill.limits.toml", "signoff/mvr_shared.toml", "signoff/mvr_taps.toml"]
 design = "eco/design.json"
 
 [files]

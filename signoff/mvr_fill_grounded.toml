@@ -1,7 +1,7 @@
 # Timing of release 1.2 with its fill counted. Sign-off's extraction leaves fill shapes out, so the fill stage also
 # writes a copy of its DEF in which every fill shape is a piece of VSS; grounded fill bounds the delay of every wire
 # beside it. Only the timing checks are run on this copy (make fill-timing).
-include = ["signoff/mvr_fill.limits.toml", "signoff/mvr_shared.toml"]
+include = ["signoff/mvr_fill.limits.toml", "signoff/mvr_shared.toml", "signoff/mvr_taps.toml"]
 design = "eco/design.json"
 
 [vars]

@@ -1,5 +1,5 @@
-# Implementation settings of the level mvr, shared by release 1.0 (mvr.toml), release 1.1 (mvr_blank.toml),
-# release 1.2 (mvr_fill.toml) and release 2.0 (mvr2.toml, mvr2_fill.toml)
+# Implementation settings shared by every release: macros, modes, scan, port budgets in shift and crossings. The
+# taps of releases 1.0 to 2.1 stand in mvr_taps.toml, the derivative's in mvr5.toml.
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -59,28 +59,6 @@ input_ns = [0.0, 18.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 18.0]
-
-# supply feeds: the ten taps of the grid, where the chip's TopMetal2 reaches the TopMetal1 straps
-# (written by scripts/power_sources.py from the placed DEF)
-[power]
-mode = "func"
-# one whole line of the workload with every lane busy, as the bench marks it
-from_ns = "peak_from_ns"
-to_ns = "peak_to_ns"
-sources.VDD = [
-    ["TopMetal1", 231.480, 1135.135],
-    ["TopMetal1", 762.840, 1135.135],
-    ["TopMetal1", 1294.200, 1135.135],
-    ["TopMetal1", 1825.560, 1135.135],
-    ["TopMetal1", 2356.920, 1135.135],
-]
-sources.VSS = [
-    ["TopMetal1", 261.000, 1297.295],
-    ["TopMetal1", 792.360, 1297.295],
-    ["TopMetal1", 1323.720, 1297.295],
-    ["TopMetal1", 1796.040, 1297.295],
-    ["TopMetal1", 2327.400, 1297.295],
-]
 
 # clock-domain crossings
 [[crossing]]
