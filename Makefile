@@ -440,7 +440,7 @@ check-sram-inputs-case:
 # Continuous integration. Every step runs even after an earlier one failed, and the last line counts them.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-model ci-signoff ci-flow equivalence early ci-checks ci-eco ci-base2 ci-revision2 ci-unit \
-    unit-benches-cases
+    unit-benches-cases ci-mvr5
 .PHONY: ci ci-model ci-signoff ci-checks
 ci:
 	@passed=0; failed=0; \
@@ -795,3 +795,6 @@ include eco/revision2/revision2.mk
 include eco/revision2/mask.mk
 include eco/revision2/layout.mk
 include tests/unit/unit.mk
+
+# Release 3.0, the five-view derivative
+include mvr5/mvr5.mk
