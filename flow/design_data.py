@@ -11,8 +11,16 @@ LANE = re.compile(r"g_lane\[(\d+)\]")
 
 
 def load_settings(path):
+    """Settings, over those of the file that they include, table by table."""
     with open(path, "rb") as handle:
-        return tomllib.load(handle)
+        settings = tomllib.load(handle)
+    base = settings.pop("include", None)
+    if base is None:
+        return settings
+    merged = load_settings(base)
+    for table, values in settings.items():
+        merged.setdefault(table, {}).update(values)
+    return merged
 
 
 def read_lef_sizes(paths):

@@ -715,7 +715,8 @@ def judge(plan, sizes, current, workload):
 
 def limits_of(grid):
     share = grid["current_limit_share"]
-    return {"metal1_ma_per_um": share * METAL1["limit"], "metal5_ma_per_um": share * METAL5["limit"],
+    rails = share * grid.get("rail_target", 1.0)
+    return {"metal1_ma_per_um": rails * METAL1["limit"], "metal5_ma_per_um": share * METAL5["limit"],
             "top_metal1_ma_per_um": share * TOP_METAL1["limit"], "via1_ma_per_cut": share * LOWER_VIA["limit"],
             "top_via1_ma_per_cut": share * TOP_VIA1["limit"], "tap_ma": grid["tap_cuts"] * share * TOP_VIA2["limit"],
             "drop_mv": MODEL_SHARE * grid["supply_volts"] * 1000 * grid["drop_fraction"]}

@@ -10,11 +10,13 @@ CHECK_SPARES = python3 scripts/check_spares.py --lef $(TECH_LEF) $(CELL_LEFS)
 spares: $(BUILD)/3_1_spares.odb
 
 # Clusters and revision cells, fixed on the grid stage's database before global placement
-$(BUILD)/spares.tcl: $(SPARE_SETTINGS) flow/spares.py
+# A derivative's settings include release 2.0's.
+SPARE_SETTINGS_FILES = $(sort $(SPARE_SETTINGS) base2/spares.toml)
+$(BUILD)/spares.tcl: $(SPARE_SETTINGS_FILES) flow/spares.py
 	@mkdir -p $(@D)
 	python3 flow/spares.py settings --settings $(SPARE_SETTINGS) --tcl $@
 
-$(STAMPS)/3_1_spares.sha: $(BUILD)/3_pdn.odb $(BUILD)/floorplan.tcl $(BUILD)/spares.tcl $(SPARE_SETTINGS) \
+$(STAMPS)/3_1_spares.sha: $(BUILD)/3_pdn.odb $(BUILD)/floorplan.tcl $(BUILD)/spares.tcl $(SPARE_SETTINGS_FILES) \
     flow/spares.py flow/setup.tcl flow/3_1_spares.tcl FORCE
 	$(stamp)
 

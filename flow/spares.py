@@ -4,17 +4,13 @@
 import argparse
 import math
 import sys
-import tomllib
 from pathlib import Path
+
+from design_data import load_settings
 
 
 class SiteError(Exception):
     pass
-
-
-def load(path):
-    with open(path, "rb") as handle:
-        return tomllib.load(handle)
 
 
 def tcl_list(items):
@@ -481,7 +477,7 @@ def main():
     sites_command.add_argument("--tcl", required=True)
     args = parser.parse_args()
 
-    settings = load(args.settings)
+    settings = load_settings(args.settings)
     try:
         if args.command == "settings":
             write_settings(settings, args.settings, args.tcl)

@@ -10,7 +10,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from design_data import read_def, read_lef_pins, read_lef_sizes  # noqa: E402
+from design_data import load_settings, read_def, read_lef_pins, read_lef_sizes  # noqa: E402
 
 RULES = ["mix", "ties", "free loads", "reach", "placement", "change"]
 CHANGE_RULES = ["change"]
@@ -507,8 +507,7 @@ def main():
 
     results = []
     try:
-        with open(args.settings, "rb") as handle:
-            settings = tomllib.load(handle)
+        settings = load_settings(args.settings)
         change = read_change(args.change) if args.change else None
         design = Design(args.def_file, args.lef)
         spares = Spares(design, settings, change)

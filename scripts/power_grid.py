@@ -235,6 +235,7 @@ def main():
         supplies = Supplies(args.def_path, args.tech_lef, args.macro_lef)
         volts = grid["supply_volts"]
         share = grid["current_limit_share"]
+        rail_share = share * grid.get("rail_target", 1.0)
         drop_limit = 100 * grid["drop_fraction"]
         tap_limit = grid["tap_cuts"] * share * supplies.limit("TopVia2")
         results = {rail: analyse(rail, args.ir, supplies, points, args.scale, volts)
@@ -270,9 +271,10 @@ def main():
                 continue
             unit = "mA/cut" if any(entry["name"] == layer and entry["type"] == "CUT" for entry in supplies.layers) \
                 else "mA/um"
-            lines.append(f"  {layer:10} {density:8.4f} {unit} (limit {share * limit:.3f}) at {where}")
-            if density > share * limit:
-                faults.append(f"{rail} {layer} carries {density:.4f} {unit}, over {share * limit:.3f}")
+            limit *= rail_share if layer == "Metal1" else share
+            lines.append(f"  {layer:10} {density:8.4f} {unit} (limit {limit:.3f}) at {where}")
+            if density > limit:
+                faults.append(f"{rail} {layer} carries {density:.4f} {unit}, over {limit:.3f}")
         if unmatched:
             faults.append(f"{rail}: {len(unmatched)} segments lie on no shape of the DEF, such as {unmatched[0]}")
     lines += [f"FAIL {fault}" for fault in faults]

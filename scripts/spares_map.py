@@ -5,13 +5,12 @@ import argparse
 import math
 import re
 import sys
-import tomllib
 from pathlib import Path
 
 from drop_map import write_png
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from design_data import read_def, read_lef_pins, read_lef_sizes  # noqa: E402
+from design_data import load_settings, read_def, read_lef_pins, read_lef_sizes  # noqa: E402
 
 PIXEL = 2.0
 WHITE = (255, 255, 255)
@@ -33,8 +32,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    with open(args.settings, "rb") as handle:
-        settings = tomllib.load(handle)
+    settings = load_settings(args.settings)
     sizes = read_lef_sizes(args.lef)
     pins = read_lef_pins(args.lef)
     design = read_def(args.def_path)
