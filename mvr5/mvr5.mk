@@ -18,7 +18,8 @@ $(eval $(call patched_copy,mvr5,$(MVR5_SRC),$(MVR5_PATCHES)))
 MVR5_VARIABLES = BUILD=$(MVR5_BUILD) DESIGN_JSON=$(MVR5_DESIGN) SYNTH_SCRIPT=tools/synth_base2.tcl \
     SYNTH_INCLUDES=tools/synth.tcl PLACE_START=3_1_spares FLOW_MAX_FANOUT=7 SPARE_PREFIX=spare_ \
     SETTINGS=mvr5/floorplan.toml GRID_WORKLOAD=mvr5/grid_workload.csv FLOW_SRAM_READ_BUFFER=sg13g2_buf_4 \
-    FLOW_SRAM_LEAF_ALONE=1 FLOW_SRAM_HOLD_GUARD=0.1 FLOORPLAN_LIMITS=signoff/mvr5.limits.toml
+    FLOW_SRAM_LEAF_ALONE=1 FLOW_SRAM_HOLD_GUARD=0.1 FLOORPLAN_LIMITS=signoff/mvr5.limits.toml \
+    SPARE_SETTINGS=mvr5/spares.toml
 mvr5-synth: mvr5-src
 	@$(MAKE) --no-print-directory synth $(MVR5_VARIABLES)
 mvr5-place: mvr5-src
@@ -63,5 +64,6 @@ mvr5-checks:
 	    CLOCK_SPEF_slow=$(MVR5_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    CLOCK_SPEF_typ=$(MVR5_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	    CLOCK_SPEF_fast=$(MVR5_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
-	$(MAKE) --no-print-directory check-spares CHECKS=$(MVR5_CHECKS) SPARE_DEF=$(MVR5_BUILD)/9_final.def || status=1; \
+	$(MAKE) --no-print-directory check-spares CHECKS=$(MVR5_CHECKS) SPARE_DEF=$(MVR5_BUILD)/9_final.def \
+	    SPARE_SETTINGS=mvr5/spares.toml || status=1; \
 	exit $$status

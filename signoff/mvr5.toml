@@ -24,16 +24,16 @@ mode = "func"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 sources.VDD = [
-    ["TopMetal1", 349.560, 1141.560],
-    ["TopMetal1", 880.920, 1141.560],
-    ["TopMetal1", 1412.280, 1141.560],
-    ["TopMetal1", 1825.560, 1141.560],
-    ["TopMetal1", 2356.920, 1141.560],
+    ["TopMetal1", 349.560, 1154.790],
+    ["TopMetal1", 880.920, 1154.790],
+    ["TopMetal1", 1412.280, 1154.790],
+    ["TopMetal1", 1825.560, 1154.790],
+    ["TopMetal1", 2356.920, 1154.790],
 ]
 sources.VSS = [
-    ["TopMetal1", 320.040, 1485.540],
-    ["TopMetal1", 910.440, 1485.540],
-    ["TopMetal1", 1382.760, 1485.540],
-    ["TopMetal1", 1855.080, 1485.540],
-    ["TopMetal1", 2327.400, 1485.540],
+    ["TopMetal1", 320.040, 1502.550],
+    ["TopMetal1", 910.440, 1502.550],
+    ["TopMetal1", 1382.760, 1502.550],
+    ["TopMetal1", 1855.080, 1502.550],
+    ["TopMetal1", 2386.440, 1502.550],
 ]
