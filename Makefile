@@ -320,10 +320,13 @@ check-scan-case:
 
 # Reset: the RTL from all three resets, with idle inputs; the case loses one output register's reset.
 RESET_CASE := tests/cases/reset/view_eol_reset.patch
+# The check's lane count, where the design has other than 4
+RESET_LANES ?=
+RESET_ARGUMENTS = $(if $(RESET_LANES),+define+MVR_LANES=$(RESET_LANES))
 RESET_CASE_FILE = $(shell sed -n 's/^+++ //p' $(RESET_CASE))
 check-reset:
 	@mkdir -p $(CHECKS)/reset
-	@$(call simulate,reset_check_tb,$(RTL_FILES) scripts/reset_check_tb.sv,,$(CHECKS)/reset/reset.log); \
+	@$(call simulate,reset_check_tb,$(RTL_FILES) scripts/reset_check_tb.sv,$(RESET_ARGUMENTS),$(CHECKS)/reset/reset.log); \
 	    status=$$?; sed -n '/^outputs checked/,$$p' $(CHECKS)/reset/reset.log; \
 	    grep -q "^RESET PASS" $(CHECKS)/reset/reset.log && [ $$status -eq 0 ]
 

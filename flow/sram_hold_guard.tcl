@@ -1,4 +1,4 @@
-# Clock pins of every SRAM, and the hold uncertainty that gives their inputs FLOW_SRAM_HOLD_GUARD ns more than
+# Clock pins of every SRAM, BIST clocks included, and the hold uncertainty that gives their inputs FLOW_SRAM_HOLD_GUARD ns more than
 # the clocks' own 50 ps
 
 set sram_clock_pins {}
@@ -17,4 +17,5 @@ if {[llength $sram_clock_pins] == 0} {
 }
 set sram_hold_uncertainty [expr {0.05 + $env(FLOW_SRAM_HOLD_GUARD)}]
 set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
-puts "SRAM hold guard: [llength $sram_clock_pins] clock pins at $sram_hold_uncertainty ns of hold uncertainty"
+puts "SRAM hold guard: [llength $sram_clock_pins] clock pins at [format %.3f $sram_hold_uncertainty] ns of hold\
+ uncertainty"

@@ -19,7 +19,7 @@ MVR5_VARIABLES = BUILD=$(MVR5_BUILD) DESIGN_JSON=$(MVR5_DESIGN) SYNTH_SCRIPT=too
     SYNTH_INCLUDES=tools/synth.tcl PLACE_START=3_1_spares FLOW_MAX_FANOUT=7 SPARE_PREFIX=spare_ \
     SETTINGS=mvr5/floorplan.toml GRID_WORKLOAD=mvr5/grid_workload.csv FLOW_SRAM_READ_BUFFER=sg13g2_buf_4 \
     FLOW_SRAM_LEAF_ALONE=1 FLOW_SRAM_HOLD_GUARD=0.1 FLOORPLAN_LIMITS=signoff/mvr5.limits.toml \
-    SPARE_SETTINGS=mvr5/spares.toml
+    SPARE_SETTINGS=mvr5/spares.toml RESET_LANES=5
 mvr5-synth: mvr5-src
 	@$(MAKE) --no-print-directory synth $(MVR5_VARIABLES)
 mvr5-place: mvr5-src

@@ -2,12 +2,17 @@
 
 `timescale 1ns / 10ps
 
+// The lane count of the design under check, 4 unless the build gives another
+`ifndef MVR_LANES
+`define MVR_LANES 4
+`endif
+
 module reset_check_tb;
 
     localparam real CORE_PERIOD = 8.695;
     localparam real VID_PERIOD  = 13.468;
     localparam real RING_PERIOD = 40.0;
-    localparam int  LANES       = 4;
+    localparam int  LANES       = `MVR_LANES;
     localparam int  HELD        = 4;
     localparam int  WATCHED     = 64;
 
