@@ -469,11 +469,11 @@ ci-checks:
 	$(MAKE) --no-print-directory check-reset check-sram-inputs check-scan CHECK_NETLIST=$(CI_PLACED).v
 	$(MAKE) --no-print-directory check-cases CHECK_NETLIST=$(CI_PLACED).v
 
-# Sign-off by release line; make signoff runs every line, one after the other. Line 1 builds releases 1.0, 1.1 and
-# 1.2 from the sources, runs their sign-off, release 1.2's timing with the fill and the kit's filler over it, then
-# the own checks of each release. Whole sign-off runs go two at a time, since three side by side with the filler
-# left 4 GB of the machine's 47 (the measured peaks are in runs/signoff-memory-1.rst). Every part runs, and a
-# target fails if any part does.
+# Sign-off by release line; make signoff runs every line, one after the other, then the derivative (signoff-3,
+# mvr5/mvr5.mk). Line 1 builds releases 1.0, 1.1 and 1.2 from the sources, runs their sign-off, release 1.2's timing
+# with the fill and the kit's filler over it, then the own checks of each release. Whole sign-off runs go two at a
+# time, since three side by side with the filler left 4 GB of the machine's 47 (the measured peaks are in
+# runs/signoff-memory-1.rst). Every part runs, and a target fails if any part does.
 SIGNOFF_OUT := build/signoff/mvr
 SIGNOFF_SPEF = CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
     CLOCK_SPEF_typ=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
@@ -489,6 +489,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1 || status=1; \
 	$(MAKE) --no-print-directory signoff-2 || status=1; \
+	$(MAKE) --no-print-directory signoff-3 || status=1; \
 	exit $$status
 
 signoff-1:

@@ -67,3 +67,24 @@ mvr5-checks:
 	$(MAKE) --no-print-directory check-spares CHECKS=$(MVR5_CHECKS) SPARE_DEF=$(MVR5_BUILD)/9_final.def \
 	    SPARE_SETTINGS=mvr5/spares.toml || status=1; \
 	exit $$status
+
+# A small picture of the routed derivative, for the run records
+.PHONY: mvr5-pictures
+mvr5-pictures: $(MVR5_BUILD)/9_final.odb
+	PICTURE_DEF=$(MVR5_BUILD)/9_final.def PICTURE_PNG=$(MVR5_BUILD)/reports/9_final_small.png PICTURE_RESOLUTION=4.05 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(MVR5_BUILD)/logs/picture_9_final.log 2>&1
+
+# Sign-off of the derivative: its build, one whole run and its own checks. The run takes about 35 minutes and
+# 16.4 GiB at its peak (run mvr5-pass-1).
+.PHONY: signoff-3 signoff-3-steps
+signoff-3:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@$(call usage,signoff-3) $(MAKE) --no-print-directory signoff-3-steps; status=$$?; \
+	python3 scripts/usage.py --table $(SIGNOFF_USAGE)/*.json; exit $$status
+
+signoff-3-steps: mvr5
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run-mvr5 || status=1; \
+	$(MAKE) --no-print-directory mvr5-checks || status=1; \
+	echo "== mvr5"; grep -h "^SIGNOFF\|^FAIL\|^OPEN" $(SIGNOFF_LOGS)/mvr5.log | tail -20; \
+	exit $$status
