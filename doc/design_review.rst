@@ -469,3 +469,70 @@ terms' proof is the equivalence of the layout's netlist with the patched RTL's
 synthesis (runs metal-1 and release-2.1). The unit benches test each reset
 alone at saturation in mid-traffic and a ring read in the first cycle that the
 reset rules allow.
+
+Review of the release 3.0 plan (five-view derivative)
+-----------------------------------------------------
+
+The plan for release 3.0 builds a second tape-out with five view lanes from
+the same RTL and scripts, with revision 2's function and release 2.0's spare
+cells. It was read against the requirements, release 2.0's clock tree and
+grid, and the way releases 1.1 to 2.1 are built from patches. Three serious
+faults were found and the plan was fixed before the derivative's flow ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Leaves of seven registers with each SRAM clock pin hung on the nearest leaf. One pin gives 8 loads and
+       takes the reserve that the spare check needs on every leaf, and a window's two ports on one edge share
+       their nearest leaf, 7 + 2 = 9 loads against the kit's 8. "Nearest" also ignores which gated clock a
+       leaf belongs to, so a table port on the reader's pass-gated leaf would miss the ring's table writes
+       between passes.
+     - serious
+     - Release 2.0's settings: the flow holds nets to 7 loads and leaves to 6 registers. Each SRAM pin joins
+       only a leaf of its own clock net as the RTL gives it, and in the derivative only a leaf that carries
+       no other SRAM pin, so a window's two ports take two leaves or a buffer of their own. Insertion and
+       skew are measured with the SRAM pins among the sinks.
+     - The clock stage's log, in which each of the 32 SRAM clock pins has a leaf or a buffer of its own
+       (run mvr5-pass-1 found two shared leaves before the fix); sign-off's fanout items; the spare check's
+       free load on every clock leaf; the bench's ``frames`` run at five lanes, with a whole table reload
+       across a frame boundary and a table write that meets a frame's first line (run mvr5-pass-2)
+   * - J2
+     - The plan's grid section carried release 1.0's early 23 mA a tap on a 2.2 um strap, while the
+       derivative's worst tap is about 27 mA at 1.25 times the peak. The TopVia2 cut count given to the chip
+       was derived for four lanes.
+     - serious
+     - The derivative derives the least cut count again from its own worst tap at 1.25 times the peak, and
+       the grid check lists every tap against 70% of that count's rating.
+     - The grid check's tap table on the derivative's routed layout, and the cut count in the plan (run
+       mvr5-pass-2)
+   * - J3
+     - Releases 1.1 and 2.1 apply bench and model patches to copies of the committed ``tb/`` and ``model/``,
+       with the IDENT line and the per-lane loops among their context lines. Making those files take a lane
+       count breaks the patches, so releases 1.1 to 2.1 no longer build, and release 1.0's sign-off would run
+       another bench than the one it passed with. Flow changes in shared scripts would likewise move release
+       2.0's layout and stop release 2.1's digest stage.
+     - serious
+     - The lane-count bench, model and case generator are patches in ``mvr5/`` applied after release 2.1's.
+       Every flow difference is a setting of the derivative's build whose default is release 2.0's value.
+     - ``make mvr5-bench-four`` in CI (the patched bench at four lanes on release 2.1's RTL gives release
+       2.1's output line for line) with its bad case, and run mvr5-rebuild-1 (the final and filled DEFs of
+       releases 1.0 to 2.1 rebuilt to their recorded digests)
+
+The minor points were taken into the plan. Release 2.1's revision wrapper
+already gives revision 2 with the other cell of every pair free, so the
+derivative keeps it. The table abuts the 40 um channel between its line
+buffers' pin edges and cannot fit inside it. At release 1.0's fractions of a
+1,742 um die the tap rows would land against strip 3's window row, so the
+derivative places them by query in the logic channels of the north half
+(``flow/grid.py``). The shared configuration's taps are release 1.0's, so the
+derivative's configuration has its own power sources. A register in the room
+gather is allowed only with a test that holds every view_ready low until its
+queue is full. The trial placement gave the gather 3.8 ns of slack, so no
+register was added and no such test was needed (run mvr5-place-1).

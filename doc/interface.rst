@@ -7,8 +7,12 @@ clock sets the lanes, the depth tables and the border color. This document
 gives everything that is visible at the ports and in the registers. It is the
 reference for the testbench and for the reference model in ``model/``.
 
-The number of lanes is the top parameter ``NUM_LANES`` (4 in this
-implementation, see the plan). All counts below follow it.
+The number of lanes is the top parameter ``NUM_LANES``. Releases 1.0 to 2.1
+have 4 lanes, and release 3.0, the five-view derivative, has 5 (see the
+plan). All counts below follow it. In release 3.0 lane 4's OFFSET, SHIFT and
+ENABLE sit at 0x220 to 0x222 and its stream is view_*[4]. Every other rule
+holds as written, the line time and the port timing included, since all
+lanes render from the one stored line.
 
 Revisions
 ---------
@@ -21,7 +25,7 @@ Three revisions of the block exist, and a host tells them apart by IDENT[7:4].
 
    * - Revision
      - Release
-     - IDENT (4 lanes)
+     - IDENT
      - Difference
    * - 0
      - 1.0
@@ -35,6 +39,10 @@ Three revisions of the block exist, and a host tells them apart by IDENT[7:4].
      - 2.1
      - 0x4D24
      - OVERRUN_COUNT saturates, and a saturated count sets "overrun seen" at every copy (see Status)
+   * - 2
+     - 3.0
+     - 0x4D25
+     - Revision 2 with five lanes
 
 Everything in this document holds for every revision unless a rule names
 one. Ports, timing and the line time are the same in all. Revision 2 keeps

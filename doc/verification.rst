@@ -529,6 +529,42 @@ are:
   "overrun seen", and through the detectors, against release 2.0's, with the
   flow's own extraction. It is a measurement, not a pass or fail check.
 
+Release 3.0
+-----------
+
+The derivative's bench is release 2.1's with the lane count taken from the
+define ``MVR_LANES`` (``mvr5/bench.patch``), on cases that the patched model
+generates for five lanes (``tests/cases/bench_five``, ``make mvr5-cases``).
+Every run that sets lanes sets lane 4 too, lane 4's registers at 0x220 to
+0x222 are written and read back, and the unused-address sweep takes 0x223
+and 0x224 in. The workload drives all five lanes, lane 4 with offset 0x60
+and shift 0x7F, on full-depth ramp tables with no empty word, and reports a
+line time of 1,234 core cycles. In backpressure each lane's share of the
+view_ready-low budget is 920 cycles divided by the lane count, and the lane
+disabled while its view_ready is low is the last one. The eight runs take
+about 18 s in Verilator.
+
+At four lanes on release 2.1's RTL the patched bench prints release 2.1's
+output line for line in all eight runs (``make mvr5-bench-four``). The
+comparison replaces only the path and line at the start of the simulator's
+own warnings. It rejects release 2.0's RTL, whose IDENT reads 0x4D14, in the
+ring and ring_reset runs (``make mvr5-bench-four-case``). Both are in CI.
+
+Sign-off's checks on the derivative (run mvr5-pass-2): lines 100% (696 of
+696), branches 99.6% (266 of 267, the reset synchronizer's test-mode arm),
+27 of 30 mutants caught and 18 of 20 in control logic. Four survivors are
+the known ones of releases 1.0 and 1.1. The fifth, new in this draw,
+inverts bit 2 of lane 4's foreground disparity at its window's A_DIN. The
+window holds the disparity in bits 30 to 24, as the requirements describe
+it, but the compositor reads only the color in bits 23 to 0, and only an
+assertion reads the valid bit 31. No output can show the mutant, so no
+bench can catch it, and it is listed as a survivor.
+
+The own checks take the derivative's lane count: the four-state reset check
+watches 23 outputs at five lanes (``RESET_LANES``), the scan check traces
+and shifts its 8 chains from the netlist, and the clock check counts all 28
+SRAM clock pins on the core clock.
+
 Not checked
 -----------
 

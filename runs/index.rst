@@ -392,3 +392,57 @@ grid-7 to grid-9 together in grid-7.rst.
      - n/a
      - n/a
      - n/a
+   * - mvr5-synth-1
+     - 404f4c7
+     - first synthesis of the five-view derivative: 34,380 cells against the estimate's 36,500
+     - 0.09
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - "587,759"
+   * - mvr5-place-1
+     - 404f4c7
+     - derivative placed, ideal clocks: E2 fan-out and room gather met, no RTL change
+     - 0.819
+     - 0
+     - -0.270
+     - n/a
+     - n/a
+     - "791,262"
+   * - mvr5-pass-1
+     - 404f4c7
+     - derivative to GDS, whole sign-off FAIL on record alone; J1 leaves and SRAM hold fixed before it, grid Metal1 0.636 over 0.63
+     - 0.491
+     - 0
+     - 0.113
+     - 0
+     - 0
+     - "840,310"
+   * - mvr5-grid-1
+     - 404f4c7
+     - relief to 60 um (rail_target 0.9): Metal1 0.494 and 0.448 mA/um; its area froze the outline
+     - 0.455
+     - 0
+     - 0.064
+     - 0
+     - n/a
+     - "848,076"
+   * - mvr5-pass-2
+     - c9fc8fe
+     - derivative on the frozen outline: SIGNOFF PASS, every own check passing
+     - 0.713
+     - 0
+     - 0.087
+     - 0
+     - 0
+     - "841,430"
+   * - mvr5-rebuild-1
+     - c9fc8fe
+     - releases 1.0 to 2.1 built from clean clones of c9742c7 and c9fc8fe: all seven final and filled DEFs at their digests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

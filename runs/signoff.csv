@@ -79,6 +79,22 @@ mvr2_fill,setup_slack_ns,0.717729
 mvr2_fill,synth_cells,27957
 mvr2_fill,timed_endpoints,34221
 mvr2_fill,wire_length_um,2.78495e+06
+mvr5,bench_line_cycles,1234
+mvr5,bench_peak_from_ns,266595
+mvr5,bench_peak_to_ns,277320
+mvr5,cell_area_um2,841430
+mvr5,core_area_um2,4.86419e+06
+mvr5,die_area_um2,4.96315e+06
+mvr5,excepted_endpoints,14292
+mvr5,exceptions,18
+mvr5,hold_slack_ns,0.086862
+mvr5,max_delays_ns,62.163
+mvr5,period_ns,8.695
+mvr5,power_mw,97.2514
+mvr5,setup_slack_ns,0.712927
+mvr5,synth_cells,34380
+mvr5,timed_endpoints,41467
+mvr5,wire_length_um,3.41599e+06
 mvr_blank,bench_line_cycles,1234
 mvr_blank,bench_peak_from_ns,266474
 mvr_blank,bench_peak_to_ns,277199
