@@ -46,26 +46,14 @@ CI_PLACED := $(BUILD)/4_scan_global_place
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 
-# Loads that repair, the scan-enable tree and the clock leaves may put on a net; unset, the kit's limit of 8
-FLOW_MAX_FANOUT ?=
-ifneq ($(FLOW_MAX_FANOUT),)
-export FLOW_MAX_FANOUT
-endif
-# Cell that takes the place of a smallest buffer on SRAM read data after repair; unset, repair's choice stands
-FLOW_SRAM_READ_BUFFER ?=
-ifneq ($(FLOW_SRAM_READ_BUFFER),)
-export FLOW_SRAM_READ_BUFFER
-endif
-# Hold in ns that the repair on the global routes adds at the SRAM inputs alone; unset, none
-FLOW_SRAM_HOLD_GUARD ?=
-ifneq ($(FLOW_SRAM_HOLD_GUARD),)
-export FLOW_SRAM_HOLD_GUARD
-endif
-# Set to 1, each SRAM clock pin takes a clock leaf of its own
-FLOW_SRAM_LEAF_ALONE ?=
-ifneq ($(FLOW_SRAM_LEAF_ALONE),)
-export FLOW_SRAM_LEAF_ALONE
-endif
+# Flow settings that a build may give, each exported only when set:
+#   FLOW_MAX_FANOUT        loads that repair, the scan-enable tree and the clock leaves may put on a net; unset, the
+#                          kit's limit of 8
+#   FLOW_SRAM_READ_BUFFER  cell that takes the place of a smallest buffer on SRAM read data after repair
+#   FLOW_SRAM_HOLD_GUARD   hold in ns that the repair on the global routes adds at the SRAM inputs alone
+#   FLOW_SRAM_LEAF_ALONE   1 gives each SRAM clock pin a clock leaf of its own
+FLOW_SETTINGS := FLOW_MAX_FANOUT FLOW_SRAM_READ_BUFFER FLOW_SRAM_HOLD_GUARD FLOW_SRAM_LEAF_ALONE
+$(foreach setting,$(FLOW_SETTINGS),$(if $($(setting)),$(eval export $(setting))))
 export TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_RC PLATFORM_RCX FUNC_SDC
 export DESIGN_TOP := $(TOP)
 export PYTHONDONTWRITEBYTECODE := 1
