@@ -33,9 +33,9 @@ mvr5-stage-%: mvr5-src
 
 # Placed slack of the E2 stream's fan-out to the five lanes and of the room gather, at the slow corner
 .PHONY: mvr5-trial-paths
-mvr5-trial-paths: $(MVR5_BUILD)/5_detail_place.odb
+mvr5-trial-paths: mvr5-place
 	@mkdir -p $(MVR5_BUILD)/reports
-	@CORNERS=slow TRIAL_DB=$< MODE_SDC=$(FUNC_SDC) FLOW_BUILD=$(MVR5_BUILD) \
+	@CORNERS=slow TRIAL_DB=$(MVR5_BUILD)/5_detail_place.odb MODE_SDC=$(FUNC_SDC) FLOW_BUILD=$(MVR5_BUILD) \
 	    $(call check_layout,scripts/trial_paths.tcl,$(MVR5_BUILD)/logs/trial_paths.log)
 	@sed -n '/^trial paths/,$$p' $(MVR5_BUILD)/logs/trial_paths.log | grep -v "^$$" \
 	    | tee $(MVR5_BUILD)/reports/trial_paths.txt
@@ -70,7 +70,7 @@ mvr5-checks:
 
 # A small picture of the routed derivative, for the run records
 .PHONY: mvr5-pictures
-mvr5-pictures: $(MVR5_BUILD)/9_final.odb
+mvr5-pictures: mvr5
 	PICTURE_DEF=$(MVR5_BUILD)/9_final.def PICTURE_PNG=$(MVR5_BUILD)/reports/9_final_small.png PICTURE_RESOLUTION=4.05 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(MVR5_BUILD)/logs/picture_9_final.log 2>&1
 
