@@ -439,7 +439,7 @@ grid-7 to grid-9 together in grid-7.rst.
      - "841,430"
    * - mvr5-rebuild-1
      - c9fc8fe
-     - releases 1.0 to 2.1 built from clean clones of c9742c7 and c9fc8fe: all seven final and filled DEFs at their digests
+     - releases 1.0 to 2.1 built from clean clones of c9742c7, c9fc8fe and c44dc12: all seven final and filled DEFs at their digests
      - n/a
      - n/a
      - n/a
