@@ -430,7 +430,7 @@ grid-7 to grid-9 together in grid-7.rst.
      - "848,076"
    * - mvr5-pass-2
      - c9fc8fe
-     - derivative on the frozen outline: SIGNOFF PASS, every own check passing
+     - derivative on the frozen outline: SIGNOFF PASS, every own check passing, and make signoff-3 on a clean clone of c232125 gave the same
      - 0.713
      - 0
      - 0.087

@@ -73,3 +73,11 @@ The worst tap, 26.33 mA, needs four TopVia2 cuts at 70% of their rating (28
 mA). The chip is asked for five, which the grid's sizing current needs
 (J2). Not run on this layout: fill, the filled sign-off and the hand-off
 views, which follow with the outline goal in the limits.
+
+``make signoff-3`` then ran as one job on a clean clone of c232125, with an
+empty HOME and an empty build folder: it built the derivative to the same
+final DEF (d420a391), gave SIGNOFF PASS with its figures within the record's
+2% of the committed rows (record, 18 of 18 items), and passed every own
+check, in 2,744 s with a peak of 15.5 GiB. The lock check had nothing to
+compare there, since the clone has no locked copy beside it.
+
