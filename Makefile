@@ -257,6 +257,13 @@ CHECK_THREADS := 4
 CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/9_final.v $(PLACED).v) $(CI_PLACED).v)
 CHECK_DB ?= $(firstword $(wildcard $(BUILD)/9_final.odb $(BUILD)/8_detail_route.odb $(BUILD)/6_clock_tree.odb) \
     $(PLACED).odb)
+# $(call signoff_spef,OUT): each corner's parasitics from a sign-off run's folder, for the clock check
+signoff_spef = CLOCK_SPEF_slow=$(1)/parasitics/slow_1p08V_125C.spef CLOCK_SPEF_typ=$(1)/parasitics/typ_1p20V_25C.spef \
+    CLOCK_SPEF_fast=$(1)/parasitics/fast_1p32V_m40C.spef
+# $(call final_inputs,FINAL,SYNTH,IR_OUT[,SPEF_OUT]): the checks' inputs from a release's final stage, its
+# synthesized netlist and sign-off's runs on it, the drop analysis from IR_OUT and the parasitics from SPEF_OUT
+final_inputs = CHECK_DB=$(1).odb CHECK_NETLIST=$(1).v SRAM_SYNTH=$(2) IR_DIR=$(3)/ir IR_DEF=$(1).def \
+    $(call signoff_spef,$(or $(4),$(3)))
 TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAMS:%=$(SRAM_VIEWS)/lib/%_typ_1p20V_25C.lib)
 SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -463,9 +470,7 @@ ci-checks:
 # time, since three side by side with the filler left 4 GB of the machine's 47 (the measured peaks are in
 # runs/signoff-memory-1.rst). Every part runs, and a target fails if any part does.
 SIGNOFF_OUT := build/signoff/mvr
-SIGNOFF_SPEF = CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-    CLOCK_SPEF_typ=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
-    CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+SIGNOFF_SPEF = $(call signoff_spef,$(SIGNOFF_OUT))
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_USAGE := build/signoff/usage
 usage = python3 scripts/usage.py --name $(1) --out $(SIGNOFF_USAGE)/$(1).json --

@@ -45,11 +45,7 @@ BASE2_CHECKS := build/checks/base2
 base2-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory checks DESIGN_JSON=$(BASE2_DESIGN) CHECKS=$(BASE2_CHECKS) SPARE_PREFIX=spare_ \
-	    CHECK_DB=$(BASE2_BUILD)/9_final.odb CHECK_NETLIST=$(BASE2_BUILD)/9_final.v \
-	    SRAM_SYNTH=$(BASE2_BUILD)/1_synth.v IR_DIR=$(BASE2_SIGNOFF_OUT)/ir IR_DEF=$(BASE2_BUILD)/9_final.def \
-	    CLOCK_SPEF_slow=$(BASE2_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	    CLOCK_SPEF_typ=$(BASE2_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
-	    CLOCK_SPEF_fast=$(BASE2_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	    $(call final_inputs,$(BASE2_BUILD)/9_final,$(BASE2_BUILD)/1_synth.v,$(BASE2_SIGNOFF_OUT)) || status=1; \
 	$(MAKE) --no-print-directory check-spares CHECKS=$(BASE2_CHECKS) SPARE_DEF=$(BASE2_BUILD)/9_final.def || status=1; \
 	exit $$status
 

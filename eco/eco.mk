@@ -108,11 +108,8 @@ ECO_SIGNOFF_OUT := build/signoff/mvr_blank
 ECO_CHECKS := build/checks/blank
 .PHONY: eco-checks
 eco-checks:
-	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO_DESIGN) CHECKS=$(ECO_CHECKS) CHECK_DB=$(ECO_FINAL).odb \
-	    CHECK_NETLIST=$(ECO_FINAL).v SRAM_SYNTH=$(ECO_BUILD)/1_synth.v IR_DIR=$(ECO_SIGNOFF_OUT)/ir \
-	    IR_DEF=$(ECO_FINAL).def CLOCK_SPEF_slow=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	    CLOCK_SPEF_typ=$(ECO_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
-	    CLOCK_SPEF_fast=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(ECO_DESIGN) CHECKS=$(ECO_CHECKS) \
+	    $(call final_inputs,$(ECO_FINAL),$(ECO_BUILD)/1_synth.v,$(ECO_SIGNOFF_OUT))
 
 # Hand-off views of the change's layout, in a folder of their own
 ECO_HANDOFF_VARIABLES = HANDOFF=build/handoff_blank HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_CONFIG=signoff/mvr_blank.toml \

@@ -96,11 +96,8 @@ fill-timing: $(FILL_FINAL).gds
 # the ten taps
 fill-checks:
 	@$(MAKE) --no-print-directory check-fill CHECKS=$(FILL_CHECKS)
-	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(FILL_DESIGN) CHECKS=$(FILL_CHECKS) CHECK_DB=$(FILL_FINAL).odb \
-	    CHECK_NETLIST=$(FILL_FINAL).v SRAM_SYNTH=$(FILL_SYNTH) IR_DIR=$(FILL_SIGNOFF_OUT)/ir \
-	    IR_DEF=$(FILL_FINAL).def CLOCK_SPEF_slow=$(FILL_TIMING_OUT)/parasitics/slow_1p08V_125C.spef \
-	    CLOCK_SPEF_typ=$(FILL_TIMING_OUT)/parasitics/typ_1p20V_25C.spef \
-	    CLOCK_SPEF_fast=$(FILL_TIMING_OUT)/parasitics/fast_1p32V_m40C.spef
+	@$(MAKE) --no-print-directory checks DESIGN_JSON=$(FILL_DESIGN) CHECKS=$(FILL_CHECKS) \
+	    $(call final_inputs,$(FILL_FINAL),$(FILL_SYNTH),$(FILL_SIGNOFF_OUT),$(FILL_TIMING_OUT))
 
 # Hand-off views of the filled layout: parasitics and models from the extraction with the fill counted, the drop
 # from sign-off's run on the filled layout itself

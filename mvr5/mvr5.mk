@@ -57,13 +57,8 @@ MVR5_CHECKS := build/checks/mvr5
 .PHONY: mvr5-checks
 mvr5-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory checks $(MVR5_VARIABLES) CHECKS=$(MVR5_CHECKS) \
-	    CHECK_DB=$(MVR5_BUILD)/9_final.odb CHECK_NETLIST=$(MVR5_BUILD)/9_final.v \
-	    SRAM_SYNTH=$(MVR5_BUILD)/1_synth.v IR_DIR=$(MVR5_SIGNOFF_OUT)/ir IR_DEF=$(MVR5_BUILD)/9_final.def \
-	    POWER_CONFIG=signoff/mvr5.toml \
-	    CLOCK_SPEF_slow=$(MVR5_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	    CLOCK_SPEF_typ=$(MVR5_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
-	    CLOCK_SPEF_fast=$(MVR5_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) --no-print-directory checks $(MVR5_VARIABLES) CHECKS=$(MVR5_CHECKS) POWER_CONFIG=signoff/mvr5.toml \
+	    $(call final_inputs,$(MVR5_BUILD)/9_final,$(MVR5_BUILD)/1_synth.v,$(MVR5_SIGNOFF_OUT)) || status=1; \
 	$(MAKE) --no-print-directory check-spares CHECKS=$(MVR5_CHECKS) SPARE_DEF=$(MVR5_BUILD)/9_final.def \
 	    SPARE_SETTINGS=mvr5/spares.toml || status=1; \
 	exit $$status

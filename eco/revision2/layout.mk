@@ -115,11 +115,7 @@ REVISION2_REPORT := $(REVISION2_REPORTS)/12_1_metal_edit.rpt
 revision2-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory checks DESIGN_JSON=$(REVISION2_DESIGN) CHECKS=$(REVISION2_CHECKS) SPARE_PREFIX=spare_ \
-	    CHECK_DB=$(REVISION2_FINAL).odb CHECK_NETLIST=$(REVISION2_FINAL).v \
-	    SRAM_SYNTH=$(REVISION2_BUILD)/1_synth.v IR_DIR=$(REVISION2_SIGNOFF_OUT)/ir IR_DEF=$(REVISION2_FINAL).def \
-	    CLOCK_SPEF_slow=$(REVISION2_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	    CLOCK_SPEF_typ=$(REVISION2_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
-	    CLOCK_SPEF_fast=$(REVISION2_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	    $(call final_inputs,$(REVISION2_FINAL),$(REVISION2_BUILD)/1_synth.v,$(REVISION2_SIGNOFF_OUT)) || status=1; \
 	$(MAKE) --no-print-directory check-spares CHECKS=$(REVISION2_CHECKS) SPARE_DEF=$(REVISION2_FINAL).def \
 	    SPARE_CHANGE=$(REVISION2_REPORT) || status=1; \
 	exit $$status
