@@ -81,3 +81,6 @@ relief to 60 um.
 The reset check ran with four lanes here, so lane 4's outputs were not
 checked. It now takes the lane count from the build (``RESET_LANES``) and
 checks 23 outputs on the derivative.
+
+This layout was built again on the frozen outline before a picture of it was
+kept, so the only picture of the derivative is run mvr5-pass-2's.

@@ -45,9 +45,10 @@ fill as VSS, and their hold is the worse of with and without fill. Release
 - Releases 2.0 (5fde748) and 2.1 (fb55d14) are signed off unfilled: SIGNOFF PASS, release run passed (2.1's on 74bd61a, which adds only build rules). Release 2.1 changes only Metal1 to Metal3 and their vias.
 - As handed over, filled, releases 1.2 (975a1db), 2.0 and 2.1 are not signed off. Each ends SIGNOFF OPEN on the kit's TopMetal2 density rule (TM2.c) alone, which the chip's TopMetal2 fill meets.
 - `make signoff-2` gave line 2's verdicts on a clean checkout in 1 h 52 min (run release-2.1), and `make signoff-1` line 1's in 2 h 17 min (run line1-1).
-- Release 3.0, the five-view derivative, has been through its first full pass: SIGNOFF PASS at its specification's limits, which carry no outline goal yet, and every own check passing (run mvr5-pass-2, commit c9fc8fe). Its RTL was frozen at 404f4c7 and its outline at c9fc8fe. The filled hand-off, its views and the release follow once the outline goal joins its limits. Releases 1.0 to 2.1 still rebuild to their recorded DEFs (run mvr5-rebuild-1).
-- Open for release 3.0, each in the [design plan](doc/plan.rst) and the run records: the outline goal, not yet in its limits, the filled layout with its views and release, SRAM hold at 4 ps over release 2.0's 0.083 ns, and a fifth surviving mutant on window bits that nothing reads.
-- `make signoff-3` gave the derivative's SIGNOFF PASS and own checks on a clean checkout in 46 min (run mvr5-pass-2).
+- Release 3.0, the five-view derivative, has been through its first full pass: SIGNOFF PASS at its specification's limits, which carry no outline goal yet, and every own check passing (run mvr5-pass-2, commit c9fc8fe). Its RTL was frozen at 404f4c7 and its outline at c9fc8fe. The filled hand-off, its views and the release follow once the outline goal joins its limits. Releases 1.0 to 2.1 still rebuild to their recorded DEFs (run mvr5-rebuild-1, clean clones of c9742c7, c9fc8fe and c44dc12).
+- Closed for release 3.0 by its first pass: the J1 clock leaves, the SRAM hold target, the grid's Metal1 target of 0.63 mA/um (0.636 in run mvr5-pass-1, 0.491 in run mvr5-pass-2) and the reset check at five lanes, each in the run records.
+- Open for release 3.0, each in the [design plan](doc/plan.rst) and the run records: the outline goal, not yet in its limits, the filled layout with its views and release, SRAM hold at 0.087 ns, 4 ps over release 2.0's 0.083, and a fifth surviving mutant on window bits that nothing reads (both run mvr5-pass-2, commit c9fc8fe).
+- `make signoff-3` gave the derivative's SIGNOFF PASS and own checks on a clean checkout of c232125 in 46 min (run mvr5-pass-2).
 - Closed with release 2.1: the one rerouted net that release 2.0's filled frozen check counted is the fill itself (run metal-1, commit 3672ec0).
 - Open without failing a check: fill timing from an own run, ring-port shift margin, the new terms out of the top-level bench's reach, equivalence under load, four surviving mutants, SRAM hold of 0.083 ns, SRAMs unchecked inside, views unread by chip tools, the grid model's factors. The [release notes](doc/release_notes.rst) give each with its figure, run and commit.
 
