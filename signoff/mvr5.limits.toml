@@ -80,4 +80,8 @@ load_ff = 10
 figure = "bench_line_cycles"
 max = 1250
 
-# the outline joins these limits as a goal on die_area_um2 when the derivative's RTL is frozen
+# outline frozen with the RTL: a 1.6:1 die at 52% utilization of the frozen design's cell and macro area
+[[goal]]
+figure = "die_area_um2"
+min = 4950000
+max = 4980000
