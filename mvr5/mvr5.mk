@@ -19,7 +19,7 @@ MVR5_VARIABLES = BUILD=$(MVR5_BUILD) DESIGN_JSON=$(MVR5_DESIGN) SYNTH_SCRIPT=too
     SYNTH_INCLUDES=tools/synth.tcl PLACE_START=3_1_spares FLOW_MAX_FANOUT=7 SPARE_PREFIX=spare_ \
     SETTINGS=mvr5/floorplan.toml GRID_WORKLOAD=mvr5/grid_workload.csv FLOW_SRAM_READ_BUFFER=sg13g2_buf_4 \
     FLOW_SRAM_LEAF_ALONE=1 FLOW_SRAM_HOLD_GUARD=0.1 FLOORPLAN_LIMITS=signoff/mvr5.limits.toml \
-    SPARE_SETTINGS=mvr5/spares.toml RESET_LANES=5
+    SPARE_SETTINGS=mvr5/spares.toml RESET_LANES=5 POWER_CONFIG=signoff/mvr5_taps.toml
 mvr5-synth: mvr5-src
 	@$(MAKE) --no-print-directory synth $(MVR5_VARIABLES)
 mvr5-place: mvr5-src
@@ -57,11 +57,50 @@ MVR5_CHECKS := build/checks/mvr5
 .PHONY: mvr5-checks
 mvr5-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory checks $(MVR5_VARIABLES) CHECKS=$(MVR5_CHECKS) POWER_CONFIG=signoff/mvr5.toml \
+	$(MAKE) --no-print-directory checks $(MVR5_VARIABLES) CHECKS=$(MVR5_CHECKS) \
 	    $(call final_inputs,$(MVR5_BUILD)/9_final,$(MVR5_BUILD)/1_synth.v,$(MVR5_SIGNOFF_OUT)) || status=1; \
 	$(MAKE) --no-print-directory check-spares CHECKS=$(MVR5_CHECKS) SPARE_DEF=$(MVR5_BUILD)/9_final.def \
-	    SPARE_SETTINGS=mvr5/spares.toml || status=1; \
+	    SPARE_SETTINGS=mvr5/spares.toml SPARE_SYNTH=$(MVR5_BUILD)/1_synth.v || status=1; \
 	exit $$status
+
+# The derivative filled: release 1.2's fill stage, rules and keep-outs on the derivative's final stage, in a build
+# folder of its own. Metal1 and Metal2 fill keep off the spare clusters and the revision cells, as for release 2.0.
+MVR5_FILL := $(MVR5)/fill
+MVR5_FILL_VARIABLES = FILL_BUILD=$(MVR5_FILL) FILL_START=$(MVR5_BUILD)/9_final FILL_DESIGN=$(MVR5_DESIGN) \
+    FILL_SYNTH=$(MVR5_BUILD)/1_synth.v FILL_TIMING_CONFIG=signoff/mvr5_fill_grounded.toml \
+    FILL_SIGNOFF_OUT=build/signoff/mvr5_fill FILL_TIMING_OUT=build/signoff/mvr5_fill_grounded \
+    FILL_CHECKS=build/checks/mvr5_fill SPARE_PREFIX=spare_ SETTINGS=mvr5/floorplan.toml \
+    POWER_CONFIG=signoff/mvr5_taps.toml RESET_LANES=5
+.PHONY: mvr5-fill mvr5-fill-timing mvr5-fill-checks mvr5-fill-chip
+mvr5-fill: mvr5
+	@$(MAKE) --no-print-directory fill $(MVR5_FILL_VARIABLES)
+mvr5-fill-timing:
+	@$(MAKE) --no-print-directory fill-timing $(MVR5_FILL_VARIABLES)
+
+# Own checks on the filled derivative: those of release 1.2's filled layout, with the fill's own timing, and the
+# spare check
+mvr5-fill-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory fill-checks $(MVR5_FILL_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory check-spares CHECKS=build/checks/mvr5_fill SPARE_DEF=$(MVR5_FILL)/11_fill.def \
+	    SPARE_SETTINGS=mvr5/spares.toml SPARE_SYNTH=$(MVR5_BUILD)/1_synth.v || status=1; \
+	exit $$status
+
+# The kit's filler over the filled derivative, which may add nothing inside its outline but TopMetal2 fill
+mvr5-fill-chip:
+	@$(MAKE) --no-print-directory -j2 fill-chip-check FILL_CHIP_GDS=$(MVR5_FILL)/11_fill.gds FILL_CHIP=build/fill_chip_mvr5
+
+# Hand-off views of release 3.0 from its filled layout, as for release 2.0: parasitics and models from the
+# extraction with the fill counted, the drop from sign-off's run on the filled layout itself, and the derivative's
+# own taps and settings
+MVR5_HANDOFF := build/handoff_mvr5
+MVR5_HANDOFF_SIGNOFF ?= build/signoff/handoff_mvr5
+MVR5_HANDOFF_VARIABLES = HANDOFF=$(MVR5_HANDOFF) HANDOFF_FINAL=$(MVR5_FILL)/11_fill \
+    HANDOFF_CONFIG=signoff/mvr5_fill.toml HANDOFF_SIGNOFF=$(MVR5_HANDOFF_SIGNOFF) \
+    HANDOFF_PARASITICS=build/signoff/mvr5_fill_grounded/parasitics IR_DEF=$(MVR5_FILL)/11_fill.def \
+    SETTINGS=mvr5/floorplan.toml POWER_CONFIG=signoff/mvr5_taps.toml
+$(eval $(call release_handoff,mvr5,mvr5-fill,MVR5_HANDOFF_VARIABLES))
+handoff: handoff-mvr5
 
 # A small picture of the routed derivative, for the run records
 .PHONY: mvr5-pictures
@@ -69,17 +108,34 @@ mvr5-pictures: mvr5
 	PICTURE_DEF=$(MVR5_BUILD)/9_final.def PICTURE_PNG=$(MVR5_BUILD)/reports/9_final_small.png PICTURE_RESOLUTION=4.05 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(MVR5_BUILD)/logs/picture_9_final.log 2>&1
 
-# Sign-off of the derivative: its build, one whole run and its own checks. The run takes about 35 minutes and
-# 16.4 GiB at its peak (run mvr5-pass-1).
-.PHONY: signoff-3 signoff-3-steps
+# Sign-off of the derivative: its build and its filled layout, then the whole runs of both side by side (about
+# 16 GiB each, run mvr5-pass-2), then the timing with the fill as VSS beside the kit's filler, then the own checks
+# of both layouts
+.PHONY: signoff-3 signoff-3-steps signoff-3-runs signoff-3-fill signoff-timing-fill5 signoff-chip-fill5
 signoff-3:
 	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
 	@$(call usage,signoff-3) $(MAKE) --no-print-directory signoff-3-steps; status=$$?; \
 	python3 scripts/usage.py --table $(SIGNOFF_USAGE)/*.json; exit $$status
 
-signoff-3-steps: mvr5
+signoff-3-steps: mvr5-fill
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run-mvr5 || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-3-runs || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-3-fill || status=1; \
 	$(MAKE) --no-print-directory mvr5-checks || status=1; \
-	echo "== mvr5"; grep -h "^SIGNOFF\|^FAIL\|^OPEN" $(SIGNOFF_LOGS)/mvr5.log | tail -20; \
+	$(MAKE) --no-print-directory mvr5-fill-checks || status=1; \
+	for name in mvr5 mvr5_fill mvr5_fill_grounded; do \
+	    echo "== $$name"; grep -h "^SIGNOFF\|^FAIL\|^OPEN" $(SIGNOFF_LOGS)/$$name.log | tail -20; \
+	done; \
 	exit $$status
+
+signoff-3-runs: signoff-run-mvr5 signoff-run-mvr5_fill
+signoff-3-fill: signoff-timing-fill5 signoff-chip-fill5
+signoff-timing-fill5:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@$(call usage,mvr5_fill_grounded) $(MAKE) --no-print-directory mvr5-fill-timing \
+	    > $(SIGNOFF_LOGS)/mvr5_fill_grounded.log 2>&1
+signoff-chip-fill5:
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_USAGE)
+	@$(call usage,fill_chip5) $(MAKE) --no-print-directory mvr5-fill-chip > $(SIGNOFF_LOGS)/fill_chip5.log 2>&1 \
+	    || { tail -20 $(SIGNOFF_LOGS)/fill_chip5.log; exit 1; }
+	@tail -9 $(SIGNOFF_LOGS)/fill_chip5.log
