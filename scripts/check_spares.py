@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the spare clusters and revision tie cells of a DEF to the spare settings."""
+"""Holds the spare clusters and revision tie cells of a DEF to the spare settings, and where these ask, each SRAM
+clock pin to a leaf of its own on the clock that synthesis gives it."""
 
 import argparse
 import math
@@ -7,13 +8,19 @@ import re
 import sys
 import tomllib
 from collections import defaultdict
+from functools import partial
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 from design_data import load_settings, read_def, read_lef_pins, read_lef_sizes  # noqa: E402
+from netlist import Netlist, ReadError  # noqa: E402
 
-RULES = ["mix", "ties", "free loads", "reach", "placement", "change"]
+RULES = ["mix", "ties", "free loads", "reach", "placement", "sram leaves", "change"]
 CHANGE_RULES = ["change"]
+# Rules that run only where the settings' check table switches them on, by the key given
+SWITCHED_RULES = {"sram leaves": "sram_leaves"}
+# Rules whose faults are few and each name one pin, so that all of them are listed
+LISTED_RULES = ["sram leaves"]
 
 
 class Unreadable(Exception):
@@ -413,6 +420,109 @@ def check_placement(design, spares, settings):
     return faults, f"{len(cells) - len(loose)} of {len(cells)} cells FIXED, {clear} clear of halos, spine and taps"
 
 
+def synthesized_clocks(netlist, design, tie_masters):
+    """Clock root of each SRAM clock pin as synthesis gives it: an input port or a clock gate's instance."""
+    unknown = sorted({instance.cell for instance in netlist.instances.values()} - set(design.pins_of))
+    if unknown:
+        raise Unreadable(f"{netlist.path}: no LEF for {', '.join(unknown[:5])}")
+    pins = {}
+    for instance in netlist.instances.values():
+        if design.sizes[instance.cell][2] != "BLOCK":
+            continue
+        for pin, bits in instance.pins.items():
+            if pin.endswith("CLK"):
+                if len(bits) > 1:
+                    raise Unreadable(f"{netlist.path}: {instance.name}/{pin} takes {len(bits)} bits")
+                pins[(instance.name, pin)] = netlist.resolve(bits[0]) if bits else None
+
+    wanted = set(pins.values())
+    drivers = {}
+    for port, direction in netlist.ports.items():
+        for bit in netlist.port_bits[port]:
+            if direction == "input" and netlist.resolve(bit) in wanted:
+                drivers[netlist.resolve(bit)] = ("PIN", bit)
+    for instance in netlist.instances.values():
+        for pin, bits in instance.pins.items():
+            if len(bits) == 1 and design.pins_of[instance.cell].get(pin) == "OUTPUT":
+                net = netlist.resolve(bits[0])
+                if net in wanted:
+                    drivers[net] = (instance.name, pin)
+
+    # Pins tied off, such as the test clocks, are no clock pins.
+    roots = {}
+    tied = 0
+    faults = []
+    for (name, pin), net in sorted(pins.items()):
+        source = drivers.get(net)
+        constant = net is not None and net.startswith("1'b")
+        tie = source is not None and source[0] != "PIN" and netlist.instances[source[0]].cell in tie_masters
+        if constant or tie:
+            tied += 1
+        elif net is None:
+            faults.append(f"the synthesized netlist leaves {name}/{pin} open")
+        elif source is None:
+            faults.append(f"the synthesized netlist drives {name}/{pin} from nothing ({net})")
+        elif source[0] == "PIN":
+            roots[(name, pin)] = source[1]
+        elif source[1] == "GCLK":
+            roots[(name, pin)] = source[0]
+        else:
+            faults.append(f"the synthesized netlist clocks {name}/{pin} from {source[0]}/{source[1]}, "
+                          "neither a port nor a clock gate")
+    return roots, tied, faults
+
+
+def source_name(source):
+    return source[1] if source[0] == "PIN" else source[0]
+
+
+def check_sram_leaves(design, spares, settings, netlist):
+    tie_masters = {settings["ties"]["low"], settings["ties"]["high"]}
+    roots, tied, faults = synthesized_clocks(netlist, design, tie_masters)
+    for name, component in sorted(design.components.items()):
+        if design.sizes[component["master"]][2] == "BLOCK" and name not in netlist.instances:
+            faults.append(f"{name} is not in the synthesized netlist")
+    for name in sorted({name for name, _ in roots} - set(design.components)):
+        faults.append(f"{name} is in the synthesized netlist but not in the layout")
+
+    # Leaf of each pin, and the root reached back through the buffers and inverters that the layout added
+    pins_on = defaultdict(list)
+    for (name, pin), root in sorted(roots.items()):
+        if name not in design.components:
+            continue
+        net = design.net_of.get((name, pin))
+        source = design.driver.get(net) if net else None
+        if source is None:
+            faults.append(f"{name}/{pin} is on no driven net ({net or 'open'})")
+            continue
+        pins_on[source].append(f"{name}/{pin}")
+        seen = set()
+        while source[0] != "PIN" and source[0] not in netlist.instances and source not in seen:
+            seen.add(source)
+            master = design.components[source[0]]["master"]
+            inputs = design.signal_pins(master, "INPUT")
+            if len(inputs) != 1 or len(design.signal_pins(master, "OUTPUT")) != 1:
+                break
+            upstream = design.net_of.get((source[0], inputs[0]))
+            if upstream not in design.driver:
+                break
+            source = design.driver[upstream]
+        if source_name(source) != root:
+            faults.append(f"{name}/{pin} traces back to {source_name(source)}, not {root}")
+
+    for source, names in sorted(pins_on.items()):
+        if len(names) > 1:
+            faults.append(f"{names[0]} shares the leaf of {source_name(source)} with {', '.join(names[1:])}")
+    alone = sum(1 for source, names in pins_on.items()
+                if len(names) == 1 and source[0] != "PIN" and len(design.loads(design.net_of[source])) == 1)
+    pins = sum(len(names) for names in pins_on.values())
+    figure = (f"{pins} SRAM clock pins on {len(pins_on)} leaves, {alone} of them their leaf's only load, "
+              f"{tied} tied clock pins left out")
+    if not roots:
+        faults.append("no SRAM clock pin in the synthesized netlist")
+    return faults, figure
+
+
 def check_change(design, spares, settings):
     faults = []
     used = spares.used
@@ -496,6 +606,7 @@ def main():
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--settings")
     parser.add_argument("--change", help="report of a metal change that uses spares")
+    parser.add_argument("--synth", help="synthesized netlist, which gives each SRAM clock pin its clock")
     parser.add_argument("--rules", action="store_true", help="list the rules' names and stop")
     args = parser.parse_args()
     rules = RULES if args.change else [rule for rule in RULES if rule not in CHANGE_RULES]
@@ -508,15 +619,21 @@ def main():
     results = []
     try:
         settings = load_settings(args.settings)
+        rules = [rule for rule in rules
+                 if rule not in SWITCHED_RULES or settings["check"].get(SWITCHED_RULES[rule], False)]
+        if "sram leaves" in rules and not args.synth:
+            raise Unreadable("the sram leaves rule needs the synthesized netlist (--synth)")
         change = read_change(args.change) if args.change else None
         design = Design(args.def_file, args.lef)
         spares = Spares(design, settings, change)
+        netlist = Netlist(args.synth) if "sram leaves" in rules else None
         checks = dict(zip(RULES, (check_mix, check_ties, check_free_loads, check_reach, check_placement,
-                                  check_change)))
+                                  partial(check_sram_leaves, netlist=netlist), check_change)))
         for rule in rules:
             faults, figure = checks[rule](design, spares, settings)
             results.append((rule, faults, figure))
-    except (OSError, KeyError, ValueError, AttributeError, IndexError, Unreadable, tomllib.TOMLDecodeError) as error:
+    except (OSError, KeyError, ValueError, AttributeError, IndexError, Unreadable, ReadError,
+            tomllib.TOMLDecodeError) as error:
         print(f"FAIL check: cannot run ({type(error).__name__}: {error})")
         print("SPARES FAIL")
         sys.exit(1)
@@ -525,6 +642,9 @@ def main():
         if faults:
             more = f" and {len(faults) - 1} more" if len(faults) > 1 else ""
             print(f"FAIL {rule}: {faults[0]}{more}; {figure}")
+            if rule in LISTED_RULES:
+                for fault in faults[1:]:
+                    print(f"    {fault}")
         else:
             print(f"PASS {rule}: {figure}")
     failed = any(faults for _, faults, _ in results)

@@ -14,10 +14,12 @@ ROW ROW_6 CoreSite 10080 34020 FS DO 1208 BY 1 STEP 480 0 ;
 ROW ROW_7 CoreSite 10080 37800 N DO 1208 BY 1 STEP 480 0 ;
 ROW ROW_8 CoreSite 10080 41580 FS DO 1208 BY 1 STEP 480 0 ;
 ROW ROW_9 CoreSite 10080 45360 N DO 1208 BY 1 STEP 480 0 ;
-COMPONENTS 25 ;
+COMPONENTS 27 ;
     - u_table RM_IHPSG13_2P_256x16_c2_bm_bist + FIXED ( 160000 150000 ) N ;
     - ctb0 sg13g2_buf_4 + PLACED ( 150240 11340 ) FS ;
     - ctb1 sg13g2_buf_4 + PLACED ( 160320 11340 ) FS ;
+    - ctb2 sg13g2_buf_4 + PLACED ( 170400 11340 ) FS ;
+    - u_gate sg13g2_slgcp_1 + PLACED ( 180480 11340 ) FS ;
     - r0 sg13g2_sdfrbp_1 + PLACED ( 60000 26460 ) FS ;
     - r1 sg13g2_sdfrbp_1 + PLACED ( 80160 30240 ) N ;
     - r2 sg13g2_sdfrbp_1 + PLACED ( 100320 34020 ) FS ;
@@ -63,10 +65,12 @@ BLOCKAGES 2 ;
     - PLACEMENT RECT ( 150000 140000 ) ( 590000 296970 ) ;
     - PLACEMENT + SOFT RECT ( 290000 60000 ) ( 300000 140000 ) ;
 END BLOCKAGES
-NETS 13 ;
-    - clk ( PIN clk ) ( ctb0 A ) ( ctb1 A ) + USE CLOCK ;
-    - leaf0 ( ctb0 X ) ( r0 CLK ) ( r1 CLK ) ( r2 CLK ) ( spare_a_flop_0 CLK ) + USE CLOCK ;
-    - leaf1 ( ctb1 X ) ( r3 CLK ) ( r4 CLK ) ( r5 CLK ) ( spare_b_flop_0 CLK ) ( u_table A_CLK ) ( u_table B_CLK ) + USE CLOCK ;
+NETS 15 ;
+    - clk ( PIN clk ) ( ctb0 A ) ( ctb2 A ) ( u_gate CLK ) + USE CLOCK ;
+    - gated_clk ( u_gate GCLK ) ( ctb1 A ) + USE CLOCK ;
+    - leaf0 ( ctb0 X ) ( r0 CLK ) ( r1 CLK ) ( r2 CLK ) ( spare_a_flop_0 CLK ) ( u_table A_CLK ) + USE CLOCK ;
+    - leaf1 ( ctb1 X ) ( r3 CLK ) ( r4 CLK ) ( r5 CLK ) ( spare_b_flop_0 CLK ) + USE CLOCK ;
+    - leaf2 ( ctb2 X ) ( u_table B_CLK ) + USE CLOCK ;
     - rst_n ( PIN rst_n ) ( r0 RESET_B ) ( r1 RESET_B ) ( r2 RESET_B ) ( r3 RESET_B ) ( r4 RESET_B ) ( r5 RESET_B ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( r0 SCE ) ( r1 SCE ) ( r2 SCE ) ( r3 SCE ) ( r4 SCE ) ( r5 SCE ) + USE SIGNAL ;
     - spare_a_tie_low_0 ( spare_a_tielo_0 L_LO ) ( spare_a_nand2_0 A ) ( spare_a_nand2_0 B ) + USE SIGNAL ;
