@@ -108,7 +108,8 @@ $(eval $(call release_handoff,fill,fill-gds,FILL_HANDOFF_VARIABLES))
 
 # Picture of a filled region: rows with filler cells, and the channel at the south-west corner of lane 0's
 # foreground window
+FILL_PICTURE_WINDOW ?= 740 230 830 290
 fill-picture: $(FILL_REPORTS)/11_fill_region.png
 $(FILL_REPORTS)/11_fill_region.png: $(FILL_FINAL).gds flow/fill_picture.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/fill_picture.py --gds $< --window 740 230 830 290 --out $@
+	$(PYTHON_EXE) flow/fill_picture.py --gds $< --window $(FILL_PICTURE_WINDOW) --out $@

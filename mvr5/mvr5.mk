@@ -90,6 +90,13 @@ mvr5-fill-checks:
 mvr5-fill-chip:
 	@$(MAKE) --no-print-directory -j2 fill-chip-check FILL_CHIP_GDS=$(MVR5_FILL)/11_fill.gds FILL_CHIP=build/fill_chip_mvr5
 
+# Pictures of the filled derivative: the whole layout, small, and its fill beside lane 0's foreground window
+.PHONY: mvr5-fill-pictures
+mvr5-fill-pictures: mvr5-fill
+	PICTURE_DEF=$(MVR5_FILL)/11_fill.def PICTURE_PNG=$(MVR5_FILL)/reports/11_fill_small.png PICTURE_RESOLUTION=4.05 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(MVR5_FILL)/logs/picture_11_fill.log 2>&1
+	@$(MAKE) --no-print-directory fill-picture $(MVR5_FILL_VARIABLES) FILL_PICTURE_WINDOW="740 190 830 250"
+
 # Hand-off views of release 3.0 from its filled layout, as for release 2.0: parasitics and models from the
 # extraction with the fill counted, the drop from sign-off's run on the filled layout itself, and the derivative's
 # own taps and settings
