@@ -95,6 +95,22 @@ mvr5,setup_slack_ns,0.712927
 mvr5,synth_cells,34380
 mvr5,timed_endpoints,41467
 mvr5,wire_length_um,3.41599e+06
+mvr5_fill,bench_line_cycles,1234
+mvr5_fill,bench_peak_from_ns,266595
+mvr5_fill,bench_peak_to_ns,277320
+mvr5_fill,cell_area_um2,841430
+mvr5_fill,core_area_um2,4.86419e+06
+mvr5_fill,die_area_um2,4.96315e+06
+mvr5_fill,excepted_endpoints,14292
+mvr5_fill,exceptions,18
+mvr5_fill,hold_slack_ns,0.086862
+mvr5_fill,max_delays_ns,62.163
+mvr5_fill,period_ns,8.695
+mvr5_fill,power_mw,97.2514
+mvr5_fill,setup_slack_ns,0.712927
+mvr5_fill,synth_cells,34380
+mvr5_fill,timed_endpoints,41467
+mvr5_fill,wire_length_um,3.41599e+06
 mvr_blank,bench_line_cycles,1234
 mvr_blank,bench_peak_from_ns,266474
 mvr_blank,bench_peak_to_ns,277199
