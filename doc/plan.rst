@@ -1083,8 +1083,8 @@ Utilization, run mvr5-pass-2   51.8%
 outline. The floorplan check accepts a placed utilization within 0.03 of the
 target, so the rule's tolerance allows a die of 4,693,000 um2 (55%) to
 5,262,000 um2 (49%) for this area. The specification's outline goal on
-die_area_um2 for the derivative is to be set from these figures in its
-limits, which do not carry it yet.
+die_area_um2 now stands in the derivative's limits as 4,950,000 to
+4,980,000 um2, inside that band, and the frozen die passes it.
 
 Floorplan and pins
 ^^^^^^^^^^^^^^^^^^
@@ -1128,6 +1128,15 @@ of the 32 pins has a leaf of its own, and the 12 pins that lie more than
 100 um from any leaf with room get a buffer of their own beside the nearest
 leaf's driver. Insertion and skew are measured with the SRAM pins among the
 sinks.
+
+The spare check holds the routed and the filled layout to this rule
+(``sram leaves``): it traces each SRAM clock pin back through the buffers
+that the layout added to the port or clock gate that the synthesized netlist
+gives it, and fails on a pin that shares its leaf driver with another SRAM
+pin or reaches another root. ``make check-sram-leaves-case`` rebuilds the
+first pass's tree and sees the check fail on both shared leaves. At the
+frozen outline the tree built without the setting shares no leaf either, so
+the check, more than the setting, guards J1 against a later placement.
 
 Power grid
 ^^^^^^^^^^
@@ -1294,4 +1303,5 @@ The worst hold is the video clock's write address into the foreground odd
 line buffer, 0.087 ns at the fast corner, above release 2.0's 0.083. The
 workload's power is 97.3 mW against 80.6 for four lanes. The run took 2,232
 s and 15.77 GiB at its peak. The filled hand-off, its views and the release
-follow once the outline goal joins the derivative's limits.
+run are in the release notes, section "Release 3.0" (runs mvr5-fill-1 and
+release-3.0).
