@@ -499,10 +499,14 @@ faults were found and the plan was fixed before the derivative's flow ran.
        only a leaf of its own clock net as the RTL gives it, and in the derivative only a leaf that carries
        no other SRAM pin, so a window's two ports take two leaves or a buffer of their own. Insertion and
        skew are measured with the SRAM pins among the sinks.
-     - The clock stage's log, in which each of the 32 SRAM clock pins has a leaf or a buffer of its own
-       (run mvr5-pass-1 found two shared leaves before the fix); sign-off's fanout items; the spare check's
-       free load on every clock leaf; the bench's ``frames`` run at five lanes, with a whole table reload
-       across a frame boundary and a table write that meets a frame's first line (run mvr5-pass-2)
+     - The spare check's rule ``sram leaves`` on the routed and the filled layout, which traces each SRAM
+       clock pin back to the port or clock gate that the synthesized netlist gives it and fails on a shared
+       or foreign leaf (run release-3.0: 32 pins on 32 leaves). ``make check-sram-leaves-case`` shows it
+       failing on the first pass's tree, with both ports of lane 0's foreground window on one leaf and both
+       ports of the background table on another, and ``make check-spares-case`` in CI on a shared and a
+       foreign leaf. Also sign-off's fanout items, the spare check's free load on every clock leaf, and the
+       bench's ``frames`` run at five lanes, with a whole table reload across a frame boundary and a table
+       write that meets a frame's first line (run mvr5-pass-2)
    * - J2
      - The plan's grid section carried release 1.0's early 23 mA a tap on a 2.2 um strap, while the
        derivative's worst tap is about 27 mA at 1.25 times the peak. The TopVia2 cut count given to the chip

@@ -438,7 +438,7 @@ each abutted to a tie cell of the other polarity, requires at most 7 loads on
 every clock leaf, reset and scan-enable net, requires every register within
 250 um of a cluster's centre, and requires every spare fixed and clear of
 halos, the spine and the taps. ``make check-spares-case`` runs it on a small
-hand-written DEF in ``tests/cases/spares`` that passes, and on 13 patches of
+hand-written DEF in ``tests/cases/spares`` that passes, and on 15 patches of
 it, each of which must fail with the lines it expects; every rule must fail on
 at least one of them. The chain trace and the floorplan check list the spare
 flip-flops as spares and fail if one lies on a chain, which their cases show
@@ -564,6 +564,23 @@ The own checks take the derivative's lane count: the four-state reset check
 watches 23 outputs at five lanes (``RESET_LANES``), the scan check traces
 and shifts its 8 chains from the netlist, and the clock check counts all 28
 SRAM clock pins on the core clock.
+
+The spare check gains a rule for the derivative, ``sram leaves`` (J1),
+switched on by ``mvr5/spares.toml``. It reads each SRAM clock pin's clock in
+the synthesized netlist (``--synth``), a port or a clock gate, follows the
+pin's net in the DEF back through the one-input cells that the layout added,
+and fails when two SRAM clock pins share a leaf driver or when the trace ends
+at another port or gate. Without the netlist it cannot run and fails.
+``make check-spares-case`` (in CI) adds two bad inputs to the small case, a
+shared leaf and a pin on another gated clock, and a run without the netlist.
+``make check-sram-leaves-case``, outside CI since it builds about two
+minutes of flow, rebuilds the derivative's tree at commit 404f4c7 without
+the leaf setting, as the first pass built it, and requires the rule to name
+both shared leaves, those of lane 0's foreground window and of the
+background table. Its limits: any one-input cell added by the layout is
+traced through, hold delay cells included, a pin that the netlist ties off
+is not followed in the DEF, and two pins driven straight from one gate's
+output count as one leaf.
 
 Not checked
 -----------
