@@ -7,7 +7,10 @@ built release 1.0 (commit 1fa5309) from a clean checkout and ran the whole
 sign-off, the project's own checks and ``make handoff`` on it. Release 1.1
 adds the display blank and release 1.2 the block's fill. Release 2.0 is a new
 implementation of release 1.2 with spare cells, for the chip's next
-tape-out. Their sections below give what changes for the chip.
+tape-out, and release 2.1 changes it by metal alone. Their sections below
+give what changes for the chip. Release 3.0 is a block of its own with five
+view lanes, for a chip with a five-view panel, and its section gives
+everything in which it differs from the four-view block.
 
 Release 1.1
 -----------
@@ -218,6 +221,169 @@ The change uses 35 of release 2.0's spare cells, named in the change's report
 spares for later fixes. No spare flip-flop is used, so the scan chains are
 release 2.0's. The chip's test patterns must still come from release 2.1's
 netlist, since 34 gates now join the logic.
+
+Release 3.0, the five-view derivative
+-------------------------------------
+
+Release 3.0 is revision 2 (release 2.1's function) with five view lanes
+instead of four, built from the same sources and scripts. IDENT reads
+0x4D25, lane 4's OFFSET, SHIFT and ENABLE are at 0x220 to 0x222, and its
+stream is ``view_*[4]``. Everything else in the interface specification
+holds for it, port timing and the line time of at most 1,250 core cycles
+included. It is a new tape-out, so every mask is new, and it shares no view
+with the four-view releases. ``make handoff-mvr5`` (part of ``make
+handoff``) builds its views into ``build/handoff_mvr5`` under the same file
+names, from the filled layout, with the parasitics and models of the
+extraction with the fill as VSS, as for release 2.0. The figures in this
+section come from run release-3.0 (commit 89dd932).
+
+Outline and pins
+^^^^^^^^^^^^^^^^
+
+The die is 2,817.60 by 1,761.48 um (4.963 mm2), with the origin at its
+south-west corner and the core inset by 10.08 um on the east and west and
+11.34 um on the north and south. It holds 16 SRAMs. The pins keep the
+four-view block's edges, layers and budgets, and the east edge carries five
+lanes of 29 pins each, each lane at the height of its strip:
+
+=====================  ======================================================  ====================
+Edge                   Pins                                                    Span (um)
+=====================  ======================================================  ====================
+west, Metal3           layer_valid, layer_sof, layer_eol, layer_data[63:0],    y 242 to 1,414
+                       vid_clk, vid_rst_n (69)
+east, Metal3, lane 0   view_ready[0], view_valid[0], view_sof[0],              y 21 to 202
+                       view_eol[0], view_reverse[0], view_data[23:0]
+east, Metal3, lane 1   the same for lane 1, view_data[47:24]                   y 369 to 549
+east, Metal3, lane 2   the same for lane 2, view_data[71:48]                   y 717 to 897
+east, Metal3, lane 3   the same for lane 3, view_data[95:72]                   y 1,065 to 1,245
+east, Metal3, lane 4   the same for lane 4, view_data[119:96]                  y 1,412 to 1,593
+north, Metal2          ring_clk, ring_rst_n, ring_in_*, ring_out_*,            x 30 to 1,525
+                       test_mode, scan_en, scan_in, scan_out, core_rst_n,
+                       core_clk (92)
+=====================  ======================================================  ====================
+
+The hand-off's port check finds the 306 signal pins of the LEF, the three
+Liberty models and both netlists equal to the DEF's, each LEF pin on its
+edge (``build/handoff_mvr5/ports.txt``).
+
+Taps and their currents
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The ten taps have moved. Each rail's five sit on the middle of the logic
+channel of one strip of the north half, VDD on lane 3's and VSS on lane 4's,
+at x positions spaced again for the wider die. Each is a TopMetal1 pin of 10
+by 9.74 um on a strap of its rail, and the chip's TopMetal2 must land on
+these pins and nowhere else on the block.
+
+A TopVia2 cut is rated 10 mA DC, so 70% of it is 7 mA. The worst tap draws
+26.33 mA at 1.25 times the peak, which four cuts (28 mA) would carry. The
+chip must land at least five cuts on every tap (35 mA at 70%), the count
+that the grid's sizing current of 140 mA a rail needs. A tap pin holds up to
+25 cuts (5 by 5 at the kit's pitch).
+
+The currents come from sign-off's static drop analysis of the peak workload
+(every lane, lane 4 included, warping full-motion, full-depth content, the
+busiest line of the bench's workload run, 97.25 mW) on the filled layout,
+fed only at the taps:
+
+====  ===========  ===========  ============  ================
+Rail  x (um)       y (um)       Peak (mA)     1.25 x peak (mA)
+====  ===========  ===========  ============  ================
+VDD   349.56       1,154.79     14.21         17.76
+VDD   880.92       1,154.79     15.21         19.02
+VDD   1,412.28     1,154.79     17.20         21.50
+VDD   1,825.56     1,154.79     20.01         25.01
+VDD   2,356.92     1,154.79     14.41         18.01
+VSS   320.04       1,502.55     15.75         19.69
+VSS   910.44       1,502.55     14.42         18.03
+VSS   1,382.76     1,502.55     16.28         20.35
+VSS   1,855.08     1,502.55     21.06         26.33
+VSS   2,386.44     1,502.55     13.53         16.91
+====  ===========  ===========  ============  ================
+
+Each rail draws 81.0 mA at the peak and 101.3 mA at 1.25 times it. At 1.25
+times the peak the worst drop is 0.406% on VDD and 0.611% on VSS, so 1.389%
+of the supply (16.7 mV) is left for the chip's grid. The worst Metal1
+segment carries 0.491 mA/um against 0.70 (a VSS rail in the row of the VSS
+taps), Metal5
+0.494 mA/um against 1.40 and TopVia1 0.140 mA/cut against 0.98. The report
+of ``make handoff-mvr5`` at 1.25 times the peak reads, in part:
+
+.. code-block:: text
+
+   VDD: worst drop 4.87 mV, 0.406% (limit 2%), at FILLER_22_4095 (1977.6000, 98.2800)
+     tap TopMetal1 (1825.56, 1154.79): 25.01 mA (limit 35 mA)
+     all taps: 101.30 mA
+     Metal1       0.4045 mA/um (limit 0.630) at 2221.6450,1202.0400 to 2221.9050,1202.0400, 0.44 um wide
+     Metal5       0.4597 mA/um (limit 1.400) at 352.0800,1135.8900 to 355.1800,1135.8900, 1.2 um wide
+     TopVia1      0.1186 mA/cut (limit 0.980) at via5_6_10000_1200_1_11_840_840 at 349.56,1135.89, 11 cuts
+     TopMetal1    1.2268 mA/um (limit 10.500) at 1825.5600,1145.0000 to 1825.5600,1151.0100, 10 um wide
+   VSS: worst drop 7.33 mV, 0.611% (limit 2%), at clkbuf_0_clock_lane0_east (1980.7200, 101.6700)
+     tap TopMetal1 (1855.08, 1502.55): 26.33 mA (limit 35 mA)
+     all taps: 101.31 mA
+     Metal1       0.4912 mA/um (limit 0.630) at 1467.7700,1493.1000 to 1468.0300,1493.1000, 0.44 um wide
+     Metal5       0.4935 mA/um (limit 1.400) at 320.8800,1544.1300 to 323.4000,1544.1300, 1.26 um wide
+     TopVia1      0.1401 mA/cut (limit 0.980) at via5_6_10000_1200_1_11_840_840 at 320.04,1544.13, 11 cuts
+     TopMetal1    1.3225 mA/um (limit 10.500) at 1855.0800,1500.6600 to 1855.0800,1508.2200, 10 um wide
+
+The Metal1 limit in the report is the derivative's own target, 90% of the
+0.70 mA/um share. Every other layer and via is further within its limit,
+and the full reports are in ``runs/release-3.0.rst``.
+
+Clock
+^^^^^
+
+The core clock reaches five strips, so its tree is longer than the four-view
+block's. The interleaver's tree should be balanced to its mean arrival at
+the block's registers, which the hand-off constraints count the port
+budgets from (hand-off timing with the fill as VSS, in ns):
+
+========  =====================  ==========================  ==========================
+Clock     Mean, slow / typ /     Slow, min to max (skew)     Fast, min to max (skew)
+          fast
+========  =====================  ==========================  ==========================
+core_clk  1.645 / 1.047 / 0.711  1.628 to 1.962 (0.335)      0.700 to 0.860 (0.161)
+ring_clk  0.994 / 0.629 / 0.420  1.030 to 1.084 (0.054)      0.429 to 0.460 (0.031)
+vid_clk   0.728 / 0.461 / 0.309  0.747 to 0.903 (0.156)      0.318 to 0.386 (0.068)
+========  =====================  ==========================  ==========================
+
+The ranges are the clock check's late arrivals, with the constraints' 5%
+derate, at every sink, the 28 SRAM clock pins of the core clock included,
+so they need not contain the mean. Against the four-view release 2.0, the
+core clock's mean arrives 0.038 ns later at the slow corner and 0.008 ns
+later at the fast one, and its skew stays well inside the specification's
+0.6 ns. Each of the 32 SRAM clock
+pins has a leaf of its own, on the clock that the RTL gives it (the spare
+check's ``sram leaves`` rule).
+
+Timing with the fill as VSS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==================================  ==========================
+Figure                              Release 3.0 (ns)
+==================================  ==========================
+Setup, func, slow / typ / fast      0.680 / 2.290 / 2.962
+Setup, shift, slow / typ / fast     14.983 / 17.376 / 18.679
+Hold, slow / typ / fast             0.368 / 0.191 / 0.087
+==================================  ==========================
+
+Hold is the worse of the runs with and without fill, which is without fill
+at every corner. The thinnest hold margin is again into the SRAM inputs at
+the fast corner: 0.087 ns from the line writer's address register to the
+foreground odd line buffer's write address without fill, and 0.184 ns with
+the fill as VSS. TNS is 0 throughout.
+
+Spares and revision cells
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The block carries release 2.0's spare scheme: 45 clusters of 32 cells (1,440
+spares) with release 2.0's names and mix, every register within 240.4 um of
+a cluster, and every clock leaf, reset and scan-enable net at 7 loads or
+fewer. The revision field comes from release 2.1's wrapper, which gives
+revision 2 from the second tie cell of bits 0 and 1, so the other cell of
+every pair is free for a later metal-only change. The scan chains are the
+derivative's own (8 chains), so the chip's test patterns must be generated
+from release 3.0's netlist.
 
 Outline and pins
 ----------------

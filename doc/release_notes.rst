@@ -9,11 +9,134 @@ functional change on release 1.0's routed layout, and release 1.2 is release
 1.1 with the block's own fill. Line 2 starts with release 2.0, a new base of
 release 1.1's function with spare cells, handed over filled like release 1.2.
 Release 2.1 is revision 2 of the function, made by metal alone on release
-2.0's layout.
+2.0's layout. Release 3.0 is a block of its own for a five-view panel:
+revision 2 with five view lanes and 16 SRAMs, built from the same sources
+and scripts as a new tape-out.
 
 Every figure here names the run that made it, and the Runs table gives each
 run's commit. Slack is in ns, setup at the slow corner and hold at the fast
 corner unless a row says otherwise.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 89dd932, recorded in run release-3.0. Its unfilled
+configuration is signed off: ``signoff/mvr5.toml`` gave SIGNOFF PASS, with
+the outline goal judged, in ``make signoff-3`` on a clean checkout and in a
+release run on the same checkout. Handed over filled,
+``signoff/mvr5_fill.toml`` ends SIGNOFF OPEN on TM2.c alone, as for
+releases 1.2 to 2.1, so the handed-over layout is **not signed off**.
+
+What changed
+^^^^^^^^^^^^
+
+Release 3.0 is the five-view derivative: release 2.1's function (revision 2)
+with ``NUM_LANES`` = 5, so IDENT reads 0x4D25 and lane 4's registers sit at
+0x220 to 0x222. It is built from release 2.1's patched sources with the
+patches in ``mvr5/``, on an outline of its own (die 2,817.60 by 1,761.48
+um, 4.963 mm2) with 16 SRAMs, ten taps at new positions, release 2.0's
+spare scheme (45 clusters, 1,440 spares) and release 1.2's fill. The design
+plan derives it in its section "Release 3.0: the five-view derivative", and
+the design review's cases J1 to J3 are covered (runs mvr5-pass-2,
+mvr5-rebuild-1, mvr5-fill-1 and release-3.0). Its RTL was frozen at 404f4c7
+and its outline at c9fc8fe, and the specification's limits now carry the
+outline as a goal of 4,950,000 to 4,980,000 um2.
+
+This release adds the filled layout and its hand-off, and makes J1 a check:
+the spare check's rule ``sram leaves`` fails when an SRAM clock pin of the
+routed layout shares its leaf driver with another or traces back to another
+port or clock gate than the synthesized netlist gives it.
+``make check-sram-leaves-case`` shows it failing on the first pass's tree.
+
+Build and sign-off
+^^^^^^^^^^^^^^^^^^
+
+``make mvr5`` builds the derivative and ``make mvr5-fill`` its filled
+layout. ``make signoff-3`` builds both and runs the sign-off of both
+configurations side by side, then the timing with the fill as VSS beside
+the kit's filler, then every own check on both layouts. Run release-3.0 ran
+it on a clean checkout of 89dd932 in 4,059 s, with a peak of 33.96 GiB and
+at least 13.91 GiB of 47 free, and it exited 0. The commits after 89dd932
+change only documents, run records and the tools' table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run in release-3.0
+     - Verdict
+   * - ``signoff/mvr5.toml`` in ``make signoff-3``
+     - SIGNOFF PASS, 30 checks, outline goal judged (4,963,146 um2)
+   * - ``signoff/mvr5.toml --release``, same checkout
+     - SIGNOFF PASS, 30 checks, release true, 885 s, peak 14.3 GiB
+   * - ``signoff/mvr5_fill.toml`` in ``make signoff-3``
+     - SIGNOFF OPEN, 30 checks passed, TM2.c open (the only DRC marker)
+   * - ``signoff/mvr5_fill_grounded.toml`` (fill as VSS)
+     - 4 of 4 timing checks passed
+   * - ``make mvr5-fill-chip`` on the filled GDS
+     - PASS on the metal run and the 8 tiles, 747 s
+   * - Own checks of both layouts
+     - Every check passed, the SRAM leaf rule among them
+   * - ``make handoff-mvr5`` on the same checkout
+     - 12 views, ports PASS, models within 0.084 ns except at the resets
+
+Figures
+^^^^^^^
+
+Slack in ns, TNS 0 throughout. Hold of the filled layout is the worse of
+with and without fill.
+
+====================================  ===================  =================================
+Figure (run release-3.0)              Release 3.0          3.0, fill as VSS
+====================================  ===================  =================================
+Setup, func, slow / typ / fast        0.713/2.394/3.023    0.680/2.290/2.962
+Setup, shift, slow / typ / fast       15.12/17.45/18.72    14.98/17.38/18.68
+Hold, slow / typ / fast               0.368/0.191/0.087    0.368/0.191/0.087
+Hold into an SRAM input, fast         0.087                0.087 (0.173 with the fill)
+Core clock, slow, insertion and skew  1.601-1.929, 0.328   1.628-1.962, 0.335
+Core clock, fast, insertion and skew  0.691-0.851, 0.160   0.700-0.860, 0.161
+Drop at 1.25 x peak, VDD / VSS        0.406% / 0.611%      as unfilled
+Metal1 at 1.25 x peak, VDD / VSS      0.405 / 0.491 mA/um  as unfilled
+Worst tap, current a rail             26.3 mA, 101.3 mA    as unfilled
+Power on the busiest line             97.25 mW             as unfilled
+Cells, synthesized and placed         34,380, 50,670       as unfilled
+Die area (goal 4,950,000 to           4,963,146 um2        as unfilled
+4,980,000)
+Farthest register from a cluster      240.4 um             as unfilled
+Density, the kit's rules              no fill              Activ 37.1%, metals 37.6 to 52.0%
+DRC markers, LVS                      0, clean             1 (TM2.c), clean
+====================================  ===================  =================================
+
+The worst TopVia2 landing carries 26.33 mA at 1.25 times the peak. Four cuts
+would carry it at 70% of their rating (28 mA), and the chip is asked for
+five (35 mA), the count that the grid's sizing current needs (J2). The tap
+table is in the integration notes, section "Release 3.0, the five-view
+derivative". Globally Activ has the least density room (2.12 points over
+its 35% minimum), and Metal2 the least in an 800 um window, about 27.1%
+against 25% by the fill script's estimate (run mvr5-fill-1).
+
+Open
+^^^^
+
+- TM2.c on the filled layout, with release 1.2's reason.
+- Hold into the SRAM inputs is 0.087 ns at the fast corner without fill,
+  4 ps over release 2.0's 0.083, and the thinnest margin of the block.
+- Five surviving mutants: the four of releases 1.0 and 1.1, and one that
+  inverts a disparity bit that lane 4 writes to its window's bits 30 to 24,
+  which nothing reads (run mvr5-pass-2).
+- The filled layout's timing rests on the grounded copy, as for release 1.2.
+- The grid model's factors are release 1.0's, and beyond the relief band
+  round each tap the rails still follow the cells placed beside them.
+- The taps moved from release 1.0's fractions, and the chip's TopMetal2 must
+  land at the derivative's positions.
+- The leaf setting of J1 changes nothing at the frozen outline: the tree
+  built without it shares no leaf either. The spare check's rule guards J1.
+- ``make check-sram-leaves-case`` builds its bad tree from commit 404f4c7,
+  so it needs the repository's history, and it runs outside CI.
+- ``make signoff`` (all three lines as one job) has not run from one clean
+  checkout. Each line has run clean on its own (runs line1-1, release-2.1
+  and release-3.0).
+- Release 2.1's open items stand for the four-view releases.
 
 Release 2.1
 -----------

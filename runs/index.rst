@@ -446,3 +446,30 @@ grid-7 to grid-9 together in grid-7.rst.
      - n/a
      - n/a
      - n/a
+   * - mvr5-fill-1
+     - b75d7bb
+     - derivative filled: SIGNOFF OPEN on TM2.c alone; timing with the fill as VSS; kit's filler and own checks passing
+     - 0.680
+     - 0
+     - 0.087
+     - n/a
+     - 1
+     - "841,430"
+   * - release-3.0
+     - 89dd932
+     - make signoff-3 on a clean clone: mvr5 SIGNOFF PASS with the outline goal, mvr5_fill OPEN on TM2.c alone, release run PASS, hand-off views
+     - 0.713
+     - 0
+     - 0.087
+     - 0
+     - 0
+     - "841,430"
+   * - mvr5-rebuild-2
+     - 89dd932
+     - releases 1.0 to 2.1 built from a clean clone after the spare check's new rule: all seven final and filled DEFs at their digests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -10,34 +10,35 @@ SG13G2, with 14 SRAM macros, and is handed over with its own fill. Release
 2.0 rebuilt it with 1,120 spare cells, and release 2.1 uses 35 of them, by
 metal alone, to make OVERRUN_COUNT saturate (revision 2). Release 3.0 is a
 derivative with five view lanes and 16 SRAMs for a five-view panel, built
-from the same sources. It has been through its first full pass.
+from the same sources and handed over filled like the others.
 
-![Routed layout of release 2.1](runs/release-2.1.png)
+![Routed layout of release 3.0](runs/release-3.0.png)
 
-*Release 2.1 routed (run release-2.1, commit fb55d14): line buffers and tables in the west column, the lanes' windows along their strips.*
+*Release 3.0 routed, fill not drawn (run release-3.0, commit 89dd932): line buffers and tables in the west column, the five lanes' windows along their strips, view pins on the east edge.*
 
 ## Targets and results
 
-| Target | Specification's limit | Release 3.0, first pass | Release 2.1 | Release 2.0 | Release 1.2 | Release 1.1 |
+| Target | Specification's limit | Release 3.0 | Release 2.1 | Release 2.0 | Release 1.2 | Release 1.1 |
 |---|---|---|---|---|---|---|
-| Setup at slow corner, func and shift | >= 0 | +0.713, +15.12 ns | +0.699, +13.48 ns | +0.699, +13.53 ns | +0.684, +14.20 ns | +0.759, +14.70 ns |
+| Setup at slow corner, func and shift | >= 0 | +0.680, +14.98 ns | +0.699, +13.48 ns | +0.699, +13.53 ns | +0.684, +14.20 ns | +0.759, +14.70 ns |
 | Hold, fast corner | >= 0 | +0.087 ns | +0.083 ns | +0.083 ns | +0.083 ns | +0.083 ns |
 | Line time, 960 pixels | <= 1,250 core cycles | 1,234 | 1,234 | 1,234 | 1,234 | 1,234 |
-| Core-clock insertion, slow and fast | <= 3.0 ns | 1.93, 0.85 ns | 1.90, 0.85 ns | 1.90, 0.85 ns | 1.86, 0.85 ns | 1.82, 0.83 ns |
-| Core-clock skew, slow and fast | <= 0.6 ns | 0.33, 0.16 ns | 0.31, 0.17 ns | 0.31, 0.17 ns | 0.34, 0.17 ns | 0.32, 0.16 ns |
+| Core-clock insertion, slow and fast | <= 3.0 ns | 1.96, 0.86 ns | 1.90, 0.85 ns | 1.90, 0.85 ns | 1.86, 0.85 ns | 1.82, 0.83 ns |
+| Core-clock skew, slow and fast | <= 0.6 ns | 0.34, 0.16 ns | 0.31, 0.17 ns | 0.31, 0.17 ns | 0.34, 0.17 ns | 0.32, 0.16 ns |
 | IR drop at 1.25 x peak, VDD and VSS | <= 2% | 0.41, 0.61% | 0.47, 0.50% | 0.47, 0.50% | 0.47, 0.50% | 0.47, 0.50% |
 | Metal1 current at 1.25 x peak | < 70% of DC limit | 0.491 of 0.700 mA/um | 0.614 of 0.700 mA/um | 0.614 of 0.700 mA/um | 0.511 of 0.700 mA/um | 0.511 of 0.700 mA/um |
 | Worst tap at 1.25 x peak | 35 mA | 26.3 mA | 22.2 mA | 22.2 mA | 22.0 mA | 22.0 mA |
 | Cells after layout | about 31,000 synthesized (36,500 at five lanes) | 50,670 | 41,461 | 41,461 | 38,567 | 38,567 |
+| Die area | 4.95 to 4.98 mm2 (3.0), 4.19 to 4.22 mm2 (1.x, 2.x) | 4.963 mm2 | 4.201 mm2 | 4.201 mm2 | 4.201 mm2 | 4.201 mm2 |
 | Register to nearest spare cluster | <= 250 um | 240.4 um | 227.3 um | 227.3 um | n/a | n/a |
-| Density, the kit's rules | Activ 35-55%, metals 35-60% | no fill yet | Activ 37.1%, metals 38.0 to 45.8% | Activ 37.1%, metals 38.0 to 45.8% | Activ 37.0%, metals 38.2 to 45.9% | no fill |
-| DRC markers, LVS | 0, clean | 0, clean | 1 (TM2.c), clean | 1 (TM2.c), clean | 1 (TM2.c), clean | 0, clean |
+| Density, the kit's rules | Activ 35-55%, metals 35-60% | Activ 37.1%, metals 37.6 to 52.0% | Activ 37.1%, metals 38.0 to 45.8% | Activ 37.1%, metals 38.0 to 45.8% | Activ 37.0%, metals 38.2 to 45.9% | no fill |
+| DRC markers, LVS | 0, clean | 1 (TM2.c), clean | 1 (TM2.c), clean | 1 (TM2.c), clean | 1 (TM2.c), clean | 0, clean |
 
-Figures come from runs mvr5-pass-2 (commit c9fc8fe), release-2.1 (commit
+Figures come from runs release-3.0 (commit 89dd932), release-2.1 (commit
 fb55d14), release-2.0 (5fde748), release-1.2 (975a1db) and release-1.1
 (aa86e0b). The filled releases' setup and clock figures are taken with the
 fill as VSS, and their hold is the worse of with and without fill. Release
-1.0's figures are in the release notes, and release 3.0's in the plan.
+1.0's figures are in the release notes.
 
 ## Status
 
@@ -45,10 +46,9 @@ fill as VSS, and their hold is the worse of with and without fill. Release
 - Releases 2.0 (5fde748) and 2.1 (fb55d14) are signed off unfilled: SIGNOFF PASS, release run passed (2.1's on 74bd61a, which adds only build rules). Release 2.1 changes only Metal1 to Metal3 and their vias.
 - As handed over, filled, releases 1.2 (975a1db), 2.0 and 2.1 are not signed off. Each ends SIGNOFF OPEN on the kit's TopMetal2 density rule (TM2.c) alone, which the chip's TopMetal2 fill meets.
 - `make signoff-2` gave line 2's verdicts on a clean checkout in 1 h 52 min (run release-2.1), and `make signoff-1` line 1's in 2 h 17 min (run line1-1).
-- Release 3.0, the five-view derivative, has been through its first full pass: SIGNOFF PASS at its specification's limits, which carry no outline goal yet, and every own check passing (run mvr5-pass-2, commit c9fc8fe). Its RTL was frozen at 404f4c7 and its outline at c9fc8fe. The filled hand-off, its views and the release follow once the outline goal joins its limits. Releases 1.0 to 2.1 still rebuild to their recorded DEFs (run mvr5-rebuild-1, clean clones of c9742c7, c9fc8fe and c44dc12).
-- Closed for release 3.0 by its first pass: the J1 clock leaves, the SRAM hold target, the grid's Metal1 target of 0.63 mA/um (0.636 in run mvr5-pass-1, 0.491 in run mvr5-pass-2) and the reset check at five lanes, each in the run records.
-- Open for release 3.0, each in the [design plan](doc/plan.rst) and the run records: the outline goal, not yet in its limits, the filled layout with its views and release, SRAM hold at 0.087 ns, 4 ps over release 2.0's 0.083, and a fifth surviving mutant on window bits that nothing reads (both run mvr5-pass-2, commit c9fc8fe).
-- `make signoff-3` gave the derivative's SIGNOFF PASS and own checks on a clean checkout of c232125 in 46 min (run mvr5-pass-2).
+- Release 3.0 (89dd932), the five-view derivative, is signed off unfilled: SIGNOFF PASS with its die area judged against the specification's outline goal, and release run passed (run release-3.0). As handed over, filled, it ends SIGNOFF OPEN on TM2.c alone, like releases 1.2 to 2.1, so it is not signed off. `make signoff-3` gave both verdicts and every own check on a clean checkout in 68 min (peak 33.96 GiB).
+- Closed by release 3.0: the outline goal (4,963,146 um2 against 4,950,000 to 4,980,000), the filled hand-off with its views (`make handoff-mvr5`), and J1 as a check, the spare check's rule `sram leaves`, which fails on the first pass's tree. Releases 1.0 to 2.1 still rebuild to their recorded DEFs (runs mvr5-rebuild-1 and mvr5-rebuild-2).
+- Open for release 3.0, each in the [release notes](doc/release_notes.rst): TM2.c, SRAM hold at 0.087 ns (4 ps over release 2.0's 0.083), a fifth surviving mutant on window bits that nothing reads, the taps' new positions for the chip's TopMetal2, and the leaf setting of J1, which changes nothing at the frozen outline.
 - Closed with release 2.1: the one rerouted net that release 2.0's filled frozen check counted is the fill itself (run metal-1, commit 3672ec0).
 - Open without failing a check: fill timing from an own run, ring-port shift margin, the new terms out of the top-level bench's reach, equivalence under load, four surviving mutants, SRAM hold of 0.083 ns, SRAMs unchecked inside, views unread by chip tools, the grid model's factors. The [release notes](doc/release_notes.rst) give each with its figure, run and commit.
 
@@ -66,11 +66,12 @@ the pictures, stream the GDS and compare the masks.
 | `make eco`, `make fill` | Releases 1.1 and 1.2 |
 | `make base2`, `make base2-fill` | Release 2.0 with its spares, unfilled and filled |
 | `make revision2`, `make revision2-fill` | Release 2.1 on release 2.0's layout, unfilled and filled |
-| `make mvr5`, `make mvr5-checks` | Release 3.0, the five-view derivative, and its own checks |
+| `make mvr5`, `make mvr5-fill` | Release 3.0, the five-view derivative, unfilled and filled |
+| `make mvr5-checks`, `mvr5-fill-checks` | The own checks on release 3.0, the spare check with its SRAM leaf rule among them |
 | `make signoff-1`, `make signoff-2`, `make signoff-3` | A release line, or the derivative, built and signed off, with every own check |
 | `make signoff` | All three, one after the other |
 | `make revision2-checks`, `revision2-fill-checks` | The own checks on release 2.1, the spare and mask checks among them |
-| `make handoff` | The chip's views of every release and their port check |
+| `make handoff`, `make handoff-mvr5` | The chip's views of every release, or of release 3.0, and their port check |
 
 Builds go to `build/`, which may be a link to a cache folder.
 
