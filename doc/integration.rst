@@ -264,7 +264,9 @@ north, Metal2          ring_clk, ring_rst_n, ring_in_*, ring_out_*,            x
 
 The hand-off's port check finds the 306 signal pins of the LEF, the three
 Liberty models and both netlists equal to the DEF's, each LEF pin on its
-edge (``build/handoff_mvr5/ports.txt``).
+edge (``build/handoff_mvr5/ports.txt``). The full table of release 3.0's
+pins, with their layers and centres, is at the end of these notes (``make
+mvr5-pin-table``).
 
 Taps and their currents
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -680,3 +682,5 @@ layer and via against 70% of its DC limit, which gives the tables above.
 VSS rise, at 1.25 times the peak, with the taps marked.
 
 .. include:: pins.rst
+
+.. include:: pins_mvr5.rst

@@ -90,6 +90,12 @@ mvr5-fill-checks:
 mvr5-fill-chip:
 	@$(MAKE) --no-print-directory -j2 fill-chip-check FILL_CHIP_GDS=$(MVR5_FILL)/11_fill.gds FILL_CHIP=build/fill_chip_mvr5
 
+# Pin table of release 3.0 for the integration notes, from the derivative's final DEF
+.PHONY: mvr5-pin-table
+mvr5-pin-table: doc/pins_mvr5.rst
+doc/pins_mvr5.rst: $(MVR5_BUILD)/9_final.def scripts/pin_table.py scripts/views.py
+	python3 scripts/pin_table.py --def $< --release 3.0 --out $@
+
 # Pictures of the filled derivative: the whole layout, small, and its fill beside lane 0's foreground window
 .PHONY: mvr5-fill-pictures
 mvr5-fill-pictures: mvr5-fill
