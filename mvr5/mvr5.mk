@@ -96,11 +96,10 @@ mvr5-pin-table: doc/pins_mvr5.rst
 doc/pins_mvr5.rst: $(MVR5_BUILD)/9_final.def scripts/pin_table.py scripts/views.py
 	python3 scripts/pin_table.py --def $< --release 3.0 --out $@
 
-# Pictures of the filled derivative: the whole layout, small, and its fill beside lane 0's foreground window
+# Picture of the filled derivative's fill beside lane 0's foreground window. The picture of the whole layout
+# (make mvr5-pictures) draws no fill, since it is drawn from the DEF's components and wires.
 .PHONY: mvr5-fill-pictures
 mvr5-fill-pictures: mvr5-fill
-	PICTURE_DEF=$(MVR5_FILL)/11_fill.def PICTURE_PNG=$(MVR5_FILL)/reports/11_fill_small.png PICTURE_RESOLUTION=4.05 \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(MVR5_FILL)/logs/picture_11_fill.log 2>&1
 	@$(MAKE) --no-print-directory fill-picture $(MVR5_FILL_VARIABLES) FILL_PICTURE_WINDOW="740 190 830 250"
 
 # Hand-off views of release 3.0 from its filled layout, as for release 2.0: parasitics and models from the
