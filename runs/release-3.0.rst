@@ -157,9 +157,9 @@ reports: setup 0.680 and 14.983 ns with the fill as VSS, hold 0.087 ns,
 1,234 cycles, insertion 1.962 and 0.860 ns and skew 0.335 and 0.161 ns with
 the fill as VSS, drop 0.406% and 0.611%, Metal1 0.491 mA/um, worst tap 26.33
 mA, 50,670 cells (50,654 standard cells and 16 SRAMs), die 4,963,146 um2,
-240.4 um of reach, density from run mvr5-fill-1's deck (the same GDS), DRC
-1 marker (TM2.c) filled and 0 unfilled, LVS clean (212,964 instances, 51,828
-nets, 308 ports). Coverage is 100% of lines and 99.6% of branches, and
+240.4 um of reach, density from this run's deck on the filled GDS (equal to
+run mvr5-fill-1's to the hundredth), DRC 1 marker (TM2.c) filled and 0
+unfilled, LVS clean (212,964 instances, 51,828 nets, 308 ports). Coverage is 100% of lines and 99.6% of branches, and
 mutants 27 of 30 (18 of 20 in control logic), as in run mvr5-pass-2.
 
 .. image:: release-3.0.png

@@ -48,7 +48,7 @@ fill as VSS, and their hold is the worse of with and without fill. Release
 - `make signoff-2` gave line 2's verdicts on a clean checkout in 1 h 52 min (run release-2.1), and `make signoff-1` line 1's in 2 h 17 min (run line1-1).
 - Release 3.0 (89dd932), the five-view derivative, is signed off unfilled: SIGNOFF PASS with its die area judged against the specification's outline goal, and release run passed (run release-3.0). As handed over, filled, it ends SIGNOFF OPEN on TM2.c alone, like releases 1.2 to 2.1, so it is not signed off. `make signoff-3` gave both verdicts and every own check on a clean checkout in 68 min (peak 33.96 GiB).
 - Closed by release 3.0: the outline goal (4,963,146 um2 against 4,950,000 to 4,980,000), the filled hand-off with its views (`make handoff-mvr5`), and J1 as a check, the spare check's rule `sram leaves`, which fails on the first pass's tree. Releases 1.0 to 2.1 still rebuild to their recorded DEFs (runs mvr5-rebuild-1 and mvr5-rebuild-2).
-- Open for release 3.0, each in the [release notes](doc/release_notes.rst): TM2.c, SRAM hold at 0.087 ns (4 ps over release 2.0's 0.083), a fifth surviving mutant on window bits that nothing reads, the taps' new positions for the chip's TopMetal2, and the leaf setting of J1, which changes nothing at the frozen outline.
+- Open for release 3.0 (run release-3.0, commit 89dd932), each in the [release notes](doc/release_notes.rst): TM2.c, SRAM hold at 0.087 ns (4 ps over release 2.0's 0.083), a fifth surviving mutant on window bits that nothing reads, the taps' new positions for the chip's TopMetal2, and the leaf setting of J1, which changes nothing at the frozen outline.
 - Closed with release 2.1: the one rerouted net that release 2.0's filled frozen check counted is the fill itself (run metal-1, commit 3672ec0).
 - Open without failing a check: fill timing from an own run, ring-port shift margin, the new terms out of the top-level bench's reach, equivalence under load, four surviving mutants, SRAM hold of 0.083 ns, SRAMs unchecked inside, views unread by chip tools, the grid model's factors. The [release notes](doc/release_notes.rst) give each with its figure, run and commit.
 
