@@ -795,3 +795,6 @@ include tests/unit/unit.mk
 
 # Release 3.0, the five-view derivative
 include mvr5/mvr5.mk
+
+# Release 4.0, the four-view block at lower power
+include mvr4/mvr4.mk
