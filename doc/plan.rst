@@ -1305,3 +1305,76 @@ workload's power is 97.3 mW against 80.6 for four lanes. The run took 2,232
 s and 15.77 GiB at its peak. The filled hand-off, its views and the release
 run are in the release notes, section "Release 3.0" (runs mvr5-fill-1 and
 release-3.0).
+
+Release 4.0: the four-view block at lower power
+-----------------------------------------------
+
+Release 4.0 is the four-view block's next tape-out, rebuilt for lower power.
+It keeps release 2.1's function (revision 2, IDENT 0x4D24) and drops into
+the chip in place of release 2.1, with release 2.0's outline, ports, pin
+order, taps and grid. The specification's target is the power on the
+workload's busiest line, the figure that sized the grid: at most 72.5 mW at
+the typical corner, against release 2.1's 80.57 mW. Every other limit of
+release 2.1 holds. ``make mvr4-src`` applies release 2.1's patches to a copy
+of the sources and then ``mvr4/rtl.patch``, and ``make mvr4`` runs the flow
+on that copy in ``build/mvr4/flow``. Each flow difference is a setting of
+that build whose default is release 2.0's value, so releases 1.0 to 3.0 do
+not move.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+Power counts only inside the bench's window, one line with every lane busy
+and view ready high. Gating a stalled lane or an idle reader saves power
+between lines but nothing in this figure. Sign-off's per-instance power of
+release 2.1 in that window splits as follows (run power-1):
+
+=====================  ========  ======================================
+Kind                   mW        Where
+=====================  ========  ======================================
+SRAM macros            35.46     14.30 line reader, 5.0 to 5.5 a lane
+Registers              26.70     5.4 to 5.9 a lane, 2.40 line reader
+Clock-tree buffers     12.59     2.1 to 2.5 a lane, 1.23 trunk
+Combinational cells    4.93
+Hold delay cells       0.55
+Spare cells            0.32      and 0.50 in the buffers of their clocks
+Clock gates            0.03
+Total                  80.57
+=====================  ========  ======================================
+
+The macros' power is accesses that the line needs. Both streams read the
+line buffers and both table ports every cycle, and each window is written
+once a landing and read once an output. The registers are where the power
+can fall: 984 bits are clocked in the window without changing and 2,675
+more change on fewer than one clock in sixteen, because synthesis here keeps
+every register with an enable as a multiplexer loop on a free clock.
+
+Budget
+^^^^^^
+
+The 8.1 mW come from gating the groups that hold. A gate and its enable cost
+about what a few register clock pins cost, so only wide groups with one
+enable get a gate. The gains below are estimates from run power-1: the
+register power of each group, less what stays while its gate is open, plus
+the share of its lane's leaf buffers that would stop behind the gate, less
+the gates themselves. Sign-off's run on the routed layout gives the real
+figure.
+
+=====================================  =====  ===========  ==========
+Change                                 Bits   Now (mW)     Gain (mW)
+=====================================  =====  ===========  ==========
+Valid maps gated by row of 16          2,048  7.87         7.5
+Queue entries 1 to 4 gated by write    416    2.00         2.2
+Core control copies and counters       202    1.03         0.9
+Lane pass settings                     84     0.41         0.3
+Total                                                      10.9
+=====================================  =====  ===========  ==========
+
+A valid-map bit is set once and cleared once a line, so a row of 16 is open
+on about one cycle in eight, and its 16 leaves' worth of clock buffers
+(about 2.4 mW over the eight maps, an estimate from the lanes' share of
+leaves) mostly stop. The 128 row gates cost about 0.6 mW back. The 2.8 mW
+above the target are kept for the enables, the deeper trees behind the
+gates and the error of these estimates. The hold delay cells (0.55 mW) and
+sizing would give little, and no margin below release 2.1's is spent on
+them.

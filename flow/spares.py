@@ -186,7 +186,7 @@ def cluster_cells(settings, geometry):
                 for pin, direction in geometry.pins.get(master, []):
                     if direction != "INPUT":
                         continue
-                    if pin in ties["clock_pins"]:
+                    if pin in ties["clock_pins"] and not spec.get("unclocked", False):
                         pins[pin] = "clock"
                     elif pin in ties["high_pins"]:
                         high.append((name, pin))

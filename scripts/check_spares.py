@@ -192,7 +192,7 @@ class Spares:
             if spec.get("open", False):
                 continue
             for pin in design.signal_pins(spec["cell"], "INPUT"):
-                if pin in ties["clock_pins"]:
+                if pin in ties["clock_pins"] and not spec.get("unclocked", False):
                     continue
                 tied["high" if pin in ties["high_pins"] else "low"] += spec["count"]
         for kind, (polarity, _) in self.tie_kinds.items():
@@ -273,7 +273,7 @@ def check_ties(design, spares, settings):
                             faults.append(f"{name}/{pin} is joined to {net}")
                         continue
                     tie = tie_of(net)
-                    if pin in ties["clock_pins"]:
+                    if pin in ties["clock_pins"] and not kinds.get(kind, {}).get("unclocked", False):
                         if net is None or tie or (net not in design.driver):
                             faults.append(f"{name}/{pin} is on no clock ({net or 'open'})")
                         continue
