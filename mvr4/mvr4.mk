@@ -51,3 +51,6 @@ check-power-breakdown-case:
 	    [ $$status -eq 1 ] && grep -q "^FAIL power breakdown: the instances sum to 0.064 mW" $(CHECKS)/power/breakdown_bad.log \
 	    || { echo "the power breakdown did not reject $(POWER_BREAKDOWN_CASE)/bad/report.json"; exit 1; }
 check-cases: check-power-breakdown-case
+
+# Release 2.1's unit benches on this copy, the planted faults of K1 and K2, and the equivalence with release 2.1's RTL
+include mvr4/verify.mk

@@ -1,0 +1,1 @@
+# Tests of release 4.0 beyond the locked bench
