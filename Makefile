@@ -438,7 +438,7 @@ check-sram-inputs-case:
 # Continuous integration. Every step runs even after an earlier one failed, and the last line counts them.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-model ci-signoff ci-flow equivalence early ci-checks ci-eco ci-base2 ci-revision2 ci-unit \
-    unit-benches-cases ci-mvr5
+    unit-benches-cases ci-mvr5 ci-mvr4
 .PHONY: ci ci-model ci-signoff ci-checks
 ci:
 	@passed=0; failed=0; \
@@ -483,6 +483,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1 || status=1; \
 	$(MAKE) --no-print-directory signoff-2 || status=1; \
 	$(MAKE) --no-print-directory signoff-3 || status=1; \
+	$(MAKE) --no-print-directory signoff-4 || status=1; \
 	exit $$status
 
 signoff-1:
