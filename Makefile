@@ -313,27 +313,37 @@ check-scan-case:
 	    || { echo "the chain trace did not reject chained flip-flops named as spares"; exit 1; }
 	@echo "scan: the committed settings' flip-flops, named as spares, rejected on their chains"
 
-# Reset: the RTL from all three resets, with idle inputs; the case loses one output register's reset.
-RESET_CASE := tests/cases/reset/view_eol_reset.patch
+# Reset: the RTL from all three resets, with idle inputs. One case loses an output register's reset, the other takes
+# a clock gate's enable from a register without one, and each must fail on what it names.
+RESET_CASES := view_eol_reset:view_eol gate_enable_unreset:gate.enables
 # The check's lane count, where the design has other than 4
 RESET_LANES ?=
 RESET_ARGUMENTS = $(if $(RESET_LANES),+define+MVR_LANES=$(RESET_LANES))
-RESET_CASE_FILE = $(shell sed -n 's/^+++ //p' $(RESET_CASE))
+reset_case_file = $(shell sed -n 's/^+++ //p' tests/cases/reset/$(1).patch)
 check-reset:
 	@mkdir -p $(CHECKS)/reset
-	@$(call simulate,reset_check_tb,$(RTL_FILES) scripts/reset_check_tb.sv,$(RESET_ARGUMENTS),$(CHECKS)/reset/reset.log); \
+	@$(call simulate,reset_check_tb,$(RTL_FILES) scripts/gate_enable_check.sv scripts/reset_check_tb.sv,$(RESET_ARGUMENTS),$(CHECKS)/reset/reset.log); \
 	    status=$$?; sed -n '/^outputs checked/,$$p' $(CHECKS)/reset/reset.log; \
 	    grep -q "^RESET PASS" $(CHECKS)/reset/reset.log && [ $$status -eq 0 ]
 
+# $(call reset_case,CASE,FAILING LINE)
+define reset_case
+mkdir -p $(CHECKS)/reset/$(1); \
+patch -s -o - $(call reset_case_file,$(1)) < tests/cases/reset/$(1).patch \
+    > $(CHECKS)/reset/$(1)/$(notdir $(call reset_case_file,$(1))) || exit 1; \
+$(call simulate,reset_check_tb,$(RTL_FILES:$(call reset_case_file,$(1))=$(CHECKS)/reset/$(1)/$(notdir \
+    $(call reset_case_file,$(1)))) scripts/gate_enable_check.sv scripts/reset_check_tb.sv,,$(CHECKS)/reset/$(1).log); \
+    result=$$?; grep "[1-9][0-9]* x or z\|RESET" $(CHECKS)/reset/$(1).log; \
+    if [ $$result -ne 0 ] && grep -q "RESET FAIL" $(CHECKS)/reset/$(1).log \
+        && grep -q "^$(subst ., ,$(2))[^:]*: [0-9]* samples, [1-9][0-9]* x or z" $(CHECKS)/reset/$(1).log; then \
+        echo "reset: $(1) rejected"; \
+    else echo "the reset check did not reject $(1) on $(subst ., ,$(2))"; status=1; fi;
+endef
+
 check-reset-case:
-	@mkdir -p $(CHECKS)/reset
-	patch -s -o - $(RESET_CASE_FILE) < $(RESET_CASE) > $(CHECKS)/reset/$(notdir $(RESET_CASE_FILE))
-	@$(call simulate,reset_check_tb,$(RTL_FILES:$(RESET_CASE_FILE)=$(CHECKS)/reset/$(notdir $(RESET_CASE_FILE))) \
-	    scripts/reset_check_tb.sv,,$(CHECKS)/reset/case.log); status=$$?; \
-	    grep "[1-9][0-9]* x or z\|RESET" $(CHECKS)/reset/case.log; \
-	    [ $$status -ne 0 ] && grep -q "RESET FAIL" $(CHECKS)/reset/case.log \
-	    || { echo "the reset check did not reject $(RESET_CASE)"; exit 1; }
-	@echo "reset: $(RESET_CASE) rejected"
+	@status=0; \
+	$(foreach case,$(RESET_CASES),$(call reset_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))))) \
+	exit $$status
 
 # Clock tree: arrivals at every sink, one layout session a corner, against 3.0 ns of insertion and 0.6 ns of
 # skew on the core clock. CLOCK_SPEF_slow, _typ and _fast, where given, name the parasitics of each corner;

@@ -113,6 +113,14 @@ module reset_check_tb;
         end
     end
 
+    // Clock gate enables, counted by a checker bound into every gate
+    int gate_samples = 0;
+    int unknown_gate_enables = 0;
+
+    bind mvr_clock_gate gate_enable_check u_enable_check (
+        .enable (enable)
+    );
+
     function automatic int report(string name, int samples, int unknown);
         $display("%s: %0d samples, %0d x or z", name, samples, unknown);
         return unknown != 0;
@@ -131,10 +139,15 @@ module reset_check_tb;
         failed += report("ring_out_valid", ring_samples, unknown_ring_valid);
         failed += report("ring_out_data[33]", ring_samples, unknown_ring_write);
         failed += report("ring_out_data[32]", ring_samples, unknown_ring_acknowledge);
-        if (failed != 0) begin
-            $error("RESET FAIL: %0d outputs x or z after the reset", failed);
+        $display("clock gate enables checked after the release, on each falling edge of the core clock");
+        failed += report("gate enables", gate_samples, unknown_gate_enables);
+        if (gate_samples == 0) begin
+            $error("RESET FAIL: no clock gate enable was sampled");
+        end else if (failed != 0) begin
+            $error("RESET FAIL: %0d of the checked outputs and gate enables x or z after the reset", failed);
         end else begin
-            $display("RESET PASS: %0d outputs known after the reset", 4 * LANES + 3);
+            $display("RESET PASS: %0d outputs and %0d gate enable samples known after the reset", 4 * LANES + 3,
+                     gate_samples);
         end
         $finish;
     end
