@@ -31,6 +31,8 @@ mvr4-stage-%: mvr4-src
 # Power by unit and kind from a sign-off run's per-instance power, with the registers that are clocked while they
 # hold. Release 2.1's comes from sign-off's power check alone on its final layout.
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --lef $(TECH_LEF) $(CELL_LEFS)
+# Release 4.0's maps share the colour scale of release 2.1's, whose densest 1% of squares begins here (run power-1).
+POWER_MAP_TOP := 137
 MVR21_POWER := build/signoff/mvr21_power
 .PHONY: power-breakdown-mvr21 check-power-breakdown-case
 power-breakdown-mvr21: revision2
@@ -76,7 +78,8 @@ mvr4-power-estimate: mvr4-src
 	signoff run signoff/mvr4.toml --only power -D layout=8_detail_route --out build/signoff/mvr4_estimate
 	@mkdir -p build/power
 	$(POWER_BREAKDOWN) --run build/signoff/mvr4_estimate --def $(MVR4_BUILD)/8_detail_route.def --registers 40 \
-	    --out build/power/mvr4_estimate.txt --json build/power/mvr4_estimate.json
+	    --out build/power/mvr4_estimate.txt --json build/power/mvr4_estimate.json --map build/power/mvr4_estimate.png \
+	    --map-top $(POWER_MAP_TOP)
 
 # Continuous integration of release 4.0: the lock, design and bench of its configuration, its own tests, its flow
 # through global placement with the layout and floorplan checks, equivalence of that netlist with the RTL, and the
@@ -163,13 +166,16 @@ mvr4-digests:
 mvr4-power-breakdown:
 	@mkdir -p build/power
 	$(POWER_BREAKDOWN) --run $(MVR4_SIGNOFF_OUT) --def $(MVR4_BUILD)/9_final.def --registers 40 \
-	    --out build/power/mvr4.txt --json build/power/mvr4.json --map build/power/mvr4.png
+	    --out build/power/mvr4.txt --json build/power/mvr4.json --map build/power/mvr4.png --map-top $(POWER_MAP_TOP)
 
-# Small picture of the routed layout, for the run records
+# Small pictures of the placed and the routed layout, for the run records
 .PHONY: mvr4-pictures
 mvr4-pictures: mvr4
-	PICTURE_DEF=$(MVR4_BUILD)/9_final.def PICTURE_PNG=$(MVR4_BUILD)/reports/9_final_small.png PICTURE_RESOLUTION=4.05 \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(MVR4_BUILD)/logs/picture_9_final.log 2>&1
+	for stage in 5_detail_place 9_final; do \
+	    PICTURE_DEF=$(MVR4_BUILD)/$$stage.def PICTURE_PNG=$(MVR4_BUILD)/reports/$${stage}_small.png PICTURE_RESOLUTION=4.05 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(MVR4_BUILD)/logs/picture_$${stage}_small.log \
+	    2>&1 || exit 1; \
+	done
 
 # Sign-off of release 4.0: its build and its filled layout, with release 2.0's final layout for the frozen check,
 # then the whole runs of both side by side, then the timing with the fill as VSS beside the kit's filler, then the

@@ -144,7 +144,7 @@ def table(rows, header):
     return "\n".join([lines[0], rule, *lines[1:]])
 
 
-def power_map(path, design, instances, die):
+def power_map(path, design, instances, die, top_density=None):
     """A PNG of power density, each cell's power at its place and each macro's spread over its outline."""
     width, height = die
     columns = int(width / PIXEL) + 1
@@ -162,7 +162,7 @@ def power_map(path, design, instances, die):
         for row, column in cells:
             tiles[row][column] += total / len(cells)
     ranked = sorted(value for line in tiles for value in line if value > 0)
-    top = ranked[int(len(ranked) * (1 - CLIPPED))]
+    top = ranked[int(len(ranked) * (1 - CLIPPED))] if top_density is None else top_density / 1e9 * PIXEL * PIXEL
     pixels = [[EMPTY if value == 0 else colour(min(1.0, value / top)) for value in line] for line in tiles]
     write_png(path, pixels)
     return top * 1e3 / (PIXEL * PIXEL) * 1e6
@@ -179,6 +179,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--json")
     parser.add_argument("--map", help="PNG of power density")
+    parser.add_argument("--map-top", type=float, help="mW/mm2 at the top of the map's colour scale")
     args = parser.parse_args()
 
     run = Path(args.run)
@@ -259,8 +260,9 @@ def main():
     if core_rate:
         text.append(f"core clock in the window: {core_rate / 2e6:.1f} MHz of transitions halved")
     if args.map:
-        top = power_map(args.map, design, instances, die_size(args.def_path))
-        text.append(f"map: {args.map}, {PIXEL:g} um pixels, red from {top:.0f} mW/mm2 (the densest {CLIPPED:.0%})")
+        top = power_map(args.map, design, instances, die_size(args.def_path), args.map_top)
+        scale = "as given" if args.map_top else f"the densest {CLIPPED:.0%}"
+        text.append(f"map: {args.map}, {PIXEL:g} um pixels, red from {top:.0f} mW/mm2 ({scale})")
     Path(args.out).write_text("\n".join(text) + "\n")
     print("\n".join(text[:4 + len(order) + 3]))
     if args.json:
