@@ -16,7 +16,7 @@ $(eval $(call patched_copy,mvr4,$(MVR4_SRC),$(MVR4_PATCHES)))
 # Release 2.0's stages, spare stage and fanout reserve, with the SRAM leaf rule of the spare check
 MVR4_VARIABLES = BUILD=$(MVR4_BUILD) DESIGN_JSON=$(MVR4_DESIGN) SYNTH_SCRIPT=tools/synth_base2.tcl \
     SYNTH_INCLUDES=tools/synth.tcl PLACE_START=3_1_spares FLOW_MAX_FANOUT=7 SPARE_PREFIX=spare_ \
-    SPARE_SETTINGS=mvr4/spares.toml FLOW_SRAM_LEAF_ALONE=1
+    SPARE_SETTINGS=mvr4/spares.toml FLOW_SRAM_LEAF_ALONE=1 FLOW_SRAM_HOLD_GUARD=0.1
 mvr4-synth: mvr4-src
 	@$(MAKE) --no-print-directory synth $(MVR4_VARIABLES)
 mvr4-place: mvr4-src
@@ -58,17 +58,23 @@ check-cases: check-power-breakdown-case
 include mvr4/verify.mk
 
 # Trial of the tree: hold into every SRAM input at the fast corner in both modes, on the clock stage's database
-# with the placement's estimate, against release 2.1's 0.083 ns (K3)
+# (or another stage's) with the placement's estimate, against release 2.1's 0.083 ns (K3). On the final stage,
+# SRAM_HOLD_SPEF names sign-off's fast parasitics, since sign-off's own report lists the worst paths alone.
 SRAM_HOLD_FLOOR := 0.083
+SRAM_HOLD_STAGE ?= 6_clock_tree
+SRAM_HOLD_SPEF ?=
+export SRAM_HOLD_SPEF
 .PHONY: mvr4-sram-hold
 mvr4-sram-hold: mvr4-src
-	@$(MAKE) --no-print-directory clock_tree $(MVR4_VARIABLES)
+	@$(MAKE) --no-print-directory $(MVR4_BUILD)/$(SRAM_HOLD_STAGE).odb $(MVR4_VARIABLES)
 	@mkdir -p $(MVR4_BUILD)/reports
 	@for mode in func shift; do \
-	    CORNERS=fast TRIAL_DB=$(MVR4_BUILD)/6_clock_tree.odb MODE_SDC=constraints/mvr_$${mode}.sdc FLOW_BUILD=$(MVR4_BUILD) \
-	    SRAM_HOLD_FLOOR=$(SRAM_HOLD_FLOOR) $(call check_layout,scripts/sram_hold.tcl,$(MVR4_BUILD)/logs/sram_hold_$${mode}.log); \
-	    echo "== $$mode"; sed -n '/^SRAM hold/,$$p' $(MVR4_BUILD)/logs/sram_hold_$${mode}.log | grep -v "^$$"; \
-	done | tee $(MVR4_BUILD)/reports/sram_hold.txt
+	    CORNERS=fast TRIAL_DB=$(MVR4_BUILD)/$(SRAM_HOLD_STAGE).odb MODE_SDC=constraints/mvr_$${mode}.sdc \
+	    FLOW_BUILD=$(MVR4_BUILD) SRAM_HOLD_FLOOR=$(SRAM_HOLD_FLOOR) \
+	    $(call check_layout,scripts/sram_hold.tcl,$(MVR4_BUILD)/logs/sram_hold_$(SRAM_HOLD_STAGE)_$${mode}.log); \
+	    echo "== $$mode"; sed -n '/^SRAM hold/,$$p' $(MVR4_BUILD)/logs/sram_hold_$(SRAM_HOLD_STAGE)_$${mode}.log \
+	    | grep -v "^$$"; \
+	done | tee $(MVR4_BUILD)/reports/sram_hold_$(SRAM_HOLD_STAGE).txt
 
 # Power estimate of a trial: sign-off's power check on the detailed route, ahead of the final stage's repairs.
 # Extraction needs drawn wires, so no stage before it serves.

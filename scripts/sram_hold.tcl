@@ -1,12 +1,16 @@
 # Hold into every SRAM input pin at the fast corner on a database with its clock tree, from the placement's
-# parasitic estimate, with the lowest margin that sign-off must keep
+# parasitic estimate or from given parasitics, with the lowest margin that sign-off must keep
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 read_db $env(TRIAL_DB)
 set ::clock_tree_built 1
 read_sdc $env(MODE_SDC)
 source $env(PLATFORM_RC)
-estimate_parasitics -placement
+if {[info exists env(SRAM_HOLD_SPEF)] && $env(SRAM_HOLD_SPEF) ne ""} {
+    read_spef $env(SRAM_HOLD_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 set floor $env(SRAM_HOLD_FLOOR)
 
 # Input pins of the macros, but for their clocks and the pins that tie cells hold
