@@ -540,3 +540,55 @@ derivative's configuration has its own power sources. A register in the room
 gather is allowed only with a test that holds every view_ready low until its
 queue is full. The trial placement gave the gather 3.8 ns of slack, so no
 register was added and no such test was needed (run mvr5-place-1).
+
+Review of the release 4.0 plan (the four-view block at lower power)
+-------------------------------------------------------------------
+
+The plan for release 4.0 rebuilds the four-view block with register groups
+behind clock gates, keeping release 2.1's function, outline and pins. It was
+read against the requirements, release 2.1's tests and the SRAM hold margin.
+Three serious faults were found and the plan was fixed before the RTL was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - OVERRUN_COUNT is a gating candidate. Behind a gate whose enable is the overrun event, with its next
+       value written as count + 1, it wraps to 0 after 65,535 repeated lines and "overrun seen" goes
+       quiet. The locked bench cannot reach the count, sign-off's equivalence compares the netlist with
+       release 4.0's own RTL, and release 2.1's unit benches ran on release 2.1's copy alone.
+     - serious
+     - Release 2.1's unit benches of the core control and ring node run in CI on release 4.0's copy, and
+       an own equivalence run proves release 4.0's RTL against release 2.1's with registers paired and the
+       gates read as enables. The hold stays in the count's own logic.
+     - ``make mvr4-unit`` and ``mvr4-unit-case`` in CI (the copy without the hold fails the core
+       control's bench: OVERRUN_COUNT 0009, expected ffff), and ``make mvr4-rtl-equivalence`` (equivalent
+       register by register, nothing undecided) with its case ``mvr4-rtl-equivalence-case``, which names
+       the 16 bits of the count
+   * - K2
+     - A window's write port left enabled after its last write at word A writes A on every edge, and the
+       compositor's read of A then meets a write on one address in one cycle, which the macros do not
+       handle. The bench's pixel checks and the lane's own assertion, which watches the write request and
+       not the pins, do not see it.
+     - serious
+     - MEN, WEN and REN are low on every cycle without an access. Every SRAM port was checked and none
+       needed a change. Each window wrapper asserts that a write and a read never meet on one address.
+     - The wrapper's assertion in the locked bench on the RTL (sign-off's bench check, run mvr4-pass-1),
+       and ``make mvr4-window-case`` in CI: with the foreground window's write port held at its last word
+       the bench's pixel checks pass and the wrapper's assertion fails 66 times
+   * - K3
+     - Gating the SRAM pin registers apart from their macro's clock pin moves their common clock point up
+       the tree. With 5% OCV at the fast corner a gate and a buffer level cost about 0.02 ns of hold,
+       which takes the 0.083 ns margin below the floor and adds delay cells.
+     - serious
+     - The pin registers stay ungated on their macro's clock. The registers that drive the enables are
+       never behind a gate that closes after an access.
+     - ``make mvr4-sram-hold`` on the trial tree (run mvr4-trial-1: 698 inputs, worst 0.100 ns in both
+       modes), and sign-off's hold into the SRAM inputs at the fast corner (run mvr4-pass-1)

@@ -43,10 +43,20 @@ Three revisions of the block exist, and a host tells them apart by IDENT[7:4].
      - 3.0
      - 0x4D25
      - Revision 2 with five lanes
+   * - 2
+     - 4.0
+     - 0x4D24
+     - Revision 2 at lower power, the same function as release 2.1
 
 Everything in this document holds for every revision unless a rule names
 one. Ports, timing and the line time are the same in all. Revision 2 keeps
 revision 1's blank.
+
+The revision field names the function, not the tape-out. Release 4.0 puts
+register groups behind clock gates and changes nothing that a host can see
+at the ports or in the registers, so it reads revision 2 like release 2.1, as
+releases 1.2 and 2.0 both read revision 1. The chip's own identification
+tells the two tape-outs apart.
 
 Ports
 -----

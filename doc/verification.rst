@@ -582,6 +582,73 @@ traced through, hold delay cells included, a pin that the netlist ties off
 is not followed in the DEF, and two pins driven straight from one gate's
 output count as one leaf.
 
+Release 4.0
+-----------
+
+Release 4.0 runs the locked bench of release 2.1 unchanged on its own RTL
+(``mvr4/design.json``). All eight runs pass, the workload's line time is
+still 1,234 core cycles and its power window is the same
+(266,474 to 277,199 ns). The window wrappers now assert that port A never
+writes the word that port B reads in the same cycle. The assertion compares
+only cycles in which both enables are known high, since the wrapper has no
+reset, and an unknown address in such a cycle fails it.
+
+The top-level bench cannot reach a saturated OVERRUN_COUNT, and sign-off's
+equivalence compares the netlist with release 4.0's own RTL, so three more
+checks stand beside it (K1, K2), all in CI through ``make ci-mvr4``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - What it shows
+   * - ``mvr4-unit``
+     - Release 2.1's unit benches of the core control, the ring node and the pair pass on release 4.0's
+       copy, saturation included.
+   * - ``mvr4-unit-case``
+     - The copy with OVERRUN_COUNT's hold at 0xFFFF removed fails the core control's bench at the first
+       read after saturation (OVERRUN_COUNT 0009, expected ffff).
+   * - ``mvr4-window-case``
+     - The copy whose foreground window keeps its write port enabled at the last word passes every pixel
+       check of the directed run and fails only on the wrapper's assertion (66 failures).
+   * - ``mvr4-rtl-equivalence``
+     - Release 4.0's RTL, as generic gates before any optimisation, is equivalent to release 2.1's RTL
+       register by register, with the library clock gates read as enables and scan_en and test_mode held
+       low. Its 155 extra stores are the latches of the new gates. Nothing is left undecided. The K1
+       fault's copy is not proved equal, and the 16 points that differ are the overrun count's bits
+       (``mvr4-rtl-equivalence-case``).
+   * - ``mvr4-unit-gated``
+     - New unit benches of the gated valid map and output queue. Each rejects a planted fault in its
+       gates (``mvr4-unit-gated-case``): a row whose clear is lost, and an entry written on every pixel.
+
+The equivalence does not cover glitches, crossings or the latch timing inside
+the gates, scan mode (where every gate is open and a gated register need not
+hold), the inside of the macros, or synthesis's reading of the RTL up to the
+generic gates.
+
+The four-state reset check now also samples every clock gate's enable after
+the resets, through a checker bound into the gate wrapper
+(``scripts/gate_enable_check.sv``), and fails on an unknown one. Release
+4.0 passes with 177 gates sampled 63 times each. The case
+``gate_enable_unreset`` takes the ring registers' enable from a register
+without a reset and fails (670 unknown samples of 1,386).
+
+Sign-off's coverage and mutants on the patched RTL (run mvr4-pass-2): lines
+100% (697 of 697), branches 98.5% (262 of 266), 28 of 30 mutants caught and
+18 of 20 in control logic. The survivors are the four known ones. Three of
+the missed branches are new: the hold arms of the core control's settings
+copy, counters and snapshot, which run only while scan_en opens every gate.
+The fourth is the reset synchronizer's test-mode arm. A valid-map row gate
+whose enable is stuck at 1 was proved equivalent. A second draw
+(``--seed 2``) caught 28 of 30 as well, and none of its four survivors is in
+the gated logic: one changes the queue's view_sof while view_valid is low,
+which the specification leaves free, one is the test-mode arm, one removes
+the reset of the compositor's data_eol, which reloads during the reset flush
+and is unused while data_valid is low, and one removes the reset of the ring
+node's load acknowledge, which needs a ring reset held while that
+acknowledge is high and has no test yet.
+
 Not checked
 -----------
 

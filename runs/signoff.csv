@@ -79,6 +79,38 @@ mvr2_fill,setup_slack_ns,0.717729
 mvr2_fill,synth_cells,27957
 mvr2_fill,timed_endpoints,34221
 mvr2_fill,wire_length_um,2.78495e+06
+mvr4,bench_line_cycles,1234
+mvr4,bench_peak_from_ns,266474
+mvr4,bench_peak_to_ns,277199
+mvr4,cell_area_um2,690621
+mvr4,core_area_um2,4.10992e+06
+mvr4,die_area_um2,4.2009e+06
+mvr4,excepted_endpoints,11844
+mvr4,exceptions,18
+mvr4,hold_slack_ns,0.131682
+mvr4,max_delays_ns,62.163
+mvr4,period_ns,8.695
+mvr4,power_mw,67.3782
+mvr4,setup_slack_ns,0.567822
+mvr4,synth_cells,26977
+mvr4,timed_endpoints,34531
+mvr4,wire_length_um,2.89245e+06
+mvr4_fill,bench_line_cycles,1234
+mvr4_fill,bench_peak_from_ns,266474
+mvr4_fill,bench_peak_to_ns,277199
+mvr4_fill,cell_area_um2,690621
+mvr4_fill,core_area_um2,4.10992e+06
+mvr4_fill,die_area_um2,4.2009e+06
+mvr4_fill,excepted_endpoints,11844
+mvr4_fill,exceptions,18
+mvr4_fill,hold_slack_ns,0.131682
+mvr4_fill,max_delays_ns,62.163
+mvr4_fill,period_ns,8.695
+mvr4_fill,power_mw,67.3782
+mvr4_fill,setup_slack_ns,0.567822
+mvr4_fill,synth_cells,26977
+mvr4_fill,timed_endpoints,34531
+mvr4_fill,wire_length_um,2.89245e+06
 mvr5,bench_line_cycles,1234
 mvr5,bench_peak_from_ns,266595
 mvr5,bench_peak_to_ns,277320
