@@ -1378,3 +1378,84 @@ above the target are kept for the enables, the deeper trees behind the
 gates and the error of these estimates. The hold delay cells (0.55 mW) and
 sizing would give little, and no margin below release 2.1's is spent on
 them.
+
+Clock gates
+^^^^^^^^^^^
+
+Every gate comes through the clock-gate wrapper, whose test enable is
+``scan_en``, so every gate is open while the chains shift. Synthesis keeps
+registers one to one with the RTL and then infers no gate, which is why the
+RTL places them. The RTL was frozen at commit 6bd627a.
+
+==========================  =====  =================================  =====
+Group                       Bits   Gate opens when                    Gates
+==========================  =====  =================================  =====
+Valid map rows, 16 a map    2,048  a slot of the row is set or        128
+                                   cleared
+Output queue entries        520    the entry is written               20
+Lane pass settings          84     a pass starts                      4
+Core control settings copy  104    the synchronized load              1
+Line, frame, overrun counts 42     a line is rendered                 1
+Counter snapshot            32     the synchronized status request    1
+==========================  =====  =================================  =====
+
+Each gated register has an asynchronous reset or none, so no enable needs a
+reset term. Every enable is built from registers that the reset sets, which
+the four-state reset check now samples in every gate. The SRAM pin registers,
+which take the reset synchronously, stay ungated on their macro's clock
+(K3), among them the table write address and data, whose 0.13 mW are not
+saved. The settings copy and the snapshot keep their load condition in their
+own data path as well as in the gate, so their crossings stay qualified by
+the synchronized handshake. OVERRUN_COUNT keeps its hold at 0xFFFF in its
+own logic, and FRAME_COUNT still wraps (K1). No SRAM port was enabled
+without an access, so no enable changed (K2). The line time stays 1,234
+core cycles and every cycle at the ports is release 2.1's.
+
+A lane's queue entries take its gated lane clock through gates of their own,
+so a lane's clock now passes two gates to reach a queue entry or a map row.
+The tree builder balances these against the lane's ungated registers, and
+the core clock's insertion and skew stay inside the specification's limits
+(run mvr4-pass-2).
+
+Spares and flow settings
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A register behind a group's gate has no multiplexer of its own. A fix that
+gives some of a group's bits another load condition would need a MUX2 for
+each bit and their clock pins moved to a free clock, or a clock gate whose
+enable the fix builds from spare logic. The widest groups (a 26-bit queue
+entry, a 16-bit map row) are beyond the cluster's two MUX2, so each cluster
+of ``mvr4/spares.toml`` gains one ``sg13g2_slgcp_1`` with its clock pin
+tied low until a fix joins it to a clock leaf's free load. The clusters
+keep release 2.0's other cells, and the spare check holds release 2.0's
+rules and the SRAM leaf rule.
+
+Release 4.0's build differs from release 2.0's in three settings of
+``mvr4/mvr4.mk``, each off by default: ``SPARE_SETTINGS`` names the mix
+above, ``FLOW_SRAM_LEAF_ALONE = 1`` gives each SRAM clock pin a leaf of its
+own (J1), and ``FLOW_SRAM_HOLD_GUARD = 0.1`` gives the SRAM inputs 0.1 ns
+more hold in the repair on the global routes. The last came from run
+mvr4-pass-1, where detailed routing left 0.031 ns into the foreground
+table's address.
+
+Result
+^^^^^^
+
+Run mvr4-pass-2 (commit 81fa297) signed release 4.0 off: SIGNOFF PASS with
+30 checks, the power goal judged and the frozen ports, pins and outline of
+release 2.0 kept. The busiest line takes 67.38 mW, 13.19 mW under release
+2.1 and 5.12 mW under the target. The budget's estimate was 10.9 mW, and
+the clock buffers behind the new gates gave more than it allowed for.
+
+============================  ==============  ==============
+Figure                        Limit           Run mvr4-pass-2
+============================  ==============  ==============
+Power, busiest line           <= 72.5 mW      67.378 mW
+Setup, func, slow             >= +0.35 ns     +0.568 ns
+Hold, fast                    >= 0            +0.132 ns
+SRAM-input hold, fast         >= 0.083 ns     +0.194 ns
+Core clock insertion, slow    <= 3.0 ns       1.998 ns
+Core clock skew, slow / fast  <= 0.6 ns       0.346 / 0.156 ns
+Drop at 1.25 x peak           <= 2%           0.347 / 0.378%
+Standard cells (synthesis)    about 31,000    26,977
+============================  ==============  ==============

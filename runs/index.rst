@@ -473,3 +473,39 @@ grid-7 to grid-9 together in grid-7.rst.
      - n/a
      - n/a
      - n/a
+   * - power-1
+     - 5a3c7f7
+     - release 2.1's final layout rebuilt and its power check alone: 80.572 mW split by unit and kind, registers that hold while clocked
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mvr4-trial-1
+     - 6bd627a
+     - release 4.0's first synthesis (26,977 cells, 179 gates), placement, trial tree with SRAM-input hold 0.100 ns, power estimate 67.22 mW
+     - 0.906
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - "643,914"
+   * - mvr4-pass-1
+     - 3c6198e
+     - release 4.0's first full pass and sign-off run: 30 checks passed, record missing and SRAM-input hold 0.031 ns
+     - 0.879
+     - 0
+     - 0.031
+     - 0
+     - 0
+     - "687,140"
+   * - mvr4-pass-2
+     - 81fa297
+     - SRAM inputs guarded on the global routes: mvr4 SIGNOFF PASS, 67.378 mW against 72.5, figures recorded; mvr4_fill fails TM2.c alone
+     - 0.568
+     - 0
+     - 0.132
+     - 0
+     - 0
+     - "690,621"
