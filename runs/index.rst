@@ -509,3 +509,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 0
      - "690,621"
+   * - mvr4-rebuild-1
+     - 4d0c8c3
+     - releases 1.0 to 3.0 built from a clean clone after release 4.0: all nine final and filled DEFs at their digests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
