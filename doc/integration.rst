@@ -387,6 +387,141 @@ every pair is free for a later metal-only change. The scan chains are the
 derivative's own (8 chains), so the chip's test patterns must be generated
 from release 3.0's netlist.
 
+Release 4.0, the four-view block at lower power
+-----------------------------------------------
+
+Release 4.0 drops into the chip in place of release 2.1. It keeps release
+2.1's function (revision 2, IDENT 0x4D24) and release 2.0's outline, ports,
+pin shapes and order, the ten taps and the grid's design, so nothing changes
+at the chip's wiring or its power pads. ``make handoff-mvr4-lef`` finds its
+LEF equal to release 2.1's in outline, all 279 pins, the 10 tap pads and
+the 481 obstruction shapes. Placement, netlist and clock tree are new, so
+every mask is new and the chip's test patterns must come from release 4.0's
+netlist (8 chains). ``make handoff-mvr4`` builds the views into
+``build/handoff_mvr4`` under the same file names, from the filled layout,
+with the parasitics and models of the extraction with the fill as VSS. The
+figures in this section come from run release-4.0 (commit 4d0c8c3).
+
+Power
+^^^^^
+
+The workload's busiest line takes 67.38 mW at the typical corner, against
+release 2.1's 80.57 mW (runs release-4.0 and power-1). The chip's power
+budget and thermal model should take the new figure.
+
+===================  ============  ============
+Kind (mW)            Release 2.1   Release 4.0
+===================  ============  ============
+SRAM macros          35.460        35.460
+Clock-tree buffers   12.591        8.512
+Clock gates          0.032         0.343
+Registers            26.695        16.930
+Combinational cells  4.927         5.043
+Hold delay cells     0.549         0.781
+Spare cells          0.317         0.310
+Total                80.572        67.378
+===================  ============  ============
+
+Clock
+^^^^^
+
+The clock tree is new, and the core clock passes more gates on its way to
+the lanes, so the chip must balance the interleaver's tree against the new
+insertion. The mean arrival at the block's sinks, which the hand-off
+constraints count the port budgets from, is from the hand-off timing with
+the fill as VSS (in ns):
+
+========  =====================  =====================  ==========================
+Clock     Release 2.1            Release 4.0            Release 4.0, min to max
+          slow / typ / fast      slow / typ / fast      slow / fast (skew)
+========  =====================  =====================  ==========================
+core_clk  1.607 / 1.027 / 0.703  1.702 / 1.075 / 0.720  1.679 to 2.029 (0.350) /
+                                                        0.709 to 0.871 (0.161)
+ring_clk  1.098 / 0.689 / 0.451  1.087 / 0.684 / 0.454  1.119 to 1.181 (0.061) /
+                                                        0.457 to 0.497 (0.040)
+vid_clk   0.517 / 0.328 / 0.223  0.589 / 0.375 / 0.254  0.583 to 0.824 (0.242) /
+                                                        0.239 to 0.356 (0.117)
+========  =====================  =====================  ==========================
+
+The core clock arrives 0.095 ns later than release 2.1's at the slow corner
+and 0.017 ns later at the fast one. The ranges are the clock check's late
+arrivals at every sink, the 24 SRAM clock pins of the core clock included,
+and stay within the specification's 3.0 ns of insertion and 0.6 ns of skew.
+Each SRAM clock pin has a leaf of its own.
+
+Taps, drop and current density
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The taps are release 2.0's, and the chip's TopMetal2 lands on them as before.
+At 1.25 times the new peak each rail draws 70.19 mA, against 83.9 mA for
+release 2.1, and the worst tap 16.95 mA against 22.2, so the five TopVia2 cuts that the
+chip lands on every tap (35 mA at 70% of their rating) have more room than
+before. The currents come from sign-off's static drop analysis of the
+busiest line on the filled layout, fed only at the taps:
+
+====  ===========  ===========  ================
+Rail  x (um)       y (um)       1.25 x peak (mA)
+====  ===========  ===========  ================
+VDD   231.48       1,135.135    14.03
+VDD   762.84       1,135.135    13.00
+VDD   1,294.20     1,135.135    16.95
+VDD   1,825.56     1,135.135    16.50
+VDD   2,356.92     1,135.135    9.71
+VSS   261.00       1,297.295    15.31
+VSS   792.36       1,297.295    13.13
+VSS   1,323.72     1,297.295    15.76
+VSS   1,796.04     1,297.295    16.24
+VSS   2,327.40     1,297.295    9.75
+====  ===========  ===========  ================
+
+At 1.25 times the peak the worst drop is 0.347% on VDD and 0.378% on VSS,
+so 1.6% of the supply is left for the chip's grid. The report of ``make
+handoff-mvr4`` at 1.25 times the peak reads, in part:
+
+.. code-block:: text
+
+   VDD: worst drop 4.16 mV, 0.347% (limit 2%), at FILLER_32_3944 (1903.6800, 136.0800)
+     tap TopMetal1 (1294.2, 1135.135): 16.95 mA (limit 35 mA)
+     all taps: 70.19 mA
+     Metal1       0.3858 mA/um (limit 0.700) at 757.1500,1073.0200 to 757.2900,1073.5200
+     Metal5       0.5432 mA/um (limit 1.400) at 1807.1550,1173.4500 to 1822.2000,1173.6900
+     TopVia1      0.1878 mA/cut (limit 0.980) at via5_6_8000_1200_1_9_840_840 at 1294.2,1105.65, 9 cuts
+   VSS: worst drop 4.53 mV, 0.378% (limit 2%), at clkbuf_leaf_0_clock_lane0_east (1884.4370, 200.0370)
+     tap TopMetal1 (1796.04, 1297.295): 16.24 mA (limit 35 mA)
+     all taps: 70.19 mA
+     Metal1       0.3634 mA/um (limit 0.700) at 247.6100,1258.7400 to 247.8700,1258.7400
+     Metal5       0.5750 mA/um (limit 1.400) at 262.6800,1283.3100 to 265.2750,1283.0700
+     TopVia1      0.1403 mA/cut (limit 0.980) at via5_6_8000_1200_1_9_840_840 at 261,1283.31, 9 cuts
+
+Every other layer and via is further within its limit. The drop map is
+``runs/release-4.0-drop.png``.
+
+Timing with the fill as VSS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==================================  ==========================
+Figure                              Release 4.0 (ns)
+==================================  ==========================
+Setup, func, slow / typ / fast      0.567 / 2.286 / 2.958
+Setup, shift, slow / typ / fast     14.343 / 17.112 / 18.585
+Hold, slow / typ / fast             0.389 / 0.225 / 0.132
+==================================  ==========================
+
+Hold is the worse of the runs with and without fill, which is without fill
+at every corner. Hold into the SRAM inputs at the fast corner is 0.194 ns
+without fill and 0.224 ns with the fill as VSS, both into the foreground
+table's write data. TNS is 0 throughout.
+
+Spares and revision cells
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The block has 35 spare clusters of 33 cells (1,155 spares), release 2.0's
+mix and names with one ``sg13g2_slgcp_1`` more in each, named
+``spare_cNN_gate_0``. Its clock pin is tied low with its other inputs, so a
+fix that uses it joins the clock pin to a clock leaf's free load. Every
+register lies within 229.6 um of a cluster. The revision cells are release
+2.1's.
+
 Outline and pins
 ----------------
 

@@ -11,11 +11,147 @@ release 1.1's function with spare cells, handed over filled like release 1.2.
 Release 2.1 is revision 2 of the function, made by metal alone on release
 2.0's layout. Release 3.0 is a block of its own for a five-view panel:
 revision 2 with five view lanes and 16 SRAMs, built from the same sources
-and scripts as a new tape-out.
+and scripts as a new tape-out. Release 4.0 is the four-view block's next
+tape-out: revision 2 again, rebuilt with clock gates for lower power, in
+release 2.1's place in the chip.
 
 Every figure here names the run that made it, and the Runs table gives each
 run's commit. Slack is in ns, setup at the slow corner and hold at the fast
 corner unless a row says otherwise.
+
+Release 4.0
+-----------
+
+Release 4.0 is commit 4d0c8c3, recorded in run release-4.0. Its unfilled
+configuration is signed off: ``signoff/mvr4.toml`` gave SIGNOFF PASS with
+the power goal judged (67.38 mW against at most 72.5) in ``make signoff-4``
+on a clean checkout and in a release run on the same checkout. Handed over
+filled, ``signoff/mvr4_fill.toml`` ends SIGNOFF OPEN on TM2.c alone, as for
+releases 1.2 to 3.0, so the handed-over layout is **not signed off**.
+
+What changed
+^^^^^^^^^^^^
+
+Release 4.0 keeps release 2.1's function (revision 2, IDENT 0x4D24) and its
+place in the chip: release 2.0's outline, ports, pin order, taps and grid.
+Its RTL is release 2.1's with ``mvr4/rtl.patch``, which puts the register
+groups that hold through the busiest line behind 155 new clock gates: the
+rows of the valid maps, the output queue entries, the lanes' pass settings,
+and the core control's settings copy, counters and counter snapshot. The
+window wrappers assert that a write and a read never meet on one address.
+Placement, netlist and clock tree are new, and so is every mask. The spare
+clusters gain a clock gate each, with its clock tied low. The design plan
+derives the release in its section "Release 4.0: the four-view block at
+lower power", from run power-1's breakdown of release 2.1, and the design
+review's cases K1 to K3 are covered. The RTL was frozen at 6bd627a.
+
+Build and sign-off
+^^^^^^^^^^^^^^^^^^
+
+``make mvr4`` builds the release and ``make mvr4-fill`` its filled layout.
+``make signoff-4`` builds both and release 2.0's final layout, which the
+frozen check reads, runs the sign-off of both configurations side by side,
+then the timing with the fill as VSS beside the kit's filler, then every own
+check on both layouts. Run release-4.0 ran it on a clean checkout of 4d0c8c3
+in 2,317 s, with a peak of 29.87 GiB and at least 16.69 GiB of 47 free, and
+it exited 0. ``make signoff`` now runs all four lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run in release-4.0
+     - Verdict
+   * - ``signoff/mvr4.toml`` in ``make signoff-4``
+     - SIGNOFF PASS, 31 checks, power goal and die area judged, record within 2%
+   * - ``signoff/mvr4.toml --release``, same checkout
+     - SIGNOFF PASS, 31 checks, release true, 433 s, peak 12.38 GiB
+   * - ``signoff/mvr4_fill.toml`` in ``make signoff-4``
+     - SIGNOFF OPEN, 30 checks passed, TM2.c open (the only DRC marker)
+   * - ``signoff/mvr4_fill_grounded.toml`` (fill as VSS)
+     - 4 of 4 timing checks passed
+   * - ``make mvr4-fill-chip`` on the filled GDS
+     - PASS on the metal run and the 8 tiles, 427 s
+   * - Own checks of both layouts
+     - Every check passed: scan, the reset with 177 gate enables, clocks, grid, SRAM inputs, spares, fill
+   * - ``make handoff-mvr4`` on the same checkout
+     - 12 views, ports PASS (277 signal bits), 210 s
+   * - ``make handoff-mvr4-lef``
+     - LEF PASS: release 2.1's 279 pins, 10 supply pin shapes, outline and 481 obstruction shapes
+
+Figures
+^^^^^^^
+
+Slack in ns, TNS 0 throughout. Hold of the filled layout is the worse of
+with and without fill.
+
+====================================  ===================  =================================
+Figure (run release-4.0)              Release 4.0          4.0, fill as VSS
+====================================  ===================  =================================
+Power on the busiest line, typ        67.38 mW             as unfilled
+Setup, func, slow / typ / fast        0.568/2.328/2.980    0.567/2.286/2.958
+Setup, shift, slow / typ / fast       14.58/17.24/18.66    14.34/17.11/18.59
+Hold, slow / typ / fast               0.389/0.225/0.132    0.389/0.225/0.132
+Hold into an SRAM input, fast         0.194                0.194 (0.224 with the fill)
+Core clock, slow, insertion and skew  1.652-1.998, 0.346   1.679-2.029, 0.350
+Core clock, fast, insertion and skew  0.700-0.856, 0.156   0.709-0.871, 0.161
+Drop at 1.25 x peak, VDD / VSS        0.347% / 0.378%      as unfilled
+Metal1 at 1.25 x peak, VDD / VSS      0.386 / 0.363 mA/um  as unfilled
+Worst tap, current a rail             17.0 mA, 70.2 mA     as unfilled
+Cells, synthesized and after layout   26,977, 40,880       as unfilled
+Utilization                           53.0%                as unfilled
+Die area (4,190,000 to 4,223,000)     4,200,904 um2        as unfilled
+Farthest register from a cluster      229.6 um             as unfilled
+Density, the kit's rules              no fill              Activ 37.1%, metals 38.0 to 45.3%
+DRC markers, LVS                      0, clean             1 (TM2.c), clean
+====================================  ===================  =================================
+
+Power by kind against release 2.1 (run power-1), in mW:
+
+===================  ============  ============
+Kind                 Release 2.1   Release 4.0
+===================  ============  ============
+SRAM macros          35.460        35.460
+Clock-tree buffers   12.591        8.512
+Clock gates          0.032         0.343
+Registers            26.695        16.930
+Combinational cells  4.927         5.043
+Hold delay cells     0.549         0.781
+Spare cells          0.317         0.310
+Total                80.572        67.378
+===================  ============  ============
+
+The registers behind the gates gave 9.77 mW and the clock buffers below
+them 4.08 mW. The gates cost 0.31 mW and the SRAM inputs' delay cells
+0.23 mW. The run that added those delay cells and its reason are in run
+mvr4-pass-2.
+
+Open
+^^^^
+
+- TM2.c on the filled layout, with release 1.2's reason.
+- The filled layout's timing rests on the grounded copy, as for release 1.2.
+- Four surviving mutants, the known ones of releases 1.0 and 1.1. A second
+  draw found one more outside the gated logic with no test yet: the ring
+  node's load acknowledge without its reset, which needs a ring reset held
+  while that acknowledge is high.
+- Three branches are not covered: the hold arms of the core control's gated
+  copies, which run only while scan_en opens every gate.
+- Synthesis's self-check simulated 2 of 63,236 logic points instead of
+  proving them, where release 2.1's proved all. Sign-off's equivalence and
+  rtl checks passed on the netlist, the rtl check with 64 of 21,236 points
+  on random cycles, the lane multipliers as in release 2.0.
+- The equivalence with release 2.1's RTL holds scan_en and test_mode low. It
+  does not cover scan mode, glitches, crossings or the latch timing inside
+  the gates.
+- Sign-off's mutant check does not run the unit benches, so K1's hold is
+  tested only by ``make mvr4-unit`` and ``mvr4-unit-case`` in CI.
+- The grid model's factors are release 1.0's.
+- ``make signoff`` (all four lines as one job) has not run from one clean
+  checkout. Each line has run clean on its own (runs line1-1, release-2.1,
+  release-3.0 and release-4.0).
+- Release 2.1's open items stand for release 4.0 where they concern the
+  function.
 
 Release 3.0
 -----------

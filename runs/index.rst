@@ -518,3 +518,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - n/a
      - n/a
      - n/a
+   * - release-4.0
+     - 4d0c8c3
+     - make signoff-4 on a clean clone: mvr4 SIGNOFF PASS with the power goal (67.378 mW), mvr4_fill OPEN on TM2.c alone, release run PASS, hand-off views and LEF equal to release 2.1's
+     - 0.567
+     - 0
+     - 0.132
+     - 0
+     - 0
+     - "690,621"
