@@ -512,6 +512,11 @@ at every corner. Hold into the SRAM inputs at the fast corner is 0.194 ns
 without fill and 0.224 ns with the fill as VSS, both into the foreground
 table's write data. TNS is 0 throughout.
 
+The Liberty models are more pessimistic than the block's own timing in 61 of
+90 comparisons (``make handoff-compare-mvr4``). Their slacks agree within
+0.085 ns but at the resets, where they are up to 1.652 ns optimistic in
+shift mode for release 1.0's reason.
+
 Spares and revision cells
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 

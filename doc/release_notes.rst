@@ -146,6 +146,10 @@ Open
   the gates.
 - Sign-off's mutant check does not run the unit benches, so K1's hold is
   tested only by ``make mvr4-unit`` and ``mvr4-unit-case`` in CI.
+- The hand-off's models are optimistic at the resets in shift mode, up to
+  1.652 ns, for release 1.0's reason. Elsewhere their slacks agree with the
+  block's own timing within 0.085 ns (``make handoff-compare-mvr4``, run
+  release-4.0).
 - The grid model's factors are release 1.0's.
 - ``make signoff`` (all four lines as one job) has not run from one clean
   checkout. Each line has run clean on its own (runs line1-1, release-2.1,

@@ -86,6 +86,15 @@ from this run's deck on the filled GDS: Activ 37.14%, GatPoly 24.10%,
 Metal1 44.51%, Metal2 38.04%, Metal3 39.64%, Metal4 39.51%, Metal5 44.26%,
 TopMetal1 45.31% and TopMetal2 0%.
 
+``make handoff-compare-mvr4`` on the same checkout compared the Liberty
+models with the block's own timing in 90 checks: the models are more
+pessimistic in 61, higher in 25 and equal in 4. Outside the resets, where
+the models are optimistic for release 1.0's reason (up to 1.652 ns in shift
+mode), the slacks agree within 0.085 ns. One row looks larger: scan_out's
+minimum delay at the typical corner reads 1.594 ns in the model against
+1.173 ns in the block. The two figures belong to different pins, scan_out[7]
+in the model and scan_out[0] in the block, whose chain ends on the ring
+clock, and the hold slacks that they give agree (0.415 and 0.423 ns).
+
 Every release 4.0 figure of the README was compared with this run's reports
-and agrees. Not run here: ``make handoff-compare-mvr4`` and ``make signoff``
-as one job over all four lines.
+and agrees. Not run here: ``make signoff`` as one job over all four lines.
