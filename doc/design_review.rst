@@ -580,7 +580,7 @@ changed.
      - serious
      - MEN, WEN and REN are low on every cycle without an access. Every SRAM port was checked and none
        needed a change. Each window wrapper asserts that a write and a read never meet on one address.
-     - The wrapper's assertion in the locked bench on the RTL (sign-off's bench check, run mvr4-pass-1),
+     - The wrapper's assertion in the locked bench on the RTL (sign-off's bench check, run mvr4-pass-2),
        and ``make mvr4-window-case`` in CI: with the foreground window's write port held at its last word
        the bench's pixel checks pass and the wrapper's assertion fails 66 times
    * - K3
@@ -591,4 +591,6 @@ changed.
      - The pin registers stay ungated on their macro's clock. The registers that drive the enables are
        never behind a gate that closes after an access.
      - ``make mvr4-sram-hold`` on the trial tree (run mvr4-trial-1: 698 inputs, worst 0.100 ns in both
-       modes), and sign-off's hold into the SRAM inputs at the fast corner (run mvr4-pass-1)
+       modes), and sign-off's hold into the SRAM inputs at the fast corner: 0.031 ns in run mvr4-pass-1,
+       where detailed routing ate the margin, and 0.194 ns in run mvr4-pass-2 once the repair on the
+       global routes guarded the SRAM inputs
