@@ -268,6 +268,66 @@ module control_pair_tb;
     expect_quiet(STEADY_READS, {what, ", plain lines after it"});
   endtask
 
+  // Ring reset during a load
+  // We assert the ring reset one ring edge after the core has sampled a commit, while the node still holds its
+  // acknowledge. The core's load is over, so a commit at the third edge after the release must be served.
+  localparam logic [9:0] BORDER_RED = 10'h203;
+
+  task automatic ring_reset_in_load();
+    string what;
+    logic passed;
+    logic acknowledged;
+    logic [15:0] result;
+    logic [15:0] frames;
+    int sampled_edge;
+    what = "ring reset during a load";
+    set_traffic(TRAFFIC_OFF);
+    ring_write(BORDER_RED, 16'h00A5);
+    commit_settings(what);
+    @(posedge load_acknowledge);
+    @(negedge load_request);
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    if (load_acknowledge !== 1'b1 || load_taken !== 1'b1)
+      fail($sformatf("%s: acknowledge %b and taken %b at the reset, expected both 1", what, load_acknowledge,
+                     load_taken));
+    ring_rst_n = 1'b0;
+
+    repeat (2) @(posedge ring_clk);
+    #1;
+    if (load_acknowledge !== 1'b0)
+      fail($sformatf("%s: load acknowledge reads %b in the ring reset", what, load_acknowledge));
+    if (lane_border !== 24'hA50000)
+      fail($sformatf("%s: core border %06h after the load, expected a50000", what, lane_border));
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    ring_rst_n = 1'b1;
+
+    expect_not_passed(COMMIT, {what, ", first edge"});
+    expect_not_passed(COMMIT, {what, ", second edge"});
+    ring_beat(1'b1, COMMIT, 16'h0001, passed, acknowledged, result, sampled_edge);
+    if (passed !== 1'b1 || acknowledged !== 1'b1)
+      fail($sformatf("%s: COMMIT at the third edge after the release not served (ring_out_valid %b, acknowledge %b)",
+                     what, passed, acknowledged));
+    expect_read(COMMIT, 16'h0003, 16'h0003, {what, ", commit at the third edge"});
+    wait_commit_taken({what, ", commit at the third edge"});
+    if (lane_border !== 24'h000000)
+      fail($sformatf("%s: core border %06h after the commit of the defaults, expected 000000", what, lane_border));
+
+    ring_write(CONTROL, 16'h0001);
+    ring_write(FRAME_LINES, 16'h0001);
+    commit_settings({what, ", settings again"});
+    wait_commit_taken({what, ", settings again"});
+    ring_read(FRAME_COUNT, frames, sampled_edge);
+    hand_off(1'b1, 1'b0);
+    for (int read = 0; read < COPY_READS; read++) begin
+      ring_read(FRAME_COUNT, result, sampled_edge);
+      if (result === frames + 16'd1)
+        return;
+    end
+    fail($sformatf("%s: FRAME_COUNT reads %04h after one line, expected %04h", what, result, frames + 16'd1));
+  endtask
+
   // Run
 
   initial begin
@@ -376,6 +436,9 @@ module control_pair_tb;
     repeat (5) hand_off(1'b1, 1'b1);
     wait_overrun_count(16'h0005, COPY_READS, "five repeated lines after the core reset");
     expect_seen_within(3, "five repeated lines after the core reset");
+
+    // Ring reset during a load
+    ring_reset_in_load();
 
     expect_read(IDENT, 16'hFFFF, IDENT_VALUE, "end of the run");
     finish_run();

@@ -66,7 +66,7 @@ ci-unit: revision2-src base2-src
 	exit $$status
 
 # Bad inputs: each case patches a copy of release 2.1's RTL, and its bench must fail with the named check.
-UNIT_CASES := reference_copy every_cycle held_in_ring frame_count_held
+UNIT_CASES := reference_copy every_cycle held_in_ring frame_count_held load_acknowledge_unreset
 UNIT_CASE_DIR := tests/cases/unit
 UNIT_CASE_BENCH_reference_copy := ring_node
 UNIT_CASE_CHECK_reference_copy := ring_node: reference copy at FFFF: overrun seen reads 1
@@ -76,6 +76,8 @@ UNIT_CASE_BENCH_held_in_ring := control_pair
 UNIT_CASE_CHECK_held_in_ring := control_pair: core reset 1 at FFFF, plain lines after it: overrun seen reads 1
 UNIT_CASE_BENCH_frame_count_held := core_control
 UNIT_CASE_CHECK_frame_count_held := core_control: one repeated line below saturation: FRAME_COUNT ffff
+UNIT_CASE_BENCH_load_acknowledge_unreset := control_pair
+UNIT_CASE_CHECK_load_acknowledge_unreset := control_pair: ring reset during a load: COMMIT at the third edge after the release not served
 
 # $(call unit_case,CASE)
 define unit_case
