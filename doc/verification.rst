@@ -647,7 +647,12 @@ which the specification leaves free, one is the test-mode arm, one removes
 the reset of the compositor's data_eol, which reloads during the reset flush
 and is unused while data_valid is low, and one removes the reset of the ring
 node's load acknowledge, which needs a ring reset held while that
-acknowledge is high and has no test yet.
+acknowledge is high. The pair's unit bench now kills it in its step "ring
+reset during a load", where the ring reset strikes after the core has sampled
+a commit, and a commit written at the third ring edge after the release must
+be served. Without the reset the acknowledge is still high at that edge and
+the commit is refused, as the case ``load_acknowledge_unreset`` of
+``make unit-benches-cases`` shows.
 
 Not checked
 -----------
