@@ -132,9 +132,11 @@ Open
 - TM2.c on the filled layout, with release 1.2's reason.
 - The filled layout's timing rests on the grounded copy, as for release 1.2.
 - Four surviving mutants, the known ones of releases 1.0 and 1.1. A second
-  draw found one more outside the gated logic with no test yet: the ring
-  node's load acknowledge without its reset, which needs a ring reset held
-  while that acknowledge is high.
+  draw left two more that no output can show (view_sof while view_valid is
+  low, and the compositor's data_eol without its reset) and the ring node's
+  load acknowledge without its reset. The pair's unit bench now kills the
+  last (case ``load_acknowledge_unreset``), but sign-off's mutant check does
+  not run the unit benches, so a new draw still counts it as surviving.
 - Three branches are not covered: the hold arms of the core control's gated
   copies, which run only while scan_en opens every gate.
 - Synthesis's self-check simulated 2 of 63,236 logic points instead of

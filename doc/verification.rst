@@ -485,16 +485,18 @@ Bench             What it shows
                   handshake, and a ring reset at saturation, each alone in
                   mid-traffic and each followed by ring reads of
                   OVERRUN_COUNT and STATUS in the first cycle the reset rules
-                  allow.
+                  allow. A ring reset while the ring node holds its load
+                  acknowledge, after which a COMMIT at the third ring edge
+                  must be served and loaded.
 ================  ===========================================================
 
 ``make ci-unit`` (in CI) runs each bench on revision 2, where it must pass,
 and on release 2.0, where it must fail with at least one named check.
-``make unit-benches-cases`` (in CI) patches four faults into copies of the
+``make unit-benches-cases`` (in CI) patches five faults into copies of the
 revision 2 RTL (the reference copy counted, the bit set every cycle, the
 saturation held across a core reset in the ring, FRAME_COUNT held with the
-overrun count) and requires each to be rejected by its bench with the named
-check. The three benches take about 12 s together.
+overrun count, the load acknowledge without its reset) and requires each to
+be rejected by its bench with the named check. The three benches take about 12 s together.
 
 Sign-off's coverage and mutant checks passed on the patched copy: lines
 100% (696 of 696), branches 99.6% (266 of 267, the reset synchronizer's
