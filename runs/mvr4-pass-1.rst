@@ -55,3 +55,19 @@ Setup, func, slow         +0.879 ns       >= +0.35 ns
 Hold, fast (worst)        +0.031 ns       >= 0
 SRAM-input hold, fast     +0.031 ns       >= 0.083 ns
 ========================  ==============  ==============
+
+Power by kind, in mW, from the trial's detailed route on the same netlist
+(run mvr4-trial-1), whose total equals this pass's:
+
+===================  ============  ============
+Kind                 Release 2.1   mvr4-pass-1
+===================  ============  ============
+SRAM macros          35.460        35.460
+Clock-tree buffers   12.591        8.511
+Clock gates          0.032         0.343
+Registers            26.695        16.936
+Combinational cells  4.927         5.073
+Hold delay cells     0.549         0.586
+Spare cells          0.317         0.310
+Total                80.572        67.219
+===================  ============  ============
