@@ -61,6 +61,13 @@ Spare cells          0.317         0.310
 Total                80.572        67.378
 ===================  ============  ============
 
+By group, the register power of the gated groups fell as follows (the
+breakdown of this layout against run power-1's, in mW): valid map rows
+7.869 to 0.881, queue entries 2.618 to 1.162 (entry 0 still loads on every
+pixel), the core control's settings copy 0.529 to 0.014, the lanes' pass
+settings 0.405 to 0.011, the counts 0.208 to 0.002 and the snapshot 0.161 to
+0.007. The clock buffers' share is not split between groups.
+
 The guard's delay cells cost 0.16 mW. Of the 13.19 mW saved, the registers
 give 9.77 mW and the clock buffers 4.08 mW, and the 155 new gates cost
 0.31 mW. Each lane now takes 11.06 to 11.50 mW, against 13.86 to 14.50.
