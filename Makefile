@@ -475,7 +475,7 @@ ci-checks:
 	$(MAKE) --no-print-directory check-cases CHECK_NETLIST=$(CI_PLACED).v
 
 # Sign-off by release line; make signoff runs every line, one after the other, then the derivative (signoff-3,
-# mvr5/mvr5.mk). Line 1 builds releases 1.0, 1.1 and 1.2 from the sources, runs their sign-off, release 1.2's timing
+# mvr5/mvr5.mk) and release 4.0 (signoff-4, mvr4/mvr4.mk). Line 1 builds releases 1.0, 1.1 and 1.2 from the sources, runs their sign-off, release 1.2's timing
 # with the fill and the kit's filler over it, then the own checks of each release. Whole sign-off runs go two at a
 # time, since three side by side with the filler left 4 GB of the machine's 47 (the measured peaks are in
 # runs/signoff-memory-1.rst). Every part runs, and a target fails if any part does.
