@@ -7,31 +7,14 @@ MVR4_GATED_BENCHES := valid_map lane_queue
 .PHONY: mvr4-unit mvr4-unit-gated mvr4-unit-gated-case mvr4-unit-case mvr4-window-case
 
 # $(call mvr4_copy,CASE): a scratch copy of release 4.0's RTL with the case's patch, in MVR4_UNIT_LOGS/cases
-define mvr4_copy
-copy=$(MVR4_UNIT_LOGS)/cases/$(1); \
-rm -rf $${copy} && mkdir -p $${copy} && cp -r $(MVR4_SRC)/rtl $${copy}/ \
-    && patch -s -d $${copy} -p1 < $(MVR4_CASE_DIR)/$(1).patch \
-    || { echo "$@: FAIL, $(MVR4_CASE_DIR)/$(1).patch does not apply to release 4.0's copy"; exit 1; }
-endef
+mvr4_copy = $(call unit_copy,$(MVR4_SRC),$(MVR4_CASE_DIR)/$(1).patch,$(MVR4_UNIT_LOGS)/cases/$(1))
 
 # $(call mvr4_case_files,CASE): the design's files, those of the RTL taken from the case's copy
-mvr4_case_files = $(subst $(MVR4_SRC)/rtl/,$(MVR4_UNIT_LOGS)/cases/$(1)/rtl/,$(call unit_files,$(MVR4_DESIGN)))
+mvr4_case_files = $(subst $(MVR4_SRC)/,$(MVR4_UNIT_LOGS)/cases/$(1)/,$(call unit_files,$(MVR4_DESIGN)))
 
 # $(call mvr4_benches,BENCHES): each bench on release 4.0's copy passes with a zero exit status and its summary line.
 define mvr4_benches
-mkdir -p $(MVR4_UNIT_LOGS); \
-status=0; \
-for bench in $(1); do \
-    log=$(MVR4_UNIT_LOGS)/$${bench}.log; \
-    $(call unit_bench,$${bench},$(MVR4_DESIGN),$${log}); result=$$?; \
-    summary=$$(grep "^UNIT " $${log} | tail -1); \
-    if [ $$result -eq 0 ] && [ "$${summary}" = "UNIT PASS $${bench}" ]; then \
-        echo "  release 4.0: $${summary}"; \
-    else \
-        grep -v "^ " $${log} | grep -v "^UNIT" | head -20 | sed "s/^/    /"; \
-        echo "  release 4.0: $${summary:-UNIT FAIL $${bench}: no summary line}, exit status $$result"; status=1; \
-    fi; \
-done; \
+$(call unit_passes,release 4.0,$(MVR4_DESIGN),$(MVR4_UNIT_LOGS),$(1)) \
 if [ $$status -eq 0 ]; then echo "$@: PASS, $(1) on release 4.0's copy"; \
 else echo "$@: FAIL, not every bench passes on release 4.0's copy"; fi; \
 exit $$status
@@ -46,18 +29,7 @@ mvr4-unit-gated: mvr4-src
 	@$(call mvr4_benches,$(MVR4_GATED_BENCHES))
 
 # $(call mvr4_unit_case,CASE,BENCH,CHECK): the bench must reject the case's copy with the named check.
-define mvr4_unit_case
-$(call mvr4_copy,$(1)); \
-log=$(MVR4_UNIT_LOGS)/cases/$(1).log; \
-$(call simulate,$(2)_tb,$(call mvr4_case_files,$(1)) $(UNIT_DIR)/$(2)_tb.sv,,$${log}); result=$$?; \
-if [ $$result -ne 0 ] && grep -q "^UNIT FAIL $(2):" $${log} && grep -q "$(3)" $${log}; then \
-    echo "  $(1): rejected by $(2), $$(grep -o "$(3).*" $${log} | head -1)"; \
-else \
-    grep -v "^ " $${log} | grep -v "warning" | tail -5 | sed "s/^/    /"; \
-    echo "  $(1): $(2) did not reject it with \"$(3)\", exit status $$result"; \
-    status=1; \
-fi;
-endef
+mvr4_unit_case = $(call unit_rejects,$(1),$(2),$(3),$(MVR4_SRC),$(MVR4_DESIGN),$(MVR4_CASE_DIR),$(MVR4_UNIT_LOGS)/cases)
 
 # Faults in the gates of the valid map and the output queue, each rejected by its bench
 MVR4_GATED_CASES := row_clear_lost entry_every_pixel

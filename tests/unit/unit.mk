@@ -12,21 +12,27 @@ unit_bench = $(call simulate,$(1)_tb,$(call unit_files,$(2)) $(UNIT_DIR)/$(1)_tb
 
 .PHONY: unit-benches unit-benches-base unit-benches-cases ci-unit
 
-# Release 2.1: each bench passes with a zero exit status and its summary line.
-define unit_revision2
-mkdir -p $(UNIT_LOGS)/revision2; \
+# $(call unit_passes,LABEL,DESIGN,LOGS,BENCHES): each bench on a release's sources must pass with a zero exit status
+# and its summary line. It leaves status at 1 where one does not.
+define unit_passes
+mkdir -p $(3); \
 status=0; \
-for bench in $(UNIT_BENCHES); do \
-    log=$(UNIT_LOGS)/revision2/$${bench}.log; \
-    $(call unit_bench,$${bench},$(REVISION2_DESIGN),$${log}); result=$$?; \
+for bench in $(4); do \
+    log=$(3)/$${bench}.log; \
+    $(call unit_bench,$${bench},$(2),$${log}); result=$$?; \
     summary=$$(grep "^UNIT " $${log} | tail -1); \
     if [ $$result -eq 0 ] && [ "$${summary}" = "UNIT PASS $${bench}" ]; then \
-        echo "revision 2: $${summary}"; \
+        echo "$(1): $${summary}"; \
     else \
         grep -v "^ " $${log} | grep -v "^UNIT" | head -20 | sed "s/^/  /"; \
-        echo "revision 2: $${summary:-UNIT FAIL $${bench}: no summary line}, exit status $$result"; status=1; \
+        echo "$(1): $${summary:-UNIT FAIL $${bench}: no summary line}, exit status $$result"; status=1; \
     fi; \
-done; \
+done;
+endef
+
+# Release 2.1
+define unit_revision2
+$(call unit_passes,revision 2,$(REVISION2_DESIGN),$(UNIT_LOGS)/revision2,$(UNIT_BENCHES)) \
 exit $$status
 endef
 
@@ -79,21 +85,30 @@ UNIT_CASE_CHECK_frame_count_held := core_control: one repeated line below satura
 UNIT_CASE_BENCH_load_acknowledge_unreset := control_pair
 UNIT_CASE_CHECK_load_acknowledge_unreset := control_pair: ring reset during a load: COMMIT at the third edge after the release not served
 
-# $(call unit_case,CASE)
-define unit_case
-copy=$(UNIT_LOGS)/cases/$(1); log=$(UNIT_LOGS)/cases/$(1).log; \
-rm -rf $${copy} && mkdir -p $${copy} && cp -r $(REVISION2_SRC)/rtl $${copy}/ \
-    && patch -s -d $${copy} -p1 < $(UNIT_CASE_DIR)/$(1).patch || exit 1; \
-$(call simulate,$(UNIT_CASE_BENCH_$(1))_tb,$(subst $(REVISION2_SRC)/,$(UNIT_LOGS)/cases/$(1)/,$(call \
-    unit_files,$(REVISION2_DESIGN))) $(UNIT_DIR)/$(UNIT_CASE_BENCH_$(1))_tb.sv,,$${log}); result=$$?; \
-if [ $$result -ne 0 ] && grep -q "^UNIT FAIL $(UNIT_CASE_BENCH_$(1)):" $${log} \
-    && grep -q "$(UNIT_CASE_CHECK_$(1))" $${log}; then \
-    echo "$(1): rejected, $$(grep -o "$(UNIT_CASE_CHECK_$(1)).*" $${log} | head -1)"; \
+# $(call unit_copy,SOURCES,PATCH,COPY): a scratch copy of a release's RTL with a case's patch
+define unit_copy
+rm -rf $(3) && mkdir -p $(3) && cp -r $(1)/rtl $(3)/ && patch -s -d $(3) -p1 < $(2) \
+    || { echo "$@: FAIL, $(2) does not apply to $(1)"; exit 1; }
+endef
+
+# $(call unit_rejects,CASE,BENCH,CHECK,SOURCES,DESIGN,PATCHES,LOGS): the bench must reject a copy of a release's RTL
+# with the case's patch, with the named check. It sets status to 1 where it does not.
+define unit_rejects
+$(call unit_copy,$(4),$(6)/$(1).patch,$(7)/$(1)); \
+log=$(7)/$(1).log; \
+$(call simulate,$(2)_tb,$(subst $(4)/,$(7)/$(1)/,$(call unit_files,$(5))) $(UNIT_DIR)/$(2)_tb.sv,,$${log}); \
+result=$$?; \
+if [ $$result -ne 0 ] && grep -q "^UNIT FAIL $(2):" $${log} && grep -q "$(3)" $${log}; then \
+    echo "$(1): rejected by $(2), $$(grep -o "$(3).*" $${log} | head -1)"; \
 else \
-    echo "$(1): $(UNIT_CASE_BENCH_$(1)) did not reject it with \"$(UNIT_CASE_CHECK_$(1))\", exit status $$result"; \
+    grep -v "^ " $${log} | grep -v "warning" | tail -5 | sed "s/^/  /"; \
+    echo "$(1): $(2) did not reject it with \"$(3)\", exit status $$result"; \
     status=1; \
 fi;
 endef
+
+# $(call unit_case,CASE): a case on release 2.1's RTL
+unit_case = $(call unit_rejects,$(1),$(UNIT_CASE_BENCH_$(1)),$(UNIT_CASE_CHECK_$(1)),$(REVISION2_SRC),$(REVISION2_DESIGN),$(UNIT_CASE_DIR),$(UNIT_LOGS)/cases)
 
 unit-benches-cases: revision2-src
 	@status=0; \
