@@ -12,8 +12,9 @@ metal alone, to make OVERRUN_COUNT saturate (revision 2). Release 3.0 is a
 derivative with five view lanes and 16 SRAMs for a five-view panel, built
 from the same sources and handed over filled like the others. Release 4.0
 is the four-view block rebuilt with clock gates for lower power: the
-workload's busiest line takes 67.4 mW against release 2.1's 80.6, in
-release 2.1's place in the chip.
+workload's busiest line takes 67.4 mW against release 2.1's 80.6 (runs
+release-4.0, commit 4d0c8c3, and power-1, commit 5a3c7f7), in release 2.1's
+place in the chip.
 
 ![Routed layout of release 4.0](runs/release-4.0.png)
 
@@ -56,6 +57,7 @@ notes, its power 78.85 mW.
 - Closed by release 3.0: the outline goal (4,963,146 um2 against 4,950,000 to 4,980,000), the filled hand-off with its views (`make handoff-mvr5`), and J1 as a check, the spare check's rule `sram leaves`, which fails on the first pass's tree. Releases 1.0 to 2.1 still rebuild to their recorded DEFs (runs mvr5-rebuild-1 and mvr5-rebuild-2).
 - Open for release 3.0 (run release-3.0, commit 89dd932), each in the [release notes](doc/release_notes.rst): TM2.c, SRAM hold at 0.087 ns (4 ps over release 2.0's 0.083), a fifth surviving mutant on window bits that nothing reads, the taps' new positions for the chip's TopMetal2, and the leaf setting of J1, which changes nothing at the frozen outline.
 - Release 4.0 (4d0c8c3), the four-view block at lower power, is signed off unfilled: SIGNOFF PASS with the power goal judged, 67.38 mW on the workload's busiest line against at most 72.5, and release run passed (run release-4.0). As handed over, filled, it ends SIGNOFF OPEN on TM2.c alone, so it is not signed off. `make signoff-4` gave both verdicts and every own check on a clean checkout in 39 min (peak 29.87 GiB). Releases 1.0 to 3.0 still rebuild to their recorded DEFs (run mvr4-rebuild-1).
+- Closed by release 4.0: the power goal, 13.19 mW under release 2.1 with 155 clock gates (run release-4.0); the SRAM-input hold that run mvr4-pass-1 (commit 3c6198e) left at 0.031 ns, 0.194 ns since the guard on the global routes (run mvr4-pass-2, commit 81fa297); review cases K1 to K3 with their tests in CI; and the ring node's load acknowledge mutant, now killed by a unit bench step (commit 8360ea9).
 - Open for release 4.0 (run release-4.0), each in the [release notes](doc/release_notes.rst): TM2.c, four surviving mutants, three branches that only scan mode reaches, 2 of 63,236 logic points that synthesis's self-check simulated rather than proved, and the equivalence with release 2.1's RTL, which holds scan_en low.
 - Closed with release 2.1: the one rerouted net that release 2.0's filled frozen check counted is the fill itself (run metal-1, commit 3672ec0).
 - Open without failing a check: fill timing from an own run, ring-port shift margin, the new terms out of the top-level bench's reach, equivalence under load, four surviving mutants, SRAM hold of 0.083 ns, SRAMs unchecked inside, views unread by chip tools, the grid model's factors. The [release notes](doc/release_notes.rst) give each with its figure, run and commit.
