@@ -527,3 +527,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - 0
      - 0
      - "690,621"
+   * - mvr4-mutants-1
+     - 6bd627a
+     - coverage and two mutant draws on release 4.0's RTL: 100% lines, 98.5% branches, 28 of 30 caught each; the load acknowledge survivor gets a unit bench step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
