@@ -448,7 +448,7 @@ check-sram-inputs-case:
 # Continuous integration. Every step runs even after an earlier one failed, and the last line counts them.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-model ci-signoff ci-flow equivalence early ci-checks ci-eco ci-base2 ci-revision2 ci-unit \
-    unit-benches-cases ci-mvr5 ci-mvr4
+    unit-benches-cases ci-line-reader ci-mvr5 ci-mvr4
 .PHONY: ci ci-model ci-signoff ci-checks
 ci:
 	@passed=0; failed=0; \

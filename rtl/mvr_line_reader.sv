@@ -307,10 +307,12 @@ module mvr_line_reader #(
 
     // Read to stream timing
     // The stream registers capture at E2 the read that the line buffers captured at E0. Assertions sample one edge
-    // after capture, so that distance appears as three sampled edges here.
+    // after capture, so that distance appears as three sampled edges here. The read enable and E0 reset
+    // synchronously, so the check waits for three samples out of reset. A short reset pulse would otherwise
+    // compare a read that the reset cancelled.
     a_stream_after_read : assert property (
         @(posedge clk) disable iff (!rst_n)
-        stream_valid == $past(read_enable, 3)
+        ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)) |-> stream_valid == $past(read_enable, 3)
     );
 
     a_stream_color : assert property (

@@ -1,4 +1,4 @@
-# Unit benches of the core control and the ring node
+# Unit benches of the core control, the ring node and the line reader
 
 UNIT_DIR := tests/unit
 UNIT_LOGS := build/checks/unit
@@ -113,4 +113,40 @@ unit_case = $(call unit_rejects,$(1),$(UNIT_CASE_BENCH_$(1)),$(UNIT_CASE_CHECK_$
 unit-benches-cases: revision2-src
 	@status=0; \
 	$(foreach case,$(UNIT_CASES),$(call unit_case,$(case))) \
+	exit $$status
+
+# Line reader, whose source every release takes unpatched: its bench on release 1.0's sources
+LINE_READER_LOGS := $(UNIT_LOGS)/line_reader
+LINE_READER_CASE := stream_check_over_reset
+LINE_READER_CHECK := mvr_line_reader.sv:[0-9]*: .*assertion failed
+
+.PHONY: line-reader-bench line-reader-case ci-line-reader
+line-reader-bench:
+	@$(call unit_passes,line reader,$(DESIGN_JSON),$(LINE_READER_LOGS),line_reader) \
+	exit $$status
+
+# The stream check without its wait after reset must fail the bench on the RTL's own assertion, while every data
+# check of the bench still passes.
+line-reader-case:
+	@$(call unit_copy,.,$(UNIT_CASE_DIR)/$(LINE_READER_CASE).patch,$(LINE_READER_LOGS)/$(LINE_READER_CASE)); \
+	log=$(LINE_READER_LOGS)/$(LINE_READER_CASE).log; \
+	$(call simulate,line_reader_tb,$(addprefix $(LINE_READER_LOGS)/$(LINE_READER_CASE)/,$(call \
+	    unit_files,$(DESIGN_JSON))) $(UNIT_DIR)/line_reader_tb.sv,,$${log}); \
+	result=$$?; \
+	fired=$$(grep -c "$(LINE_READER_CHECK)" $${log}); \
+	if [ $$result -ne 0 ] && [ $$fired -gt 0 ] && grep -q "^UNIT PASS line_reader" $${log}; then \
+	    echo "$@: PASS, $(LINE_READER_CASE) fails the line reader's bench on its assertion only" \
+	        "($$fired failures, first: $$(grep -o "$(LINE_READER_CHECK)" $${log} | head -1))"; \
+	else \
+	    grep -v "^ " $${log} | grep -v "warning" | tail -5 | sed "s/^/    /"; \
+	    echo "$@: FAIL, $(LINE_READER_CASE) did not fail the line reader's bench on its assertion alone," \
+	        "exit status $$result"; \
+	    exit 1; \
+	fi
+
+# Both, each run even when the other fails
+ci-line-reader:
+	@status=0; \
+	$(MAKE) --no-print-directory line-reader-bench || status=1; \
+	$(MAKE) --no-print-directory line-reader-case || status=1; \
 	exit $$status
