@@ -94,7 +94,8 @@ mvr4-power-estimate: mvr4-src
 ci-mvr4: mvr4-src
 	@status=0; \
 	signoff run signoff/mvr4.toml --only lock,design,bench --out build/signoff/ci_mvr4 || status=1; \
-	for target in mvr4-unit mvr4-unit-case mvr4-window-case mvr4-rtl-equivalence; do \
+	for target in mvr4-unit mvr4-unit-case mvr4-unit-gated mvr4-unit-gated-case mvr4-window-case \
+	    mvr4-rtl-equivalence mvr4-rtl-equivalence-case; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory ci-flow equivalence $(MVR4_VARIABLES) || status=1; \
