@@ -219,20 +219,24 @@ overrun).
 The horizontal blanking, from the cycle after layer_eol to the first pixel of
 the next line, must be at least 650 video cycles with view_ready held high.
 Each cycle in which a lane holds view_ready low can lengthen the pass by one
-core cycle, so the blanking in core cycles less 1,000 is the number of cycles
-in one line in which view_ready may be low, on any lane, without an overrun. At the 960x540
-timing (2,200 video cycles a line, 1,240 of them blanking, which is 1,920 core
-cycles) that is 920 core cycles a line.
+core cycle, so the blanking in core cycles less 1,000 is the number of core
+cycles between one layer_eol and the next in which view_ready may be low on
+one lane or more, without an overrun. At the 960x540 timing (2,200 video
+cycles a line, 1,240 of them blanking, which is 1,920 core cycles) that is 920
+core cycles a line.
 
 The frame height is set by the FRAME_LINES register (540 by default). The
 frame is closed after its FRAME_LINES-th line has been rendered, or when the
-block takes the next layer_sof, whichever comes first. A line still in its
-pass then finishes, and lines that arrive after the close without layer_sof
-are ignored. Every frame boundary therefore leaves a window for the
-between-frame work of the next section: at least the time from layer_sof to
-the hand-off of that line, about 960 video cycles. A frame with fewer lines
-than FRAME_LINES (a FRAME_LINES set too high, a dropped line, or a stream that
-stops mid-frame) is closed by the next layer_sof in the same way.
+block takes the next layer_sof, whichever comes first. A line that the core
+has taken before the close still goes out, and one that it takes after the
+close without layer_sof is ignored. The core takes a line within 100 ns of its
+layer_eol, and a repeat once the line buffer is free, so a repeat that waits
+for the buffer can fall on either side of the next layer_sof. A frame opens
+when the core takes its first line. Every frame boundary therefore leaves a
+window for the between-frame work of the next section: at least the time from
+layer_sof to the hand-off of that line, about 960 video cycles. A frame with
+fewer lines than FRAME_LINES (a FRAME_LINES set too high, a dropped line, or a
+stream that stops mid-frame) is closed by the next layer_sof in the same way.
 
 View streams
 ------------
@@ -252,11 +256,12 @@ keeps view_valid low. With view_ready held high every lane delivers one pixel
 a cycle once its line has started, and delivers the whole line within 1,250
 core cycles of the layer_eol that ends the input line (see the plan for the
 budget). The one exception is a first line of a frame whose hand-off meets a
-table write in flight, which starts a few cycles later.
+table write in flight, which starts up to two core cycles later.
 
 A repeated line keeps the flags of the line it stands for. A skipped first
 line of a frame therefore still opens the frame, and its repeat carries
-view_sof.
+view_sof. A merged repeat carries the first-of-frame flag if either of its
+lines had it, so it can open the next frame.
 
 Rendering
 ---------
@@ -414,7 +419,8 @@ Offsets are from RING_BASE. Lane registers repeat every four words for lanes
      - OVERRUN_COUNT
      - R
      - 0
-     - Lines rendered again since the core reset, wrapping. Revision 2: holds at 0xFFFF (see Status)
+     - Repeats rendered since the core reset, wrapping. A repeat that no frame renders is not counted. Revision 2:
+       holds at 0xFFFF (see Status)
    * - 0x20A
      - FRAME_COUNT
      - R
@@ -530,7 +536,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously, active low, and released through a
-synchronizer in its own domain. A reset of one domain does the following.
+synchronizer in its own domain. A reset may be asserted for any time, even
+less than one cycle of its clock. A reset of one domain does the following.
 
 .. list-table::
    :header-rows: 1
@@ -539,13 +546,13 @@ synchronizer in its own domain. A reset of one domain does the following.
    * - Reset
      - Effect
    * - vid_rst_n
-     - The line being written is lost and is not handed to the core. For four vid_clk cycles after the release the
-       writer takes nothing, while the core's "buffer in use" level settles through its synchronizer. After that the
-       writer waits for layer_sof. A frame whose layer_sof comes within those four cycles is skipped whole, with no
-       overrun. Until a frame is taken, a layer_sof that finds the line buffer still in use (the core still reads a
-       line from before the reset) is not taken either, and its frame is skipped whole with no overrun, so no line
-       from before the reset is ever repeated into a new frame. The core sees "video idle", finishes any running
-       line, closes the frame and may then load settings and apply table writes.
+     - The line being written is lost and is not handed to the core. For the first six vid_clk edges after vid_rst_n
+       rises (two of its synchronizer and four while the core's "buffer in use" level settles) the writer takes
+       nothing. After that the writer waits for layer_sof. A frame whose layer_sof comes at those six edges is skipped
+       whole, with no overrun. Until a frame is taken, a layer_sof that finds the line buffer still in use (the core
+       still reads a line from before the reset) is not taken either, and its frame is skipped whole with no overrun,
+       so no line from before the reset is ever repeated into a new frame. The core sees "video idle", finishes every
+       line that it has taken, closes the frame and may then load settings and apply table writes.
    * - core_rst_n
      - Every lane drops view_valid at once and the running line is abandoned. The core keeps no settings and no
        frame state. After the release it loads the committed settings, applies any queued table writes (an entry in
@@ -578,7 +585,7 @@ brings the block up as follows.
    FRAME_LINES and each lane's OFFSET, SHIFT and ENABLE, then write COMMIT
    with [0] = 1.
 3. Read STATUS until "commit pending" and the table queue entries read 0.
-   With no frame open this takes a few microseconds.
+   With no frame open this takes at most 2 us.
 4. Start the layer stream with a frame's layer_sof. The first frame that
    starts after step 3 is rendered with these settings and tables. view_ready
    may be held high from the start.
@@ -599,8 +606,9 @@ Requests that meet
      - The write waits in the queue until the frame is closed. A line never reads a table that changes within its
        frame.
    * - Table write against a frame boundary
-     - Writes are applied only while no frame is open. A layer_sof that arrives while one write is being applied
-       waits for that write (a few core cycles) and then starts. Every frame is rendered with one table content.
+     - Writes are applied only while no frame is open. The core takes the frame's first line after any write that is
+       being applied, at most two core cycles late. Writes still queued then wait for the frame's close. Every frame
+       is rendered with one table content.
    * - Commit against a frame start
      - The core loads only while no frame is open. A commit that meets the load takes effect at that frame or the
        next, never partly. Order free.
@@ -610,9 +618,9 @@ Requests that meet
      - Cannot occur. The compositor reads a position only after the last source that can write it, and the lane
        pauses the line reader before a write could reach a slot that is still unread.
    * - New line against a running line
-     - The new line is not stored. The stored line is rendered again in its place and OVERRUN_COUNT counts it
-       (in revision 2 up to 0xFFFF). If a second line is skipped before that repeat has been handed to the core, the
-       two merge into one repeat and the frame has one line fewer at the output.
+     - The new line is not stored. The stored line is rendered again in its place, and OVERRUN_COUNT counts the repeat
+       once a frame renders it (in revision 2 up to 0xFFFF). If a second line is skipped before that repeat has been
+       handed to the core, the two merge into one repeat and the frame has one line fewer at the output.
    * - layer_sof against "buffer in use" settling after vid_rst_n
      - The frame is skipped whole, as in the reset table.
    * - layer_sof against "buffer in use" before any frame is taken after vid_rst_n
