@@ -147,7 +147,8 @@ Open
   does not cover scan mode, glitches, crossings or the latch timing inside
   the gates.
 - Sign-off's mutant check does not run the unit benches, so K1's hold is
-  tested only by ``make mvr4-unit`` and ``mvr4-unit-case`` in CI.
+  tested only in CI, by ``make mvr4-unit``, ``mvr4-rtl-equivalence`` and
+  their cases.
 - The hand-off's models are optimistic at the resets in shift mode, up to
   1.652 ns, for release 1.0's reason. Elsewhere their slacks agree with the
   block's own timing within 0.085 ns (``make handoff-compare-mvr4``, run

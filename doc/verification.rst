@@ -75,7 +75,23 @@ and pass on the RTL of commit 06e4f27 (run bench-1).
 Assertions in the RTL check what the bench cannot see at the ports: the
 five-cycle distance from a line-buffer read to its window write, that no window
 read meets a write on one address, that a write never reaches an unread slot,
-and that both valid maps are empty after every line.
+and that both valid maps are empty after every line. In the line reader they
+check that a stream word follows its line-buffer read by exactly three cycles
+once the core reset has been released for three cycles, and that it carries
+the colors read.
+
+The line reader also has a unit bench of its own
+(``tests/unit/line_reader_tb.sv``), because the top-level bench cannot place
+a core reset on a chosen clock edge. It checks every stream word of a pass
+against the stored line and tables, with and without lane stalls. Then it
+pulses core_rst_n 10 to 700 cycles into a pass, falling 3 ns after a clock
+edge and spanning zero, one, two or three edges, and requests the next pass
+in the first cycle after the domain reset ends. Nothing of the abandoned pass
+may stream after the pulse, and the next pass must stream every word right.
+Every release takes the line reader's source unpatched, so
+``make line-reader-bench`` runs the bench once, on release 1.0's sources.
+``make line-reader-case`` restores a stream check that compares across the
+reset, and the bench must fail on that assertion alone. Both are in CI.
 
 Coverage and mutants
 --------------------

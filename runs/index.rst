@@ -536,3 +536,12 @@ grid-7 to grid-9 together in grid-7.rst.
      - n/a
      - n/a
      - n/a
+   * - stream-check-1
+     - 956644a
+     - the line reader's stream check mended for short core resets: every release rebuilt from the mended sources to byte-equal netlists and its recorded DEFs, sign-off's design and bench checks passed on all 16 configurations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

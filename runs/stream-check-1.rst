@@ -1,0 +1,84 @@
+stream-check-1: the line reader's stream check after a short core reset
+=======================================================================
+
+The line reader's assertion ``a_stream_after_read`` compared stream_valid
+with read_enable three samples back, and was disabled only while the
+domain reset was low. After a core_rst_n pulse over two edges or fewer the
+check is enabled again at the edge where the synchronizer releases the
+domain reset, while three samples back still holds a read enable that the
+synchronous reset cancelled at that same edge. stream_valid was cleared
+asynchronously, so the check failed two or three cycles after the release.
+The data path was right: the cancelled read never reaches the stream. The
+check now holds only when the three samples before were out of reset
+(commit 956644a). The property is not synthesized.
+
+The new unit bench ``tests/unit/line_reader_tb.sv`` runs a plain pass, a
+pass with lane stalls, and core reset pulses that fall 3 ns after a clock
+edge and span zero to three edges, each followed by a pass requested in the
+first cycle after the release. Its data checks pass on both versions of the
+property. Assertion failures:
+
+=========================  ===================  ==============
+Pulse                      Old property         Mended
+=========================  ===================  ==============
+One edge, 10 cycles in     2                    0
+One edge, 300 cycles in    2                    0
+One edge, 700, stalls      1                    0
+No edge, 10 cycles in      3                    0
+No edge, 300, stalls       3                    0
+No edge, 700 cycles in     3                    0
+Two edges, 300 cycles in   1                    0
+Three edges, 500, stalls   0                    0
+=========================  ===================  ==============
+
+A two-edge pulse fails once too, because this simulator reads the disable
+condition after the edge's updates, so the check is enabled at the releasing
+edge itself. A three-edge pulse leaves the cancelled read four samples back,
+out of the window. ``make line-reader-case`` keeps the old property as its
+bad input and fails with 15 assertion failures and every data check passed.
+
+The other properties were read for the same fault. ``a_stream_color`` and
+the lane's window write checks are guarded by a stream or stage valid that
+the reset clears before they are enabled again. The lane's read checks look
+back one sample, to a read that the reset clears at its first edge, and a
+read issued at that edge is a real one whose word is valid.
+
+Rebuild
+-------
+
+A clean clone of 9e31e9f, before the change, built every release
+(``make gds eco fill base2-fill revision2-fill mvr5-fill mvr4-fill``) in
+1,257 s into an empty build folder. Every final and filled DEF came out at
+its recorded digest: f8771c88, 6dc3082f, 04cb044e, 9acaf667, e34c9056,
+e1b0dd71, 0018f20e, d420a391, 39ba9774, 5b85c92a and 7af4b902.
+
+The same command then ran on commit 956644a's sources in that folder, in
+51 s. The six syntheses ran again and wrote netlists equal byte for byte to
+the ones before, so no later stage ran:
+
+=================  ==========
+Synthesis          Netlist
+=================  ==========
+Release 1.0        9b30de51
+Release 1.1        a6588150
+Release 2.0        fe108a5c
+Release 2.1        5ba92f12
+Release 3.0        e6f87efb
+Release 4.0        d940912d
+=================  ==========
+
+All 430 netlists, DEFs, databases and GDS files in the build folder had
+the same sha256 before and after.
+
+Sign-off's design and bench checks ran on all 16 configurations, each from
+the mended sources: every one passed, 14 of 14 design items and 13 of 13
+bench items. No other check ran, since no netlist or layout changed.
+
+CI on a clean clone of f7c20e8, which adds the gated unit benches, their
+cases and the equivalence case to ``make ci-mvr4``, passed 14 of 14 steps
+in 665 s, beside the rebuild above. ``mvr4-unit-gated`` passed both
+benches, ``mvr4-unit-gated-case`` saw both faults rejected by their
+benches, ``mvr4-rtl-equivalence-case`` found the K1 copy not proved equal
+with 16 differing points, all in ``u_control.overrun_count``, and
+``line-reader-case`` saw the old property fail the bench 15 times on its
+line alone.

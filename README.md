@@ -59,6 +59,7 @@ notes, its power 78.85 mW.
 - Release 4.0 (4d0c8c3), the four-view block at lower power, is signed off unfilled: SIGNOFF PASS with the power goal judged, 67.38 mW on the workload's busiest line against at most 72.5, and release run passed (run release-4.0). As handed over, filled, it ends SIGNOFF OPEN on TM2.c alone, so it is not signed off. `make signoff-4` gave both verdicts and every own check on a clean checkout in 39 min (peak 29.87 GiB). Releases 1.0 to 3.0 still rebuild to their recorded DEFs (run mvr4-rebuild-1).
 - Closed by release 4.0: the power goal, 13.19 mW under release 2.1 with 155 clock gates (run release-4.0); the SRAM-input hold that run mvr4-pass-1 (commit 3c6198e) left at 0.031 ns, 0.194 ns since the guard on the global routes (run mvr4-pass-2, commit 81fa297); review cases K1 to K3 with their tests in CI; and the ring node's load acknowledge mutant, now killed by a unit bench step (commit 8360ea9).
 - Open for release 4.0 (run release-4.0), each in the [release notes](doc/release_notes.rst): TM2.c, four surviving mutants, three branches that only scan mode reaches, 2 of 63,236 logic points that synthesis's self-check simulated rather than proved, and the equivalence with release 2.1's RTL, which holds scan_en low.
+- Every release, 1.0 to 4.0, builds its recorded netlists and DEFs from the present sources, and sign-off's design and bench checks pass on all 16 configurations (run stream-check-1, commit 956644a).
 - Closed with release 2.1: the one rerouted net that release 2.0's filled frozen check counted is the fill itself (run metal-1, commit 3672ec0).
 - Open without failing a check: fill timing from an own run, ring-port shift margin, the new terms out of the top-level bench's reach, equivalence under load, four surviving mutants, SRAM hold of 0.083 ns, SRAMs unchecked inside, views unread by chip tools, the grid model's factors. The [release notes](doc/release_notes.rst) give each with its figure, run and commit.
 
