@@ -72,7 +72,25 @@ the same sha256 before and after.
 
 Sign-off's design and bench checks ran on all 16 configurations, each from
 the mended sources: every one passed, 14 of 14 design items and 13 of 13
-bench items. No other check ran, since no netlist or layout changed.
+bench items. Because a mutant could have been caught only by the old
+check's false failures, sign-off's coverage and mutant checks also ran on
+the six configurations with RTL of their own. The filled configurations
+take their base's RTL and were not run again. Each figure is the one its
+release recorded:
+
+=============  ===========  ==============  ===============
+Configuration  Lines        Branches        Mutants caught
+=============  ===========  ==============  ===============
+mvr            100%         99.6%           28 of 30
+mvr_blank      100%         99.6%           28 of 30
+mvr2           100%         99.6%           28 of 30
+mvr21          100%         99.6%           28 of 30
+mvr5           100%         99.6%           27 of 30
+mvr4           100%         98.5%           28 of 30
+=============  ===========  ==============  ===============
+
+Control logic: 18 of 20 in each. No other check ran, since no netlist or
+layout changed.
 
 CI on a clean clone of f7c20e8, which adds the gated unit benches, their
 cases and the equivalence case to ``make ci-mvr4``, passed 14 of 14 steps
