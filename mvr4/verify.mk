@@ -78,16 +78,9 @@ mvr4-window-case: mvr4-src
 	log=$(MVR4_UNIT_LOGS)/cases/$(MVR4_WINDOW_CASE).log; \
 	$(call simulate,mvr_tb,$(call mvr4_case_files,$(MVR4_WINDOW_CASE)) $(MVR4_SRC)/tb/mvr_tb.sv,$(MVR4_WINDOW_RUN),$${log}); \
 	result=$$?; \
-	fired=$$(grep -c "$(MVR4_WINDOW_CHECK)" $${log}); \
-	if [ $$result -ne 0 ] && [ $$fired -gt 0 ]; then \
-	    echo "$@: PASS, $(MVR4_WINDOW_CASE) fails $(MVR4_WINDOW_RUN) with the window wrapper's assertion" \
-	        "($$fired failures, first: $$(grep -o "$(MVR4_WINDOW_CHECK)" $${log} | head -1))"; \
-	else \
-	    grep -v "^ " $${log} | grep -v "warning" | tail -5 | sed "s/^/    /"; \
-	    echo "$@: FAIL, $(MVR4_WINDOW_CASE) did not fail $(MVR4_WINDOW_RUN) on the window wrapper's assertion," \
-	        "exit status $$result"; \
-	    exit 1; \
-	fi
+	$(call fails_on_assertion,$${log},$(MVR4_WINDOW_CHECK),,$(MVR4_WINDOW_CASE) fails $(MVR4_WINDOW_RUN) with the \
+	    window wrapper's assertion,$(MVR4_WINDOW_CASE) did not fail $(MVR4_WINDOW_RUN) on the window wrapper's \
+	    assertion)
 
 # K1: equivalence of release 4.0's RTL with release 2.1's, and the same run on the K1 fault's copy
 include tools/mvr4_equivalence.mk

@@ -125,6 +125,19 @@ line-reader-bench:
 	@$(call unit_passes,line reader,$(DESIGN_JSON),$(LINE_READER_LOGS),line_reader) \
 	exit $$status
 
+# $(call fails_on_assertion,LOG,CHECK,LINE,PASS_TEXT,FAIL_TEXT): the run that wrote LOG, its exit status in result,
+# must have ended non-zero with the assertion message CHECK in its log, and with LINE too where one is given.
+define fails_on_assertion
+fired=$$(grep -c "$(2)" $(1)); \
+if [ $$result -ne 0 ] && [ $$fired -gt 0 ] && { [ -z "$(3)" ] || grep -q "$(3)" $(1); }; then \
+    echo "$@: PASS, $(4) ($$fired failures, first: $$(grep -o "$(2)" $(1) | head -1))"; \
+else \
+    grep -v "^ " $(1) | grep -v "warning" | tail -5 | sed "s/^/    /"; \
+    echo "$@: FAIL, $(5), exit status $$result"; \
+    exit 1; \
+fi
+endef
+
 # The stream check without its wait after reset must fail the bench on the RTL's own assertion, while every data
 # check of the bench still passes.
 line-reader-case:
@@ -133,16 +146,9 @@ line-reader-case:
 	$(call simulate,line_reader_tb,$(addprefix $(LINE_READER_LOGS)/$(LINE_READER_CASE)/,$(call \
 	    unit_files,$(DESIGN_JSON))) $(UNIT_DIR)/line_reader_tb.sv,,$${log}); \
 	result=$$?; \
-	fired=$$(grep -c "$(LINE_READER_CHECK)" $${log}); \
-	if [ $$result -ne 0 ] && [ $$fired -gt 0 ] && grep -q "^UNIT PASS line_reader" $${log}; then \
-	    echo "$@: PASS, $(LINE_READER_CASE) fails the line reader's bench on its assertion only" \
-	        "($$fired failures, first: $$(grep -o "$(LINE_READER_CHECK)" $${log} | head -1))"; \
-	else \
-	    grep -v "^ " $${log} | grep -v "warning" | tail -5 | sed "s/^/    /"; \
-	    echo "$@: FAIL, $(LINE_READER_CASE) did not fail the line reader's bench on its assertion alone," \
-	        "exit status $$result"; \
-	    exit 1; \
-	fi
+	$(call fails_on_assertion,$${log},$(LINE_READER_CHECK),^UNIT PASS line_reader,$(LINE_READER_CASE) fails the \
+	    line reader's bench on its assertion only,$(LINE_READER_CASE) did not fail the line reader's bench on its \
+	    assertion alone)
 
 # Both, each run even when the other fails
 ci-line-reader:
