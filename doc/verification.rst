@@ -85,9 +85,10 @@ The line reader also has a unit bench of its own
 a core reset on a chosen clock edge. It checks every stream word of a pass
 against the stored line and tables, with and without lane stalls. Then it
 pulses core_rst_n 10 to 700 cycles into a pass, falling 3 ns after a clock
-edge and spanning zero, one, two or three edges, and requests the next pass
-in the first cycle after the domain reset ends. Nothing of the abandoned pass
-may stream after the pulse, and the next pass must stream every word right.
+edge and spanning zero, one, two or three edges. In the first cycle after
+the domain reset ends it requests a pass of the same stored line, since the
+line buffers and tables keep their contents. Nothing of the abandoned pass
+may stream after the pulse, and the new pass must stream every word right.
 Every release takes the line reader's source unpatched, so
 ``make line-reader-bench`` runs the bench once, on release 1.0's sources.
 ``make line-reader-case`` restores a stream check that compares across the

@@ -14,8 +14,8 @@ check now holds only when the three samples before were out of reset
 
 The new unit bench ``tests/unit/line_reader_tb.sv`` runs a plain pass, a
 pass with lane stalls, and core reset pulses that fall 3 ns after a clock
-edge and span zero to three edges, each followed by a pass requested in the
-first cycle after the release. Its data checks pass on both versions of the
+edge and span zero to three edges, each followed by a pass of the same
+stored line requested in the first cycle after the release. Its data checks pass on both versions of the
 property. Assertion failures:
 
 =========================  ===================  ==============

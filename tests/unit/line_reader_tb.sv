@@ -174,9 +174,9 @@ module line_reader_tb;
     lane_room = (stalls && $urandom_range(3) == 0) ? LANES'($urandom) : '1;
 
   // Pass control
+  // These start at a falling core clock edge.
 
   task automatic request_pass();
-    @(negedge core_clk);
     pass_request = 1'b1;
     @(negedge core_clk);
     pass_request = 1'b0;
@@ -193,9 +193,8 @@ module line_reader_tb;
       fail($sformatf("%s: pass not finished, %0d words", what, streamed));
   endtask
 
-  task automatic full_pass(string what, int seed, bit with_stalls);
+  task automatic run_pass(string what, bit with_stalls);
     int started;
-    write_line(seed);
     started = passes_started;
     stalls = with_stalls;
     request_pass();
@@ -205,15 +204,23 @@ module line_reader_tb;
       fail($sformatf("%s: %0d pass starts, expected 1", what, passes_started - started));
   endtask
 
+  task automatic full_pass(string what, int seed, bit with_stalls);
+    write_line(seed);
+    @(negedge core_clk);
+    run_pass(what, with_stalls);
+  endtask
+
   // Core reset during a pass
   // The pulse falls 3 ns after a rising edge and rises 3 ns after the edge EDGES later, so it spans EDGES rising
-  // edges (none for 0). The next pass is requested in the first cycle after the domain reset ends.
+  // edges (none for 0). The stored line is then read again by a pass requested in the first cycle after the domain
+  // reset ends, since the line buffers and tables keep their contents.
   task automatic reset_during_pass(int edges, int delay, bit with_stalls, int seed);
     string what;
     int cycles;
     what = $sformatf("%0d-edge reset pulse %0d cycles into a pass%s", edges, delay, with_stalls ? ", stalls" : "");
     $display("step: %s", what);
     write_line(seed);
+    @(negedge core_clk);
     stalls = with_stalls;
     request_pass();
     repeat (delay) @(negedge core_clk);
@@ -232,9 +239,11 @@ module line_reader_tb;
       @(negedge core_clk);
       cycles++;
     end
+    if (core_reset_n !== 1'b1)
+      fail($sformatf("%s: domain reset not released", what));
     if (reader_busy !== 1'b0 || pass_reading !== 1'b0)
       fail($sformatf("%s: reader busy after the release", what));
-    full_pass({what, ", the pass after it"}, seed + 1, 1'b0);
+    run_pass({what, ", the pass after it"}, 1'b0);
   endtask
 
   // Steps
@@ -246,6 +255,8 @@ module line_reader_tb;
     core_rst_n = 1'b1;
     repeat (4) @(negedge core_clk);
     write_tables();
+    if (stream_valid !== 1'b0 || reader_busy !== 1'b0)
+      fail("reader not idle after the first reset");
 
     full_pass("plain pass", 1, 1'b0);
     full_pass("pass with stalls", 2, 1'b1);
