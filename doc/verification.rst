@@ -81,8 +81,8 @@ once the core reset has been released for three cycles, and that it carries
 the colors read.
 
 The line reader also has a unit bench of its own
-(``tests/unit/line_reader_tb.sv``), because the top-level bench cannot place
-a core reset on a chosen clock edge. It checks every stream word of a pass
+(``tests/unit/line_reader_tb.sv``), because the top-level bench's short core
+resets never strike while a pass reads. It checks every stream word of a pass
 against the stored line and tables, with and without lane stalls. Then it
 pulses core_rst_n 10 to 700 cycles into a pass, falling 3 ns after a clock
 edge and spanning zero, one, two or three edges. In the first cycle after
