@@ -80,19 +80,24 @@ check that a stream word follows its line-buffer read by exactly three cycles
 once the core reset has been released for three cycles, and that it carries
 the colors read.
 
-The line reader also has a unit bench of its own
+The line reader and two lanes behind it also have a unit bench of their own
 (``tests/unit/line_reader_tb.sv``), because the top-level bench's short core
-resets never strike while a pass reads. It checks every stream word of a pass
-against the stored line and tables, with and without lane stalls. Then it
-pulses core_rst_n 10 to 700 cycles into a pass, falling 3 ns after a clock
-edge and spanning zero, one, two or three edges. In the first cycle after
-the domain reset ends it requests a pass of the same stored line, since the
-line buffers and tables keep their contents. Nothing of the abandoned pass
-may stream after the pulse, and the new pass must stream every word right.
-Every release takes the line reader's source unpatched, so
-``make line-reader-bench`` runs the bench once, on release 1.0's sources.
-``make line-reader-case`` restores a stream check that compares across the
-reset, and the bench must fail on that assertion alone. Both are in CI.
+resets never strike while a pass reads. The lanes scan in opposite
+directions. The bench checks every stream word of a pass against the stored
+line and tables, and that each lane sends 960 pixels with view_eol on the
+last, with and without a stalling view_ready. Then it pulses core_rst_n 10
+to 1,100 cycles into a pass, while the reader reads or while only the lanes
+still send, falling 3 ns after a clock edge and spanning zero, one, two or
+three edges. In the first cycle after the domain reset ends it requests a
+pass of the same stored line, since the line buffers and tables keep their
+contents. Nothing of the abandoned pass may stream or leave a lane after the
+pulse, and the new pass must be complete and right. Every assertion of the
+reader and the lanes runs throughout. ``make line-reader-bench`` runs the
+bench on release 1.0's sources, whose line reader every release takes
+unpatched, and ``make mvr4-unit-gated`` on release 4.0's copy with its gated
+lanes. ``make line-reader-case`` restores a stream check that compares across
+the reset, and the bench must fail on that assertion alone. All three are in
+CI.
 
 Coverage and mutants
 --------------------
@@ -640,6 +645,7 @@ checks stand beside it (K1, K2), all in CI through ``make ci-mvr4``:
    * - ``mvr4-unit-gated``
      - New unit benches of the gated valid map and output queue. Each rejects a planted fault in its
        gates (``mvr4-unit-gated-case``): a row whose clear is lost, and an entry written on every pixel.
+       The line reader's bench runs here too, with two gated lanes behind the reader.
 
 The equivalence does not cover glitches, crossings or the latch timing inside
 the gates, scan mode (where every gate is open and a gated register need not

@@ -2,7 +2,7 @@
 
 MVR4_UNIT_LOGS := $(UNIT_LOGS)/mvr4
 MVR4_CASE_DIR := tests/cases/mvr4
-MVR4_GATED_BENCHES := valid_map lane_queue
+MVR4_GATED_BENCHES := valid_map lane_queue line_reader
 
 .PHONY: mvr4-unit mvr4-unit-gated mvr4-unit-gated-case mvr4-unit-case mvr4-window-case
 
@@ -24,7 +24,7 @@ endef
 mvr4-unit: mvr4-src
 	@$(call mvr4_benches,$(UNIT_BENCHES))
 
-# Benches of the gated valid map and output queue
+# Benches of the gated valid map and output queue, and the line reader's with two gated lanes behind it
 mvr4-unit-gated: mvr4-src
 	@$(call mvr4_benches,$(MVR4_GATED_BENCHES))
 

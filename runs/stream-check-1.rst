@@ -12,36 +12,50 @@ The data path was right: the cancelled read never reaches the stream. The
 check now holds only when the three samples before were out of reset
 (commit 956644a). The property is not synthesized.
 
-The new unit bench ``tests/unit/line_reader_tb.sv`` runs a plain pass, a
-pass with lane stalls, and core reset pulses that fall 3 ns after a clock
-edge and span zero to three edges, each followed by a pass of the same
-stored line requested in the first cycle after the release. Its data checks pass on both versions of the
-property. Assertion failures:
+The new unit bench ``tests/unit/line_reader_tb.sv`` puts two lanes of
+opposite scan direction behind the reader. It runs a plain pass, a pass
+with a stalling view_ready, and core reset pulses that fall 3 ns after a
+clock edge and span zero to three edges, each followed by a pass of the
+same stored line requested in the first cycle after the release. The later
+pulses strike while the lanes still send. Its data and pixel checks pass
+on both versions of the property. Assertion failures, all of them the
+stream check's:
 
-=========================  ===================  ==============
-Pulse                      Old property         Mended
-=========================  ===================  ==============
-One edge, 10 cycles in     2                    0
-One edge, 300 cycles in    2                    0
-One edge, 700, stalls      1                    0
-No edge, 10 cycles in      3                    0
-No edge, 300, stalls       3                    0
-No edge, 700 cycles in     3                    0
-Two edges, 300 cycles in   1                    0
-Three edges, 500, stalls   0                    0
-=========================  ===================  ==============
+=============================  ===================  ==============
+Pulse                          Old property         Mended
+=============================  ===================  ==============
+One edge, 10 cycles in         2                    0
+One edge, 300 cycles in        2                    0
+One edge, 700, stalls          0                    0
+No edge, 10 cycles in          3                    0
+No edge, 300, stalls           3                    0
+No edge, 700 cycles in         3                    0
+Two edges, 300 cycles in       1                    0
+Three edges, 500, stalls       0                    0
+One edge, 1,100, stalls        2                    0
+No edge, 1,050, stalls         3                    0
+Two edges, 1,000 cycles in     0                    0
+=============================  ===================  ==============
 
-A two-edge pulse fails once too, because this simulator reads the disable
-condition after the edge's updates, so the check is enabled at the releasing
-edge itself. A three-edge pulse leaves the cancelled read four samples back,
-out of the window. ``make line-reader-case`` keeps the old property as its
-bad input and fails with 15 assertion failures and every data check passed.
+A two-edge pulse fails too, because this simulator reads the disable
+condition after the edge's updates, so the check is enabled at the
+releasing edge itself. A three-edge pulse leaves the cancelled read four
+samples back, out of the window. A pulse that meets no read (the reader
+paused by a full lane at 700 cycles, or done at 1,000) leaves nothing to
+compare. ``make line-reader-case`` keeps the old property as its bad input
+and fails with 19 assertion failures and every data check passed.
 
 The other properties were read for the same fault. ``a_stream_color`` and
 the lane's window write checks are guarded by a stream or stage valid that
 the reset clears before they are enabled again. The lane's read checks look
 back one sample, to a read that the reset clears at its first edge, and a
-read issued at that edge is a real one whose word is valid.
+read issued at that edge is a real one whose word is valid. The bench runs
+all of them, in the reader, the lanes, the compositors, the queues and the
+valid maps, and none fails, on release 1.0's sources and on release 4.0's
+copy with its gated lanes (``make mvr4-unit-gated``). Hand-made faults were
+seen to fail the bench's own checks: a wrong mirror address (data), E1's
+valid without its reset (abandon) and a queue head without its reset
+(unknown view_valid).
 
 Rebuild
 -------
@@ -98,5 +112,5 @@ in 665 s, beside the rebuild above. ``mvr4-unit-gated`` passed both
 benches, ``mvr4-unit-gated-case`` saw both faults rejected by their
 benches, ``mvr4-rtl-equivalence-case`` found the K1 copy not proved equal
 with 16 differing points, all in ``u_control.overrun_count``, and
-``line-reader-case`` saw the old property fail the bench 15 times on its
+``line-reader-case`` saw the old property fail that commit's bench 15 times on its
 line alone.

@@ -1,10 +1,11 @@
-// Unit bench of the line reader, with core reset pulses of zero, one and two clock edges during a pass
+// Unit bench of the line reader and two lanes behind it, with core reset pulses of zero to three clock edges during
+// a pass
 `timescale 1ns/1ps
 
 module line_reader_tb;
 
   localparam string BENCH = "line_reader";
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int PIXELS = 960;
   localparam real VIDEO_PERIOD = 13.468;
   localparam real RESET_DELAY = 3.0;
@@ -40,7 +41,7 @@ module line_reader_tb;
   logic [7:0]       table_write_address = 8'd0;
   logic [15:0]      table_write_data = 16'd0;
   logic             pass_request = 1'b0;
-  logic [LANES-1:0] lane_room = '1;
+  logic [LANES-1:0] lane_room;
   logic             pass_reading;
   logic             reader_busy;
   logic             pass_start;
@@ -66,7 +67,7 @@ module line_reader_tb;
     .table_write_data(table_write_data),
     .pass_request(pass_request),
     .lane_room(lane_room),
-    .lane_enable({LANES{1'b1}}),
+    .lane_enable('1),
     .pass_reading(pass_reading),
     .reader_busy(reader_busy),
     .pass_start(pass_start),
@@ -74,6 +75,40 @@ module line_reader_tb;
     .stream_forward(stream_forward),
     .stream_backward(stream_backward)
   );
+
+  // Lanes, one of each scan direction
+
+  logic [LANES-1:0] lane_done;
+  logic [LANES-1:0] view_valid;
+  logic [LANES-1:0] view_eol;
+  logic             view_ready = 1'b1;
+  logic [7:0]       lane_offset [LANES] = '{8'sd90, -8'sd70};
+  logic [7:0]       lane_shift [LANES] = '{8'sd20, -8'sd33};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    mvr_lane u_lane (
+      .clk(core_clk),
+      .rst_n(core_reset_n),
+      .scan_en(1'b0),
+      .stream_valid(stream_valid),
+      .stream_forward(stream_forward),
+      .stream_backward(stream_backward),
+      .pass_start(pass_start),
+      .frame_first(1'b1),
+      .enable(1'b1),
+      .offset(lane_offset[lane]),
+      .shift(lane_shift[lane]),
+      .border(24'h406080),
+      .room(lane_room[lane]),
+      .done(lane_done[lane]),
+      .view_valid(view_valid[lane]),
+      .view_sof(),
+      .view_eol(view_eol[lane]),
+      .view_reverse(),
+      .view_data(),
+      .view_ready(view_ready)
+    );
+  end
 
   // Model
 
@@ -133,10 +168,11 @@ module line_reader_tb;
   endtask
 
   // Stream monitor
-  // Every word of a pass is checked against the stored line. A pass that a reset abandons must stream nothing
-  // more until the next pass starts.
+  // Every word of a pass is checked against the stored line, and every lane must send 960 pixels for it. A pass
+  // that a reset abandons must stream and send nothing more until the next pass starts.
 
   int  streamed = 0;
+  int  sent [LANES] = '{0, 0};
   int  passes_started = 0;
   bit  abandoned = 1'b0;
   bit  stalls = 1'b0;
@@ -146,6 +182,7 @@ module line_reader_tb;
       if (!abandoned && streamed != 0 && streamed != PIXELS)
         fail($sformatf("pass started after %0d words of the one before", streamed));
       streamed = 0;
+      sent = '{0, 0};
       abandoned = 1'b0;
       passes_started++;
     end
@@ -168,10 +205,22 @@ module line_reader_tb;
     end
   end
 
-  // Room from the lanes, random while a step asks for stalls
+  always @(posedge core_clk)
+    for (int lane = 0; lane < LANES; lane++)
+      if (view_valid[lane] === 1'b1 && view_ready) begin
+        if (abandoned)
+          fail($sformatf("lane %0d sent a pixel after the reset that abandoned its pass", lane));
+        sent[lane]++;
+        if (view_eol[lane] !== (sent[lane] == PIXELS))
+          fail($sformatf("lane %0d: view_eol %b on pixel %0d", lane, view_eol[lane], sent[lane]));
+      end else if (view_valid[lane] !== 1'b0 && view_valid[lane] !== 1'b1) begin
+        fail($sformatf("lane %0d: view_valid unknown", lane));
+      end
+
+  // The panel's ready, random while a step asks for stalls
 
   always @(negedge core_clk)
-    lane_room = (stalls && $urandom_range(3) == 0) ? LANES'($urandom) : '1;
+    view_ready = !stalls || $urandom_range(3) != 0;
 
   // Pass control
   // These start at a falling core clock edge.
@@ -185,12 +234,15 @@ module line_reader_tb;
   task automatic wait_pass_end(string what);
     int cycles;
     cycles = 0;
-    while (!(streamed == PIXELS && reader_busy === 1'b0) && cycles < PASS_LIMIT) begin
+    while (!(streamed == PIXELS && reader_busy === 1'b0 && lane_done === '1) && cycles < PASS_LIMIT) begin
       @(negedge core_clk);
       cycles++;
     end
     if (cycles >= PASS_LIMIT)
       fail($sformatf("%s: pass not finished, %0d words", what, streamed));
+    for (int lane = 0; lane < LANES; lane++)
+      if (sent[lane] != PIXELS)
+        fail($sformatf("%s: lane %0d sent %0d pixels", what, lane, sent[lane]));
   endtask
 
   task automatic run_pass(string what, bit with_stalls);
@@ -224,7 +276,7 @@ module line_reader_tb;
     stalls = with_stalls;
     request_pass();
     repeat (delay) @(negedge core_clk);
-    if (streamed == 0 || streamed >= PIXELS)
+    if (streamed == 0 || (streamed >= PIXELS && lane_done === '1))
       fail($sformatf("%s: %0d words streamed at the reset, expected a pass in flight", what, streamed));
     @(posedge core_clk);
     #(RESET_DELAY);
@@ -241,8 +293,8 @@ module line_reader_tb;
     end
     if (core_reset_n !== 1'b1)
       fail($sformatf("%s: domain reset not released", what));
-    if (reader_busy !== 1'b0 || pass_reading !== 1'b0)
-      fail($sformatf("%s: reader busy after the release", what));
+    if (reader_busy !== 1'b0 || pass_reading !== 1'b0 || view_valid !== '0)
+      fail($sformatf("%s: reader busy or a lane valid after the release", what));
     run_pass({what, ", the pass after it"}, 1'b0);
   endtask
 
@@ -255,8 +307,8 @@ module line_reader_tb;
     core_rst_n = 1'b1;
     repeat (4) @(negedge core_clk);
     write_tables();
-    if (stream_valid !== 1'b0 || reader_busy !== 1'b0)
-      fail("reader not idle after the first reset");
+    if (stream_valid !== 1'b0 || reader_busy !== 1'b0 || view_valid !== '0)
+      fail("reader or lanes not idle after the first reset");
 
     full_pass("plain pass", 1, 1'b0);
     full_pass("pass with stalls", 2, 1'b1);
@@ -269,6 +321,9 @@ module line_reader_tb;
     reset_during_pass(0, 700, 1'b0, 60);
     reset_during_pass(2, 300, 1'b0, 70);
     reset_during_pass(3, 500, 1'b1, 80);
+    reset_during_pass(1, 1100, 1'b1, 90);
+    reset_during_pass(0, 1050, 1'b1, 100);
+    reset_during_pass(2, 1000, 1'b0, 110);
 
     finish_run();
   end
