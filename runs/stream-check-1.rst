@@ -112,5 +112,5 @@ in 665 s, beside the rebuild above. ``mvr4-unit-gated`` passed both
 benches, ``mvr4-unit-gated-case`` saw both faults rejected by their
 benches, ``mvr4-rtl-equivalence-case`` found the K1 copy not proved equal
 with 16 differing points, all in ``u_control.overrun_count``, and
-``line-reader-case`` saw the old property fail that commit's bench 15 times on its
-line alone.
+``line-reader-case`` saw the old property fail that commit's bench 15
+times on its line alone.
