@@ -172,7 +172,7 @@ module line_reader_tb;
   // that a reset abandons must stream and send nothing more until the next pass starts.
 
   int  streamed = 0;
-  int  sent [LANES] = '{0, 0};
+  int  sent [LANES] = '{default: 0};
   int  passes_started = 0;
   bit  abandoned = 1'b0;
   bit  stalls = 1'b0;
@@ -182,7 +182,7 @@ module line_reader_tb;
       if (!abandoned && streamed != 0 && streamed != PIXELS)
         fail($sformatf("pass started after %0d words of the one before", streamed));
       streamed = 0;
-      sent = '{0, 0};
+      sent = '{default: 0};
       abandoned = 1'b0;
       passes_started++;
     end
