@@ -103,8 +103,9 @@ mvr5           100%         99.6%           27 of 30
 mvr4           100%         98.5%           28 of 30
 =============  ===========  ==============  ===============
 
-Control logic: 18 of 20 in each. No other check ran, since no netlist or
-layout changed.
+Control logic: 18 of 20 in each. No other check ran, and no layout picture
+or sign-off excerpt beyond these is recorded, since no netlist or layout
+changed.
 
 CI on a clean clone of f7c20e8, which adds the gated unit benches, their
 cases and the equivalence case to ``make ci-mvr4``, passed 14 of 14 steps
